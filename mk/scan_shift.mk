@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------------------
+# scan_shift.mk : scan shift simulation of each level's final netlist
+# ---------------------------------------------------------------------------
+
+SCAN_BUILD   := $(BUILD)/scan_shift
+SCAN_SCRIPT  := $(PYTHON) scripts/scan_shift/scan_shift.py
+SCAN_KIT     := $(FLOW_HOME)/platforms/asap7
+
+# ===========================================================================
+# Inputs
+# ===========================================================================
+
+# The sign-off copy of a netlist is used where it exists.
+SCAN_TILE_NETLIST ?= $(firstword $(wildcard $(BUILD)/tile/signoff/layout/final.v) \
+                                 $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.v)
+SCAN_TILE_CHAINS  ?= $(BUILD)/tile/orfs/results/asap7/tile/base/scan_chains.txt
+
+SCAN_TOP_NETLIST      ?= $(firstword $(wildcard $(BUILD)/top/signoff/layout/final.v) \
+                                     $(BUILD)/top/orfs/results/asap7/top/base/6_final.v)
+SCAN_TOP_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
+SCAN_TOP_TILE_CHAINS  ?= $(SCAN_TILE_CHAINS)
+SCAN_TOP_STITCH_LOG   ?= $(BUILD)/top/orfs/logs/asap7/top/base/3_3_place_gp.log
+SCAN_TOP_PLACED       := $(BUILD)/top/orfs/results/asap7/top/base/3_place.odb
+
+# ===========================================================================
+# Shift mode
+# ===========================================================================
+
+# Both levels shift as their shift constraints set them: scan_en high at the
+# tile, scan_en and test_mode high at the top. Shift needs no reset, because
+# the scan flops have no reset pin and every clock gate opens through its
+# test enable, so every reset port is held inactive.
+SCAN_TILE_MODE := --set scan_en=1 --set rst_n=1
+SCAN_TOP_MODE  := --set scan_en=1 --set test_mode=1 \
+                  --set core_rst_n=1 --set adc_rst_n=1 --set axi_rst_n=1
+
+# ===========================================================================
+# Run
+# ===========================================================================
+
+# $(1) folder, $(2) level, $(3) prepare options, $(4) verdict command
+define scan_shift_run
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	$(SCAN_SCRIPT) prepare --kit $(SCAN_KIT) --out $(1) $(3) || exit 1; \
+	(cd $(1) && iverilog -g2005 -s scan_shift_tb -o sim.vvp -c sources.f) || exit 1; \
+	(cd $(1) && timeout $(SCAN_TIMEOUT) vvp -n sim.vvp > sim.log 2>&1); \
+	$(SCAN_SCRIPT) check --level $(2) --expect $(1)/expect.json --result $(1)/shift.out --status $$? > $(1)/result.txt; \
+	status=$$?; \
+	cat $(1)/result.txt; \
+	echo "$(2): run time $$(( $$(date +%s) - start )) s"; \
+	$(if $(4),$(4),exit $$status)
+endef
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-top-placed scan-shift-tile-negative
+
+# Wall-clock limits, about ten times the measured run
+scan-shift-tile scan-shift-tile-negative: SCAN_TIMEOUT ?= 1800
+scan-shift-top scan-shift-top-placed:     SCAN_TIMEOUT ?= 14400
+
+scan-shift-tile:
+	$(call scan_shift_run,$(SCAN_BUILD)/tile,tile,--netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) $(SCAN_TILE_MODE))
+
+# The top stitch reports its chains only in its log, so the expected top
+# chains are composed from that log and the tile's chain file.
+scan-shift-top:
+	@mkdir -p $(SCAN_BUILD)/top
+	$(SCAN_SCRIPT) top-chains --tile-chains $(SCAN_TOP_TILE_CHAINS) --stitch-log $(SCAN_TOP_STITCH_LOG) \
+	  --out $(SCAN_BUILD)/top/scan_chains.txt
+	$(call scan_shift_run,$(SCAN_BUILD)/top,top,--netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_BUILD)/top/scan_chains.txt \
+	  --block $(SCAN_TOP_TILE_NETLIST) --block-chains $(SCAN_TOP_TILE_CHAINS) $(SCAN_TOP_MODE))
+
+# Placed top, until its final netlist exists
+scan-shift-top-placed:
+	@mkdir -p $(SCAN_BUILD)/top_place
+	echo "read_db $(abspath $(SCAN_TOP_PLACED)); write_verilog $(abspath $(SCAN_BUILD))/top_place/3_place.v" \
+	  > $(SCAN_BUILD)/top_place/write.tcl
+	openroad -no_init -threads 4 -exit $(SCAN_BUILD)/top_place/write.tcl > $(SCAN_BUILD)/top_place/write.log
+	$(MAKE) --no-print-directory scan-shift-top SCAN_BUILD=$(SCAN_BUILD)/top_place \
+	  SCAN_TOP_NETLIST=$(SCAN_BUILD)/top_place/3_place.v
+
+# ===========================================================================
+# Negative runs
+# ===========================================================================
+
+# Two broken inputs must each fail exactly one chain and pass the rest: a
+# netlist copy in which chain 3 bypasses its flop 100, seen one stage short,
+# and a chain file that gives chain 5 one stage more than it has.
+SCAN_NEGATIVE := $(SCAN_BUILD)/tile_negative
+scan_only_fails = awk -v chain=$(1) -v seen=$(2) \
+  '$$1 ~ /^[0-9]+$$/ { if ($$1 == chain) { hit = ($$3 == seen && $$4 == "FAIL") } else if ($$4 != "PASS") { other++ } } \
+   END { if (hit && !other && status) { print "negative run: chain " chain " fails as intended"; exit 0 } \
+         print "negative run: the broken input was not caught"; exit 1 }' status=$$status $(SCAN_NEGATIVE)/$(3)/result.txt
+
+scan-shift-tile-negative:
+	@mkdir -p $(SCAN_NEGATIVE)
+	$(SCAN_SCRIPT) mutate --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) --chain 3 --position 100 \
+	  --out $(SCAN_NEGATIVE)/bypass.v
+	$(call scan_shift_run,$(SCAN_NEGATIVE)/bypass,tile,--netlist $(SCAN_NEGATIVE)/bypass.v --chains $(SCAN_TILE_CHAINS) \
+	  $(SCAN_TILE_MODE),$(call scan_only_fails,3,718,bypass))
+	awk '/^chain 5 / { $$4 = $$4 + 1 } { print }' $(SCAN_TILE_CHAINS) > $(SCAN_NEGATIVE)/long_chain.txt
+	$(call scan_shift_run,$(SCAN_NEGATIVE)/length,tile,--netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_NEGATIVE)/long_chain.txt \
+	  $(SCAN_TILE_MODE),$(call scan_only_fails,5,718,length))
