@@ -38,20 +38,27 @@ CLOCK_BLOCKS_top = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 clock_word = $(word $(1),$(subst _, ,$(2)))
 clock_runs = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(FINAL_BUILD)/clock/$(1)_$(corner)_$(mode).rpt))
 
+define clock_recipe
+@mkdir -p $(@D)
+@rm -f $@
+@set -o pipefail; \
+level=$(call clock_word,1,$*); corner=$(call clock_word,2,$*); mode=$(call clock_word,3,$*); \
+CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_WORK=$(@D) \
+CLOCK_ODB=$(call FINAL_RESULTS,$(call clock_word,1,$*))/6_final.odb \
+CLOCK_SPEF=$(BUILD)/$$level/signoff/parasitics/$$corner.spef \
+CLOCK_SDC=$(CLOCK_SDC_$(call clock_word,1,$*)_$(call clock_word,3,$*)) \
+CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' \
+$(if $(filter top,$(call clock_word,1,$*)),CLOCK_BLOCK_LIBS='$(call CLOCK_BLOCKS_top,$(call clock_word,2,$*))' CLOCK_TREE_BLOCKS=acq_tile) \
+$(FINAL_RUN) scripts/clock_report.tcl 2>&1 | tee $@.log | grep -v '^\[INFO\|STA-1212' > $@.new \
+  || { cat $@.new; exit 1; }
+@mv $@.new $@
+endef
+
 $(FINAL_BUILD)/clock/%.rpt: FINAL_FORCE
-	@mkdir -p $(@D)
-	@rm -f $@
-	@set -o pipefail; \
-	level=$(call clock_word,1,$*); corner=$(call clock_word,2,$*); mode=$(call clock_word,3,$*); \
-	CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_WORK=$(FINAL_BUILD)/clock \
-	CLOCK_ODB=$(call FINAL_RESULTS,$(call clock_word,1,$*))/6_final.odb \
-	CLOCK_SPEF=$(BUILD)/$$level/signoff/parasitics/$$corner.spef \
-	CLOCK_SDC=$(CLOCK_SDC_$(call clock_word,1,$*)_$(call clock_word,3,$*)) \
-	CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' \
-	$(if $(filter top,$(call clock_word,1,$*)),CLOCK_BLOCK_LIBS='$(call CLOCK_BLOCKS_top,$(call clock_word,2,$*))' CLOCK_TREE_BLOCKS=acq_tile) \
-	$(FINAL_RUN) scripts/clock_report.tcl 2>&1 | tee $@.log | grep -v '^\[INFO\|STA-1212' > $@.new \
-	  || { cat $@.new; exit 1; }
-	@mv $@.new $@
+	$(clock_recipe)
+
+$(FINAL_BUILD)/negative/clock/%.rpt: FINAL_FORCE
+	$(clock_recipe)
 
 # Each row: registers, insertion delay min, mean and max, skew, worst slew,
 # limit and pins over it, all in ps.
@@ -68,13 +75,12 @@ clock-report-top: $(call clock_runs,top)
 # A 20 ps clock-path limit, below every tree's slew, must fail the report.
 clock-report-tile-negative:
 	@mkdir -p $(FINAL_BUILD)
-	@if $(MAKE) --no-print-directory CLOCK_SLEW_LIMIT=20 $(FINAL_BUILD)/clock/tile_SS_func.rpt \
+	@if $(MAKE) --no-print-directory CLOCK_SLEW_LIMIT=20 $(FINAL_BUILD)/negative/clock/tile_SS_func.rpt \
 	    > $(FINAL_BUILD)/negative_clock.log 2>&1; then \
 	  echo "clock report passed a 20 ps clock-path limit"; exit 1; \
 	else \
 	  grep -h "^FAIL\|over the limit" $(FINAL_BUILD)/negative_clock.log; echo "negative run failed as it must"; \
 	fi
-	@rm -f $(FINAL_BUILD)/clock/tile_SS_func.rpt
 
 # ===========================================================================
 # Vt share and utilization
