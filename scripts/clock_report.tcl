@@ -55,6 +55,7 @@ foreach flavor {LVT RVT SLVT} {
     lappend liberty_files $library/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
   }
 }
+
 # Hardened blocks with a tree of their own carry its insertion in their
 # view. Other blocks (the window banks) are sinks at their clock pin.
 set block_libraries {}

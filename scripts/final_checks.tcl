@@ -2,10 +2,10 @@
 # final_checks.tcl : Vt share and L utilization of a final level
 # ===========================================================================
 
-set level    $::env(FINAL_LEVEL)
-set final    $::env(FINAL_ODB)
-set limit    $::env(FINAL_SLVT_LIMIT)
-set faults   {}
+set level      $::env(FINAL_LEVEL)
+set final      $::env(FINAL_ODB)
+set limit      $::env(FINAL_SLVT_LIMIT)
+set faults     {}
 set open_items {}
 
 # The specification's bound may be tightened for a trial, never loosened.

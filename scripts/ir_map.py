@@ -84,7 +84,7 @@ def read_def(path):
                                      statement)
                     if match:
                         name, master, x, y, orient = match.groups()
-                        components.append((name, master, float(x), float(y), orient))
+                        components.append((name.replace("\\", ""), master, float(x), float(y), orient))
                     statement = ""
     if units is None or outline is None:
         raise MapError(f"{path}: no UNITS or DIEAREA")
