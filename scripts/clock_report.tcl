@@ -88,6 +88,25 @@ set ::SIGNOFF_MODE $mode
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# so with scan_en = 1 on the port every gated register of mode shift would
+# read as unclocked. For this report the case moves to the scan flops' SE
+# pins, and the gates' SE pins stay free.
+set scan_enable [get_ports -quiet scan_en]
+if {$mode eq "shift" && [llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+  set scan_pins {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend scan_pins [get_pins [get_full_name $cell]/SE]
+  }
+  if {![llength $scan_pins]} {
+    fault "mode shift: no scan flop SE pin found to hold at 1"
+  } else {
+    set_case_analysis 1 $scan_pins
+    puts "NOTE  mode shift: scan_en's case moved to [llength $scan_pins] scan flop SE pins; clock gate SE pins left free"
+  }
+}
+
 # A trial limit is applied as an SDC line would be, and read back below.
 if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
   set_max_transition -clock_path $::env(CLOCK_SLEW_LIMIT) [all_clocks]
