@@ -38,11 +38,15 @@ SCAN_TOP_MODE  := --set scan_en=1 --set test_mode=1 \
 # Run
 # ===========================================================================
 
+# The pattern is as long as the longest chain unless SCAN_PATTERN names a
+# shorter one, which shortens the top's run of about an hour.
+SCAN_PATTERN ?=
+
 # $(1) folder, $(2) level, $(3) prepare options, $(4) verdict command
 define scan_shift_run
 	@mkdir -p $(1)
 	@start=$$(date +%s); \
-	$(SCAN_SCRIPT) prepare --kit $(SCAN_KIT) --out $(1) $(3) || exit 1; \
+	$(SCAN_SCRIPT) prepare --kit $(SCAN_KIT) --out $(1) $(if $(SCAN_PATTERN),--pattern $(SCAN_PATTERN)) $(3) || exit 1; \
 	(cd $(1) && iverilog -g2005 -s scan_shift_tb -o sim.vvp -c sources.f) || exit 1; \
 	(cd $(1) && timeout $(SCAN_TIMEOUT) vvp -n sim.vvp > sim.log 2>&1); \
 	$(SCAN_SCRIPT) check --level $(2) --expect $(1)/expect.json --result $(1)/shift.out --status $$? > $(1)/result.txt; \

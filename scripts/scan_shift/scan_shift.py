@@ -338,16 +338,18 @@ def prepare(arguments):
             "structure": structure,
         })
 
-    # Stimulus: per chain a random pattern, its complement, then a fresh pattern
+    # Stimulus: per chain a random pattern, its complement, then a fresh
+    # pattern that pushes both out
     in_bits = module.bits("scan_in")
     out_bits = module.bits("scan_out")
-    span = max(chain["length"] for chain in expected) + arguments.margin
-    cycles = 3 * span
+    flush = max(chain["length"] for chain in expected) + arguments.margin
+    length = arguments.pattern or flush
+    cycles = 2 * length + flush
     streams = {}
     for chain in expected:
         generator = random.Random(arguments.seed * 1000 + chain["index"])
-        pattern = [generator.getrandbits(1) for _ in range(span)]
-        fresh = [generator.getrandbits(1) for _ in range(span)]
+        pattern = [generator.getrandbits(1) for _ in range(length)]
+        fresh = [generator.getrandbits(1) for _ in range(flush)]
         streams[chain["scan_in"]] = pattern + [1 - bit for bit in pattern] + fresh
         chain["stimulus"] = streams[chain["scan_in"]]
         chain["column"] = out_bits.index(chain["scan_out"])
@@ -404,10 +406,11 @@ def check(arguments):
         problems.append(f"simulator exit status {arguments.status}" + (" (timeout)" if arguments.status == 124 else ""))
     if "end" not in lines or len(samples) != cycles:
         problems.append(f"simulation incomplete: {len(samples)} of {cycles} cycles in {path}")
-    for line in gates:
-        total, closed = re.findall(r"\d+", line)
-        if int(closed):
-            problems.append(f"{closed} of {total} clock gates not open through their test enable")
+    closed = max((int(re.findall(r"\d+", line)[1]) for line in gates), default=0)
+    if closed:
+        problems.append(f"{closed} of {expect['gates']} clock gates not open through their test enable")
+    elif len(gates) != 2:
+        problems.append("clock gates not checked")
 
     failed = 0
     print(f"{'chain':>5}  {'expected':>8}  {'seen':>6}  result")
@@ -488,6 +491,7 @@ def main():
     step.add_argument("--set", action="append", default=[])
     step.add_argument("--period", type=float, default=10.0)
     step.add_argument("--margin", type=int, default=32)
+    step.add_argument("--pattern", type=int, default=0)
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--out", required=True)
 
