@@ -8,6 +8,7 @@ FLAT_TOP_PARASITICS    ?= $(BUILD)/top/signoff/parasitics
 FLAT_TILE_NETLIST      ?= $(BUILD)/tile/signoff/layout/final.v
 FLAT_TILE_PARASITICS   ?= $(BUILD)/tile/signoff/parasitics
 FLAT_EXTRA_SDC         ?=
+FLAT_SCAN_CASE         ?= flops
 FLAT_UNANNOTATED_LIMIT ?= 10
 
 # Each session holds one mode at one corner, about 5 GB, so two run at once.
@@ -35,7 +36,7 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	@rm -rf $(FLAT_BUILD)/$* && mkdir -p $(FLAT_BUILD)/$*
 	@echo "flat timing: $* on $(FLAT_TOP_NETLIST)"
 	@FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$(FLAT_BUILD)/$* \
-	  FLAT_SDC=constraints/top_$(call flat_mode,$*).sdc FLAT_EXTRA_SDC='$(FLAT_EXTRA_SDC)' \
+	  FLAT_SDC=constraints/top_$(call flat_mode,$*).sdc FLAT_EXTRA_SDC='$(FLAT_EXTRA_SDC)' FLAT_SCAN_CASE=$(FLAT_SCAN_CASE) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$*) \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_PARASITICS)/$(call flat_corner,$*).spef \
 	  /usr/bin/time -f "resources %e s %M KB" -o $(FLAT_BUILD)/$*/resources.txt \

@@ -110,7 +110,7 @@ if {$top_spef ne "none"} {
   read_spef $top_spef
 }
 
-# Scan enable inside the tiles
+# Scan enable
 #
 # The tile's own SDC holds scan_en by case analysis at its port. Flat, the
 # top's case analysis on its scan_en port must reach that net in every tile.
@@ -124,6 +124,27 @@ foreach tile $tiles {
   }
 }
 figure tile_scan_en $expected
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# so in mode shift every register behind a gate would go untimed. The case
+# moves from the port to the SE pins of the scan flops, and the gates' SE
+# pins stay free. FLAT_SCAN_CASE=port keeps the SDC's own case.
+if {$mode eq "shift" && $::env(FLAT_SCAN_CASE) ne "port"} {
+  set scan_pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"]] {
+    if {[string match */SE [get_full_name $pin]]} {
+      lappend scan_pins $pin
+    }
+  }
+  if {![llength $scan_pins]} {
+    error "flat_timing: no scan flop SE pin to hold at 1"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_pins
+  figure scan_enable_case "[llength $scan_pins] scan flop SE pins"
+} else {
+  figure scan_enable_case "port scan_en"
+}
 
 # ===========================================================================
 # Parasitic annotation
@@ -218,43 +239,106 @@ figure unannotated_top_not_judged   [expr {$left_out(unannotated) + $left_out(pa
 # Slack
 # ===========================================================================
 
-# Slack in ps, the kit's time unit. OpenSTA gives 1e30 where no path exists.
-proc slack_ps {value} {
+# Times in ps, the kit's time unit. OpenSTA gives 1e30 where no path exists.
+proc time_ps {value} {
   if {![string is double -strict $value] || abs($value) > 1e20} {
-    error "flat_timing: slack '$value' is no finite number"
+    error "flat_timing: time '$value' is no finite number"
   }
   return [format %.1f $value]
 }
 
-figure setup_wns_ps [slack_ps [worst_slack -max]]
-figure setup_tns_ps [slack_ps [total_negative_slack -max]]
-figure hold_wns_ps  [slack_ps [worst_slack -min]]
-figure hold_tns_ps  [slack_ps [total_negative_slack -min]]
+figure setup_wns_ps [time_ps [worst_slack -max]]
+figure setup_tns_ps [time_ps [total_negative_slack -max]]
+figure hold_wns_ps  [time_ps [worst_slack -min]]
+figure hold_tns_ps  [time_ps [total_negative_slack -min]]
 
 # ===========================================================================
-# Unconstrained endpoints
+# Clock at the tile pins
 # ===========================================================================
 
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-set handle [open $out/unconstrained.txt w]
-puts -nonewline $handle $unconstrained
-close $handle
-
-set count 0
-set listed 0
-foreach line [split [string trimright $unconstrained \n] \n] {
-  if {$line eq ""} continue
-  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} continue
-  if {[regexp {^  (\S+)$} $line]} {
-    incr listed
-    continue
+# Each tile's clock pin feeds two root buffers. Where their clocks part at a
+# clock source (a port, before the top has a tree), reconvergence pessimism
+# is not removed, so every tile path between the two roots loses the spread
+# between late and early arrival at that point.
+set arrivals {}
+set spread 0
+foreach tile $tiles {
+  foreach pin [get_pins -of_objects [get_nets $tile/core_clk]] {
+    set late  [time_ps [get_property $pin arrival_max_rise]]
+    set early [time_ps [get_property $pin arrival_min_rise]]
+    lappend arrivals $late
+    set spread [expr {max($spread, $late - $early)}]
   }
-  error "flat_timing: unexpected line from check_setup: '$line'"
 }
-if {$listed != $count} {
-  error "flat_timing: check_setup counts $count unconstrained endpoints and lists $listed"
+figure tile_clock_late_min_ps [tcl::mathfunc::min {*}$arrivals]
+figure tile_clock_late_max_ps [tcl::mathfunc::max {*}$arrivals]
+figure tile_clock_spread_ps   [format %.1f $spread]
+
+# ===========================================================================
+# Unconstrained endpoints and unclocked registers
+# ===========================================================================
+
+# check_setup gives a count and then one indented name a line.
+proc setup_check {option pattern file} {
+  with_output_to_variable text { check_setup -verbose $option }
+  set handle [open $::out/$file w]
+  puts -nonewline $handle $text
+  close $handle
+
+  set count 0
+  set listed 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {$line eq ""} continue
+    if {[regexp "^Warning: There (?:is|are) (\\d+) $pattern\\.\$" $line -> count]} continue
+    if {[regexp {^  (\S+)$} $line]} {
+      incr listed
+      continue
+    }
+    error "flat_timing: unexpected line from check_setup $option: '$line'"
+  }
+  if {$listed != $count} {
+    error "flat_timing: check_setup $option counts $count and lists $listed"
+  }
+  return $count
 }
-figure unconstrained_endpoints $count
+
+# A register whose clock pin has a clock but no arrival on its active edge
+# is timed nowhere, and check_setup does not count it.
+proc active_edges {pin} {
+  set found {}
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      foreach arc [$edge timing_arcs] {
+        lappend found [$arc from_edge_name]
+      }
+    }
+  }
+  $edges finish
+  return [lsort -unique $found]
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+set stopped 0
+foreach pin [all_registers -clock_pins] {
+  foreach edge [active_edges $pin] {
+    if {![finite [get_property $pin arrival_max_$edge]]} {
+      incr stopped
+      if {$stopped <= 20} {
+        puts "no clock arrival at [get_full_name $pin] ($edge)"
+      }
+      break
+    }
+  }
+}
+figure registers_without_clock_arrival $stopped
+
+figure unconstrained_endpoints [setup_check -unconstrained_endpoints {unconstrained endpoints?} unconstrained.txt]
+figure unclocked_register_pins [setup_check -no_clock {unclocked register/latch pins?} unclocked.txt]
 
 # ===========================================================================
 # Worst paths
@@ -272,7 +356,7 @@ proc describe {path_end} {
   set start [get_full_name [get_property $path_end startpoint]]
   set end   [get_full_name [get_property $path_end endpoint]]
   return [format "%9s  %-8s %-5s %-5s %s -> %s" \
-    [slack_ps [get_property $path_end slack]] [crossing $path_end] \
+    [time_ps [get_property $path_end slack]] [crossing $path_end] \
     [unit_of $start] [unit_of $end] $start $end]
 }
 
@@ -296,6 +380,28 @@ foreach {check delay} {setup max hold min} {
     -format full_clock_expanded -fields {slew capacitance fanout} > $out/$check.rpt
 }
 
+# Worst paths through a tile's ports, the ones that no level run times whole
+set ports {}
+foreach tile $tiles {
+  foreach pin [get_pins $tile/*] {
+    if {![string match */core_clk [get_full_name $pin]]} {
+      lappend ports $pin
+    }
+  }
+}
+foreach {check delay} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $delay -sort_by_slack -through $ports \
+    -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $ends]} {
+    error "flat_timing: no $check path through a tile port"
+  }
+  puts $handle "$check, worst endpoints of paths through a tile port"
+  foreach path_end [lrange $ends 0 9] {
+    puts $handle "  [describe $path_end]"
+  }
+  figure ${check}_boundary_ps [time_ps [get_property [lindex $ends 0] slack]]
+}
+
 # Worst path inside each tile, for comparison with the tile's own sign-off
 foreach tile $tiles {
   set cells [get_cells $tile/*]
@@ -306,7 +412,7 @@ foreach tile $tiles {
       error "flat_timing: no $check path inside $tile"
     }
     puts $handle "$check inside $label($tile): [describe [lindex $ends 0]]"
-    figure ${check}_inside_$label($tile)_ps [slack_ps [get_property [lindex $ends 0] slack]]
+    figure ${check}_inside_$label($tile)_ps [time_ps [get_property [lindex $ends 0] slack]]
   }
 }
 close $handle

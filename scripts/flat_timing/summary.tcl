@@ -18,6 +18,8 @@ set forms [dict create \
   top_spef                    {^\S+$} \
   tile_spef                   {^\S+$} \
   tile_scan_en                {^[01]$} \
+  scan_enable_case            {^(port scan_en|\d+ scan flop SE pins)$} \
+  registers_without_clock_arrival $count \
   unannotated_drivers         $count \
   partially_annotated_drivers $count \
   unannotated_judged          $count \
@@ -27,7 +29,13 @@ set forms [dict create \
   setup_tns_ps                $number \
   hold_wns_ps                 $number \
   hold_tns_ps                 $number \
+  setup_boundary_ps           $number \
+  hold_boundary_ps            $number \
+  tile_clock_late_min_ps      $number \
+  tile_clock_late_max_ps      $number \
+  tile_clock_spread_ps        $number \
   unconstrained_endpoints     $count \
+  unclocked_register_pins     $count \
   setup_worst_path            {^(none|(inside|crosses) [a-z0-9]+>[a-z0-9]+)$} \
   hold_worst_path             {^(none|(inside|crosses) [a-z0-9]+>[a-z0-9]+)$} \
   resources                   {^\d+(\.\d+)? s \d+ KB$}]
@@ -81,10 +89,14 @@ foreach session $sessions {
   set name [file tail $session]
 
   foreach key [dict keys $values] {
-    if {[string match *_ps $key] && [string is double -strict [dict get $values $key]] \
+    if {[regexp {^(setup|hold)_.*_ps$} $key] && [string is double -strict [dict get $values $key]] \
         && [dict get $values $key] < 0} {
       lappend faults "$name: $key [dict get $values $key] ps"
     }
+  }
+  set stopped [dict get $values registers_without_clock_arrival]
+  if {[string is integer -strict $stopped] && $stopped > 0} {
+    lappend faults "$name: $stopped registers without clock arrival"
   }
   set judged [dict get $values unannotated_judged]
   if {[string is integer -strict $judged] && $judged > $limit} {
@@ -110,24 +122,35 @@ proc worst_inside {values check} {
 }
 
 set handle [open $out/summary.txt.new w]
-puts $handle [format "%-6s %-6s %10s %12s %10s %12s %10s %10s %8s %8s %11s %7s %8s %7s" \
-  mode corner setup_wns setup_tns hold_wns hold_tns tile_setup tile_hold \
-  setup_at hold_at unconstrained judged seconds GB]
+set columns "%-5s %-6s %9s %11s %9s %11s %10s %9s %10s %9s %-20s %-20s %13s %9s %11s %7s %4s"
+puts $handle [format $columns mode corner setup_wns setup_tns hold_wns hold_tns tile_setup tile_hold \
+  port_setup port_hold \
+  setup_worst hold_worst unconstrained unclocked unannotated seconds GB]
 foreach values $table {
   lassign [dict get $values resources] seconds - kilobytes
   set gigabytes [expr {[string is integer -strict $kilobytes] ? [format %.1f [expr {$kilobytes / 1048576.0}]] : "?"}]
-  puts $handle [format "%-6s %-6s %10s %12s %10s %12s %10s %10s %8s %8s %11s %7s %8s %7s" \
+  puts $handle [format $columns \
     [dict get $values mode] [dict get $values corner] \
     [dict get $values setup_wns_ps] [dict get $values setup_tns_ps] \
     [dict get $values hold_wns_ps] [dict get $values hold_tns_ps] \
     [worst_inside $values setup] [worst_inside $values hold] \
+    [dict get $values setup_boundary_ps] [dict get $values hold_boundary_ps] \
     [dict get $values setup_worst_path] [dict get $values hold_worst_path] \
-    [dict get $values unconstrained_endpoints] [dict get $values unannotated_judged] \
+    [dict get $values unconstrained_endpoints] [dict get $values unclocked_register_pins] \
+    [dict get $values unannotated_judged] \
     $seconds $gigabytes]
 }
 puts $handle ""
-puts $handle "Slack in ps. tile_setup and tile_hold are the worst paths that start and end inside one tile."
-puts $handle "setup_at and hold_at say whether the worst path lies inside one unit or crosses a tile boundary."
+foreach values $table {
+  puts $handle [format "%-5s %-2s  clock at the tile pins: late arrival %s to %s ps, late less early at most %s ps" \
+    [dict get $values mode] [dict get $values corner] [dict get $values tile_clock_late_min_ps] \
+    [dict get $values tile_clock_late_max_ps] [dict get $values tile_clock_spread_ps]]
+}
+puts $handle ""
+puts $handle "Slack in ps. tile_setup and tile_hold are the worst paths that start and end inside one tile,"
+puts $handle "port_setup and port_hold the worst paths through a tile port."
+puts $handle "setup_worst and hold_worst give the units of the worst path (tile c0r0 to c3r1, top or port) and whether it crosses a boundary."
+puts $handle "unannotated counts the judged nets that no SPEF covers."
 set first [lindex $table 0]
 puts $handle "Top netlist [dict get $first top_netlist], top SPEF [dict get $first top_spef]."
 if {[dict get $first top_spef] eq "none"} {
