@@ -39,7 +39,7 @@ SCAN_TOP_MODE  := --set scan_en=1 --set test_mode=1 \
 # ===========================================================================
 
 # The pattern is as long as the longest chain unless SCAN_PATTERN names a
-# shorter one, which shortens the top's run of about an hour.
+# shorter one, which shortens the top's run of about 85 minutes.
 SCAN_PATTERN ?=
 
 # $(1) folder, $(2) level, $(3) prepare options, $(4) verdict command
@@ -58,7 +58,8 @@ endef
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-top-placed scan-shift-tile-negative
 
-# Wall-clock limits, about ten times the measured run
+# Wall-clock limits, well above the measured runs (2 minutes at the tile,
+# 85 minutes at the placed top)
 scan-shift-tile scan-shift-tile-negative: SCAN_TIMEOUT ?= 1800
 scan-shift-top scan-shift-top-placed:     SCAN_TIMEOUT ?= 14400
 
