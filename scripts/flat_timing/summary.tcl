@@ -122,10 +122,10 @@ proc worst_inside {values check} {
 }
 
 set handle [open $out/summary.txt.new w]
-set columns "%-5s %-6s %9s %11s %9s %11s %10s %9s %10s %9s %-20s %-20s %13s %9s %11s %7s %4s"
+set columns "%-5s %-6s %9s %11s %9s %11s %10s %9s %10s %9s %-20s %-20s %13s %9s %10s %11s %7s %4s"
 puts $handle [format $columns mode corner setup_wns setup_tns hold_wns hold_tns tile_setup tile_hold \
   port_setup port_hold \
-  setup_worst hold_worst unconstrained unclocked unannotated seconds GB]
+  setup_worst hold_worst unconstrained unclocked no_arrival unannotated seconds GB]
 foreach values $table {
   lassign [dict get $values resources] seconds - kilobytes
   set gigabytes [expr {[string is integer -strict $kilobytes] ? [format %.1f [expr {$kilobytes / 1048576.0}]] : "?"}]
@@ -137,6 +137,7 @@ foreach values $table {
     [dict get $values setup_boundary_ps] [dict get $values hold_boundary_ps] \
     [dict get $values setup_worst_path] [dict get $values hold_worst_path] \
     [dict get $values unconstrained_endpoints] [dict get $values unclocked_register_pins] \
+    [dict get $values registers_without_clock_arrival] \
     [dict get $values unannotated_judged] \
     $seconds $gigabytes]
 }
@@ -150,7 +151,7 @@ puts $handle ""
 puts $handle "Slack in ps. tile_setup and tile_hold are the worst paths that start and end inside one tile,"
 puts $handle "port_setup and port_hold the worst paths through a tile port."
 puts $handle "setup_worst and hold_worst give the units of the worst path (tile c0r0 to c3r1, top or port) and whether it crosses a boundary."
-puts $handle "unannotated counts the judged nets that no SPEF covers."
+puts $handle "no_arrival counts registers whose active clock edge arrives nowhere, unannotated the judged nets that no SPEF covers."
 set first [lindex $table 0]
 puts $handle "Top netlist [dict get $first top_netlist], top SPEF [dict get $first top_spef]."
 if {[dict get $first top_spef] eq "none"} {

@@ -1,0 +1,167 @@
+=============================
+Run record: flat timing
+=============================
+
+1. Method
+=========
+
+The top's netlist is linked with the tile's final netlist, so that every
+one of the eight instances ``g_column[c].g_row[r].u_tile`` is timed
+through its own cells. The tile's SPEF of each corner is read once for
+each instance (``read_spef -path``), and the top's SPEF, when it exists, is
+read for the top's own nets. Each mode is timed at each corner in its own
+OpenSTA session, with one corner loaded, because generated clock latencies
+mix corners when several are loaded. ``make flat-timing`` runs the four
+sessions, two at a time, and writes ``build/flat_timing/summary.txt``.
+
+The inputs of ``make flat-timing`` are given in the following table.
+
+=========================  =============================================  ========================================
+Variable                   Default                                        Use
+=========================  =============================================  ========================================
+``FLAT_TOP_NETLIST``       ``build/top/signoff/layout/final.v``           top netlist, tiles as instances
+``FLAT_TOP_PARASITICS``    ``build/top/signoff/parasitics``               ``SS.spef`` and ``FF.spef``, or ``none``
+``FLAT_TILE_NETLIST``      ``build/tile/signoff/layout/final.v``          tile netlist
+``FLAT_TILE_PARASITICS``   ``build/tile/signoff/parasitics``              ``SS.spef`` and ``FF.spef``
+``FLAT_UNANNOTATED_LIMIT`` 10                                             judged nets without parasitics
+``FLAT_SCAN_CASE``         ``flops``                                      ``port`` keeps the SDC's case in shift
+``FLAT_EXTRA_SDC``         empty                                          constraints read after the mode's SDC
+=========================  =============================================  ========================================
+
+The run fails on a missing input, a session that stops, a figure that does
+not parse, more judged unannotated nets than the limit, a register whose
+active clock edge arrives nowhere, and any negative setup or hold slack.
+Slack is read at both corners for both checks. ``make flat-timing-placed``
+runs the same check on the placed top, and ``make flat-timing-negative``
+shows the stop on a missing tile SPEF.
+
+2. Constraints
+==============
+
+The flat run reads the top's SDC of each mode (``constraints/top_func.sdc``
+or ``constraints/top_shift.sdc``) and sets ``clock_tree_built``, so every
+clock is propagated and each port budget counts from the register nearest
+the mean clock arrival. The tile's own SDC is not read. Its clock,
+uncertainty and derates are the same as the top's, and its port budgets are
+replaced by the real paths through the top. The tile has no generated clock
+of its own, only clock gates, which need no setting.
+
+The tile's SDC holds ``scan_en`` at its port. Flat, the top's case analysis
+on its own ``scan_en`` port reaches the tile's ``scan_en_buffer`` in all
+eight instances, and each session checks that value (0 in func, 1 in
+shift). The top's ``test_mode`` does not enter the tile.
+
+The flat run differs from the level runs in the following points.
+
+=========================================  ================================================
+Point                                      Flat run
+=========================================  ================================================
+tile port budgets (60% in, 65% out)        not used, real top paths instead
+tile clock pin                             driven by the top's clock net, not a BUFx4
+mean clock arrival of the port budgets     over the top's and the tiles' registers
+scan enable in mode shift                  held at 1 on every scan flop SE pin
+top SPEF                                   read again after the SDC, for its port loads
+=========================================  ================================================
+
+OpenSTA passes no rising clock edge through a clock gate whose SE input is
+held at 1. With the top's case analysis at the ``scan_en`` port, 38,788 of
+the 49,492 registers have no clock arrival in mode shift, so every path
+into or out of them goes untimed, and ``check_setup`` does not count them.
+The flat run therefore moves the case in shift from the port to the SE pins
+of the 49,461 scan flops and leaves the gates' SE pins free. The run with
+``FLAT_SCAN_CASE=port`` shows the fault::
+
+    FAIL shift-SS: 38788 registers without clock arrival
+    FLAT TIMING FAIL
+
+The scan flops' D inputs are still timed in shift, as in the tile's own
+reports of mode shift, because the kit's Liberty gives each D input an
+unconditional setup and hold check beside those under ``!SE``.
+
+3. Run on the placed top
+========================
+
+The top is not yet routed, so its placed database stood in
+(``3_place.odb`` of the top placement being rerun, written to
+``build/flat_timing/placed/top.v`` at 00:29, netlist sha256 ``33d1365a``).
+Well taps, which have no timing view, are left out of that netlist. The
+tile is the signed-off ``tile-final-4`` (``build/tile/signoff``). The
+command was ``make flat-timing-placed``, which failed, as it must on this
+input.
+
+The annotation was as follows. Every net inside a tile was annotated from
+the tile's SPEF, with no judged net left over. The top's SPEF was not read,
+so the top's wires are unannotated: 27,522 drivers have no parasitics and
+987 are partly annotated, all of them on top nets or on nets that cross a
+tile port. A further 1,896 drivers without parasitics are the clock tree's
+dummy loads inside the tiles, which drive no net.
+
+The figures of the run are given in the following table (slack in ps).
+
+=====  ======  =========  ==========  =========  ============  ==========  =========  =======  ======
+Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS      Tile setup  Tile hold  Time     Memory
+=====  ======  =========  ==========  =========  ============  ==========  =========  =======  ======
+func   SS      -1,052.0   -478,900    -1,635.0   -3,152,019    -83.4       -107.9     298 s    5.2 GB
+func   FF      -160.2     -450        -721.1     -1,266,092    +359.6      -47.1      286 s    4.9 GB
+shift  SS      +877.5     0           -1,635.0   -3,195,002    +9,027.7    -107.9     245 s    5.3 GB
+shift  FF      +869.5     0           -721.1     -1,280,566    +9,470.7    -47.1      230 s    5.0 GB
+=====  ======  =========  ==========  =========  ============  ==========  =========  =======  ======
+
+Time and memory are per session, with three sessions sharing the machine.
+The whole target took 7 to 11 minutes in the runs made. Every session found no unconstrained
+endpoint and no register without clock arrival.
+
+The top's misses come from its missing clock tree. The ``core_clk`` port
+drives 320 loads, and one clock gate drives 437 registers directly::
+
+    320  279.47 1008.81  476.78  476.78 ^ core_clk (in)
+    437  201.63 2833.10 1472.50 1949.27 ^ u_detector/u_data_gate/icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The worst setup path at SS (``u_detector/peak_q[21]`` to ``scan_out[3]``)
+leaves the top at a port, and the worst hold paths at both corners lie
+inside the top (``u_detector/valid_q[3]`` into the scan input of
+``record[32]`` at FF). Paths through a tile port are at worst -24.6 ps for
+setup and -1,428.2 ps for hold at SS, from a tile's ``res_peak[7]`` into the
+column's reduction and from tile 3's results into the detector's scan
+inputs. None of these figures says anything about the routed top.
+
+4. Tile paths against the tile's sign-off
+=========================================
+
+Each tile's worst internal path is the same in all eight instances. The
+comparison with the tile's own sign-off is given in the following table.
+
+===============================================  ==========  ==========  ==========
+Path                                             Alone       Flat        Apart
+===============================================  ==========  ==========  ==========
+worst setup, func SS (any path)                  +9.8 ps     -83.4 ps    93.2 ps
+``pair_peak[17]`` to ``cycle_peak[14]``, SS      +9.8 ps     +9.8 ps     0.0 ps
+worst hold, func FF (``lane_first`` to
+``product_first``)                               +10.4 ps    -47.1 ps    57.5 ps
+worst internal hold, shift FF                    +10.4 ps    -47.1 ps    57.5 ps
+===============================================  ==========  ==========  ==========
+
+A path whose launch and capture clocks part inside the tile, such as the
+reduction's peak compare, times exactly as in the tile's own run (measured
+by hand in a func SS session on the placed netlist of 23:38). The paths
+that lose slack flat run between the tile's two clock roots
+(``clkbuf_0_core_clk``, which feeds the clock gates, and
+``delaybuf_5_core_clk``, which feeds the ungated registers). Both roots hang
+on the top's unbuffered clock net, so their clocks part at the ``core_clk``
+port. OpenSTA removes no reconvergence pessimism at a clock source, so the
+spread between late and early arrival at the tile pin counts in full, 120.0
+ps at SS and 49.1 ps at FF. The rest, about 8 ps at FF, is the root
+buffers' delay spread at 410 to 480 ps input slew.
+Once the top's tree drives each tile pin through a buffer, the two clocks
+part at that buffer and the pessimism is removed. The flat hold against the
+tile's own margin (4 to 6 ps worse flat) can therefore only be judged on the
+routed top.
+
+5. Not run
+==========
+
+The routed top and its SPEF do not exist yet, so the check of record has
+not run, and no flat figure above stands for the engine. The top's SPEF
+path, its second reading after the SDC and the unannotated-net limit on top
+nets were not exercised. The corners SS and FF read the same tile SPEF,
+because the kit has one RC set. The typical corner was not timed.
