@@ -12,3 +12,19 @@ check-tile-floorplan: $(BUILD)/tile/place.odb
 check-top-floorplan: $(BUILD)/top/place.odb
 	CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_ODB=$(BUILD)/top/floorplan.odb CHECK_CONFIG=flow/top/config.mk $(CHECK_RUN)
 	CHECK_LEVEL=top CHECK_STAGE=place CHECK_ODB=$(BUILD)/top/place.odb CHECK_CONFIG=flow/top/config.mk $(CHECK_RUN)
+
+# Cells and banks in the cavities, clear of every tile's L. CHECK_STAGE
+# names the database; CHECK_BREAK=1 moves one cell onto a tile, and the
+# check must then fail.
+TOP_CHECK_ODB ?= $(BUILD)/top/place.odb
+.PHONY: check-top-cavities check-top-cavities-negative
+check-top-cavities:
+	CHECK_ODB=$(TOP_CHECK_ODB) openroad -no_init -threads 4 -exit scripts/check_cavities.tcl
+
+check-top-cavities-negative:
+	@if CHECK_ODB=$(TOP_CHECK_ODB) CHECK_BREAK=1 openroad -no_init -threads 4 -exit scripts/check_cavities.tcl \
+	    > $(BUILD)/check_cavities_negative.log 2>&1; then \
+	  echo "check_cavities passed a cell moved onto a tile"; exit 1; \
+	else \
+	  grep -h "check_cavities:\|FLW-0983" $(BUILD)/check_cavities_negative.log; echo "negative run failed as it must"; \
+	fi

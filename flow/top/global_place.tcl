@@ -18,12 +18,11 @@ buffer_ports
 # Cavity region
 # ===========================================================================
 
-# The detector and the result queue are held to the channel east of
-# column 3, at the result pins, within the rows that channel keeps; left free, the
-# detector's multipliers settle on the spine over the last arm and fill it.
-# The other units stay free: held to their 12 um channels, their own nets
-# overflowed M2 there five times over in a trial route. The placer
-# takes a region as its bounding box, so a region is one channel only.
+# The detector and the result queue are held to cavity 3 (the notches of
+# column 3, the spine between them and the channel east of them), at the
+# result pins. Left free, the detector's multipliers settle on the spine
+# over the last arm and fill it. The other units stay free, and timing
+# draws them to their cavities.
 set spine_centre [expr {[[[ord::get_db] findMaster acq_tile] getHeight] + 6 * $dbu}]
 
 set units {
@@ -65,9 +64,9 @@ proc port_column {block dbu buffer} {
 foreach column [dict keys $units] {
   set region [odb::dbRegion_create $block cavity_$column]
   $region setRegionType INCLUSIVE
-  set channel_x [expr {round((100 + 100 * $column) * $dbu)}]
-  odb::dbBox_create $region $channel_x [expr {$spine_centre - 100 * $dbu}] \
-    [expr {$channel_x + 12 * $dbu}] [expr {$spine_centre + 100 * $dbu}]
+  set cavity_x [expr {round((64 + 100 * $column) * $dbu)}]
+  odb::dbBox_create $region $cavity_x [expr {$spine_centre - 52 * $dbu}] \
+    [expr {$cavity_x + 48 * $dbu}] [expr {$spine_centre + 52 * $dbu}]
   set group($column) [odb::dbGroup_create $region cavity_$column]
 }
 
@@ -97,8 +96,8 @@ puts "global_place: cavity region members $members"
 # The placer reads a block as its box, so a bank standing in a tile's notch
 # is counted twice there. That area never leaves its overflow figure, which
 # then stalls above target until the placer diverges (GPL-0305). While it
-# runs, the tile is a cover cell: the placer skips it, and the rows it
-# removed make the same blockage, notch included, without the double count.
+# runs, the tile is a cover cell: the placer skips it, and the rows that
+# its L removed make the same blockage without the double count.
 # The class is restored right after global placement.
 set tile_master [[ord::get_db] findMaster acq_tile]
 $tile_master setType COVER

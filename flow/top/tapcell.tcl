@@ -60,11 +60,13 @@ proc remove_rows_under {block boxes min_width} {
 # Keep-out boxes
 # ===========================================================================
 
-# Tile boxes take no rows, so the top's cells stay out of the notches (the
-# tools read a block as its box). The spine keeps its rows over the arms:
-# the tiles' pins lie on its edges, and without rows there the placer
-# strands the cells that serve them deep inside a blockage the height of
-# the die. Each bank keeps 1.5 um clear for access to its pins.
+# Rows are cut by each tile's L, taken from its M1 obstructions, so the
+# notches keep their rows and form the cavities with the spine. The
+# obstructions stop about 1 um short of the tile's outer edges, which are
+# taken from the box instead. Each bank keeps 1.5 um clear for access to
+# its pins.
+source [file join [file dirname [info script]] tile_shape.tcl]
+
 set bank_halo [expr {round(1.5 * $dbu)}]
 set keep_out {}
 foreach inst [$block getInsts] {
@@ -77,11 +79,11 @@ foreach inst [$block getInsts] {
     lappend keep_out [list [expr {[$box xMin] - $bank_halo}] [expr {[$box yMin] - $bank_halo}] \
                            [expr {[$box xMax] + $bank_halo}] [expr {[$box yMax] + $bank_halo}]]
   } else {
-    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend keep_out {*}[tile_l_boxes $inst]
   }
 }
 
-# The channels east of columns 1 to 3 keep rows only within 100 um of the
+# The channels east of columns 1 to 3 keep rows only within 60 um of the
 # spine's centre. Their cells talk to other columns, and the only way east
 # or west is the spine: two cells at the same height in neighbouring
 # channels, which the placer sees as close, are joined over a tile, where
@@ -92,9 +94,30 @@ set spine_centre [expr {$tile_height + 6 * $dbu}]
 set die_top [[$block getDieArea] yMax]
 foreach column {1 2 3} {
   set channel_x [expr {round((100 + 100 * $column) * $dbu)}]
-  set reach [expr {round(100 * $dbu)}]
+  set reach [expr {round(60 * $dbu)}]
   lappend keep_out [list $channel_x 0 [expr {$channel_x + 12 * $dbu}] [expr {$spine_centre - $reach}]]
   lappend keep_out [list $channel_x [expr {$spine_centre + $reach}] [expr {$channel_x + 12 * $dbu}] $die_top]
+}
+
+# The spine over each arm keeps no rows. It is the only way east or west
+# there, and cells in it take the lower layers' tracks; the stages that
+# serve a tile's pins stand in the cavity or channel at the arm's ends.
+set arms 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acq_tile" || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set tile_top [[$inst getBBox] yMax]
+  foreach box [tile_l_boxes $inst] {
+    lassign $box x1 y1 x2 y2
+    if {$y2 == $tile_top && $x2 < [[$inst getBBox] xMax]} {
+      lappend keep_out [list $x1 $tile_top $x2 [expr {$tile_top + 12 * $dbu}]]
+      incr arms
+    }
+  }
+}
+if {$arms != 4} {
+  error "tapcell.tcl: found $arms arms on the spine, not 4"
 }
 
 remove_rows_under $block $keep_out [expr {round(2 * $dbu)}]
@@ -103,10 +126,8 @@ remove_rows_under $block $keep_out [expr {round(2 * $dbu)}]
 # Taps and end caps
 # ===========================================================================
 
-tapcell \
-  -distance 25 \
-  -tapcell_master $::env(TAP_CELL_NAME) \
-  -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 0 \
-  -halo_width_y 0 \
-  -row_min_width 2
+# The stock tapcell command cuts the rows again by every macro's box, which
+# would close the notches. Rows are cut above, and the caps and taps are
+# placed into them as they stand.
+place_endcaps -left_edge $::env(TAP_CELL_NAME) -right_edge $::env(TAP_CELL_NAME)
+place_tapcells -master $::env(TAP_CELL_NAME) -distance 25
