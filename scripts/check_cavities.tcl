@@ -20,6 +20,7 @@ set broken [expr {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK)}]
 # ===========================================================================
 
 set shapes {}
+set tile_boxes {}
 set tiles 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_tile"} {
@@ -29,6 +30,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 980 "Tile [$inst getName] is not placed."
   }
   lappend shapes {*}[tile_l_boxes $inst]
+  set box [$inst getBBox]
+  lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   incr tiles
 }
 if {$tiles != 8} {
@@ -75,13 +78,9 @@ foreach inst [$block getInsts] {
       puts "check_cavities: [$inst getName] ([$master getName]) touches a tile's L"
     }
   }
-  foreach tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne "acq_tile"} {
-      continue
-    }
-    set tile_box [$tile getBBox]
-    if {[$box xMin] < [$tile_box xMax] && [$box xMax] > [$tile_box xMin] &&
-        [$box yMin] < [$tile_box yMax] && [$box yMax] > [$tile_box yMin]} {
+  foreach tile_box $tile_boxes {
+    lassign $tile_box x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
       incr cavity_cells
       break
     }
