@@ -67,7 +67,7 @@ set_case_analysis 0 [top_ports scan_en]
 # does not infer from test_mode = 0 that this side is unselected, so it
 # would clock the ADC and AXI registers by core_clk as well; the arc is cut
 # at both muxes.
-set clock_muxes [get_cells -hierarchical *_clock_mux*u_mux]
+set clock_muxes [get_cells -hierarchical -filter "ref_name =~ AO22*" *_clock_mux/u_mux]
 if {[llength $clock_muxes] != 2} {
   error "top_func.sdc: found [llength $clock_muxes] test clock muxes, not 2"
 }

@@ -33,11 +33,16 @@ TOP_TILE_FILES = $(addprefix $(TOP_TILE_VIEWS)/,acq_tile.lef acq_tile_slow.lib a
 
 TOP_SYNTH_INPUTS     = rtl/acq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
                        $(TOP_TILE_FILES)
-TOP_FLOORPLAN_INPUTS = constraints/top_func.sdc /opt/signoff/sdc.tcl \
+TOP_FLOORPLAN_INPUTS = constraints/top_func.sdc /opt/signoff/sdc.tcl flow/top/tile_shape.tcl \
                        flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/macros.tcl \
                        flow/top/tapcell.tcl flow/top/pdn.tcl
 TOP_PLACE_INPUTS     = flow/top/global_place.tcl flow/top/global_place_post.tcl flow/top/scan_stitch.tcl \
-                       flow/top/resize.tcl flow/top/repair_setup.tcl
+                       flow/top/resize.tcl flow/top/repair_setup.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
+TOP_CLOCK_INPUTS     = constraints/top_func.sdc flow/tile/wire_rc.tcl flow/top/clock_prepare.tcl \
+                       flow/top/clock_tree.tcl flow/top/tile_cover.tcl
+TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.tcl flow/top/fill_prepare.tcl
+TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
+                       $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.gds
 
 top_section = awk -v want='$(1)' '/^\# =+ [A-Z]/ {section = $$NF} section == want || section == "Design"' flow/top/config.mk
 
@@ -56,14 +61,33 @@ $(TOP_BUILD)/place.hash: FORCE
 	@{ $(call top_section,Placement); sha256sum $(TOP_PLACE_INPUTS); openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: placement inputs changed"; fi
 
+$(TOP_BUILD)/cts.hash: FORCE
+	@mkdir -p $(@D)
+	@{ $(call top_section,Clock); sha256sum $(TOP_CLOCK_INPUTS); openroad -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: clock inputs changed"; fi
+
+$(TOP_BUILD)/grt.hash: FORCE
+	@mkdir -p $(@D)
+	@{ $(call top_section,Route); sha256sum $(TOP_ROUTE_INPUTS); openroad -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: route inputs changed"; fi
+
+$(TOP_BUILD)/final.hash: FORCE
+	@mkdir -p $(@D)
+	@{ $(call top_section,Finish); sha256sum $(TOP_FINISH_INPUTS); openroad -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: finish inputs changed"; fi
+
 # ===========================================================================
 # Stages
 # ===========================================================================
 
-.PHONY: top-synth top-floorplan top-place FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
 top-synth:     $(TOP_BUILD)/synth.odb $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place:     $(TOP_BUILD)/place.odb
+top-cts:       $(TOP_BUILD)/cts.odb
+top-grt:       $(TOP_BUILD)/grt.odb
+top-route:     $(TOP_BUILD)/route.odb
+top-final:     $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -83,6 +107,26 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash $(TOP_BUILD)/synth.odb
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash $(TOP_BUILD)/floorplan.odb
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# Global routing stops on overflow, and its hook stops on timing that is
+# not nearly met, so detailed routing starts only from a usable route.
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.odb
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# 6_final.odb and 6_final.gds are what sign-off reads, with the netlist
+# of synthesis.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.odb
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # ===========================================================================
 # Placed views

@@ -24,6 +24,7 @@ export SYNTH_HDL_FRONTEND = slang
 
 # Hardened tile views: LEF and one Liberty file per corner.
 TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/tile
+TOP_TILE_GDS   ?= $(TOP_ROOT)/build/tile/orfs/results/asap7/tile/base/6_final.gds
 TOP_BANK_LEF   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TOP_BANK_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -90,6 +91,54 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 export PRE_RESIZE_TCL  = $(TOP_DIR)/resize.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/repair_setup.tcl
 
-# Cells that global placement leaves over a tile's box lie up to about
+# Cells that global placement leaves over a tile's L lie up to about
 # 45 um from the nearest row (the limit is in micrometres).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+export PRE_DETAIL_PLACE_TCL  = $(TOP_DIR)/tile_cover.tcl
+
+# ========================================================== Clock
+
+# Every stage after placement estimates clock wires as M5, as the tile does.
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/tile/wire_rc.tcl
+
+export PRE_CTS_TCL          = $(TOP_DIR)/clock_prepare.tcl
+# The tree is built without the tiles' insertion from their Liberty views.
+# With it, the builder put a delay chain ahead of the register tree, and the
+# top's registers came about 400 ps after the tile pins at every derate of
+# that chain tried (top-cts-3 to top-cts-10). Without it, setup and hold
+# after repair are 435 and 925 ps better than at the last derate
+# (top-cts-11). CTS_ARGS replaces every tree setting, so all are given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -distance_between_buffers 40 -sink_clustering_size 20 \
+                  -sink_clustering_max_diameter 25 -no_insertion_delay
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(TOP_ROOT)/constraints/top_func.sdc
+export POST_CTS_TCL           = $(TOP_DIR)/clock_tree.tcl
+
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 15
+
+# ========================================================== Route
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
+export TOP_GRT_SETUP_MARGIN = 30
+export TOP_GRT_HOLD_MARGIN  = 20
+
+# Global routing stops on overflow. Its hook stops the flow when setup at
+# the slow corner or hold at the fast one is below these floors (ps).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
+export TOP_GRT_SETUP_FLOOR   = -20
+export TOP_GRT_HOLD_FLOOR    = 0
+
+export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_prepare.tcl
+
+# ========================================================== Finish
+
+# The routed tile goes into the top's GDS. The kit has no layout for the
+# banks, which stay empty cells there (the platform allows fakeram.*).
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+
+export PRE_FINAL_REPORT_TCL  = $(TOP_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -7,3 +7,11 @@
 # unbuffered net. It is freed for this stage, which also lets repair see the
 # shift paths at the functional period; the saved constraints keep it at 0.
 unset_case_analysis [get_ports scan_en]
+
+# The test clock muxes stay as drawn: a clone would split the ADC or AXI
+# clock between two drivers.
+set clock_muxes [get_cells -hierarchical *_clock_mux/u_mux]
+if {[llength $clock_muxes] != 2} {
+  error "resize.tcl: found [llength $clock_muxes] test clock muxes, not 2"
+}
+set_dont_touch $clock_muxes

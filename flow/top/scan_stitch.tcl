@@ -100,11 +100,95 @@ dict for {channel flops} $channels {
   lappend items [list $middle $order]
 }
 
-set sequence {}
+set located {}
 foreach item [lsort -integer -decreasing -index 0 $items] {
-  lappend sequence {*}[lindex $item 1]
+  lappend located {*}[lindex $item 1]
+}
+
+# ===========================================================================
+# Clock domains
+# ===========================================================================
+
+# A flop's domain is the net that its clock comes from, found back through
+# buffers, inverters and clock gates. The flops are taken domain by domain,
+# so that a run changes domain as seldom as possible, and the tiles' own
+# domain stands between the other two. Every step between domains then
+# involves the core clock, to which both others are constrained; the ADC
+# and AXI clocks are unrelated, and a step between them would be timed as
+# an unconstrained crossing.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
+
+set tile_domain ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acq_tile"} {
+    set tile_domain [clock_root [$inst findITerm core_clk]]
+    break
+  }
+}
+set domains [list $tile_domain]
+set by_domain [dict create]
+foreach flop $located {
+  set domain [clock_root [$flop findITerm CLK]]
+  if {$domain ni $domains} {
+    lappend domains $domain
+  }
+  dict lappend by_domain $domain $flop
+}
+set others [lrange $domains 1 end]
+if {[llength $others] > 2} {
+  error "scan_stitch.tcl: [llength $others] clock domains besides the tiles' own: $others"
+}
+set domains [list {*}[lrange $others 0 0] $tile_domain {*}[lrange $others 1 end]]
+set sequence {}
+foreach domain $domains {
+  if {[dict exists $by_domain $domain]} {
+    lappend sequence {*}[dict get $by_domain $domain]
+    puts "scan_stitch: [llength [dict get $by_domain $domain]] flops clocked from $domain"
+  }
 }
 set total [llength $sequence]
+if {$total != [llength $located]} {
+  error "scan_stitch.tcl: $total flops in domain order against [llength $located] found"
+}
+
+# Where a chain passes from one domain to another, a latch that is open
+# while the launching clock is low holds the bit for half a cycle, so the
+# step keeps its hold margin against any skew between the two trees.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
+proc lockup {block master chain count net launch_clock capture} {
+  set latch [odb::dbInst_create $block $master "scan_lockup_${chain}_$count"]
+  lassign [$capture getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $launch_clock
+  set output [odb::dbNet_create $block "scan_lockup_${chain}_${count}_q"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
 
 set tails [lsort -integer -index 2 [lsort -integer -index 0 $tails]]
 set run 0
@@ -127,7 +211,20 @@ foreach tail $tails {
   set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
   $tile_pin disconnect
   $tile_pin connect $previous
+  set launch_clock [[[$tile_pin getInst] findITerm core_clk] getNet]
+  set launch_domain $tile_domain
+  set count 0
   foreach flop $members {
+    set clock_pin [$flop findITerm CLK]
+    set domain [clock_root $clock_pin]
+    if {$domain ne $launch_domain} {
+      set previous [lockup $block $lockup_master $chain $count $previous $launch_clock $flop]
+      puts "scan_stitch: chain $chain passes from $launch_domain to $domain through a lockup latch"
+      incr count
+      incr lockups
+    }
+    set launch_clock [$clock_pin getNet]
+    set launch_domain $domain
     [$flop findITerm SI] connect $previous
     set output [$flop findITerm QN]
     set previous [$output getNet]
@@ -147,3 +244,4 @@ foreach tail $tails {
   puts "scan_stitch: chain $chain takes [llength $members] top flops after [[$tile_pin getInst] getName]"
   incr run
 }
+puts "scan_stitch: $lockups lockup latches"
