@@ -1,0 +1,58 @@
+# ===========================================================================
+# handoff.tcl : the top's abstract and timing view of one corner
+# ===========================================================================
+
+# One corner a session, because with several loaded the fast view takes the
+# slow clock-to-output.
+set corner  $::env(HANDOFF_CORNER)
+set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach flavor {LVT RVT SLVT} {
+  dict for {group release} $releases {
+    read_liberty $library/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
+  }
+}
+read_liberty $library/fakeram_256x64.lib
+read_liberty $::env(HANDOFF_TILE_LIB)
+
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+
+# As for the tile, the view must not carry the port driver that the SDC
+# assumes, so a copy without it is read.
+set handle [open constraints/top_func.sdc]
+set sdc_lines [split [read $handle] "\n"]
+close $handle
+set view_sdc $::env(HANDOFF_DIR)/acq_top_view_$corner.sdc
+set handle [open $view_sdc w]
+set dropped 0
+foreach line $sdc_lines {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  puts $handle $line
+}
+close $handle
+if {$dropped == 0} {
+  utl::error FLW 975 "No set_driving_cell found in the top SDC; the view copy would be unchanged."
+}
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_input_transition 0 [all_inputs]
+set_propagated_clock [all_clocks]
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+set name [string map {SS slow FF fast TT typical} $corner]
+write_timing_model -library_name acq_top_$corner $::env(HANDOFF_DIR)/acq_top_$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/acq_top.lef
+}

@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------------
+# signoff.mk : every level to GDS, the sign-off runs and the own checks
+# ---------------------------------------------------------------------------
+
+TILE_SIGNOFF_OUT := $(BUILD)/tile/signoff
+TOP_SIGNOFF_OUT  := $(BUILD)/top/signoff
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks views
+
+# The tile's run must pass before the top's, which reads its report.
+signoff: signoff-tile signoff-top signoff-checks
+
+signoff-tile:
+	$(MAKE) --no-print-directory tile-final
+	signoff run signoff/tile.toml --out $(TILE_SIGNOFF_OUT)
+
+signoff-top: signoff-tile
+	$(MAKE) --no-print-directory tile-abstract
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/top.toml --out $(TOP_SIGNOFF_OUT)
+
+# Own checks on the signed-off layouts. Each fails on a miss, a missing
+# input or an unparsed figure; -k lets every one report.
+SIGNOFF_CHECKS = scan-shift-tile scan-shift-top flat-timing \
+                 clock-report-tile clock-report-top final-checks-tile final-checks-top \
+                 ir-map-tile ir-map-top check-top-cavities
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k TOP_CHECK_ODB=$(BUILD)/top/orfs/results/asap7/top/base/6_final.odb \
+	  $(SIGNOFF_CHECKS)
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+VIEWS := $(BUILD)/views
+TILE_FINAL := $(BUILD)/tile/orfs/results/asap7/tile/base
+TOP_FINAL  := $(BUILD)/top/orfs/results/asap7/top/base
+
+views: $(TILE_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json
+	@mkdir -p $(VIEWS)/tile $(VIEWS)/top
+	cp $(TILE_FINAL)/6_final.gds $(VIEWS)/tile/acq_tile.gds
+	cp $(TILE_SIGNOFF_OUT)/layout/final.v $(VIEWS)/tile/acq_tile.v
+	cp $(BUILD)/tile/acq_tile.lef $(BUILD)/tile/acq_tile_slow.lib $(BUILD)/tile/acq_tile_fast.lib \
+	  $(BUILD)/tile/acq_tile_typical.lib $(VIEWS)/tile/
+	for corner in SS FF TT; do cp $(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/tile/acq_tile_$$corner.spef; done
+	cp constraints/tile.sdc $(VIEWS)/tile/acq_tile.sdc
+	cp $(TOP_FINAL)/6_final.gds $(VIEWS)/top/acq_top.gds
+	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(VIEWS)/top/acq_top.v
+	for corner in SS FF TT; do cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/top/acq_top_$$corner.spef; done
+	cp constraints/top_func.sdc constraints/top_shift.sdc $(VIEWS)/top/
+	for corner in SS FF TT; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(TOP_FINAL)/6_final.odb \
+	  HANDOFF_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  HANDOFF_TILE_LIB=$(BUILD)/tile/acq_tile_$$(echo $$corner | sed 's/SS/slow/;s/FF/fast/;s/TT/typical/').lib \
+	  HANDOFF_DIR=$(VIEWS)/top openroad -no_init -threads 4 -exit flow/top/handoff.tcl \
+	    > $(VIEWS)/top/handoff_$$corner.log 2>&1 || { tail -20 $(VIEWS)/top/handoff_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(VIEWS)/tile $(VIEWS)/top
