@@ -40,3 +40,14 @@ tile-final-4,tile,c2474ac,final,9.8,0.0,5.1,0,0,6143.8,"no slew or load violator
 tile-signoff-1,tile,f52445e,sign-off,15.7,0.0,4.3,0,0,6019.8,"signoff run on tile-final-2: FAIL on electrical (28 pins over the 320 ps slew limit at FF), gatesim (top's writer assertion from the all-ones start) and record (no recorded row); IR 0.295%; 17.7 mW on the virus"
 tile-signoff-2,tile,313eb63,sign-off,3.5,0.0,2.3,0,0,6021.5,"signoff run --record on tile-final-3: electrical passes; FAIL only on the stale tile:gatesim:* row after the top's fix; IR 0.294%"
 tile-signoff-4,tile,c2474ac,sign-off,9.8,0.0,6.7,0,0,6143.9,"signoff run --record on tile-final-4: SIGNOFF PASS, 26 passed; worst hold hyp_active[5] at FF; IR 0.295%; 17.7 mW on the virus; skew 45 ps, port skew 11 ps"
+top-place-14,top,058cae2,detailed placement,,,,67478,,,"edits before 058cae2: rows cut by the tile L, but the stock tapcell command cut them again by the tile boxes, so the cavities stayed empty; trial route 67,478 overflow"
+top-place-15,top,058cae2,detailed placement,,,,9427,,,"edits before 058cae2: caps and taps placed into the L-cut rows, cells in the cavities; spine rows over the arms kept; trial route 9,427 overflow (M2 4,130)"
+top-place-16,top,058cae2,detailed placement,,,,11789,,,"spine over the arms without rows; trial route 11,789 overflow: 6,336 over tiles, 3,687 cavities and channels, 1,094 spine beside banks, 558 spine over arms"
+top-place-17,top,af410bf,detailed placement,-271.5,-2496.5,,,,,"scan runs by clock domain with 5 lockup latches, test clock muxes dont_touch; legalization moved cells up to 38.7 um, +23% wirelength; ideal clocks"
+top-cts-1,top,af410bf,clock tree,,,,,,,"edits before af410bf: failed in the hook, no register leaf found for the banks (register test by master class)"
+top-cts-3,top,af410bf,clock tree,-493.6,-37887.7,-503.5,,,,"edits before af410bf: tree with the tiles' insertion: 11-buffer delay chain ahead of the register tree, top registers about 400 ps after the tile pins; 5,481 hold buffers; scan steps ADC to AXI"
+top-cts-4,top,af410bf,clock tree,-488.0,-16968.4,-890.8,,,,"edits before af410bf: delay chain derated 0.7, lockup latches; worst hold a lockup from adc_clk to an axi_clk scan input (unrelated clocks)"
+top-cts-7,top,af410bf,clock tree,,,,,,,"edits before af410bf: SDC stopped on three test clock muxes; the tree builder had cloned the ADC mux and put 18 and 21 delay buffers on the muxes' core_clk inputs"
+top-cts-10,top,af410bf,clock tree,-670.2,-305796.2,-1279.2,,,,"edits before af410bf: derate 0.4, mux test inputs off the tree, clone merged, domains ordered ADC-core-AXI; gated registers 440 ps after tile pins, clock gate enables -586 ps"
+top-cts-11,top,af410bf,clock tree,-234.7,-62981.9,-352.4,,,,"tree without the tiles' insertion; 611 hold buffers; misses in the AXI domain (setup -234.7, hold -233.1), scan_out ports -243.5, core -121.8; not routed (runs/top/clock.rst)"
+top-early-cts-11,top,af410bf,clock tree,,,,14577,,,"signoff run signoff/top.toml --early build/top/cts.odb: lock, placement (taps), constrained, exceptions and sdc pass in modes func and shift (SIGNOFF PARTIAL); trial global route of the same database 14,577 overflow"

@@ -225,3 +225,50 @@ Arm     M2      M4      M6
 3       140     142     97
 tracks  333     250     187
 ======  ======  ======  ======
+
+5. Placement in the cavities
+============================
+
+The plan puts the top's logic in the cavities, which the earlier runs left
+empty because the tools read a tile as its box. Three changes open them:
+
+* Rows are cut by each tile's L, taken from the abstract's M1
+  obstructions, so the notches keep their rows. The stock ``tapcell``
+  command cuts rows by every macro's box again, so caps and taps are placed
+  into the rows as they stand (``place_endcaps``, ``place_tapcells``).
+* The legalizer reads the tile as a cover cell while it runs, and as a
+  block for every other step (``flow/top/tile_cover.tcl``).
+* The spine over each arm keeps no rows from ``top-place-16`` on, so that
+  it carries nets only.
+
+Sign-off reads the tile as its box too, so its placement and macro checks
+report the cavity cells and the banks as overlaps. Both items are listed
+in ``signoff/pending`` with reasons starting 'tool:', and
+``make check-top-cavities`` stands in. It passes on the placed top (33,941
+instances, 13,826 of them inside a tile's box, none on an L, no placement
+violation), and fails with a cell moved onto a tile.
+
+The figures are given in the following table, from the flow's report
+after detailed placement (slow corner, ideal clocks) and the trial global
+route of ``make top-views`` (three congestion iterations).
+
+==============  ========  ========  ===========================================
+Run             WNS ps    overflow  outcome
+==============  ========  ========  ===========================================
+top-place-13    -56.2     6,207     tiles read as boxes (before)
+top-place-14              67,478    ``tapcell`` cut the notch rows again
+top-place-15              9,427     cells in the cavities, spine rows kept
+top-place-16              11,789    spine over the arms without rows
+top-place-17    -271.5              lockup latches in the scan runs
+==============  ========  ========  ===========================================
+
+The trial route of ``top-place-16`` leaves its overflow in four places:
+6,336 units over the tiles (nets joined straight across a tile, where the
+top has no horizontal layer), 3,687 in the cavities and channels, 1,094 in
+the spine beside the banks and 558 in the spine over the arms. The spine
+over the arms is therefore still not clear of overflow, and the cavities
+did not lower the total. Legalization moved cells by up to 38.7 um and
+lengthened the wires by 23% in ``top-place-17``, whose setup after
+legalization is 215 ps worse than ``top-place-13``. That run was not
+analysed further, because the clock tree (runs/top/clock.rst) decides the
+top's timing first.

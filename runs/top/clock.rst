@@ -1,0 +1,94 @@
+==============================
+Top run record: clock tree
+==============================
+
+1. Result
+=========
+
+The top's clock tree is built on the placed top (``top-place-17``) by
+``make top-cts``, with timing repaired at both corners after the SDC is read
+again on the built tree. It has not converged. The best run
+(``top-cts-11``) leaves setup at -234.7 ps (TNS -62,982 ps) at the slow
+corner and hold at -352.4 ps at the fast corner after 611 hold buffers, so
+the top was not taken to global or detailed routing. The misses are the AXI
+domain (setup and hold) and the scan outputs, with the core domain at
+-121.8 ps.
+
+2. Banks, test clock muxes and scan runs
+========================================
+
+Three structures of the top needed handling before the tree could be
+judged:
+
+* The banks' clock pins leave the net before the tree and join the leaf
+  net of the register tree nearest to each bank afterwards (34.5 to
+  63.5 um from its driver).
+* The test clock muxes carry ``core_clk`` on their B side. The tree
+  builder took the ADC and AXI registers behind them as ``core_clk`` sinks
+  and put 18 and 21 delay buffers on those inputs (``top-cts-7``). The B
+  pins now leave the net for the tree and rejoin the register root after
+  it. The builder also cloned the ADC mux, as it clones a clock gate, which
+  left the clone's test input open and broke the SDC's count of muxes
+  (``top-cts-5`` to ``top-cts-9``). The clone's loads return to the mux.
+* The scan runs crossed clock domains by location. A step from the ADC to
+  the AXI domain was timed as a crossing between unrelated clocks and held
+  hold at -890.8 ps (``top-cts-4``). The runs now take the flops domain by
+  domain with the core between the other two, and a lockup latch (DLLx1)
+  stands at each of the five steps between domains.
+
+3. Insertion of the tiles
+=========================
+
+The tree builder delays the top's register tree by the tiles' insertion,
+which it reads from the tile's Liberty view (199 to 257 ps at SS). It did
+so with a chain of delay buffers ahead of the register tree, while the
+clock gates stayed on the tiles' branch. The gated registers then came
+about 400 to 440 ps after the tile pins, 150 to 190 ps more than the tiles'
+own mean insertion of 255 ps, and the enable paths into the clock gates,
+which are clocked at the tile pins' time, missed by up to 586 ps. A
+derated chain did not change the skew between the top's registers and the
+tile pins. The runs are given in the following table (slow corner setup,
+fast corner hold, after repair).
+
+============  ================  ========  ========  ==========  ======================
+Run           tree setting      WNS ps    hold ps   hold bufs   core skew (tile pin)
+============  ================  ========  ========  ==========  ======================
+top-cts-3     insertion, 1.0    -493.6    -503.5    5,481       407 ps
+top-cts-4     insertion, 0.7    -488.0    -890.8    4,011       414 ps
+top-cts-10    insertion, 0.4    -670.2    -1,279.2  4,151       442 ps
+top-cts-11    no insertion      -234.7    -352.4    611         395 ps (registers)
+============  ================  ========  ========  ==========  ======================
+
+``top-cts-11`` builds the tree without the tiles' insertion, which leaves
+the tile pins balanced with the clock gates. Its worst ends are::
+
+    u_axi_regs/s_axi_rdata[15]$_DFFE_PP_/D          -234.66 (setup, axi_clk)
+    scan_out[14] (output)                           -243.46 (setup, port)
+    u_window_reader/applied_q$_SDFFE_PN0P_/D        -121.75 (setup, core_clk)
+    u_axi_regs/apply_pending$_SDFFE_PN0P_/D         -233.05 (hold, axi_clk)
+
+4. Cause and next steps
+=======================
+
+The top's clock gates drive branches of 28 to 437 registers whose cells
+are spread along the channels (the code generator's 254 registers over
+97 um of the AXI channel, the window reader's dwell registers over 110 um
+of the spine). The builder balances gated against free branches only
+coarsely, and the AXI domain adds the divider and the mux ahead of its own
+gated and free branches, whose setup skew reads 193 ps. The next steps are to hold each
+gated unit's registers near its clock gate in placement, to balance the
+gated and free branches by hand after the tree (the tile pins after them by
+the tiles' insertion), and to rebuild the AXI tree from the divider as one
+balanced tree.
+
+The early sign-off run on the same database (``signoff run signoff/top.toml
+--early build/top/cts.odb``) passes its lock, tap, constrained, exceptions
+and SDC checks in both modes, with ideal clocks and no parasitics. A trial
+global route of it (three congestion iterations) overflows 14,577 units.
+
+5. Not checked
+==============
+
+No global or detailed route, extraction, power or IR analysis and no whole
+sign-off run was made on the top. The figures above are estimates from
+placement parasitics. Mode shift was not timed after the tree.
