@@ -103,6 +103,13 @@ It contains the following cells:
 * The output driver of ``s_axi_aclk``, which forwards the divided clock from
   the root of the AXI tree to the south edge.
 
+The top's scan runs take their flops domain by domain, with the core domain
+between the ADC and AXI domains, and a lockup latch that is open while the
+launching clock is low stands at each step between domains. The banks'
+clock pins are hung on the register tree next to each bank after the tree
+is built, and so are the test inputs of the clock muxes, so that the tree
+builder treats neither as a sink of its own.
+
 The AXI ports are timed against the forwarded clock at its pin, and the port
 budgets count from the mean clock arrival at the registers. An input then
 has 1.7778 - 0.8 - 0.027 = 0.95 ns inside the engine, and an output has the
@@ -594,6 +601,14 @@ synthesis of the top's own logic gave about 22,000 cells, 2,933 um^2 and
 3,479 flops, against the 14,000 cells of the plan. With scan flops it takes
 about 3,190 um^2, or 19% of the rest of the cavities. The channels beside
 the taller tiles add room outside the cavities.
+
+The tools read a tile as its bounding box, which would leave the cavities
+empty. The top's rows are therefore cut by each tile's L, taken from the
+abstract's M1 obstructions, and the legalizer reads the tile as a cover cell
+while it runs. The spine over each arm has no rows, so that it carries only
+nets. Sign-off also reads the tile as its box and reports the banks and the
+cavity cells as overlaps, so the project's own cavity check reads each tile
+as its L instead (``make check-top-cavities``).
 
 A broadcast stage sits at the west end of the column that it feeds, which for
 columns 1 to 3 is the east side of the previous cavity. Column 0 is fed back

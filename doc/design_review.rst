@@ -160,7 +160,8 @@ interface specification. The findings are listed in the following table.
 2. Changes after the reviews
 ============================
 
-The first synthesis and the first layouts changed the plan in three places.
+The first synthesis and the first layouts changed the plan or found open
+cases in five places.
 These changes have not yet had a review of their own, and the table below
 lists each as found by a run, with its state. They are open until such a
 review has worked cases through them.
@@ -191,10 +192,34 @@ review has worked cases through them.
        detector in cavity 3. Nets that leave the spine cross the tiles,
        where the top has no horizontal layer.
      - high
-     - Open. Candidates are to carry the dwell's threshold and time with the
-       broadcast stages or to start the detector's copy at the pass start,
-       and to resolve the totals before they enter the spine.
-     - run ``top-place-11`` (trial global route, 6,929 overflow)
+     - Open. The cavities now hold the top's cells (rows cut by each
+       tile's L, no rows in the spine over the arms), which did not lower
+       the trial route's overflow (11,789 units, 6,336 of them over the
+       tiles). Candidates remain to carry the dwell's threshold and time
+       with the broadcast stages, to resolve the totals before they enter
+       the spine, and to keep each unit's cells near the spine.
+     - runs ``top-place-11``, ``top-place-16`` (trial global route)
+   * - C4
+     - The top's clock tree leaves setup at -234.7 ps and hold at
+       -352.4 ps after repair. Gated branches arrive up to 400 ps after
+       free ones and after the tile pins, and the AXI domain's gated and
+       free branches differ by 193 ps of setup skew.
+     - high
+     - Open. Built with the tiles' insertion, the tree put a delay chain
+       ahead of the register tree and missed by up to 670 ps. Next are
+       placement of each gated unit near its clock gate, hand balancing of
+       the gated and free branches after the tree, and one balanced AXI
+       tree from the divider.
+     - runs ``top-cts-3`` to ``top-cts-11`` (runs/top/clock.rst)
+   * - C5
+     - Sign-off reads a tile as its LEF box, so the window banks and the
+       cells in the cavities count as overlaps in its macro and placement
+       checks.
+     - medium
+     - None in the design, which places them as planned. Both items are
+       listed as tool items, and the project's cavity check, which reads
+       each tile as its L, stands in.
+     - ``make check-top-cavities`` and its negative run
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.
