@@ -18,43 +18,78 @@ The routed correlator tile, 88 x 144 um, with the notch at its spine corner (run
 The design is **not signed off**. The RTL, the reference model and the
 self-checking testbench are complete, and the function checks of the
 `signoff` command (lock, design, bench, mutants) pass at both levels. The
-tile is routed to GDS, and its own whole run, `signoff run
-signoff/tile.toml`, gives SIGNOFF PASS (26 checks passed, run
-`tile-signoff-4`); the project's own scan-shift and flat-timing scripts have
-not yet run on it. The top is placed
-on the routed tile's views, 56 ps short with ideal clocks, and its trial
-global route still overflows. The full `signoff` runs, IR drop under the virus, the tile ECO
-and the top's routing are open. The figures below come from commits
-3245734 (tile), a39130c (top), and the runs named in the last column (runs/runs.csv and the
-records beside it).
+tile is routed to GDS, and its whole run, `signoff run signoff/tile.toml`,
+gives SIGNOFF PASS (run `tile-signoff-4`). The project's own scan-shift
+simulation, clock report, Vt and utilization checks and drop maps pass on
+the routed tile.
+
+The top is placed with its logic in the cavities and has a clock tree, but
+the tree has not converged: setup misses by 234.7 ps and hold by 352.4 ps
+after repair (runs/top/clock.rst). The top has therefore not been routed,
+and its whole sign-off run, its IR drop, flat timing on a routed top and
+the top's scan-shift simulation are open. Its early sign-off run on the
+tree (constraints, exceptions, taps) passes. The figures below come from
+commits 3245734 (tile) and af410bf (top), and the runs named in the last
+column (runs/runs.csv and the records beside it).
+
+<img src="runs/top/place.png" alt="Placed top" width="360">
+
+The placed top, 412 x 300 um, with eight tiles around the spine and the
+window banks in the cavities (run `top-place-16`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top placed -56.2 ps on the routed tile's views with ideal clocks (open, see runs/top/place.rst) | tile-signoff-4, top-place-13 |
-| Hold at FF | met | tile signed off +6.7 ps; top not yet after a clock tree | tile-signoff-4 |
-| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; timed at placement | top-place-11 |
-| ADC clock | 499.2 MHz, asynchronous | bounded crossings; early sign-off of both modes passes | lead early run |
-| Scan shift | 100 MHz | mode `shift` constrained; not yet timed after layout | |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` check of the early runs passes | |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; early `sdc` passes | |
-| Modes | func and shift, full scan, clock gating | tile 8 chains of 718 and 719 flops, 26 clock gates; top 16 chains | tile-place-3, top-place-11 |
-| SLVT share | at most 35% per level | tile 19.1% routed; top 29.3% placed | tile-final-4, top-place-11 |
-| Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% (open); routed on M1 to M6 | scripts/check_floorplan.tcl |
-| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals to M7, M8 and M9 grid; trial route overflow 6,207 (open) | top-place-13 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% static drop on the virus, against its 0.5% share; top not measured | tile-signoff-4 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -234.7 ps after its tree (open), core domain -121.8 ps | tile-signoff-4, top-cts-11 |
+| Hold at FF | met | tile signed off +6.7 ps; top -352.4 ps after its tree (open) | tile-signoff-4, top-cts-11 |
+| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; worst top misses after the tree lie in this domain | top-cts-11 |
+| ADC clock | 499.2 MHz, asynchronous | bounded crossings; early sign-off of both modes passes on the tree | top-early-cts-11 |
+| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops shift through the final netlist in simulation; top 16 chains with 5 lockup latches, not simulated | scan-shift-tile, top-place-17 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` check of the early runs passes | top-early-cts-11 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; early `sdc` passes | top-early-cts-11 |
+| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area) in the final netlist; top 29.3% placed | final-checks-tile, top-place-11 |
+| Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
+| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals to M7, M8 and M9 grid; trial route overflow 11,789 (open) | top-place-16 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top not measured | tile-signoff-4, ir-map-tile |
+| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top gated branches up to 400 ps after free ones (open) | clock-report-tile, top-cts-11 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
-| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 41,278 placed cells (46,180 synthesized); top about 25,500 | tile-place-3, top-place-11 |
+| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top about 26,000 placed | tile-final-4, top-place-17 |
 
-Open items stand in `signoff/pending` and in the run records. The known
-weaknesses of the testbench are the mutants that survive it: at the top a
-clock gate forced open (power only), a FIFO pointer synchronizer bit that
-matters only at an occupancy the core never reaches, column 3's gate-open
-flag, a tile that reports at every symbol end and a column merge stuck on;
-in the tile a result bit that the column reads one cycle after it settles,
-a code stage whose inversion leaves every square unchanged, and a mask bit
-that only hypothesis counts other than 60 and 64 would show. `DROP_COUNT`
-saturation is not simulated, because it needs 65,535 drops.
+### Open items and known weaknesses
+
+Open items stand in `signoff/pending`, in review table rows C1 to C5
+(doc/design_review.rst) and in the run records. Two rows of
+`signoff/pending` are tool items. The `signoff` command reads a tile as its
+LEF box, and the kit's technology LEF has no layer for an L-shaped
+abstract, so the window banks and the cells in the cavities count as
+overlaps in its `macros` and `placement` checks. The project's own
+`make check-top-cavities`, which reads each tile as its L and runs the same
+placement check, stands in for both. It passes on the placed top and fails
+on a cell moved onto a tile.
+
+The known weaknesses of the testbench are the mutants that survive it: at
+the top a clock gate forced open (power only), a FIFO pointer synchronizer
+bit that matters only at an occupancy the core never reaches, column 3's
+gate-open flag, a tile that reports at every symbol end and a column merge
+stuck on; in the tile a result bit that the column reads one cycle after it
+settles, a code stage whose inversion leaves every square unchanged, and a
+mask bit that only hypothesis counts other than 60 and 64 would show.
+`DROP_COUNT` saturation is not simulated, because it needs 65,535 drops.
+
+In mode shift, OpenSTA passes no clock edge through a clock gate whose `SE`
+is held at 1, so a session that reads the shift SDC as written leaves the
+gated registers unclocked. The project's clock report and flat timing hold
+the scan flops' `SE` pins instead; the constraints themselves are
+unchanged. Flat timing has run only on the placed top without a tree or top
+parasitics (runs/flat_timing.rst).
+
+### RTL freeze
+
+The RTL is frozen at commit d58b6b6 (`rtl/` and `sim/` unchanged since).
+Every later RTL change names the report, review finding or failing test
+that calls for it. The die outline stays 412 x 300 um (123,600 um2): the
+tile box of 88 x 144 um is set by the bump grid, and the 56% starting
+utilization of the L would take a notch of 36 x 61 um in it (review row C1).
 
 ## Layout of the repository
 
@@ -84,12 +119,22 @@ the work folder and is not committed.
 |---|---|
 | `make test` | all testbench runs in Verilator and the X check in Icarus |
 | `make cases` | checks the model and regenerates `tests/cases/` |
-| `make tile-place` | tile from RTL to detailed placement, with the flow's own checks |
-| `make top-place` | top from RTL to detailed placement |
+| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow by stage, each redone when its inputs' content changes |
+| `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
+| `make top-place`, `top-cts` | top flow to the clock tree (`top-grt`, `top-route`, `top-final` exist and have not run) |
+| `make signoff` | every level to GDS, both `signoff` runs and the own checks below (not yet run through) |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `signoff run signoff/top.toml --only lock,design,bench,mutants` | the function checks of the engine |
 | `signoff run signoff/tile.toml --early build/tile/place.odb` | constraints and taps of the placed tile |
-| `make tile-abstract` | the tile's L-shaped abstract and its timing view at each corner, for the top |
-| `make check-tile-floorplan` | the tile's floorplan and scan targets (`scripts/check_floorplan.tcl`) |
+| `make check-tile-floorplan` | the tile's floorplan and scan targets |
+| `make check-top-cavities` | top cells and banks clear of every tile's L, legal with the tiles read as their L |
+| `make scan-shift-tile`, `scan-shift-top` | scan shift simulation through every chain of the final netlist |
+| `make flat-timing` | flat timing of the top with every tile by instance, modes func and shift, SS and FF |
+| `make clock-report-tile`, `clock-report-top` | insertion delay, skew and clock slew per corner and mode |
+| `make final-checks-tile`, `final-checks-top` | SLVT share and utilization of the L on the final netlist |
+| `make ir-map-tile`, `ir-map-top` | drop maps under the virus and the IR split between the levels |
 
-`make test` is the test command of the project, and `.ci/run` runs it with
-the checks above on every landing.
+Each own check has a `-negative` target (or option) that must fail on a bad
+input. `make test` is the test command of the project, and `.ci/run` runs it
+with the function checks, the tile's placement and early sign-off on every
+landing.
