@@ -102,11 +102,16 @@ tile's chain file. Chain j (0 to 7) threads tile chain j of the row
 and each then takes 216 or 217 of the top's 3,469 scan flops before its
 port.
 
-The trace matched that composition for all 16 chains, and the simulation
-passed, with all 227 clock gates (26 in each tile, 19 in the top) open. The
-run took 85 minutes of 9,375 cycles at about 1.8 cycles per second and
-1.7 GB. It was started by hand with the same prepare, compile and check
-steps as the target. The chain results are given in the following table.
+The trace matched that composition for all 16 chains, and the target
+passed, with all 227 clock gates (26 in each tile, 19 in the top) open::
+
+    scan_shift top: 16 of 16 chains pass, 227 clock gates, PASS
+    top: run time 5474 s
+
+The 9,375 cycles took 91 minutes at about 1.7 cycles per second and 1.7 GB,
+on a machine shared with other simulations. An earlier run of the same steps
+by hand gave the same result in 85 minutes. The chain results are given in
+the following table.
 
 ============  ========  =====  ======
 Chains        Expected  Seen   Result
