@@ -20,7 +20,7 @@ SCAN_TOP_NETLIST      ?= $(firstword $(wildcard $(BUILD)/top/signoff/layout/fina
 SCAN_TOP_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
 SCAN_TOP_TILE_CHAINS  ?= $(SCAN_TILE_CHAINS)
 SCAN_TOP_STITCH_LOG   ?= $(BUILD)/top/orfs/logs/asap7/top/base/3_3_place_gp.log
-SCAN_TOP_PLACED       := $(BUILD)/top/orfs/results/asap7/top/base/3_place.odb
+SCAN_TOP_PLACED       ?= $(BUILD)/top/orfs/results/asap7/top/base/3_place.odb
 
 # ===========================================================================
 # Shift mode
@@ -75,14 +75,16 @@ scan-shift-top:
 	$(call scan_shift_run,$(SCAN_BUILD)/top,top,--netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_BUILD)/top/scan_chains.txt \
 	  --block $(SCAN_TOP_TILE_NETLIST) --block-chains $(SCAN_TOP_TILE_CHAINS) $(SCAN_TOP_MODE))
 
-# Placed top, until its final netlist exists
+# Placed top, until its final netlist exists. SCAN_TOP_PLACED can name a
+# later stage's database, such as 4_cts.odb.
+SCAN_PLACED_NETLIST = $(SCAN_BUILD)/top_place/$(notdir $(basename $(SCAN_TOP_PLACED))).v
 scan-shift-top-placed:
 	@mkdir -p $(SCAN_BUILD)/top_place
-	echo "read_db $(abspath $(SCAN_TOP_PLACED)); write_verilog $(abspath $(SCAN_BUILD))/top_place/3_place.v" \
+	echo "read_db $(abspath $(SCAN_TOP_PLACED)); write_verilog $(abspath $(SCAN_PLACED_NETLIST))" \
 	  > $(SCAN_BUILD)/top_place/write.tcl
 	openroad -no_init -threads 4 -exit $(SCAN_BUILD)/top_place/write.tcl > $(SCAN_BUILD)/top_place/write.log
 	$(MAKE) --no-print-directory scan-shift-top SCAN_BUILD=$(SCAN_BUILD)/top_place \
-	  SCAN_TOP_NETLIST=$(SCAN_BUILD)/top_place/3_place.v
+	  SCAN_TOP_NETLIST=$(SCAN_PLACED_NETLIST)
 
 # ===========================================================================
 # Negative runs
