@@ -51,3 +51,9 @@ top-cts-7,top,af410bf,clock tree,,,,,,,"edits before af410bf: SDC stopped on thr
 top-cts-10,top,af410bf,clock tree,-670.2,-305796.2,-1279.2,,,,"edits before af410bf: derate 0.4, mux test inputs off the tree, clone merged, domains ordered ADC-core-AXI; gated registers 440 ps after tile pins, clock gate enables -586 ps"
 top-cts-11,top,af410bf,clock tree,-234.7,-62981.9,-352.4,,,,"tree without the tiles' insertion; 611 hold buffers; misses in the AXI domain (setup -234.7, hold -233.1), scan_out ports -243.5, core -121.8; not routed (runs/top/clock.rst)"
 top-early-cts-11,top,af410bf,clock tree,,,,14577,,,"signoff run signoff/top.toml --early build/top/cts.odb: lock, placement (taps), constrained, exceptions and sdc pass in modes func and shift (SIGNOFF PARTIAL); trial global route of the same database 14,577 overflow"
+scan-shift-tile-1,tile,fb0ec2b,final,,,,,,,"make scan-shift-tile on tile-final-4: 8 of 8 chains (718 and 719 flops) shift with their stated length and polarity, 26 clock gates open, 117 s; negative run on a netlist with a broken link fails"
+scan-shift-top-placed-1,top,63d60c1,detailed placement,,,,,,,"make scan-shift-top-placed on a placed top before the lockup latches, with the routed tile netlist: 16 of 16 chains (3,088 to 3,093 stages) pass, 227 clock gates, 91 min; no clock tree, chains composed from the stitch log"
+tile-clock-1,tile,796fe0f,final,,,,,,6143.9,"make clock-report-tile on tile-final-4: func and shift pass at SS/TT/FF, mean insertion 254.7/185.1/146.1 ps, skew 44.9/34.2/28.2 ps, worst clock slew 61.5 ps at SS; no SDC clock transition limit; shift holds the scan flops' SE pins"
+tile-final-checks-1,tile,940b04b,final,,,,,,6143.9,"make final-checks-tile: SLVT 19.1% of cells and 16.9% of area (bound 35%); L utilization 58.4% of core rows and 55.8% of the L at final, 53.3% of the L at the floorplan (open item)"
+tile-ir-map-1,tile,940b04b,final,,,,,,6143.9,"make ir-map-tile: VDD 1.936 mV 0.277% at (63.4, 58.6), VSS 2.064 mV 0.295% at (19.8, 13.5), same as sign-off; 59% of the tile's 0.5% share; maps before any ECO"
+flat-timing-1,top,619a8ef,flat timing (placed top),-1052.0,-478899.7,-721.1,,,,"make flat-timing-placed: func and shift at SS and FF on the placed top (no tree, no top SPEF) with tile-final-4 read by instance; fails as it must without a tree; tile paths whose clocks part inside the tile equal the tile's sign-off (+9.8 ps)"
