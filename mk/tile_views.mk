@@ -6,7 +6,7 @@
 TILE_VIEW_RESULTS := $(BUILD)/tile/orfs/results/asap7/tile/base
 TILE_VIEW_ODB      = $(if $(wildcard $(TILE_VIEW_RESULTS)/6_final.odb),$(TILE_VIEW_RESULTS)/6_final.odb,$(BUILD)/tile/place.odb)
 TILE_VIEW_SPEF     = $(TILE_VIEW_RESULTS)/6_final.spef
-TILE_VIEW_INPUTS   = flow/tile/abstract.tcl constraints/tile.sdc
+TILE_VIEW_INPUTS   = flow/tile/abstract.tcl flow/view_sdc.tcl constraints/tile.sdc
 
 .PHONY: tile-abstract
 tile-abstract: $(BUILD)/tile/acq_tile.lef

@@ -24,29 +24,8 @@ read_db $::env(TILE_VIEW_ODB)
 set routed [expr {[info exists ::env(TILE_VIEW_SPEF)] && [file exists $::env(TILE_VIEW_SPEF)]}]
 set ::clock_tree_built $routed
 
-# The view must not carry the driver that the tile's own SDC assumes on its
-# clock and inputs, or every arc gains that buffer's delay (about 25 ps) and
-# the top reads hold from the tile that much too well. The driver lines are
-# left out of a copy of the SDC, and the ports get an ideal edge instead.
-set handle [open constraints/tile.sdc]
-set sdc_lines [split [read $handle] "\n"]
-close $handle
-set view_sdc $::env(TILE_VIEW_DIR)/acq_tile_view_$corner.sdc
-set handle [open $view_sdc w]
-set dropped 0
-foreach line $sdc_lines {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr dropped
-    continue
-  }
-  puts $handle $line
-}
-close $handle
-if {$dropped == 0} {
-  utl::error FLW 972 "No set_driving_cell found in the tile SDC; the view copy would be unchanged."
-}
-read_sdc $view_sdc
-set_input_transition 0 [all_inputs]
+source flow/view_sdc.tcl
+read_view_sdc constraints/tile.sdc $::env(TILE_VIEW_DIR)/acq_tile_view_$corner.sdc
 
 if {$routed} {
   set_propagated_clock [all_clocks]

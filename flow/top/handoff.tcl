@@ -23,28 +23,9 @@ read_spef $::env(HANDOFF_SPEF)
 # Constraints
 # ===========================================================================
 
-# As for the tile, the view must not carry the port driver that the SDC
-# assumes, so a copy without it is read.
-set handle [open constraints/top_func.sdc]
-set sdc_lines [split [read $handle] "\n"]
-close $handle
-set view_sdc $::env(HANDOFF_DIR)/acq_top_view_$corner.sdc
-set handle [open $view_sdc w]
-set dropped 0
-foreach line $sdc_lines {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr dropped
-    continue
-  }
-  puts $handle $line
-}
-close $handle
-if {$dropped == 0} {
-  utl::error FLW 975 "No set_driving_cell found in the top SDC; the view copy would be unchanged."
-}
 set ::clock_tree_built 1
-read_sdc $view_sdc
-set_input_transition 0 [all_inputs]
+source flow/view_sdc.tcl
+read_view_sdc constraints/top_func.sdc $::env(HANDOFF_DIR)/acq_top_view_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # ===========================================================================

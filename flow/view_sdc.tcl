@@ -1,0 +1,29 @@
+# ===========================================================================
+# view_sdc.tcl : a level's SDC without its port drivers, for timing views
+# ===========================================================================
+
+# A timing view must not carry the driver that the level's own SDC assumes
+# on its clock and inputs, or every arc gains that buffer's delay (about
+# 25 ps) and the next level reads hold from the view that much too well.
+# The driver lines are left out of a copy, which is read, and the ports get
+# an ideal edge instead.
+proc read_view_sdc {source copy} {
+  set handle [open $source]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set handle [open $copy w]
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      incr dropped
+      continue
+    }
+    puts $handle $line
+  }
+  close $handle
+  if {$dropped == 0} {
+    utl::error FLW 972 "No set_driving_cell found in $source; the view copy would be unchanged."
+  }
+  read_sdc $copy
+  set_input_transition 0 [all_inputs]
+}
