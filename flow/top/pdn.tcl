@@ -29,8 +29,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -spacing 4.65 -offset 2.0
 
 # M9 straps lie under the bump columns: VDD at x = 12 + 50i, VSS at
-# x = 37 + 50i, each 1.6 um wide and centred on its bumps.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -spacing 23.4 -offset 11.2
+# x = 37 + 50i, each 1.6 um wide and centred on its bumps. The offset is
+# to the first strap's centre, and without -starts_with the first strap
+# was VSS, so both rails sat under the other rail's bumps.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -spacing 23.4 -offset 12.0 \
+  -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
