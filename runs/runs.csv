@@ -57,3 +57,4 @@ tile-clock-1,tile,796fe0f,final,,,,,,6143.9,"make clock-report-tile on tile-fina
 tile-final-checks-1,tile,940b04b,final,,,,,,6143.9,"make final-checks-tile: SLVT 19.1% of cells and 16.9% of area (bound 35%); L utilization 58.4% of core rows and 55.8% of the L at final, 53.3% of the L at the floorplan (open item)"
 tile-ir-map-1,tile,940b04b,final,,,,,,6143.9,"make ir-map-tile: VDD 1.936 mV 0.277% at (63.4, 58.6), VSS 2.064 mV 0.295% at (19.8, 13.5), same as sign-off; 59% of the tile's 0.5% share; maps before any ECO"
 flat-timing-1,top,619a8ef,flat timing (placed top),-1052.0,-478899.7,-721.1,,,,"make flat-timing-placed: func and shift at SS and FF on the placed top (no tree, no top SPEF) with tile-final-4 read by instance; fails as it must without a tree; tile paths whose clocks part inside the tile equal the tile's sign-off (+9.8 ps)"
+top-cts-12,top,7a72e32,clock tree,-234.7,-62981.9,-352.4,,,,"floorplan to tree again after the M9 straps were centred on their own bumps (they had been swapped, VDD under the VSS bumps): every figure equal to top-cts-11; cavity check of the tree passes"

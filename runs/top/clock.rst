@@ -10,7 +10,9 @@ The top's clock tree is built on the placed top (``top-place-17``) by
 again on the built tree. It has not converged. The best run
 (``top-cts-11``) leaves setup at -234.7 ps (TNS -62,982 ps) at the slow
 corner and hold at -352.4 ps at the fast corner after 611 hold buffers, so
-the top was not taken to global or detailed routing. The misses are the AXI
+the top was not taken to global or detailed routing. The same flow run again
+from the floorplan after the top's M9 straps were centred on their own bumps
+(``top-cts-12``) gives the same figures. The misses are the AXI
 domain (setup and hold) and the scan outputs, with the core domain at
 -121.8 ps.
 
@@ -81,7 +83,9 @@ gated and free branches by hand after the tree (the tile pins after them by
 the tiles' insertion), and to rebuild the AXI tree from the divider as one
 balanced tree.
 
-The early sign-off run on the same database (``signoff run signoff/top.toml
+The tree of ``top-cts-12`` passes the cavity check (39,583 instances, 15,270
+inside a tile's box, none on an L, no placement violation). The early
+sign-off run on the tree of ``top-cts-11`` (``signoff run signoff/top.toml
 --early build/top/cts.odb``) passes its lock, tap, constrained, exceptions
 and SDC checks in both modes, with ideal clocks and no parasitics. A trial
 global route of it (three congestion iterations) overflows 14,577 units.
