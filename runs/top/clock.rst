@@ -69,6 +69,17 @@ the tile pins balanced with the clock gates. Its worst ends are::
     u_window_reader/applied_q$_SDFFE_PN0P_/D        -121.75 (setup, core_clk)
     u_axi_regs/apply_pending$_SDFFE_PN0P_/D         -233.05 (hold, axi_clk)
 
+A first hand balance was tried on the tree of ``top-cts-12`` and not kept
+(``top-cts-13``). Each leaf buffer of a domain was delayed by a chain of
+BUFx8 towards the latest leaf's mean arrival (748.9 ps in the core domain,
+223 of 229 leaves delayed; 8 of 24 in the AXI domain), and the tile pins
+towards that arrival less the tile's 254.7 ps. Hold repair then found 3,951
+failing ends and inserted more than 5,900 buffers with the worst hold still
+at -562.8 ps on ``s_axi_rdata``, so the run was stopped. The target was the
+latest leaf, not the mean, the port budgets were not read again after the
+change, and the forwarded ``s_axi_aclk`` was not delayed with the AXI
+registers.
+
 4. Cause and next steps
 =======================
 
