@@ -99,7 +99,9 @@ inside a tile's box, none on an L, no placement violation). The early
 sign-off run on the tree of ``top-cts-11`` (``signoff run signoff/top.toml
 --early build/top/cts.odb``) passes its lock, tap, constrained, exceptions
 and SDC checks in both modes, with ideal clocks and no parasitics. A trial
-global route of it (three congestion iterations) overflows 14,577 units.
+global route of it (three congestion iterations) overflows 14,577 units,
+and one with the flow's 30 congestion iterations did not finish within its
+40-minute limit on 2 threads.
 
 5. Not checked
 ==============

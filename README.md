@@ -25,12 +25,14 @@ the routed tile.
 
 The top is placed with its logic in the cavities and has a clock tree, but
 the tree has not converged: setup misses by 234.7 ps and hold by 352.4 ps
-after repair (runs/top/clock.rst). The top has therefore not been routed,
+after repair (runs/top/clock.rst), and a trial global route of it still
+overflows. The top has therefore not been routed,
 and its whole sign-off run, its IR drop, flat timing on a routed top and
 the top's scan-shift simulation are open. Its early sign-off run on the
 tree (constraints, exceptions, taps) passes. The figures below come from
-commits 3245734 (tile) and af410bf (top), and the runs named in the last
-column (runs/runs.csv and the records beside it).
+commits 3245734 (tile) and 7a72e32 (top, run `top-cts-12`, whose figures
+equal those of `top-cts-11`), and the runs named in the last column
+(runs/runs.csv and the records beside it).
 
 <img src="runs/top/place.png" alt="Placed top" width="360">
 
@@ -48,7 +50,7 @@ window banks in the cavities (run `top-place-16`).
 | Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; early `sdc` passes | top-early-cts-11 |
 | SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area) in the final netlist; top 29.3% placed | final-checks-tile, top-place-11 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
-| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals to M7, M8 and M9 grid; trial route overflow 11,789 (open) | top-place-16 |
+| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals to M7, M8 and M9 grid with M9 straps under their bumps; trial route overflow 11,789 placed, 14,577 after the tree (open) | top-place-16, top-early-cts-11 |
 | IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top not measured | tile-signoff-4, ir-map-tile |
 | Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top gated branches up to 400 ps after free ones (open) | clock-report-tile, top-cts-11 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
