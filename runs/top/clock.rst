@@ -78,7 +78,13 @@ failing ends and inserted more than 5,900 buffers with the worst hold still
 at -562.8 ps on ``s_axi_rdata``, so the run was stopped. The target was the
 latest leaf, not the mean, the port budgets were not read again after the
 change, and the forwarded ``s_axi_aclk`` was not delayed with the AXI
-registers.
+registers. A second trial (``top-cts-14``) delayed only the core domain's
+leaves, towards the 75th percentile of their means (650.1 ps, 155 of 229
+leaves), and read the SDC again. Hold repair stopped at its buffer limit
+(RSZ-0060) after 7,041 buffers, with -479.5 ps left on ``s_axi_rdata[11]``
+and setup at -250.2 ps on ``scan_out[14]``. The AXI outputs' hold, which
+counts from the forwarded clock, is the next thing to understand before
+any balance is kept.
 
 4. Cause and next steps
 =======================
