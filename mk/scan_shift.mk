@@ -39,7 +39,7 @@ SCAN_TOP_MODE  := --set scan_en=1 --set test_mode=1 \
 # ===========================================================================
 
 # The pattern is as long as the longest chain unless SCAN_PATTERN names a
-# shorter one, which shortens the top's run of about 90 minutes.
+# shorter one, which shortens the top's run of about 100 minutes.
 SCAN_PATTERN ?=
 
 # $(1) folder, $(2) level, $(3) prepare options, $(4) verdict command
@@ -59,7 +59,7 @@ endef
 .PHONY: scan-shift-tile scan-shift-top scan-shift-top-placed scan-shift-tile-negative
 
 # Wall-clock limits, well above the measured runs (2 minutes at the tile,
-# 91 minutes at the placed top)
+# 85 to 101 minutes at the top before routing)
 scan-shift-tile scan-shift-tile-negative: SCAN_TIMEOUT ?= 1800
 scan-shift-top scan-shift-top-placed:     SCAN_TIMEOUT ?= 14400
 

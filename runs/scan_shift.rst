@@ -90,28 +90,46 @@ A further trial, not kept as a target, held ``scan_en`` low. All eight
 chains failed, seven with 1,534 or 1,535 unknown bits after the flush, and
 all 26 clock gates were reported closed.
 
-4. Placed top
-=============
+4. Top before routing
+=====================
 
 Until the top's final netlist exists, ``make scan-shift-top-placed`` writes
-the placed top (``3_place.odb``) as Verilog into the build folder and runs
-the same check on it with the routed tile's netlist. The top has no
-chain file, so the expected chains are composed from the stitch log and the
-tile's chain file. Chain j (0 to 7) threads tile chain j of the row
-``g_row[0]`` from column 0 to 3, chain 8 + j does the same in ``g_row[1]``,
-and each then takes 216 or 217 of the top's 3,469 scan flops before its
-port.
+a top database (``3_place.odb``, or another stage's through
+``SCAN_TOP_PLACED``) as Verilog into the build folder and runs the same
+check on it with the routed tile's netlist. The top has no chain file, so
+the expected chains are composed from the stitch log and the tile's chain
+file. Chain j (0 to 7) threads tile chain j of the row ``g_row[0]`` from
+column 0 to 3, chain 8 + j does the same in ``g_row[1]``, and each then
+takes 216 or 217 of the top's 3,469 scan flops before its port.
 
-The trace matched that composition for all 16 chains, and the target
-passed, with all 227 clock gates (26 in each tile, 19 in the top) open::
+The check was run on three top databases, as the following table shows.
+Each time the trace matched that composition for all 16 chains and every
+chain passed, with all 227 clock gates (26 in each tile, 19 in the top)
+open. The run times are for 9,375 cycles on a machine shared with other
+simulations, and each run took about 1.7 GB.
+
+==============================  ======================  =============  ========
+Database                        Scan links              Run time       Result
+==============================  ======================  =============  ========
+``top-place-13``, by hand       direct                  85 min         16 PASS
+placement at 23:58, make        direct                  91 min         16 PASS
+``top-cts-11``, make            5 lockup latches (DLL)  101 min        16 PASS
+==============================  ======================  =============  ========
+
+The run by hand used the same prepare, compile and check steps as the
+target. The second database is the placement that the results folder held
+when the run started, later than ``top-place-13`` and earlier than the
+domain-ordered stitching of ``top-place-17``. The clock-tree database
+(``4_cts.odb`` of the flow at af410bf) carries the top's tree, its hold
+buffers and the lockup latches that join clock domains in chains 0, 1, 14
+and 15. The trace passes each latch without counting a stage, and the
+simulation confirms that it adds no cycle. Its run ended with::
 
     scan_shift top: 16 of 16 chains pass, 227 clock gates, PASS
-    top: run time 5474 s
+    top: run time 6084 s
 
-The 9,375 cycles took 91 minutes at about 1.7 cycles per second and 1.7 GB,
-on a machine shared with other simulations. An earlier run of the same steps
-by hand gave the same result in 85 minutes. The chain results are given in
-the following table.
+The chain lengths are the same in all three runs and are given in the
+following table.
 
 ============  ========  =====  ======
 Chains        Expected  Seen   Result
@@ -129,5 +147,5 @@ left to the timing of mode ``shift``. Capture is not simulated. The mode
 settings are written in the makefile from the constraints, not read from
 them. The ten non-scan flops of the top (the first stages of its
 synchronizers) and its asynchronous reset synchronizers lie on no chain and
-are not checked. The top's result rests on its placed netlist, without a
-clock tree, and on the composition of the chains from the stitch log.
+are not checked. The top's results rest on netlists before routing and on
+the composition of the chains from the stitch log.
