@@ -60,3 +60,4 @@ flat-timing-1,top,619a8ef,flat timing (placed top),-1052.0,-478899.7,-721.1,,,,"
 top-cts-12,top,7a72e32,clock tree,-234.7,-62981.9,-352.4,,,,"floorplan to tree again after the M9 straps were centred on their own bumps (they had been swapped, VDD under the VSS bumps): every figure equal to top-cts-11; cavity check of the tree passes"
 top-cts-13,top,7a72e32,clock tree,,,-562.8,,,,"trial hand balance after the tree (not committed): leaves delayed towards the latest leaf, tile pins towards it less 254.7 ps; hold repair passed 5,900 buffers with -562.8 ps left on s_axi_rdata, stopped; port budgets not re-read, s_axi_aclk not delayed with the AXI registers"
 top-cts-14,top,7a72e32,clock tree,-250.2,,-479.5,,,,"trial hand balance of the core domain only (not committed): 155 of 229 leaves delayed towards the 75th percentile of leaf means (650.1 ps), SDC read again; hold repair stopped at its buffer limit (RSZ-0060) after 7,041 buffers, -479.5 ps left on s_axi_rdata[11]"
+scan-shift-top-cts-1,top,12dacd3,clock tree,,,,,,,"make scan-shift-top-placed on the tree of top-cts-11 (4_cts.odb) with the routed tile netlist: 16 of 16 chains pass through the 5 lockup latches, 227 clock gates open, 101 min; the top's final netlist does not exist"

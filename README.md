@@ -45,7 +45,7 @@ window banks in the cavities (run `top-place-16`).
 | Hold at FF | met | tile signed off +6.7 ps; top -352.4 ps after its tree (open) | tile-signoff-4, top-cts-11 |
 | AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; worst top misses after the tree lie in this domain | top-cts-11 |
 | ADC clock | 499.2 MHz, asynchronous | bounded crossings; early sign-off of both modes passes on the tree | top-early-cts-11 |
-| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops shift through the final netlist in simulation; top 16 chains with 5 lockup latches, not simulated | scan-shift-tile, top-place-17 |
+| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops shift through the final netlist in simulation; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches shift through the tree's netlist (final netlist not yet) | scan-shift-tile-1, scan-shift-top-cts-1 |
 | Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` check of the early runs passes | top-early-cts-11 |
 | Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; early `sdc` passes | top-early-cts-11 |
 | SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area) in the final netlist; top 29.3% placed | final-checks-tile, top-place-11 |
