@@ -40,7 +40,8 @@ TOP_PLACE_INPUTS     = flow/top/global_place.tcl flow/top/global_place_post.tcl 
                        flow/top/resize.tcl flow/top/repair_setup.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_CLOCK_INPUTS     = constraints/top_func.sdc flow/tile/wire_rc.tcl flow/top/clock_prepare.tcl \
                        flow/top/clock_tree.tcl flow/top/tile_cover.tcl
-TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.tcl flow/top/fill_prepare.tcl
+TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.tcl flow/top/fill_prepare.tcl \
+                       flow/top/tile_pin_tracks.tcl flow/top/tile_cover.tcl
 TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
                        $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.gds
 
@@ -112,8 +113,9 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb
 	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-# Global routing stops on overflow, and its hook stops on timing that is
-# not nearly met, so detailed routing starts only from a usable route.
+# The global route's hook stops on overflow above a bound and on timing below
+# the floors of flow/top/config.mk, so detailed routing starts only from a
+# usable route.
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.odb
 	$(TOP_ORFS) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@

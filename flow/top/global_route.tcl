@@ -8,8 +8,29 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# Detailed routing starts only from a global route that has nearly closed
-# timing. Setup reads better after extraction.
+# Overflow left by the first route, summed from its congestion report. A
+# route whose report is missing or unparsed stops the flow.
+set overflow 0
+set report [open $::global_route_congestion_report]
+set entries 0
+while {[gets $report line] >= 0} {
+  if {[regexp {overflow:([0-9]+)} $line -> units]} {
+    incr overflow $units
+    incr entries
+  } elseif {[string match "*comment:*" $line]} {
+    close $report
+    utl::error FLW 993 "Unparsed congestion line: $line"
+  }
+}
+close $report
+if {$overflow > $::env(TOP_GRT_OVERFLOW_MAX)} {
+  utl::error FLW 994 "Global route leaves $overflow overflow units in $entries gcells,\
+    over $::env(TOP_GRT_OVERFLOW_MAX)."
+}
+utl::info FLW 995 "Global route leaves $overflow overflow units in $entries gcells."
+
+# Detailed routing starts only from a global route whose timing is within
+# the floors. Setup reads better after extraction.
 set setup [format %.1f [sta::worst_slack -max -corner slow]]
 set hold  [format %.1f [sta::worst_slack -min -corner fast]]
 if {$setup < $::env(TOP_GRT_SETUP_FLOOR) || $hold < $::env(TOP_GRT_HOLD_FLOOR)} {

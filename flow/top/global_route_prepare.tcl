@@ -1,8 +1,22 @@
 # ===========================================================================
-# global_route_prepare.tcl : tile cover and repair margins at global route
+# global_route_prepare.tcl : tile cover, layer capacity and repair margins
 # ===========================================================================
 
 source [file join [file dirname [info script]] tile_cover.tcl]
+source [file join [file dirname [info script]] tile_pin_tracks.tcl]
+
+add_tile_pin_tracks
+
+# Over a tile's arm the spine is the top's only path east and west. Between
+# 430 and 620 nets must pass each arm (nets with pins on both sides of the
+# arm's middle, counted on the tree of top-cts-12), against 744 tracks on
+# M2, M4 and M6 in the spine's 12 um. Any capacity adjustment above 0.17
+# leaves fewer tracks than nets, and the router then takes the rest straight
+# across the tiles, where the top has no horizontal layer: 14,577 overflow
+# units at 0.25 after three congestion iterations. Without adjustment, ten
+# iterations leave 266 units in 74 s. The top's cells fill its cavities to
+# about a third, so pin access does not need the platform's reserve.
+set_global_routing_layer_adjustment M2-M7 0.0
 
 # Detailed routing takes some setup and hold from the repaired estimate, so
 # this repair keeps wider margins than the one after the tree.
