@@ -18,6 +18,23 @@ add_tile_pin_tracks
 # about a third, so pin access does not need the platform's reserve.
 set_global_routing_layer_adjustment M2-M7 0.0
 
+# With its own repair skipped and power recovery off, the stage changes no
+# net between its last -start_incremental and -end_incremental. That empty
+# incremental route stops on the overflow that the first route leaves
+# (GRT-0116), and with -allow_congestion it drops the routes (EST-0005), so
+# both calls are skipped here. The route hook judges the first route.
+if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 \
+    && [info commands ::stage_global_route] eq ""} {
+  rename ::global_route ::stage_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 979 "Empty incremental route skipped: global_route $args"
+      return
+    }
+    uplevel 1 [list ::stage_global_route {*}$args]
+  }
+}
+
 # Detailed routing takes some setup and hold from the repaired estimate, so
 # this repair keeps wider margins than the one after the tree.
 set ::env(SETUP_SLACK_MARGIN) $::env(TOP_GRT_SETUP_MARGIN)

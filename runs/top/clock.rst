@@ -109,7 +109,38 @@ global route of it (three congestion iterations) overflows 14,577 units,
 and one with the flow's 30 congestion iterations did not finish within its
 40-minute limit on 2 threads.
 
-5. Not checked
+5. Hold of the forwarded clock in two-corner sessions
+======================================================
+
+The flow's sessions load the slow and the fast corner together. In such a
+session the hold check at the fast corner times the forwarded clock's
+source path (core clock pin, tree, divider, AXI clock mux, output buffer to
+``s_axi_aclk``) with delays near the slow corner's, so the AXI outputs'
+hold misses there and not in a session that loads the fast corner alone.
+The same tree of ``top-cts-12`` (``build/top/cts.odb``), the committed SDC
+read again, placement parasitics:
+
+=====================================  ======================  ===================
+Figure                                 slow and fast loaded    fast loaded alone
+=====================================  ======================  ===================
+``s_axi_aclk`` arrival at its pin      838.5 ps                499.8 ps
+hold of ``s_axi_rdata[15]``            -312.3 ps               +77.9 ps
+worst hold of the top                  -352.3 ps               -147.8 ps
+=====================================  ======================  ===================
+
+The AXI outputs' hold of ``top-cts-11`` to ``top-cts-14``, which the two
+hand balances chased with several thousand buffers, therefore comes from
+the two-corner session, not from the tree. The sign-off command times each
+corner in a session of its own. With the fast corner alone the worst hold
+ends are scan inputs (``SI``) of core registers after gated neighbours
+(-147.8 ps, ``u_window_reader/threshold_q``, ``g_column[1].u_reduce``) and of
+AXI registers (-39.2 ps); with the slow corner alone the worst setup ends
+are ``scan_out[14]`` and ``scan_out[15]`` (-243.5 and -216.7 ps), then
+``u_window_reader/applied_q`` (-87.7 ps) and nine ends between -30 and
+-5 ps (TNS -670.4 ps). The flow's repair still runs in the two-corner
+session, so its hold repair works on the inflated AXI figures.
+
+6. Not checked
 ==============
 
 No global or detailed route, extraction, power or IR analysis and no whole

@@ -1,0 +1,85 @@
+==============================
+Top run record: routing
+==============================
+
+1. Spine capacity
+=================
+
+Over a tile's arm the spine (12 um) is the top's only path east and west,
+since the tiles take M1 to M6 and M7 runs north and south. The nets that
+must pass an arm were counted on the tree of ``top-cts-12``: every signal
+net with pins on both sides of a vertical line, lines 6 um apart
+(``build/lead`` scripts, not committed). Over the arms the counts are:
+
+=======  ============  ==========
+Arm      x (um)        nets
+=======  ============  ==========
+1        112 to 164    455 to 577
+2        212 to 264    432 to 612
+3        312 to 364    382 to 621
+=======  ============  ==========
+
+The spine has 744 horizontal tracks there (307 on M2 at 39 nm, 250 on M4,
+187 on M6). The review's plan counted about 260 nets per arm. The
+difference is the shared bank buses and read return (about 110 nets), the
+reduction chain, the 47 dwell bits from cavity 0 to the detector, and units
+whose repair buffers and cells spread west of their cavity (the detector's
+nets cross arm 3 118 times, the reduction of column 1 crosses arm 1 87
+times).
+
+A capacity adjustment above 0.17 leaves fewer tracks than nets, and the
+global router then takes the rest straight across the tiles, where a
+horizontal wire has no track. Trial global routes of the same tree with
+ten congestion iterations (4 threads):
+
+==========  =============================  ==========
+Adjustment  overflow                       time
+==========  =============================  ==========
+0.25        14,577 after 3 iterations      (earlier)
+0.10        not finished after 20 min      stopped
+0.0         266 (M6 170, spine 52)         74 s
+==========  =============================  ==========
+
+The route stage now takes the layers without adjustment
+(``flow/top/global_route_prepare.tcl``).
+
+2. Tile pins off the top's grid
+===============================
+
+The first global route stage stopped in pin access::
+
+    [ERROR DRT-0073] No access point for g_column\[1\].g_row\[0\].u_tile/bc_chip[0] (acq_tile).
+    [ERROR DRT-0073] No access point for g_column\[2\].g_row\[0\].u_tile/bc_chip[0] (acq_tile).
+
+The tile's pins lie on its own M5 tracks, 48 nm apart from its origin.
+The columns repeat every 100 um, which is 2,083 1/3 tracks, so the pins of
+columns 1 and 2 lie 16 and 32 nm off the top's M5 tracks, while columns 0
+and 3 line up. ``flow/top/tile_pin_tracks.tcl`` adds one M5 track through
+each such pin (286 tracks); pin access then completes.
+
+3. Global route stage
+=====================
+
+The stage runs on the tree of ``top-cts-12`` with 8 threads. Its first
+runs stopped in the stock stage script, one cause at a time:
+
+==========  ==============================================================
+Run         outcome
+==========  ==============================================================
+top-grt-1   ``DRT-0073`` in pin access, tiles of columns 1 and 2
+top-grt-2   30 congestion iterations left 330 units (724 s); the
+            incremental route after the stage's own repair ran 27 minutes
+            without finishing and was stopped
+top-grt-3   repair skipped; the empty incremental route around power
+            recovery stopped on the remaining overflow (``GRT-0116``)
+top-grt-4   that route given ``-allow_congestion``: it dropped the routes,
+            and the next parasitics estimate stopped (``EST-0005``)
+top-grt-5   the empty incremental route skipped: the antenna repair, which
+            has no diode cell in the kit, dropped the routes (``EST-0005``)
+top-grt-6   antenna repair skipped: the route hook stopped on timing below
+            the first pass's floors (setup -438.9 ps, hold -373.7 ps)
+==========  ==============================================================
+
+The stage now skips its own repair (timing is repaired after the tree),
+the empty incremental route and the antenna repair, and runs ten
+congestion iterations.
