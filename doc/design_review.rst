@@ -161,7 +161,7 @@ interface specification. The findings are listed in the following table.
 ============================
 
 The first synthesis and the first layouts changed the plan or found open
-cases in five places.
+cases in six places.
 These changes have not yet had a review of their own, and the table below
 lists each as found by a run, with its state. They are open until such a
 review has worked cases through them.
@@ -192,25 +192,34 @@ review has worked cases through them.
        detector in cavity 3. Nets that leave the spine cross the tiles,
        where the top has no horizontal layer.
      - high
-     - Open. The cavities now hold the top's cells (rows cut by each
-       tile's L, no rows in the spine over the arms), which did not lower
-       the trial route's overflow (11,789 units, 6,336 of them over the
-       tiles). Candidates remain to carry the dwell's threshold and time
-       with the broadcast stages, to resolve the totals before they enter
-       the spine, and to keep each unit's cells near the spine.
-     - runs ``top-place-11``, ``top-place-16`` (trial global route)
+     - Open. Counted on the tree, 430 to 620 nets must pass each arm
+       against 744 tracks in the spine. The platform's capacity
+       adjustment leaves fewer tracks than nets, so the router crossed
+       the tiles (14,577 overflow units); without adjustment the global
+       route leaves 326 units (``top-grt-7``), and detailed routing has to
+       use about four tracks in five over the arms. Candidates remain to
+       carry the dwell's threshold and time with the broadcast stages, to
+       resolve the totals before they enter the spine, and to keep each
+       unit's cells near the spine.
+     - runs ``top-place-11``, ``top-place-16``, ``top-grt-7``
+       (runs/top/route.rst)
    * - C4
      - The top's clock tree leaves setup at -234.7 ps and hold at
-       -352.4 ps after repair. Gated branches arrive up to 400 ps after
-       free ones and after the tile pins, and the AXI domain's gated and
-       free branches differ by 193 ps of setup skew.
+       -352.4 ps after repair, as the flow's two-corner session reads
+       it. Gated branches arrive up to 400 ps after free ones and after
+       the tile pins. Timed with one corner a session, as sign-off times
+       it, the worst hold is -147.8 ps on scan inputs after gated
+       neighbours, and the AXI outputs, which miss by up to 352 ps in the
+       two-corner session, pass.
      - high
      - Open. Built with the tiles' insertion, the tree put a delay chain
-       ahead of the register tree and missed by up to 670 ps. Next are
-       placement of each gated unit near its clock gate, hand balancing of
-       the gated and free branches after the tree, and one balanced AXI
-       tree from the divider.
-     - runs ``top-cts-3`` to ``top-cts-11`` (runs/top/clock.rst)
+       ahead of the register tree and missed by up to 670 ps. A trial
+       balance of the core leaves towards the 75th percentile made setup
+       worse (TNS -80,551 ps against -6,040 ps, both before repair,
+       ``top-cts-16`` and ``top-cts-15``). Next are
+       placement of each gated unit near its clock gate and a hold repair
+       timed one corner a session.
+     - runs ``top-cts-3`` to ``top-cts-16`` (runs/top/clock.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
        cells in the cavities count as overlaps in its macro and placement
@@ -220,6 +229,15 @@ review has worked cases through them.
        listed as tool items, and the project's cavity check, which reads
        each tile as its L, stands in.
      - ``make check-top-cavities`` and its negative run
+   * - C6
+     - The columns repeat every 100 um, which is not a whole number of the
+       48 nm M5 pitch, so the pins of the tiles in columns 1 and 2 lie 16
+       and 32 nm off the top's M5 tracks. Pin access found no access point
+       for one pin of each of those tiles.
+     - medium
+     - One M5 track is added through each pin off the top's grid (286
+       tracks) before global routing.
+     - runs ``top-grt-1``, ``top-grt-7`` (runs/top/route.rst)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

@@ -28,3 +28,9 @@ check-top-cavities-negative:
 	else \
 	  grep -h "check_cavities:\|FLW-0983" $(BUILD)/check_cavities_negative.log; echo "negative run failed as it must"; \
 	fi
+
+# Nets that must pass each tile arm, against the spine's tracks there
+SPINE_ODB ?= $(BUILD)/top/cts.odb
+.PHONY: top-spine-cut
+top-spine-cut:
+	SPINE_ODB=$(SPINE_ODB) openroad -no_init -threads 4 -exit scripts/spine_cut.tcl

@@ -61,3 +61,12 @@ top-cts-12,top,7a72e32,clock tree,-234.7,-62981.9,-352.4,,,,"floorplan to tree a
 top-cts-13,top,7a72e32,clock tree,,,-562.8,,,,"trial hand balance after the tree (not committed): leaves delayed towards the latest leaf, tile pins towards it less 254.7 ps; hold repair passed 5,900 buffers with -562.8 ps left on s_axi_rdata, stopped; port budgets not re-read, s_axi_aclk not delayed with the AXI registers"
 top-cts-14,top,7a72e32,clock tree,-250.2,,-479.5,,,,"trial hand balance of the core domain only (not committed): 155 of 229 leaves delayed towards the 75th percentile of leaf means (650.1 ps), SDC read again; hold repair stopped at its buffer limit (RSZ-0060) after 7,041 buffers, -479.5 ps left on s_axi_rdata[11]"
 scan-shift-top-cts-1,top,12dacd3,clock tree,,,,,,,"make scan-shift-top-placed on the tree of top-cts-11 (4_cts.odb) with the routed tile netlist: 16 of 16 chains pass through the 5 lockup latches, 227 clock gates open, 101 min; the top's final netlist does not exist"
+top-cts-15,top,a30d802,clock tree,-297.1,-6040.3,-223.8,,,,"trial (not committed): the committed tree without its repair, timed one corner a session: worst setup scan_out[15] and the detector's test sum, worst hold fill_count SI"
+top-cts-16,top,a30d802,clock tree,-297.0,-80550.6,-239.0,,,,"trial (not committed): top-cts-15 with 155 of 229 core leaves delayed towards the 75th percentile (650.1 ps); setup misses spread over the core domain, not kept"
+top-grt-1,top,ed1d14e,global route,,,,,,,"edits before 812eea7: pin access stopped, no access point for bc_chip[0] of the tiles in columns 1 and 2 (DRT-0073), whose pins lie 16 and 32 nm off the top's M5 grid"
+top-grt-2,top,812eea7,global route,,,,330,,,"full layer capacity and 286 tile pin tracks: 30 congestion iterations left 330 units in 724 s; the incremental route after the stage's repair ran 27 minutes and was stopped"
+top-grt-3,top,812eea7,global route,,,,326,,,"edits before a30d802: stage repair skipped, 10 iterations; the empty incremental route around power recovery stopped on the overflow (GRT-0116)"
+top-grt-4,top,812eea7,global route,,,,326,,,"edits before a30d802: that incremental route with -allow_congestion dropped the routes; parasitics estimate stopped (EST-0005)"
+top-grt-5,top,812eea7,global route,,,,326,,,"edits before a30d802: empty incremental route skipped; the antenna repair without a diode cell dropped the routes (EST-0005)"
+top-grt-6,top,812eea7,global route,-438.9,-104518.4,-373.7,326,,,"edits before a30d802: antenna repair skipped; the route hook stopped below the floors of -300 and -450 ps (two-corner session)"
+top-grt-7,top,a30d802,global route,-438.9,-104518.4,-373.7,326,,,"first-pass floors of -500 ps: passes; 148 units in 124 gcells by the congestion report (all layers of an edge together), 326 by the router's layer count; 429464 um of wire"

@@ -140,6 +140,22 @@ are ``scan_out[14]`` and ``scan_out[15]`` (-243.5 and -216.7 ps), then
 -5 ps (TNS -670.4 ps). The flow's repair still runs in the two-corner
 session, so its hold repair works on the inflated AXI figures.
 
+Two more trials, not committed, were timed the same way, one corner a
+session, before any repair. ``top-cts-15`` is the committed tree without
+its repair, and ``top-cts-16`` adds the core-domain balance of
+``top-cts-14`` (155 of 229 leaves delayed towards 650.1 ps):
+
+==========  ==================  ===============  ==================
+Run         worst setup, SS     setup TNS, SS    worst hold, FF
+==========  ==================  ===============  ==================
+top-cts-15  -297.1 ps           -6,040.3 ps      -223.8 ps
+top-cts-16  -297.0 ps           -80,550.6 ps     -239.0 ps
+==========  ==================  ===============  ==================
+
+The balance moves the worst ends of neither check and spreads setup misses
+over the core domain, so it was not kept. Both worst setup ends are the
+detector's test sum in cavity 3 and ``scan_out[15]``.
+
 6. Not checked
 ==============
 

@@ -7,38 +7,42 @@ Top run record: routing
 
 Over a tile's arm the spine (12 um) is the top's only path east and west,
 since the tiles take M1 to M6 and M7 runs north and south. The nets that
-must pass an arm were counted on the tree of ``top-cts-12``: every signal
-net with pins on both sides of a vertical line, lines 6 um apart
-(``build/lead`` scripts, not committed). Over the arms the counts are:
+must pass an arm were counted on the tree of ``top-cts-12`` by
+``make top-spine-cut``: every signal net with pins on both sides of a
+vertical line, lines 6 um apart over each arm. The least and most counts
+over each arm are given in the following table.
 
-=======  ============  ==========
-Arm      x (um)        nets
-=======  ============  ==========
-1        112 to 164    455 to 577
-2        212 to 264    432 to 612
-3        312 to 364    382 to 621
-=======  ============  ==========
+=======  ============  =====  =====
+Arm      x (um)        least  most
+=======  ============  =====  =====
+0        12 to 64      136    284
+1        112 to 164    455    577
+2        212 to 264    436    580
+3        312 to 364    326    581
+=======  ============  =====  =====
 
 The spine has 744 horizontal tracks there (307 on M2 at 39 nm, 250 on M4,
-187 on M6). The review's plan counted about 260 nets per arm. The
-difference is the shared bank buses and read return (about 110 nets), the
-reduction chain, the 47 dwell bits from cavity 0 to the detector, and units
-whose repair buffers and cells spread west of their cavity (the detector's
-nets cross arm 3 118 times, the reduction of column 1 crosses arm 1 87
-times).
+187 on M6), against the plan's count of about 260 nets per arm. On the
+middle line of arm 1 the largest groups are the reduction of column 1
+(87 nets, its cells spread west of cavity 1), the read return (48), the
+shared write bus (46) and the window reader's nets (30). On the middle line
+of arm 3 they are the detector's own nets (118, cells and repair buffers
+west of cavity 3), the column results (84 total and 70 peak bits) and the
+read word of bank 3 (48).
 
 A capacity adjustment above 0.17 leaves fewer tracks than nets, and the
 global router then takes the rest straight across the tiles, where a
 horizontal wire has no track. Trial global routes of the same tree with
 ten congestion iterations (4 threads):
 
-==========  =============================  ==========
-Adjustment  overflow                       time
-==========  =============================  ==========
-0.25        14,577 after 3 iterations      (earlier)
-0.10        not finished after 20 min      stopped
-0.0         266 (M6 170, spine 52)         74 s
-==========  =============================  ==========
+==========  ====================================  ==========
+Adjustment  overflow                              time
+==========  ====================================  ==========
+0.25        14,577 (top-cts-11, 3 iterations)
+0.25        not finished after 20 min             stopped
+0.10        not finished after 20 min             stopped
+0.0         266 (M6 170, spine 52)                74 s
+==========  ====================================  ==========
 
 The route stage now takes the layers without adjustment
 (``flow/top/global_route_prepare.tcl``).
