@@ -72,6 +72,11 @@ $(TOP_BUILD)/grt.hash: FORCE
 	@{ $(call top_section,Route); sha256sum $(TOP_ROUTE_INPUTS); openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: route inputs changed"; fi
 
+$(TOP_BUILD)/route.hash: FORCE
+	@mkdir -p $(@D)
+	@{ $(call top_section,Routing); openroad -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: detailed route inputs changed"; fi
+
 $(TOP_BUILD)/final.hash: FORCE
 	@mkdir -p $(@D)
 	@{ $(call top_section,Finish); sha256sum $(TOP_FINISH_INPUTS); openroad -version; } | sha256sum > $@.new
@@ -120,8 +125,10 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.odb
 	$(TOP_ORFS) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing runs on 12 threads, its own fixed count.
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
+	$(TOP_ORFS) NUM_CORES=12 do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # 6_final.odb and 6_final.gds are what sign-off reads, with the netlist

@@ -153,11 +153,15 @@ export TOP_GRT_OVERFLOW_MAX  = 1000
 export TOP_GRT_SETUP_FLOOR   = -500
 export TOP_GRT_HOLD_FLOOR    = -500
 
-# Detailed routing stops after 20 iterations; the violations left then are
-# reported and listed rather than chased for hours.
-export DETAILED_ROUTE_END_ITERATION = 20
 
 export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_prepare.tcl
+
+# ========================================================== Routing
+
+# The first pass stops detailed routing after six iterations and lists the
+# violations left. At 8 threads the first iteration left 42,793 violations
+# after 14 minutes and the second 31,844 after 20 more (top-route-1).
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # ========================================================== Finish
 
