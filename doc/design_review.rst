@@ -161,7 +161,7 @@ interface specification. The findings are listed in the following table.
 ============================
 
 The first synthesis and the first layouts changed the plan or found open
-cases in six places.
+cases in seven places.
 These changes have not yet had a review of their own, and the table below
 lists each as found by a run, with its state. They are open until such a
 review has worked cases through them.
@@ -238,6 +238,15 @@ review has worked cases through them.
      - One M5 track is added through each pin off the top's grid (286
        tracks) before global routing.
      - runs ``top-grt-1``, ``top-grt-7`` (runs/top/route.rst)
+   * - C7
+     - Detailed routing of the top leaves 28,461 violations after seven
+       iterations, 26,010 of them in cavity 3, where the detector and the
+       result queue are held during global placement.
+     - high
+     - Open. The detector needs a larger or less dense area, for example
+       its region widened into channel 2 or a lower placement density in
+       it.
+     - run ``top-route-2`` (runs/top/route.rst)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

@@ -135,6 +135,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
 # of synthesis.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.odb
 	$(TOP_ORFS) do-finish do-gds
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=runs/top/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # ===========================================================================

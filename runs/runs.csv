@@ -70,3 +70,9 @@ top-grt-4,top,812eea7,global route,,,,326,,,"edits before a30d802: that incremen
 top-grt-5,top,812eea7,global route,,,,326,,,"edits before a30d802: empty incremental route skipped; the antenna repair without a diode cell dropped the routes (EST-0005)"
 top-grt-6,top,812eea7,global route,-438.9,-104518.4,-373.7,326,,,"edits before a30d802: antenna repair skipped; the route hook stopped below the floors of -300 and -450 ps (two-corner session)"
 top-grt-7,top,a30d802,global route,-438.9,-104518.4,-373.7,326,,,"first-pass floors of -500 ps: passes; 148 units in 124 gcells by the congestion report (all layers of an edge together), 326 by the router's layer count; 429464 um of wire"
+top-route-1,top,a30d802,detailed route,,,,326,31844,,"8 threads, 20 iterations allowed: 42,793 violations after iteration 0 (14 min), 31,844 after iteration 1 (20 min more); stopped as not converging"
+top-route-2,top,e991684,detailed route,,,,326,28461,,"12 threads, iterations 0 to 6 in 3 h 1 min: 42,793 to 28,461 violations, 26,010 of them in cavity 3 (detector); 378,009 um of wire, 385,878 vias"
+top-final-1,top,e991684,final,,,,,28461,,"the stock drop analysis of the final report stopped: end caps and fillers cut off from the grid in the row segments between cavity 0's west edge and bank 0 (PSM-0069)"
+top-final-2,top,e991684,final,-442.3,-103732.3,-338.9,,28461,4028.9,"stock drop analysis left out; GDS written; two-corner session of the flow (hold inflated on the AXI outputs); top cell area without tiles and banks"
+scan-shift-top-route-1,top,e991684,global route,,,,,,,"make scan-shift-top-placed on grt.odb with the routed tile netlist: 16 of 16 chains pass through the 5 lockup latches, 227 clock gates, 6,297 s; the final netlist has the same cells and connections apart from fill, taps and end caps"
+top-final-checks-1,top,e991684,final,,,,,,4028.9,"make final-checks-top: SLVT 24.6% of cells and 23.6% of area (bound 35%); make check-top-cavities on 6_final.odb passes (121,701 instances, none on an L)"

@@ -9,8 +9,9 @@ The top's clock tree is built on the placed top (``top-place-17``) by
 ``make top-cts``, with timing repaired at both corners after the SDC is read
 again on the built tree. It has not converged. The best run
 (``top-cts-11``) leaves setup at -234.7 ps (TNS -62,982 ps) at the slow
-corner and hold at -352.4 ps at the fast corner after 611 hold buffers, so
-the top was not taken to global or detailed routing. The same flow run again
+corner and hold at -352.4 ps at the fast corner after 611 hold buffers, as
+the flow's two-corner session reads them (section 5). The first full pass
+routes this tree as it stands (runs/top/route.rst). The same flow run again
 from the floorplan after the top's M9 straps were centred on their own bumps
 (``top-cts-12``) gives the same figures. The misses are the AXI
 domain (setup and hold) and the scan outputs, with the core domain at
@@ -159,6 +160,6 @@ detector's test sum in cavity 3 and ``scan_out[15]``.
 6. Not checked
 ==============
 
-No global or detailed route, extraction, power or IR analysis and no whole
-sign-off run was made on the top. The figures above are estimates from
-placement parasitics. Mode shift was not timed after the tree.
+The figures above are estimates from placement parasitics. Mode shift was
+not timed on the tree before routing; the sign-off run times both modes on
+the routed top (runs/top/route.rst).

@@ -87,3 +87,76 @@ top-grt-6   antenna repair skipped: the route hook stopped on timing below
 The stage now skips its own repair (timing is repaired after the tree),
 the empty incremental route and the antenna repair, and runs ten
 congestion iterations.
+
+4. Detailed route
+=================
+
+Detailed routing starts from the global route of ``top-grt-7``. The first
+run (``top-route-1``, 8 threads, 20 iterations allowed) left 42,793
+violations after its first iteration (14 minutes) and 31,844 after the
+second (20 more minutes). At that rate twenty iterations would have taken
+hours, so it was stopped. The first pass routes on 12 threads and ends
+after iteration 6 (``top-route-2``, seven iterations, 3 h 1 min). The
+violations after each iteration are given in the following table.
+
+=========  ==========
+Iteration  violations
+=========  ==========
+0          42,793
+1          31,844
+2          32,954
+3          30,671
+4          29,877
+5          29,033
+6          28,461
+=========  ==========
+
+The route does not converge. The violations left lie on every layer from
+M2 to M7: shorts (10,324), end-of-line keep-out (11,240), cut spacing
+(2,135), metal spacing (2,427) and end-of-line spacing (2,310). The route
+has 378,009 um of wire and 385,878 vias. The violations are located as
+follows (the detailed router's report after iteration 6, 27,221 markers):
+
+============================  =========
+Region                        markers
+============================  =========
+cavity 3                      26,010
+cavities 1 and 2              800
+spine over arms 1 to 3        324
+channels and over tiles       87
+============================  =========
+
+25,050 of the markers name a net of the detector. The detector and the
+result queue are held to cavity 3 during global placement (48 x 104 um
+beside bank 3), and their cells, pins and local nets fill it beyond what
+its tracks carry, although the global route, which counts tracks without
+pin access, left little overflow there. The spine over the arms, which the
+global route fills most, holds only 324 markers. The fix is a larger or
+less dense detector area, not more iterations.
+
+5. Final stage
+==============
+
+The final stage (``top-final-2``) writes the GDS with the routed tiles and
+the layout picture ``runs/top/final.png``. Its first run (``top-final-1``)
+stopped in the stock drop analysis of the final report::
+
+    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_472_1_Left_5991/VDD at location (64.098um, 127.710um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+End caps and fillers in the row segments between the west edge of cavity
+0 and bank 0 have no path to the grid, and the sign-off run found two
+reduction cells in cavities 1 and 2 cut off as well (section 6). The stock
+analysis is now left out, because sign-off analyses the drop from the
+bumps and checks the grid's connections; the defect is open. The flow's
+own final report, in its two-corner session, gives setup -442.3 ps at SS
+(TNS -103,732 ps) and hold -338.9 ps at FF.
+
+Routing changes no cell. The netlist written from the global route's
+database and the one written from the final database hold the same
+31,187 instances and connections once fill, taps and end caps are left
+out, so the scan shift simulation of the former
+(``scan-shift-top-route-1``: 16 of 16 chains, 6,297 s) holds for the final
+netlist. On the final database ``make final-checks-top`` gives an SLVT
+share of 24.6% of cells and 23.6% of area, and ``make check-top-cavities``
+passes (121,701 instances, none on a tile's L).
