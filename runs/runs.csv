@@ -76,3 +76,5 @@ top-final-1,top,e991684,final,,,,,28461,,"the stock drop analysis of the final r
 top-final-2,top,e991684,final,-442.3,-103732.3,-338.9,,28461,4028.9,"stock drop analysis left out; GDS written; two-corner session of the flow (hold inflated on the AXI outputs); top cell area without tiles and banks"
 scan-shift-top-route-1,top,e991684,global route,,,,,,,"make scan-shift-top-placed on grt.odb with the routed tile netlist: 16 of 16 chains pass through the 5 lockup latches, 227 clock gates, 6,297 s; the final netlist has the same cells and connections apart from fill, taps and end caps"
 top-final-checks-1,top,e991684,final,,,,,,4028.9,"make final-checks-top: SLVT 24.6% of cells and 23.6% of area (bound 35%); make check-top-cavities on 6_final.odb passes (121,701 instances, none on an L)"
+top-signoff-1,top,e991684,sign-off,-442.3,,-388.3,,27543,4028.9,"signoff run signoff/top.toml --record on top-final-2: SIGNOFF FAIL, 17 passed; grid, routing, drc (23,651 markers), lvs (132 shorts), ir (grid not in one piece), slack, clocks and electrical listed; structure and crossings lacked entries; 178.3 mW under the virus"
+top-signoff-logic-1,top,e9a2625,sign-off,,,,,,,"signoff run --only structure,crossings after the [[allow]] and [[crossing]] entries: both pass; the scan-end crossing is listed as scheme other and not verified"

@@ -160,3 +160,55 @@ out, so the scan shift simulation of the former
 netlist. On the final database ``make final-checks-top`` gives an SLVT
 share of 24.6% of cells and 23.6% of area, and ``make check-top-cavities``
 passes (121,701 instances, none on a tile's L).
+
+6. Sign-off run
+===============
+
+``signoff run signoff/top.toml --record`` on the final database
+(``top-signoff-1``, 30 minutes) gives SIGNOFF FAIL. The checks and their
+outcome are given in the following table.
+
+=====================================  =========================================
+Outcome                                checks
+=====================================  =========================================
+pass                                   lock, design, bench, coverage, mutants,
+                                       gatesim, size, equiv, rtl, power, corners,
+                                       parasitics, sdc, constrained, exceptions,
+                                       levels, goals
+open (tool items)                      placement, macros
+fail, listed in ``signoff/pending``    grid, routing, drc, lvs, ir, slack,
+                                       clocks, electrical
+fail, mended since                     structure, crossings
+=====================================  =========================================
+
+Its main figures:
+
+=====================================  =========================================
+Figure                                 value
+=====================================  =========================================
+setup, func, SS / TT / FF              -442.3 / -78.2 / -36.5 ps
+hold, func, SS / TT / FF               -388.3 / -317.4 / -275.6 ps
+setup, shift, SS                       +563.6 ps
+worst setup end                        ``u_detector/noise_q[18]``
+worst hold end                         ``u_window_reader/threshold_q[12]/SI``
+router violations                      27,543
+DRC markers judged                     23,651 in 18 rules (261 windows)
+LVS                                    132 shorts, VDD and VSS open at two cells
+grid                                   about 1,245 pins of each supply cut off
+clock slew, clock skew                 657.5 ps, 570.7 ps
+power under the virus                  178.3 mW, 166.2 mW of it in macros
+=====================================  =========================================
+
+Structure failed on the five lockup latches and the two constant response
+bits, and crossings on 508 crossings without an entry. Both now have their
+entries in ``signoff/top.toml`` with reasons, and a run of those two checks
+alone (``top-signoff-logic-1``) passes. The drop could not be analysed,
+because VDD and VSS are not each in one piece.
+
+7. Not checked
+==============
+
+The top's drop and its drop maps are open until the grid is whole. The
+views (``make views``) were not built, and ``make signoff`` has not run
+through as one command. The scan shift ran on the global route's netlist,
+whose cells and connections equal the final netlist's.

@@ -23,43 +23,51 @@ gives SIGNOFF PASS (run `tile-signoff-4`). The project's own scan-shift
 simulation, clock report, Vt and utilization checks and drop maps pass on
 the routed tile.
 
-The top is placed with its logic in the cavities and has a clock tree, but
-the tree has not converged: setup misses by 234.7 ps and hold by 352.4 ps
-after repair (runs/top/clock.rst), and a trial global route of it still
-overflows. The top has therefore not been routed,
-and its whole sign-off run, its IR drop, flat timing on a routed top and
-the top's scan-shift simulation are open. Its early sign-off run on the
-tree (constraints, exceptions, taps) passes. The figures below come from
-commits 3245734 (tile) and 7a72e32 (top, run `top-cts-12`, whose figures
-equal those of `top-cts-11`), and the runs named in the last column
-(runs/runs.csv and the records beside it).
+The top has been taken through its first full pass, with its misses left
+in: placement with its logic in the cavities, the clock tree
+(`top-cts-12`), global route without capacity adjustment (326 overflow
+units, `top-grt-7`), seven iterations of detailed routing, which leave
+28,461 violations (`top-route-2`), and the final stage with its GDS. The
+route does not converge: 26,010 of the violations lie in cavity 3, where
+the detector is held (review row C7, runs/top/route.rst). Timing
+misses as well: the clock tree's gated branches come up to 400 ps after the
+free ones (review row C4). Its whole sign-off run (`top-signoff-1`) gives SIGNOFF FAIL: 17 checks
+pass, among them the testbench, gate-level simulation, coverage, mutants,
+equivalence with the RTL, power and the constraint checks, while routing,
+DRC, LVS, the supply grid, IR drop, slack, clocks and electrical rules fail
+and stand in `signoff/pending` with their figures. The grid is not whole
+(end caps, fillers and two cells in short row segments of the cavities
+have no supply path), so the top's drop has not been analysed. The
+figures below come from commits 3245734 (tile) and e9a2625 (top), and the
+runs named in the last column (runs/runs.csv and the records beside it).
 
-<img src="runs/top/place.png" alt="Placed top" width="360">
+<img src="runs/top/final.png" alt="Routed top" width="360">
 
-The placed top, 412 x 300 um, with eight tiles around the spine and the
-window banks in the cavities (run `top-place-16`).
+The routed top of the first pass, 412 x 300 um, with eight tiles around the
+spine and the window banks in the cavities; supply nets and M8 and M9 are
+hidden (run `top-final-2`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -234.7 ps after its tree (open), core domain -121.8 ps | tile-signoff-4, top-cts-11 |
-| Hold at FF | met | tile signed off +6.7 ps; top -352.4 ps after its tree (open) | tile-signoff-4, top-cts-11 |
-| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; worst top misses after the tree lie in this domain | top-cts-11 |
-| ADC clock | 499.2 MHz, asynchronous | bounded crossings; early sign-off of both modes passes on the tree | top-early-cts-11 |
-| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops shift through the final netlist in simulation; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches shift through the tree's netlist (final netlist not yet) | scan-shift-tile-1, scan-shift-top-cts-1 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` check of the early runs passes | top-early-cts-11 |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; early `sdc` passes | top-early-cts-11 |
-| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area) in the final netlist; top 29.3% placed | final-checks-tile, top-place-11 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -442.3 ps in the detector (open) | tile-signoff-4, top-signoff-1 |
+| Hold at FF | met | tile signed off +6.7 ps; top -275.6 ps at FF and -388.3 ps at SS on scan inputs after gated neighbours (open) | tile-signoff-4, top-signoff-1 |
+| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 116.3 ps against 88.9 (open) | top-signoff-1 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-logic-1 |
+| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the routed netlist, whose cells equal the final netlist's | scan-shift-tile-1, scan-shift-top-route-1 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-1 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-1 |
+| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 24.6% of cells (23.6% of area) | final-checks-tile, top-final-checks-1 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
-| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals to M7, M8 and M9 grid with M9 straps under their bumps; trial route overflow 11,789 placed, 14,577 after the tree (open) | top-place-16, top-early-cts-11 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top not measured | tile-signoff-4, ir-map-tile |
-| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top gated branches up to 400 ps after free ones (open) | clock-report-tile, top-cts-11 |
+| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route 326 overflow units, detailed route 28,461 violations (open) | top-grt-7, top-route-2 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top not analysed, its grid is not whole (open) | tile-signoff-4, top-signoff-1 |
+| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top port skew 156.6 ps at SS, gated branches up to 400 ps after free ones (open) | clock-report-tile, top-signoff-1 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
-| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top about 26,000 placed | tile-final-4, top-place-17 |
+| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 31,141 cells at the final stage | tile-final-4, top-final-checks-1 |
 
 ### Open items and known weaknesses
 
-Open items stand in `signoff/pending`, in review table rows C1 to C5
+Open items stand in `signoff/pending`, in review table rows C1 to C7
 (doc/design_review.rst) and in the run records. Two rows of
 `signoff/pending` are tool items. The `signoff` command reads a tile as its
 LEF box, and the kit's technology LEF has no layer for an L-shaped
@@ -68,6 +76,14 @@ overlaps in its `macros` and `placement` checks. The project's own
 `make check-top-cavities`, which reads each tile as its L and runs the same
 placement check, stands in for both. It passes on the placed top and fails
 on a cell moved onto a tile.
+
+The top's first pass relaxes the flow's own gates, so that every later
+stage had a layout: its global route may leave up to 1,000 overflow units,
+its timing floors are -500 ps, the global route stage skips its own repair,
+and detailed routing stops after seven iterations (flow/top/config.mk).
+Timing closure needs floors of -20 and 0 ps again. The top's scan shift
+simulation ran on the global route's netlist, whose cells and connections
+equal the final netlist's apart from fill, taps and end caps.
 
 The known weaknesses of the testbench are the mutants that survive it: at
 the top a clock gate forced open (power only), a FIFO pointer synchronizer
@@ -84,6 +100,13 @@ gated registers unclocked. The project's clock report and flat timing hold
 the scan flops' `SE` pins instead; the constraints themselves are
 unchanged. Flat timing has run only on the placed top without a tree or top
 parasitics (runs/flat_timing.rst).
+
+The flow's sessions load the slow and the fast corner together, and in
+such a session the hold check at the fast corner times the forwarded
+clock's source path with near-slow delays. The AXI outputs' hold then reads
+up to 352 ps worse than with the fast corner alone, as the sign-off
+command times it (runs/top/clock.rst, section 5). The flow's hold repair
+works on the inflated figures.
 
 ### RTL freeze
 
@@ -123,8 +146,9 @@ the work folder and is not committed.
 | `make cases` | checks the model and regenerates `tests/cases/` |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow by stage, each redone when its inputs' content changes |
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
-| `make top-place`, `top-cts` | top flow to the clock tree (`top-grt`, `top-route`, `top-final` exist and have not run) |
-| `make signoff` | every level to GDS, both `signoff` runs and the own checks below (not yet run through) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes |
+| `make top-spine-cut` | nets that must pass each tile arm in the spine |
+| `make signoff` | every level to GDS, both `signoff` runs and the own checks below (not yet run through as one command) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `signoff run signoff/top.toml --only lock,design,bench,mutants` | the function checks of the engine |
 | `signoff run signoff/tile.toml --early build/tile/place.odb` | constraints and taps of the placed tile |
