@@ -16,17 +16,17 @@ sessions, two at a time, and writes ``build/flat_timing/summary.txt``.
 
 The inputs of ``make flat-timing`` are given in the following table.
 
-=========================  =============================================  ========================================
-Variable                   Default                                        Use
-=========================  =============================================  ========================================
-``FLAT_TOP_NETLIST``       ``build/top/signoff/layout/final.v``           top netlist, tiles as instances
-``FLAT_TOP_PARASITICS``    ``build/top/signoff/parasitics``               ``SS.spef`` and ``FF.spef``, or ``none``
-``FLAT_TILE_NETLIST``      ``build/tile/signoff/layout/final.v``          tile netlist
-``FLAT_TILE_PARASITICS``   ``build/tile/signoff/parasitics``              ``SS.spef`` and ``FF.spef``
-``FLAT_UNANNOTATED_LIMIT`` 10                                             judged nets without parasitics
-``FLAT_SCAN_CASE``         ``flops``                                      ``port`` keeps the SDC's case in shift
-``FLAT_EXTRA_SDC``         empty                                          constraints read after the mode's SDC
-=========================  =============================================  ========================================
+===========================  =============================================  ========================================
+Variable                     Default                                        Use
+===========================  =============================================  ========================================
+``FLAT_TOP_NETLIST``         ``build/top/signoff/layout/final.v``           top netlist, tiles as instances
+``FLAT_TOP_PARASITICS``      ``build/top/signoff/parasitics``               ``SS.spef`` and ``FF.spef``, or ``none``
+``FLAT_TILE_NETLIST``        ``build/tile/signoff/layout/final.v``          tile netlist
+``FLAT_TILE_PARASITICS``     ``build/tile/signoff/parasitics``              ``SS.spef`` and ``FF.spef``
+``FLAT_UNANNOTATED_LIMIT``   10                                             judged nets without parasitics
+``FLAT_SCAN_CASE``           ``flops``                                      ``port`` keeps the SDC's case in shift
+``FLAT_EXTRA_SDC``           empty                                          constraints read after the mode's SDC
+===========================  =============================================  ========================================
 
 The run fails on a missing input, a session that stops, a figure that does
 not parse, more judged unannotated nets than the limit, a register whose
@@ -157,11 +157,38 @@ part at that buffer and the pessimism is removed. The flat hold against the
 tile's own margin (4 to 6 ps worse flat) can therefore only be judged on the
 routed top.
 
-5. Not run
+5. Run on the routed top
+========================
+
+``make flat-timing`` ran on the routed top of the first pass
+(``flat-timing-2``): the top's final netlist and the sign-off run's SPEF
+of each corner (``top-signoff-1``), with the signed-off tile by instance.
+It fails, as it must on this layout. The four sessions are given in the
+following table (ps).
+
+=====  ======  =========  =========  =========  =========  =========  =========
+Mode   Corner  setup      hold       tile       tile       port       port
+                                     setup      hold       setup      hold
+=====  ======  =========  =========  =========  =========  =========  =========
+func   SS      -442.3     -388.3     +9.8       +29.0      0.0        +8.0
+func   FF      -11.3      -275.6     +369.9     +6.6       0.0        -41.5
+shift  SS      +563.6     -388.3     +9,120.9   +29.0      +4,210.9   +8.0
+shift  FF      +676.9     -275.6     +9,481.0   +6.6       +4,458.6   -41.5
+=====  ======  =========  =========  =========  =========  =========  =========
+
+The worst ends of both checks lie inside the top and equal the top's own
+sign-off figures. The paths that start and end inside a tile keep the
+tile's sign-off slack (setup +9.8 ps at SS, hold +6.6 ps at FF, 0.1 ps
+below the tile's own +6.7 ps). A path through a tile port misses hold by
+41.5 ps at FF. The clock reaches the tile pins 322.2 to 474.8 ps late at
+SS, 56.3 ps apart at most. 2,064 judged nets of the top, driven by 2,112
+drivers, have no SPEF annotation, more than the limit of 10, so the
+figures of those nets rest on no wire load. Each session needed about
+5 GB and 5 minutes.
+
+6. Not run
 ==========
 
-The routed top and its SPEF do not exist yet, so the check of record has
-not run, and no flat figure above stands for the engine. The top's SPEF
-path, its second reading after the SDC and the unannotated-net limit on top
-nets were not exercised. The corners SS and FF read the same tile SPEF,
-because the kit has one RC set. The typical corner was not timed.
+The unannotated nets were not traced to their cause. The corners SS and FF
+read the same tile SPEF, because the kit has one RC set. The typical corner
+was not timed.

@@ -78,3 +78,6 @@ scan-shift-top-route-1,top,e991684,global route,,,,,,,"make scan-shift-top-place
 top-final-checks-1,top,e991684,final,,,,,,4028.9,"make final-checks-top: SLVT 24.6% of cells and 23.6% of area (bound 35%); make check-top-cavities on 6_final.odb passes (121,701 instances, none on an L)"
 top-signoff-1,top,e991684,sign-off,-442.3,,-388.3,,27543,4028.9,"signoff run signoff/top.toml --record on top-final-2: SIGNOFF FAIL, 17 passed; grid, routing, drc (23,651 markers), lvs (132 shorts), ir (grid not in one piece), slack, clocks and electrical listed; structure and crossings lacked entries; 178.3 mW under the virus"
 top-signoff-logic-1,top,e9a2625,sign-off,,,,,,,"signoff run --only structure,crossings after the [[allow]] and [[crossing]] entries: both pass; the scan-end crossing is listed as scheme other and not verified"
+flat-timing-2,top,b8c1876,flat timing (routed top),-442.3,-41703.4,-388.3,,,,"make flat-timing on top-signoff-1's final netlist and SPEF with the signed-off tile by instance: fails; worst ends inside the top; tile-internal paths +9.8 ps setup at SS and +6.6 ps hold at FF; port hold -41.5 ps at FF; 2,064 top nets unannotated"
+top-clock-1,top,b8c1876,final,,,,,,,"make clock-report-top on top-final-2 with top-signoff-1's SPEF: core_clk 298.1 to 786.8 ps at SS (skew 488.7 ps, slew 424.1 ps), scan_clk skew 570.7 ps; no SDC clock transition limit"
+top-ir-map-1,top,b8c1876,final,,,,,,,"make ir-map-top after top-signoff-1: fails, as it must, on the missing voltage file (the sign-off run did not analyse the drop because VDD and VSS are not each in one piece)"

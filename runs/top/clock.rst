@@ -157,7 +157,30 @@ The balance moves the worst ends of neither check and spreads setup misses
 over the core domain, so it was not kept. Both worst setup ends are the
 detector's test sum in cavity 3 and ``scan_out[15]``.
 
-6. Not checked
+6. Routed tree
+==============
+
+``make clock-report-top`` on the routed top of the first pass, with the
+sign-off run's SPEF (``top-clock-1``), gives the insertion delay from each
+clock's source to its registers, the skew and the worst clock slew. The
+rows at the slow and fast corners are given in the following table (ps).
+The SDC sets no clock transition limit, so the slew is reported only.
+
+======  =====  ==========  =========  =====  =====  =====  =====  =====
+Corner  Mode   Clock       registers  min    mean   max    skew   slew
+======  =====  ==========  =========  =====  =====  =====  =====  =====
+SS      func   core_clk    2,806      298.1  558.7  786.8  488.7  424.1
+SS      func   adc_clk     325        460.1  494.0  527.5  67.4   738.6
+SS      func   axi_clk     365        648.9  765.2  796.9  148.0  191.0
+SS      shift  scan_clk    3,496      216.1  518.4  786.8  570.7  738.6
+FF      func   core_clk    2,806      195.2  369.8  537.8  342.6  422.9
+FF      shift  scan_clk    3,496      129.6  336.3  537.8  408.1  617.5
+======  =====  ==========  =========  =====  =====  =====  =====  =====
+
+The skew here is the spread of the registers' insertion delays, not the
+setup skew of the tree builder's report in section 4.
+
+7. Not checked
 ==============
 
 The figures above are estimates from placement parasitics. Mode shift was

@@ -60,7 +60,7 @@ hidden (run `top-final-2`).
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
 | Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route 326 overflow units, detailed route 28,461 violations (open) | top-grt-7, top-route-2 |
 | IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top not analysed, its grid is not whole (open) | tile-signoff-4, top-signoff-1 |
-| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top port skew 156.6 ps at SS, gated branches up to 400 ps after free ones (open) | clock-report-tile, top-signoff-1 |
+| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top core_clk insertion 298.1 to 786.8 ps at SS (488.7 ps apart), port skew 156.6 ps (open) | clock-report-tile, top-clock-1, top-signoff-1 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
 | Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 31,141 cells at the final stage | tile-final-4, top-final-checks-1 |
@@ -98,8 +98,10 @@ In mode shift, OpenSTA passes no clock edge through a clock gate whose `SE`
 is held at 1, so a session that reads the shift SDC as written leaves the
 gated registers unclocked. The project's clock report and flat timing hold
 the scan flops' `SE` pins instead; the constraints themselves are
-unchanged. Flat timing has run only on the placed top without a tree or top
-parasitics (runs/flat_timing.rst).
+unchanged. Flat timing on the routed top (`flat-timing-2`) fails with the
+top's own misses; the tiles' internal paths keep their sign-off slack, a
+path through a tile port misses hold by 41.5 ps at FF, and 2,064 top nets
+have no SPEF annotation (runs/flat_timing.rst).
 
 The flow's sessions load the slow and the fast corner together, and in
 such a session the hold check at the fast corner times the forwarded
