@@ -20,10 +20,16 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M7 straps run north to south over the whole die, 5.4 um apart, and carry
-# the supply down to the tiles, the banks and the rows. Top signals keep
-# the rest of M7.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 2.0
+# M7 straps run north to south over the whole die in VSS-VDD pairs, 10 um
+# apart, and carry the supply down to the tiles, the banks and the rows. Top
+# signals keep the rest of M7. On a 10.8 um pitch the pattern moved against
+# the 100 um columns, and the rails at the east end of cavity 1 ran 10 um
+# from their VDD strap: 27.3 mV (3.90%) on the cells there (top-signoff-2).
+# The pitch now divides the column pitch, and one pair stands at each edge
+# of every channel, so the channels' rails end within 1.7 um of a strap of
+# either net.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.0 -spacing 0.356 -offset 0.75 \
+  -starts_with GROUND
 
 # Horizontal M8 mesh, power only
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -spacing 4.65 -offset 2.0
@@ -36,7 +42,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -spacing 23.4 -offset 12
   -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Default V6 arrays in the rail stacks stand 34 nm apart, closer than the
+# deck allows (23,398 markers in top-signoff-2).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default V8 arrays break the deck's spacing.
