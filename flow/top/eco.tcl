@@ -2,12 +2,19 @@
 # eco.tcl : timing ECO on the routed top, one corner a session
 # ===========================================================================
 
-# Runs on the detailed route's database in three sessions, each with its
+# Runs on the detailed route's database in four sessions, each with its
 # own TOP_ECO_STEP:
 #
-#   SS     the slow corner alone: hold repair that keeps setup at SS
+#   SS     the slow corner alone: slew and load repair, then hold repair
+#          that keeps setup at SS
 #   FF     the fast corner alone: hold repair
+#   SLEW   the slow corner alone: slew and load repair of what the hold
+#          buffers changed
 #   ROUTE  the top is routed again, global and detailed, with the new cells
+#
+# On the routed wires of the second pass, 1,103 pins were over the slew
+# limit at SS (top-signoff-2), most of them on hold buffers and long nets
+# of the detector and the window reader.
 #
 # Hold in mode shift is not repaired here. A trial that also repaired slew
 # at SS and hold in mode shift, one corner and mode a session
@@ -35,7 +42,7 @@ set here [file dirname [info script]]
 # Timing sessions
 # ===========================================================================
 
-proc eco_timing_session {corner} {
+proc eco_timing_session {corner repairs} {
   global here
   foreach name {TOP_TILE_VIEWS TOP_SDC TOP_DONT_USE TOP_HOLD_MARGIN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -82,7 +89,13 @@ proc eco_timing_session {corner} {
 
   # The stage runs before fill; any filler would leave no room.
   remove_fillers
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+  if {"design" in $repairs} {
+    repair_design -verbose
+    puts "eco: $corner after slew and load repair, setup [format %.1f [sta::worst_slack -max]] ps"
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+  }
 
   # New and resized cells are placed; every other cell stays locked.
   set changed {}
@@ -128,7 +141,8 @@ proc eco_timing_session {corner} {
   }
   close $file
 
-  puts "eco: $corner after, [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+  puts "eco: $corner after, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps,\
+    [llength $changed] cells added or resized, [dict size $nets] nets to route again"
   write_db $::env(TOP_ECO_OUT)
 }
 
@@ -180,7 +194,9 @@ proc eco_route_session {} {
 }
 
 switch -- $step {
-  SS - FF {eco_timing_session $step}
+  SS      {eco_timing_session SS {design hold}}
+  FF      {eco_timing_session FF {hold}}
+  SLEW    {eco_timing_session SS {design}}
   ROUTE   {eco_route_session}
-  default {error "eco.tcl: step $step is none of SS, FF, ROUTE"}
+  default {error "eco.tcl: step $step is none of SS, FF, SLEW, ROUTE"}
 }
