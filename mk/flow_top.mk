@@ -155,26 +155,29 @@ $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
 	$(TOP_ORFS) NUM_CORES=12 do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-# The timing ECO on the routed wires (flow/top/eco.tcl): slew and hold at
-# SS, hold at FF, slew at SS again, each in a session of its own, then the
-# whole top routed again on 12 threads (the detailed router did not route
-# the touched nets alone on the routed database). Its database replaces
-# the detailed route's before fill.
+# The timing ECO on the routed wires (flow/top/eco.tcl): four timing
+# sessions of one corner each (SS, FF, SS, FF), then the whole top routed
+# again on 12 threads (the detailed router did not route the touched nets
+# alone on the routed database). Its database replaces the detailed
+# route's before fill.
 TOP_ECO = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco_nets.txt \
           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco_drc.rpt
+TOP_ECO_STEPS = SS1 FF1 SS2 FF2
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash $(TOP_BUILD)/droute.odb
 	rm -f $(TOP_BUILD)/eco_nets.txt
-	$(TOP_ECO) TOP_ECO_STEP=SS TOP_ECO_IN=$(abspath $(TOP_BUILD))/droute.odb TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco_ss.odb \
-	  openroad -no_init -threads 8 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_ss.log 2>&1
-	$(TOP_ECO) TOP_ECO_STEP=FF TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco_ss.odb TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco_ff.odb \
-	  openroad -no_init -threads 8 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_ff.log 2>&1
-	$(TOP_ECO) TOP_ECO_STEP=SLEW TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco_ff.odb TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco_slew.odb \
-	  openroad -no_init -threads 8 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_slew.log 2>&1
-	$(TOP_ECO) TOP_ECO_STEP=ROUTE TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco_slew.odb TOP_ECO_OUT=$(abspath $@) \
-	  openroad -no_init -threads 12 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_route.log 2>&1
-	@grep -h '^eco:' $(TOP_BUILD)/eco_ss.log $(TOP_BUILD)/eco_ff.log $(TOP_BUILD)/eco_slew.log $(TOP_BUILD)/eco_route.log
+	input=$(abspath $(TOP_BUILD))/droute.odb; \
+	for step in $(TOP_ECO_STEPS); do \
+	  $(TOP_ECO) TOP_ECO_STEP=$$step TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco_$$step.odb \
+	    openroad -no_init -threads 8 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_$$step.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco_$$step.log; exit 1; }; \
+	  input=$(abspath $(TOP_BUILD))/eco_$$step.odb; \
+	done; \
+	$(TOP_ECO) TOP_ECO_STEP=ROUTE TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $@) \
+	  openroad -no_init -threads 12 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_route.log; exit 1; }
+	@grep -h '^eco:' $(addprefix $(TOP_BUILD)/eco_,$(addsuffix .log,$(TOP_ECO_STEPS) route))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/eco.odb
 	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb

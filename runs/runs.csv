@@ -107,3 +107,12 @@ flat-timing-3,top,bf07fc9,final,-293.5,-39266.4,-19.5,,,,"make flat-timing on to
 top-eco-3,top,30a3fd5,detailed route,,,,0,108,,"trial (not kept): the ECO also repaired slew at SS (213 buffers, 64 resized) and hold in mode shift at SS and FF (2,183 and 2,384 buffers, case on the scan flops' SE pins); with FF func 916 and SS func 296 hold buffers, 8,680 nets touched; whole top routed again, 11 iterations in 54 min 51 s: 15,881 to 108 violations, 102 at the tile corners of columns 1 and 2"
 top-signoff-3,top,30a3fd5,sign-off,-645.1,-244200,-11.2,,,,"trial (not kept): signoff run on top-eco-3's final stage: shift-mode hold passes at SS and misses 6.7 ps at FF (was -134.3 ps), slew 211 pins over at SS (was 1,103), but setup at SS -645.1 ps on 1,252 ends (ctrl_enable to pair_count through 20 hold buffers from the shift session), scan_out setup -414.6 ps, func hold -11.2 ps at FF; drop 3.92% / 2.36%; LVS 15 shorts, one of them VSS to a detector net; V6 spacing 23,265 markers (channel 1 among them); SIGNOFF OPEN with 20 passed; runs/signoff.csv keeps top-signoff-2's figures"
 scan-shift-top-final-1,top,bf07fc9,final,,,,,,,"make scan-shift-top on the final netlist of top-final-3 (6_final.v, after the ECO) with the routed tile netlist: 16 of 16 chains (3,088 to 3,093 stages) pass through the 5 lockup latches, 227 clock gates, 6,427 s"
+top-place-20,top,95a2514,detailed placement,-144.6,-578.7,15.3,,,,"third pass: M7 straps in VSS-VDD pairs on a 10 um pitch, cut pitch on the rail stacks; flow figures, ideal clocks"
+top-cts-22,top,95a2514,clock tree,-182.3,,15.0,,,,"tree of top-place-20; one-corner sessions SS 426 cells (hold -222.2 to +15.1 ps), FF 642 cells (-48.5 to +15.0 ps); grid check passes; setup at SS alone"
+top-cts-23,top,95a2514,clock tree,-197.2,-20994.0,15.0,,,,"trial (not kept): 165 copies of the 19 clock gates, at most 20 registers each; SS session 210 cells, FF 493; setup at SS -215.2 ps after the sessions against -210.2 ps (TNS -11,134.9 ps) for top-cts-22 (runs/top/clock.rst section 9)"
+top-shift-1,top,415eabd,detailed route,,,-134.3,,,,"mode shift at SS on top-route-4's extracted wires: 935 hold ends below 0, 556 launched by AXI registers, 301 by input ports, 78 inside core_clk; paths into the AXI registers from elsewhere keep at least 80.5 ps (runs/top/route.rst section 11)"
+top-mm-1,top,415eabd,detailed route,,,,,,,"trial: one session with modes func and shift (read_sdc -mode, define_scene): openroad stops with signal 11 in ArrivalVisitor::enqueueRefPinInputDelays; scenes defined before the SDCs: STA-1572 mode func not found"
+top-grt-11,top,95a2514,global route,,,,111,,,"tile west slots closed on M2 to M6: 109 overflow units on M6 in the last gcell of channel 2, which the closure cut; stopped in detailed routing's first minutes"
+top-grt-12,top,95a2514,global route,-336.9,,-371.6,0,,,"slots closed on M2 to M5: 0 overflow units (router's final table); two-corner figures"
+top-eco-4,top,9a82863,detailed route,-249.7,,15.1,,,,"ECO session SS on top-route-4: slew and load repair (210 slew and 2 load violations, 213 buffers, 64 resized), then hold (296 buffers); setup unchanged"
+top-eco-5,top,9a82863,detailed route,-181.4,-422.1,15.1,,,,"ECO session SS on top-route-4 with setup repair between slew and hold: 156 cells resized (63 up, 93 Vt) and 15 pin swaps, setup -249.7 to -181.4 ps, violating ends 214 to 5 (worst scan_out[14]); hold 140 ends to +15.1 ps; 673 cells added or resized in all"

@@ -2,19 +2,22 @@
 # eco.tcl : timing ECO on the routed top, one corner a session
 # ===========================================================================
 
-# Runs on the detailed route's database in four sessions, each with its
+# Runs on the detailed route's database in five sessions, each with its
 # own TOP_ECO_STEP:
 #
-#   SS     the slow corner alone: slew and load repair, then hold repair
-#          that keeps setup at SS
-#   FF     the fast corner alone: hold repair
-#   SLEW   the slow corner alone: slew and load repair of what the hold
-#          buffers changed
+#   SS1    slow corner alone: slew and load, setup, then hold that keeps
+#          setup at SS
+#   FF1    fast corner alone: hold
+#   SS2    slow corner alone: slew and load, then setup by sizing only, so
+#          that the hold buffers of FF1 stay
+#   FF2    fast corner alone: hold, for what SS2 sped up
 #   ROUTE  the top is routed again, global and detailed, with the new cells
 #
 # On the routed wires of the second pass, 1,103 pins were over the slew
 # limit at SS (top-signoff-2), most of them on hold buffers and long nets
-# of the detector and the window reader.
+# of the detector and the window reader. Setup repair on those wires took
+# the worst setup at SS from -249.7 to -181.4 ps by sizing alone
+# (top-eco-5).
 #
 # Hold in mode shift is not repaired here. A trial that also repaired slew
 # at SS and hold in mode shift, one corner and mode a session
@@ -92,6 +95,15 @@ proc eco_timing_session {corner repairs} {
   if {"design" in $repairs} {
     repair_design -verbose
     puts "eco: $corner after slew and load repair, setup [format %.1f [sta::worst_slack -max]] ps"
+  }
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    puts "eco: $corner after setup repair, setup [format %.1f [sta::worst_slack -max]] ps"
+  }
+  if {"sizing" in $repairs} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,vt_swap \
+      -skip_buffer_removal -verbose
+    puts "eco: $corner after setup repair by sizing, setup [format %.1f [sta::worst_slack -max]] ps"
   }
   if {"hold" in $repairs} {
     repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
@@ -194,9 +206,10 @@ proc eco_route_session {} {
 }
 
 switch -- $step {
-  SS      {eco_timing_session SS {design hold}}
-  FF      {eco_timing_session FF {hold}}
-  SLEW    {eco_timing_session SS {design}}
+  SS1     {eco_timing_session SS {design setup hold}}
+  FF1     {eco_timing_session FF {hold}}
+  SS2     {eco_timing_session SS {design sizing}}
+  FF2     {eco_timing_session FF {hold}}
   ROUTE   {eco_route_session}
-  default {error "eco.tcl: step $step is none of SS, FF, SLEW, ROUTE"}
+  default {error "eco.tcl: step $step is none of SS1, FF1, SS2, FF2, ROUTE"}
 }

@@ -260,8 +260,44 @@ without the move (``top-cts-20``). Setup at SS alone came out at -220.8 ps
 ``scan_out[14]`` in both. The move was not kept; its script is not in the
 repository.
 
-9. Not checked
-==============
+9. Clock gate copies
+====================
+
+A trial (``top-cts-23``, on the placement of the third pass, script not in
+the repository) split the registers of each of the 19 clock gates into
+clusters of at most 20 by halving each set across its longer side, and
+gave every cluster a copy of its gate at the cluster's centre, sharing the
+gate's clock, enable and test inputs: 165 copies. A slew and load repair
+of the shared enable and test nets (65 buffers, 2 cells resized) came
+before the tree. The tree builder then took every copy as a sink of the
+register tree. Its figures, beside the kept tree of the same placement
+(``top-cts-22``), are given in the following table. The registers of every
+clock are counted (3,491), so the AXI registers, at 686 to 842 ps, set the
+upper percentiles of both.
+
+==================================  ==============  ==============
+Figure                              kept tree       gate copies
+==================================  ==============  ==============
+setup SS before the sessions        -182.3 ps       -203.8 ps
+hold SS before the sessions         -222.2 ps       -296.4 ps
+hold cells, SS / FF sessions        426 / 642       210 / 493
+register clock arrival p5 / p95     393.7 / 837.2   449.0 / 805.2
+column 2 reduction, median          760.1 ps        515.1 ps
+setup SS after the sessions         -210.2 ps       -215.2 ps
+TNS SS after the sessions           -11,134.9 ps    -20,994.0 ps
+==================================  ==============  ==============
+
+The copies brought the reductions' registers close to their free
+neighbours, and the sessions needed fewer hold cells, but other gated
+registers came later (the window writer's latest from 617.9 to 775.7 ps),
+and the worst path moved to ``u_window_writer/index_q[6]`` into
+``pair_sequence[1]``. Setup was not better, so the copies were not kept.
+The tree builder takes each copy's clock pin as a leaf and does not count
+the copy's own delay and subtree, so the spread remains a matter of the
+tree's balance.
+
+10. Not checked
+===============
 
 The figures above are estimates from placement parasitics. Mode shift was
 not timed on the tree before routing; the sign-off run times both modes on

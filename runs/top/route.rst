@@ -367,7 +367,42 @@ through 20 of them. The trial was not kept, and the committed ECO repairs
 hold in mode func only. The shift-mode hold misses stay open (review row
 C10).
 
-10. Not checked
+10. Hold in mode shift by launcher
+==================================
+
+Timed in mode shift at SS on the extracted wires of ``top-route-4``
+(``top-shift-1``), 935 ends miss hold. The launchers are given in the
+following table.
+
+==============================  ======  ==================================
+Launcher                        ends    example, slack
+==============================  ======  ==================================
+AXI registers                   556     ``u_axi_regs/code_q[27]`` into
+                                        ``u_code_generator/active_q[27]``,
+                                        -132.9 ps
+input ports                     301     ``det_ready`` into
+                                        ``u_result_queue/entry_q[199]``,
+                                        -134.3 ps
+core_clk registers              78      ``g_column[2].u_reduce``
+==============================  ======  ==================================
+
+In mode shift the AXI registers take core_clk from the port through the
+test clock mux, at about 317 ps, and the gated core registers that they
+feed come at about 550 ps. The input ports are timed from the mean
+register arrival (262 ps) with a minimum delay of 0. Paths from elsewhere
+into the AXI registers keep at least 80.5 ps of hold, so a delay on the
+mux's test input could move the AXI launchers by about 65 ps at most,
+half of what they miss.
+
+One session that loads both modes (``top-mm-1``: ``read_sdc -mode``,
+``define_scene`` with the extracted wires) stopped with signal 11 in the
+timer's input-delay seeding (``ArrivalVisitor::enqueueRefPinInputDelays``),
+on the input delays that the SDCs place with a reference pin. Defining the
+scenes before reading the SDCs stopped on STA-1572 (mode not found). A
+repair that sees both modes is therefore not available in this OpenROAD,
+and the misses stay open (review row C10).
+
+11. Not checked
 ===============
 
 The views (``make views``) were not built, and ``make signoff`` has not
