@@ -161,7 +161,7 @@ interface specification. The findings are listed in the following table.
 ============================
 
 The first synthesis and the first layouts changed the plan or found open
-cases in seven places.
+cases in eleven places.
 These changes have not yet had a review of their own, and the table below
 lists each as found by a run, with its state. They are open until such a
 review has worked cases through them.
@@ -222,9 +222,12 @@ review has worked cases through them.
        (``top-cts-17``); a tree built with insertion narrowed it to
        116 ps but clocked the gates early, whose enables then missed by
        up to 615 ps (``top-cts-19``); moving ten gates up their tree
-       within their enables' slack left setup worse (``top-cts-21``).
-       Next is the enables' logic next to their gates.
-     - runs ``top-cts-3`` to ``top-cts-21``, ``top-eco-1``
+       within their enables' slack left setup worse (``top-cts-21``); a
+       copy of each gate for every cluster of 20 of its registers brought
+       the median register of column 2's reduction 245 ps earlier but
+       others later, and setup was not better (``top-cts-23``). Next is the enables'
+       logic next to their gates.
+     - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``
        (runs/top/clock.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
@@ -246,8 +249,11 @@ review has worked cases through them.
        that the second pass's route leaves, 82 lie where the spine meets
        the tiles of columns 1 and 2, between top wires on M2 to M4 and
        the tiles' corners, and they did not clear in the last four
-       iterations.
-     - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``
+       iterations. Closing the 1 um slot between each tile's west edge
+       and its obstructions, together with strap pairs at the channel
+       edges, left 3,962 violations at those corners (``top-route-5``),
+       and is not kept.
+     - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``
        (runs/top/route.rst)
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
@@ -299,9 +305,25 @@ review has worked cases through them.
      - Open. Repairing it in sessions of one mode (``top-eco-3``) cleared
        those misses but left setup in mode func at -645.1 ps against
        -279.5 ps, since the buffers sit on paths that mode func times
-       from the AXI clock. The repair needs both modes in view, or the
-       paths' skew in mode shift reduced at the tree.
-     - runs ``top-signoff-2``, ``top-eco-3``, ``top-signoff-3``
+       from the AXI clock. A session with both modes stops in the timer
+       (``top-mm-1``). Of 935 missing ends, 556 are launched by AXI
+       registers, which take core_clk from the port through the test
+       clock mux, and 301 by input ports (``top-shift-1``); a delay on
+       the mux's test input could give at most about 65 ps.
+     - runs ``top-signoff-2``, ``top-eco-3``, ``top-signoff-3``,
+       ``top-shift-1``, ``top-mm-1`` (runs/top/route.rst)
+   * - C11
+     - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
+       the rails at a channel's east end can lie 10 um from their VDD
+       strap. Under the virus the cells at the east end of cavity 1 drop
+       27.3 mV (3.90%) against 1.9%.
+     - high
+     - Open. VSS-VDD pairs on a 10 um pitch at both edges of every channel
+       put via stacks beside the tile corners in the spine, where
+       detailed routing then stalled at 3,962 violations
+       (``top-route-5``). A feed for the channels' east ends that leaves
+       the spine free is still needed.
+     - runs ``top-signoff-2``, ``top-ir-map-2``, ``top-route-5``
        (runs/top/route.rst)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each

@@ -7,43 +7,6 @@ source [file join [file dirname [info script]] tile_pin_tracks.tcl]
 
 add_tile_pin_tracks
 
-# Tile slots
-# A tile's obstructions begin about 1 um inside its west edge, and top wires
-# that ran in that slot met the corner of the spine edge next to bc_chip[0]:
-# 82 of the 88 violations left by the route of top-eco-2 lie there, in
-# columns 1 and 2. The slot is closed on M2 to M5. On M6 the closure took
-# the last gcell of channel 2 from horizontal routing, and global routing
-# left 109 overflow units there.
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set tile_master [[ord::get_db] findMaster acq_tile]
-set slot_width {}
-foreach obstruction [$tile_master getObstructions] {
-  set x [$obstruction xMin]
-  if {$slot_width eq "" || $x < $slot_width} {
-    set slot_width $x
-  }
-}
-if {$slot_width eq "" || $slot_width <= 0} {
-  utl::error FLW 864 "The tile's obstructions leave no slot at its west edge."
-}
-set slots 0
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $tile_master} {
-    continue
-  }
-  if {[$inst getOrient] ni {R0 MX}} {
-    utl::error FLW 865 "[$inst getName] is [$inst getOrient]; the slot is placed for R0 and MX."
-  }
-  set box [$inst getBBox]
-  foreach layer {M2 M3 M4 M5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$box xMin] [$box yMin] [expr {[$box xMin] + $slot_width}] [$box yMax]
-  }
-  incr slots
-}
-utl::info FLW 866 "Closed the west slot of $slots tiles, [expr {$slot_width / double([$tech getDbUnitsPerMicron])}] um wide."
-
 # The router writes its congestion report only while overflow remains, so a
 # report from an earlier run would stand for this one. It goes first; the
 # route hook then reads either the new report or the router's own table.

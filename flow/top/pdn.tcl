@@ -20,16 +20,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M7 straps run north to south over the whole die in VSS-VDD pairs, 10 um
-# apart, and carry the supply down to the tiles, the banks and the rows. Top
-# signals keep the rest of M7. On a 10.8 um pitch the pattern moved against
-# the 100 um columns, and the rails at the east end of cavity 1 ran 10 um
-# from their VDD strap: 27.3 mV (3.90%) on the cells there (top-signoff-2).
-# The pitch now divides the column pitch, and one pair stands at each edge
-# of every channel, so the channels' rails end within 1.7 um of a strap of
-# either net.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.0 -spacing 0.356 -offset 0.75 \
-  -starts_with GROUND
+# M7 straps run north to south over the whole die, 5.4 um apart, and carry
+# the supply down to the tiles, the banks and the rows. Top signals keep
+# the rest of M7. VSS-VDD pairs on a 10 um pitch at the edges of every
+# channel (top-route-5) put via stacks next to the tile corners where the
+# spine crosses each channel, and detailed routing stalled there at 3,962
+# violations after six iterations; this pitch stays.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 2.0
 
 # Horizontal M8 mesh, power only
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -spacing 4.65 -offset 2.0

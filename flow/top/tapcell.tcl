@@ -127,10 +127,9 @@ if {$arms != 4} {
 set die [$block getDieArea]
 lappend keep_out [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + 1}]]
 
-# A row part shorter than the M7 straps' pitch plus their width (10.0 and
+# A row part shorter than the M7 straps' pitch plus their width (10.8 and
 # 0.544 um, pdn.tcl) may lie between two straps of one net, so that its
-# cells get no via to that net. The bound of 11.4 um was set for the earlier
-# 10.8 um pitch and is kept. Parts between a cavity's west edge and its
+# cells get no via to that net. Parts between a cavity's west edge and its
 # bank are 4.5 um wide and lost one supply each in the first pass (end caps,
 # fillers and two reduction cells cut off), so every shorter part goes.
 remove_rows_under $block $keep_out [expr {round(11.4 * $dbu)}]

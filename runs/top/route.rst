@@ -402,7 +402,43 @@ scenes before reading the SDCs stopped on STA-1572 (mode not found). A
 repair that sees both modes is therefore not available in this OpenROAD,
 and the misses stay open (review row C10).
 
-11. Not checked
+11. Third pass: strap pairs at the channels
+==========================================
+
+The drop of the second pass peaked on the cells at the east ends of
+cavity 1's rails, 10 um from their VDD strap, since the 10.8 um strap pitch
+moves against the 100 um columns. The third pass put the M7 straps in
+VSS-VDD pairs on a 10 um pitch, one pair at each edge of every channel,
+gave the rail stacks from M2 to M7 a cut pitch (the V6 spacing markers),
+and closed the 1 um slot between each tile's west edge and its
+obstructions on M2 to M5, where the corner violations of the second pass
+lay (review row C6). The grid check passed on the new tree
+(``top-cts-22``), and global routing left no overflow (``top-grt-12``;
+with M6 closed too, 109 units stood in the last gcell of channel 2,
+``top-grt-11``).
+
+Detailed routing did not converge (``top-route-5``). The violations after
+each iteration are given in the following table, beside the second pass's.
+
+=========  ============  ============
+Iteration  second pass   strap pairs
+=========  ============  ============
+0          13,439        15,856
+1          2,607         7,498
+2          2,062         6,727
+3          565           4,378
+4          320           4,173
+5          228           3,962
+=========  ============  ============
+
+Of the 3,962 markers after iteration 5, 3,948 lie in the spine within
+5 um west of a tile's west edge (2,656 at channel 2), among the via stacks
+of the channel's east pair, the closed slot and the tiles' corner pins.
+1,606 are shorts, 1,267 end-of-line keep-outs and 567 metal spacing; 966
+involve VDD or VSS and 57 the slot's obstruction. The run was stopped.
+The pairs and the slot closure are not kept; the cut pitch is.
+
+12. Not checked
 ===============
 
 The views (``make views``) were not built, and ``make signoff`` has not
