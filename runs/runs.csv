@@ -117,3 +117,5 @@ top-grt-12,top,95a2514,global route,-336.9,,-371.6,0,,,"slots closed on M2 to M5
 top-eco-4,top,9a82863,detailed route,-249.7,,15.1,,,,"ECO session SS on top-route-4: slew and load repair (210 slew and 2 load violations, 213 buffers, 64 resized), then hold (296 buffers); setup unchanged"
 top-eco-5,top,ebbd5ca,detailed route,-181.4,-422.1,15.1,,,,"ECO session SS on top-route-4 with setup repair between slew and hold: 156 cells resized (63 up, 93 Vt) and 15 pin swaps, setup -249.7 to -181.4 ps, violating ends 214 to 5 (worst scan_out[14]); hold 140 ends to +15.1 ps; 673 cells added or resized in all"
 top-route-5,top,ebbd5ca,detailed route,,,,0,3962,,"third pass (not kept) on top-grt-12: M7 straps in VSS-VDD pairs at the edges of every channel, tile west slots closed on M2 to M5; 15,856, 7,498, 6,727, 4,378, 4,173 and 3,962 violations after iterations 0 to 5 (10 to 15 min each), 3,948 of them in the spine within 5 um of the channels' east edges; stopped"
+top-place-21,top,d881b66,detailed placement,-316.8,-776.0,15.7,,,,"fourth pass: single M7 straps on the 10.8 um pitch, cut pitch on the rail stacks; worst u_reduce peak[17] of column 3 into u_detector/exponent_q[0] through INVx1 drivers on long nets; flow figures, ideal clocks"
+top-cts-24,top,d881b66,clock tree,,,,,,,"tree of top-place-21: the flow's two-corner repair inserted 6,620 hold buffers, reached the resizer's cap (RSZ-0060) and stopped the stage; the tree hook now repairs setup only"
