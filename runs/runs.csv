@@ -119,3 +119,4 @@ top-eco-5,top,ebbd5ca,detailed route,-181.4,-422.1,15.1,,,,"ECO session SS on to
 top-route-5,top,ebbd5ca,detailed route,,,,0,3962,,"third pass (not kept) on top-grt-12: M7 straps in VSS-VDD pairs at the edges of every channel, tile west slots closed on M2 to M5; 15,856, 7,498, 6,727, 4,378, 4,173 and 3,962 violations after iterations 0 to 5 (10 to 15 min each), 3,948 of them in the spine within 5 um of the channels' east edges; stopped"
 top-place-21,top,d881b66,detailed placement,-316.8,-776.0,15.7,,,,"fourth pass: single M7 straps on the 10.8 um pitch, cut pitch on the rail stacks; worst u_reduce peak[17] of column 3 into u_detector/exponent_q[0] through INVx1 drivers on long nets; flow figures, ideal clocks"
 top-cts-24,top,d881b66,clock tree,,,,,,,"tree of top-place-21: the flow's two-corner repair inserted 6,620 hold buffers, reached the resizer's cap (RSZ-0060) and stopped the stage; the tree hook now repairs setup only"
+top-cts-25,top,e29b422,clock tree,-430.3,,11.5,,,,"tree of top-place-21 with setup-only repair in the stage (85 buffers, 367 resized, worst scan_out[14]); one-corner sessions SS 2,908 cells (hold -366.4 to +14.5 ps on 1,273 ends, setup -462.4 to -430.3 ps), FF 4,216 cells (hold -79.8 to +11.5 ps); grid check passes"

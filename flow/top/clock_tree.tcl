@@ -136,13 +136,8 @@ foreach pin $::top_mux_test_pins {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# Setup only. A session with both corners reads the AXI outputs' hold up
-# to 352 ps worse than the fast corner alone (runs/top/clock.rst, section
-# 5); on the placement of the fourth pass its hold repair inserted 6,620
-# buffers, reached the resizer's cap and stopped the stage (top-cts-24).
-# Hold is repaired one corner a session after this stage.
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper
 
 detailed_placement
 set violations [check_placement -verbose]

@@ -162,11 +162,10 @@ export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_prepare.tcl
 
 # ========================================================== Routing
 
-# This route only gives the ECO's timing sessions their wires; the ECO
-# removes every signal wire and routes the top again (eco.tcl). So it
-# stops after three iterations, which left 2,062 violations in the second
-# pass (top-route-4).
-export DETAILED_ROUTE_END_ITERATION = 2
+# The first pass stops detailed routing after six iterations and lists the
+# violations left. At 8 threads the first iteration left 42,793 violations
+# after 14 minutes and the second 31,844 after 20 more (top-route-1).
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # ========================================================== Eco
 

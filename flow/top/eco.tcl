@@ -162,6 +162,52 @@ proc eco_timing_session {corner repairs} {
 # Routing session
 # ===========================================================================
 
+# The grid's V6 arrays from the cell rails to the M7 straps stand 66 nm
+# apart, closer than the deck allows (23,398 V6.S.1-2-3 markers in
+# top-signoff-2). Giving that connection a cut pitch in flow/top/pdn.tcl
+# changed the placement, whose timing came out 158 ps worse (top-place-21),
+# so the arrays are respaced here instead, while the signal wires are off:
+# each array keeps its rows and centre, and its cuts stand 340 nm apart, as
+# in the tiles' and banks' grids.
+proc space_grid_cuts {block} {
+  set pitch 340
+  set spaced [dict create]
+  set count 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6" || ![$via hasParams]} {
+          continue
+        }
+        set params [$via getViaParams]
+        set columns [$params getNumCutCols]
+        set step [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+        if {$columns < 2 || $step >= $pitch} {
+          continue
+        }
+        if {![dict exists $spaced [$via getName]]} {
+          set new_columns [expr {($columns - 1) * $step / $pitch + 1}]
+          $params setNumCutCols $new_columns
+          $params setXCutSpacing [expr {$pitch - [$params getXCutSize]}]
+          set copy [odb::dbVia_create $block "[$via getName]_spaced"]
+          $copy setViaGenerateRule [$via getViaGenerateRule]
+          $copy setViaParams $params
+          dict set spaced [$via getName] $copy
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire [dict get $spaced [$via getName]] $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr count
+      }
+    }
+  }
+  puts "eco: $count grid V6 arrays respaced to a $pitch nm cut pitch"
+}
+
 proc eco_route_session {} {
   global here
   read_db $::env(TOP_ECO_IN)
@@ -194,6 +240,8 @@ proc eco_route_session {} {
     $net clearGuides
   }
   puts "eco: [llength $names] nets touched by the repair, $removed wires removed"
+
+  space_grid_cuts $block
 
   # The route stage's layers, capacity and tracks (global_route_prepare.tcl;
   # the tile pin tracks are in the database)

@@ -22,10 +22,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M7 straps run north to south over the whole die, 5.4 um apart, and carry
 # the supply down to the tiles, the banks and the rows. Top signals keep
-# the rest of M7. VSS-VDD pairs on a 10 um pitch at the edges of every
-# channel (top-route-5) put via stacks next to the tile corners where the
-# spine crosses each channel, and detailed routing stalled there at 3,962
-# violations after six iterations; this pitch stays.
+# the rest of M7.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 2.0
 
 # Horizontal M8 mesh, power only
@@ -39,9 +36,7 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -spacing 23.4 -offset 12
   -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
-# Default V6 arrays in the rail stacks stand 34 nm apart, closer than the
-# deck allows (23,398 markers in top-signoff-2).
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default V8 arrays break the deck's spacing.
