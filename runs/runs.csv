@@ -120,3 +120,13 @@ top-route-5,top,ebbd5ca,detailed route,,,,0,3962,,"third pass (not kept) on top-
 top-place-21,top,d881b66,detailed placement,-316.8,-776.0,15.7,,,,"fourth pass: single M7 straps on the 10.8 um pitch, cut pitch on the rail stacks; worst u_reduce peak[17] of column 3 into u_detector/exponent_q[0] through INVx1 drivers on long nets; flow figures, ideal clocks"
 top-cts-24,top,d881b66,clock tree,,,,,,,"tree of top-place-21: the flow's two-corner repair inserted 6,620 hold buffers, reached the resizer's cap (RSZ-0060) and stopped the stage; the tree hook now repairs setup only"
 top-cts-25,top,e29b422,clock tree,-430.3,,11.5,,,,"tree of top-place-21 with setup-only repair in the stage (85 buffers, 367 resized, worst scan_out[14]); one-corner sessions SS 2,908 cells (hold -366.4 to +14.5 ps on 1,273 ends, setup -462.4 to -430.3 ps), FF 4,216 cells (hold -79.8 to +11.5 ps); grid check passes"
+top-grt-13,top,e29b422,global route,-605.6,,-378.3,167,,,"global route of top-cts-25: the hook stops the flow below the setup floor of -500 ps (FLW-0996), 89 overflow units in its report (167 in the router's table); the fourth pass ends here"
+top-place-22,top,8535599,detailed placement,-158.7,-381.9,15.6,,,,"fifth pass: the stages up to the route at the second pass's settings; the same figures as top-place-19, placement repeated"
+top-cts-26,top,8535599,clock tree,-153.7,,14.5,,,,"tree of top-place-22: SS session 316 cells, FF 549 (hold +14.5 ps), as top-cts-20; grid check passes"
+top-grt-14,top,8535599,global route,-327.7,,-347.7,0,,,"0 overflow units, the same figures as top-grt-10; the detailed route of top-route-4 (same stage inputs) is taken for the ECO"
+top-eco-6,top,8535599,detailed route,-181.4,,15.0,,,,"ECO timing sessions on top-route-4's extracted wires: SS1 setup -249.7 to -181.4 ps and hold +15.1 ps (673 cells), FF1 hold -65.9 to +15.0 ps (929 cells), SS2 setup -288.9 to -181.4 ps by sizing (134 cells), FF2 hold -42.3 to +15.0 ps (36 cells)"
+top-eco-7,top,8535599,detailed route,,,,0,125,,"ECO routing session after top-eco-6: 7,327 grid V6 arrays respaced to a 340 nm pitch, every signal wire removed, global route 0 overflow, detailed route 12 threads, iterations 0 to 10 in 59 min 12 s: 10,770 to 125 violations"
+top-final-4,top,8535599,final,,,,,125,4228.2,"final stage after top-eco-7: GDS and layout picture"
+top-signoff-4,top,8535599,sign-off,-274.1,-24090,-135.9,,124,4228.2,"signoff run signoff/top.toml --record on top-final-4: SIGNOFF OPEN, 20 passed, every miss listed in signoff/pending; setup -263.5 ps at SS (234 ends) and scan_out -274.1 ps, hold -5.2 ps at FF (6 ends), shift hold -135.9 ps, router violations 124, LVS 12 shorts, DRC 2 markers (V6 none), slew 194 pins at SS, drop 3.94% / 2.31%"
+top-final-checks-3,top,8535599,final,,,,,,4228.2,"make final-checks-top on top-final-4: SLVT 23.5% of cells and 23.1% of area; make check-top-cavities passes (122,051 instances, none on an L)"
+top-ir-map-3,top,8535599,final,,,,,,,"make ir-map-top on top-signoff-4's drop: VDD worst 27.6 mV (3.94%) at (211.5, 138.5) um in channel 2, VSS 16.2 mV (2.31%) at (211.5, 91.3) um; at the tile pins 1.32% (VDD) and 1.27% (VSS); maps redrawn"

@@ -438,7 +438,47 @@ of the channel's east pair, the closed slot and the tiles' corner pins.
 involve VDD or VSS and 57 the slot's obstruction. The run was stopped.
 The pairs and the slot closure are not kept; the cut pitch is.
 
-12. Not checked
+12. Fourth pass and the ECO's slow sessions
+===========================================
+
+The fourth pass kept the second pass's single straps and gave only the
+rail stacks from M2 to M7 their cut pitch in flow/top/pdn.tcl. Placement,
+which reads the grid as routing blockage, then came out 158 ps worse
+(``top-place-21``: -316.8 ps against -158.7 ps, with ideal clocks). The
+tree stage's two-corner hold repair inserted 6,620 buffers against the
+AXI outputs' inflated hold and stopped at the resizer's cap
+(``top-cts-24``). With that repair set to setup only, the one-corner
+sessions needed 2,908 and 4,216 hold cells (``top-cts-25``), and global
+routing stopped on the setup floor at -605.6 ps (``top-grt-13``). The
+pass was given up.
+
+The stages up to the route are therefore the second pass's again. Run
+once more (``top-place-22``, ``top-cts-26``, ``top-grt-14``), they repeat
+the second pass's figures exactly (placement -158.7 ps and TNS
+-381.9 ps, 316 and 549 hold cells, global route -327.7 and -347.7 ps),
+so the detailed route of ``top-route-4``, made from the same stage
+inputs, is taken for the ECO. The cut pitch moved to the ECO's routing
+session, which respaces the grid's 7,327 V6 arrays between M6 and M7 to
+a 340 nm pitch while the signal wires are off.
+
+The ECO now repairs setup as well, in four timing sessions of one corner
+each (``top-eco-6``), as given in the following table.
+
+=======  ==========================================  ==========  ==========
+Session  repair                                      setup SS    hold
+=======  ==========================================  ==========  ==========
+SS1      slew and load, setup, hold                  -181.4 ps   +15.1 ps
+FF1      hold (929 cells)                                        +15.0 ps
+SS2      slew and load, setup by sizing (134 cells)  -181.4 ps   +21.9 ps
+FF2      hold (36 cells)                                         +15.0 ps
+=======  ==========================================  ==========  ==========
+
+The first session's setup repair resized 156 cells (93 of them to a
+faster Vt) and left 5 ends below zero, the worst ``scan_out[14]``; the
+fast session's hold buffers took setup back to -288.9 ps, and the second
+slow session recovered it by sizing alone.
+
+13. Not checked
 ===============
 
 The views (``make views``) were not built, and ``make signoff`` has not
