@@ -215,8 +215,8 @@ review has worked cases through them.
      - high
      - Open in part. Hold is now repaired in sessions of one corner each,
        after the tree and again on the routed wires, and functional hold
-       passes at SS and misses by 2.8 ps at FF (``top-signoff-2``). The
-       spread stays: port registers of core_clk lie up to 231 ps from
+       passes at SS and misses by 5.2 ps at FF (``top-signoff-4``). The
+       spread stays: port registers of core_clk lie up to 229 ps from
        the mean, and hold buffers on paths into gated registers cost
        setup. Trials not kept: ``-balance_levels`` widened the spread
        (``top-cts-17``); a tree built with insertion narrowed it to
@@ -225,8 +225,8 @@ review has worked cases through them.
        within their enables' slack left setup worse (``top-cts-21``); a
        copy of each gate for every cluster of 20 of its registers brought
        the median register of column 2's reduction 245 ps earlier but
-       others later, and setup was not better (``top-cts-23``). Next is the enables'
-       logic next to their gates.
+       others later, and setup was not better (``top-cts-23``). Next is
+       the enables' logic next to their gates.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``
        (runs/top/clock.rst)
    * - C5
@@ -245,16 +245,16 @@ review has worked cases through them.
        for one pin of each of those tiles.
      - medium
      - One M5 track is added through each pin off the top's grid (286
-       tracks) before global routing. Open in part: of the 88 violations
-       that the second pass's route leaves, 82 lie where the spine meets
-       the tiles of columns 1 and 2, between top wires on M2 to M4 and
-       the tiles' corners, and they did not clear in the last four
-       iterations. Closing the 1 um slot between each tile's west edge
+       tracks) before global routing. Open in part: of the 125 violations
+       that the ECO's route leaves (``top-eco-7``; 88 in the second
+       pass), 104 lie where the spine meets the tiles of columns 1 and 2,
+       between top wires on M2 to M5 and the tiles' corners, and sign-off
+       counts 12 shorts in LVS. Closing the 1 um slot between each tile's west edge
        and its obstructions, together with strap pairs at the channel
        edges, left 3,962 violations at those corners (``top-route-5``),
        and is not kept.
-     - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``
-       (runs/top/route.rst)
+     - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
+       ``top-eco-7``, ``top-signoff-4`` (runs/top/route.rst)
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the
@@ -298,7 +298,7 @@ review has worked cases through them.
      - runs ``top-eco-1``, ``top-eco-2`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
-       misses by up to 134.3 ps on functional inputs of registers whose
+       misses by up to 135.9 ps (``top-signoff-4``) on functional inputs of registers whose
        launchers lie in those domains; the scan flop's Liberty checks hold
        on D without a condition on SE as well as with one.
      - high
@@ -316,7 +316,7 @@ review has worked cases through them.
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
        the rails at a channel's east end can lie 10 um from their VDD
        strap. Under the virus the cells at the east end of cavity 1 drop
-       27.3 mV (3.90%) against 1.9%.
+       27.6 mV (3.94%, ``top-signoff-4``) against 1.9%.
      - high
      - Open. VSS-VDD pairs on a 10 um pitch at both edges of every channel
        put via stacks beside the tile corners in the spine, where

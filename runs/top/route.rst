@@ -478,6 +478,39 @@ faster Vt) and left 5 ends below zero, the worst ``scan_out[14]``; the
 fast session's hold buffers took setup back to -288.9 ps, and the second
 slow session recovered it by sizing alone.
 
+The ECO's routing session respaced 7,327 arrays, removed every signal wire
+and routed the top again (``top-eco-7``, 59 min 12 s on 12 threads):
+10,770 violations after the first iteration, 520 after the fourth and 125
+after the eleventh, 104 of them where the spine meets the tiles of
+columns 1 and 2. The sign-off run on the final stage (``top-signoff-4``,
+commit 8535599) gives SIGNOFF OPEN with 20 checks passing; every miss is
+listed in ``signoff/pending``. Its figures are given in the following
+table, beside the second pass's.
+
+=====================================  =================  =================
+Figure                                 second pass        fifth pass
+=====================================  =================  =================
+setup, func, SS                        -279.5 ps          -263.5 ps
+setup ends missing, func, SS           472 (TNS -38.7 ns) 234 (TNS -24.1 ns)
+scan_out setup, func, SS               -237.8 ps          -274.1 ps
+hold, func, FF                         -2.8 ps (2 ends)   -5.2 ps (6 ends)
+hold, shift, SS                        -134.3 ps          -135.9 ps
+slew, SS                               1,103 pins over    194 pins over
+clock slew, TT                         361.0 ps           491.1 ps
+router violations (sign-off's count)   84                 124
+LVS                                    12 shorts          12 shorts
+DRC markers                            23,403             2
+drop, VDD / VSS                        3.90% / 2.34%      3.94% / 2.31%
+=====================================  =================  =================
+
+The worst setup path now runs between the reductions of columns 1 and 2
+(``g_column[1].u_reduce/peak[33]`` into ``g_column[2].u_reduce/peak[29]``),
+and the worst output is ``scan_out[9]`` from
+``u_code_generator/rotate_q[23]``. The clock slew grew at the clock pin of
+lockup latch ``scan_lockup_1_1``, which the ECO's slew repair does not
+touch, since it leaves clock nets alone. The two DRC markers (M4.S.2) lie
+at (211.2, 144.35) um, where the spine meets the tile of column 2.
+
 13. Not checked
 ===============
 

@@ -23,51 +23,56 @@ gives SIGNOFF PASS (run `tile-signoff-4`). The project's own scan-shift
 simulation, clock report, Vt and utilization checks and drop maps pass on
 the routed tile.
 
-The top has been taken through two full passes and is not signed off. The
-second pass keeps the detector off bank 3 during global placement, removes
-the row parts that had no path to one supply, repairs hold in sessions of
-one corner each after the tree, and runs a timing ECO on the routed wires
-(hold at SS and FF, then the whole top routed again). Its global route
-leaves no overflow, and its route leaves 88 violations, 82 of them where
-the spine meets the tiles of columns 1 and 2 (review row C6). Its sign-off
-run (`top-signoff-2`) gives SIGNOFF FAIL with 19 checks passing. The grid
-is now in one piece: every item of the grid check passes, and the check
-failed only on its pending row, which is now removed. Open, with their figures in
-`signoff/pending`: routing and LVS (the 84 violations and 12 shorts at the
-tile corners), DRC (23,398 V6 spacing markers in the grid's M2-to-M7 via
-stacks), IR drop (3.90% on VDD against 1.9%), slack (setup -279.5 ps at SS,
-hold in mode shift -134.3 ps), clocks (the tree's gated branches, review
-row C4) and electrical (slew). The figures below come from commits 3245734
-(tile) and bf07fc9 (top, second pass), and the runs named in the last
-column (runs/runs.csv and the records beside it).
+The top is not signed off. Its flow places, builds the tree and routes as
+in the second pass, and then runs a timing ECO on the routed wires: four
+sessions of one corner each (slew, load and setup at SS, hold at FF, setup
+by sizing at SS, hold at FF again), after which the grid's V6 arrays
+between M6 and M7 are respaced to the deck's cut pitch and the whole top
+is routed again. Its sign-off run (`top-signoff-4`) gives SIGNOFF OPEN
+with 20 checks passing: every miss is listed in `signoff/pending`. Against
+the second pass (`top-signoff-2`), setup at SS improved from -279.5 to
+-263.5 ps with 234 failing ends instead of 472, slew misses fell from
+1,103 to 194 pins, and DRC from 23,398 markers to 2. Still open: routing
+and LVS (124 violations and 12 shorts, most where the spine meets the
+tiles of columns 1 and 2, review row C6), IR drop (3.94% on VDD against
+1.9%, at the east ends of channel 2's rails, review row C11), slack (setup
+-263.5 ps, scan outputs -274.1 ps, hold -5.2 ps at FF, hold in mode shift
+-135.9 ps, review row C10), clocks (the tree's gated branches, review row
+C4) and electrical (194 slew pins). Two trials of this session were not
+kept: VSS-VDD strap pairs at the channel edges, which stalled detailed
+routing at the tile corners, and the cut pitch in the floorplan's grid,
+which changed the placement for the worse (runs/top/route.rst, sections 11
+and 12). The figures below come from commits 3245734 (tile) and 8535599
+(top, run on that commit's flow), and the runs named in the last column
+(runs/runs.csv and the records beside it).
 
 <img src="runs/top/final.png" alt="Routed top" width="360">
 
-The routed top of the second pass, 412 x 300 um, with eight tiles around
-the spine and the window banks in the cavities; supply nets and M8 and M9
-are hidden (run `top-final-3`).
+The routed top, 412 x 300 um, with eight tiles around the spine and the
+window banks in the cavities; supply nets and M8 and M9 are hidden (run
+`top-final-4`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -279.5 ps in the column reductions' merge, 472 ends (open) | tile-signoff-4, top-signoff-2 |
-| Hold at FF | met | tile signed off +6.7 ps; top -2.8 ps at FF on 2 scan inputs, passes at SS in mode func; -134.3 ps in mode shift on functional inputs (open) | tile-signoff-4, top-signoff-2 |
-| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 113.2 ps against 88.9 (open) | top-signoff-2 |
-| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-2 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -263.5 ps in the column reductions' merge, 234 ends, scan outputs -274.1 ps (open) | tile-signoff-4, top-signoff-4 |
+| Hold at FF | met | tile signed off +6.7 ps; top -5.2 ps at FF on 6 ends, passes at SS in mode func; -135.9 ps in mode shift on functional inputs (open) | tile-signoff-4, top-signoff-4 |
+| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 113.2 ps against 88.9 (open) | top-signoff-4 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-4 |
 | Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the final netlist of the second pass | scan-shift-tile-1, scan-shift-top-final-1 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-2 |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-2 |
-| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 23.1% of cells (22.7% of area) | final-checks-tile, top-final-checks-2 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-4 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-4 |
+| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 23.5% of cells (23.1% of area) | final-checks-tile, top-final-checks-3 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
-| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route without overflow, detailed route 88 violations at the tile corners of columns 1 and 2 (open) | top-grt-10, top-eco-2 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top 3.90% on VDD and 2.34% on VSS, worst in channel 2, 1.32% at the tile pins (open) | tile-signoff-4, top-signoff-2, top-ir-map-2 |
+| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route without overflow, detailed route 125 violations, 104 at the tile corners of columns 1 and 2 (open); DRC 2 markers (open) | top-grt-14, top-eco-7, top-signoff-4 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top 3.94% on VDD and 2.31% on VSS, worst at the east ends of channel 2's rails, 1.32% at the tile pins (open) | tile-signoff-4, top-signoff-4, top-ir-map-3 |
 | Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top core_clk insertion 232.6 to 742.5 ps at SS, port skew 231.3 ps, clock slew 361.0 ps at TT (open) | clock-report-tile, top-clock-2, top-signoff-2 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
-| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 33,334 cells at the final stage | tile-final-4, top-final-checks-2 |
+| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 33,643 cells at the final stage | tile-final-4, top-final-checks-3 |
 
 ### Open items and known weaknesses
 
-Open items stand in `signoff/pending`, in review table rows C1 to C10
+Open items stand in `signoff/pending`, in review table rows C1 to C11
 (doc/design_review.rst) and in the run records. Two rows of
 `signoff/pending` are tool items. The `signoff` command reads a tile as its
 LEF box, and the kit's technology LEF has no layer for an L-shaped
@@ -79,18 +84,20 @@ on a cell moved onto a tile.
 
 The top flow still carries the first pass's relaxations, so that every
 later stage has a layout: its global route may leave up to 1,000 overflow
-units (the second pass leaves none), its timing floors are -500 ps, the
-global route stage skips its own repair, and the first detailed route
-stops after seven iterations, while the ECO's route takes eleven
-(flow/top/config.mk). Timing closure needs floors of -20 and 0 ps again.
-The ECO routes the whole top a second time, because the detailed router
-did not route the touched nets alone on the routed database (review row
-C9). Hold in mode shift misses by up to 134.3 ps on functional inputs; a
-trial ECO that repaired it one mode a session left setup in mode func at
--645.1 ps and was not kept (review row C10). The grid's M2-to-M7 via
-stacks break the V6 spacing rule, since their
-connection in flow/top/pdn.tcl has no cut pitch; that change needs a new
-floorplan and has not been made.
+units (it leaves none), its timing floors are -500 ps, and the global
+route stage skips its own repair (flow/top/config.mk). Timing closure
+needs floors of -20 and 0 ps again. The ECO routes the whole top a second
+time, because the detailed router did not route the touched nets alone on
+the routed database (review row C9). Hold in mode shift misses by up to
+135.9 ps on functional inputs; a trial ECO that repaired it one mode a
+session left setup in mode func at -645.1 ps and was not kept, and a
+session with both modes stops in the timer (review row C10). The grid's
+V6 arrays get their cut pitch in the ECO rather than in flow/top/pdn.tcl,
+because the grid is an input of placement and the cut pitch there moved
+the placement to -316.8 ps (runs/top/route.rst, section 12). The
+detailed route before the ECO was taken from the second pass's run
+(`top-route-4`), since its stage inputs are unchanged and the stages
+before it repeated that pass's figures exactly.
 
 The known weaknesses of the testbench are the mutants that survive it: at
 the top a clock gate forced open (power only), a FIFO pointer synchronizer
@@ -159,7 +166,7 @@ the work folder and is not committed.
 | `make cases` | checks the model and regenerates `tests/cases/` |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow by stage, each redone when its inputs' content changes |
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
 | `make signoff` | every level to GDS, both `signoff` runs and the own checks below (not yet run through as one command) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
