@@ -130,3 +130,5 @@ top-final-4,top,8535599,final,,,,,125,4228.2,"final stage after top-eco-7: GDS a
 top-signoff-4,top,8535599,sign-off,-274.1,-24090,-135.9,,124,4228.2,"signoff run signoff/top.toml --record on top-final-4: SIGNOFF OPEN, 20 passed, every miss listed in signoff/pending; setup -263.5 ps at SS (234 ends) and scan_out -274.1 ps, hold -5.2 ps at FF (6 ends), shift hold -135.9 ps, router violations 124, LVS 12 shorts, DRC 2 markers (V6 none), slew 194 pins at SS, drop 3.94% / 2.31%"
 top-final-checks-3,top,8535599,final,,,,,,4228.2,"make final-checks-top on top-final-4: SLVT 23.5% of cells and 23.1% of area; make check-top-cavities passes (122,051 instances, none on an L)"
 top-ir-map-3,top,8535599,final,,,,,,,"make ir-map-top on top-signoff-4's drop: VDD worst 27.6 mV (3.94%) at (211.5, 138.5) um in channel 2, VSS 16.2 mV (2.31%) at (211.5, 91.3) um; at the tile pins 1.32% (VDD) and 1.27% (VSS); maps redrawn"
+top-clock-3,top,8535599,final,,,,,,,"make clock-report-top with top-signoff-4's SPEF: core_clk 235.8 to 742.9 ps at SS (skew 507.1 ps, slew 307.5 ps), scan_clk skew 524.5 ps and slew 599.9 ps at SS; FF core_clk 151.2 to 473.6 ps; no SDC clock transition limit"
+views-1,both,8535599,final,,,,,,,"make views after tile-signoff-4 and top-signoff-4: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"

@@ -514,6 +514,6 @@ at (211.2, 144.35) um, where the spine meets the tile of column 2.
 13. Not checked
 ===============
 
-The views (``make views``) were not built, and ``make signoff`` has not
-run through as one command. The DRC deck ran on 261 of the die's 1,302
-windows.
+``make views`` ran after the sign-off runs of both levels (``views-1``).
+``make signoff`` has not run through as one command; its parts ran one
+by one. The DRC deck ran on 261 of the die's 1,302 windows.

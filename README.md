@@ -65,7 +65,7 @@ window banks in the cavities; supply nets and M8 and M9 are hidden (run
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
 | Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route without overflow, detailed route 125 violations, 104 at the tile corners of columns 1 and 2 (open); DRC 2 markers (open) | top-grt-14, top-eco-7, top-signoff-4 |
 | IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top 3.94% on VDD and 2.31% on VSS, worst at the east ends of channel 2's rails, 1.32% at the tile pins (open) | tile-signoff-4, top-signoff-4, top-ir-map-3 |
-| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top core_clk insertion 232.6 to 742.5 ps at SS, port skew 231.3 ps, clock slew 361.0 ps at TT (open) | clock-report-tile, top-clock-2, top-signoff-2 |
+| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top core_clk insertion 235.8 to 742.9 ps at SS, port skew 228.6 ps, clock slew 491.1 ps at TT (open) | clock-report-tile, top-clock-3, top-signoff-4 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
 | Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 33,643 cells at the final stage | tile-final-4, top-final-checks-3 |
@@ -169,7 +169,7 @@ the work folder and is not committed.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
 | `make signoff` | every level to GDS, both `signoff` runs and the own checks below (not yet run through as one command) |
-| `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, in `build/views` |
 | `signoff run signoff/top.toml --only lock,design,bench,mutants` | the function checks of the engine |
 | `signoff run signoff/tile.toml --early build/tile/place.odb` | constraints and taps of the placed tile |
 | `make check-tile-floorplan` | the tile's floorplan and scan targets |
