@@ -213,7 +213,34 @@ the flat netlist does; the cause was not traced. The clock reaches the tile pins
 51.1 ps apart at most. 2,059 judged top nets have no SPEF annotation.
 Each session needed about 5 GB and 6 to 7 minutes.
 
-7. Not run
+7. Run on the fifth pass
+========================
+
+On the fifth pass's sign-off netlist and SPEF (``flat-timing-4``, run
+``top-signoff-4``), the check fails with the top's own misses. The four
+sessions are given in the following table (ps).
+
+=====  ======  =========  =========  =========  =========  =========  =========
+Mode   Corner  setup      hold       tile       tile       port       port
+                                     setup      hold       setup      hold
+=====  ======  =========  =========  =========  =========  =========  =========
+func   SS      -263.5     -27.0      +9.8       +29.1      -3.6       -27.0
+func   FF      -109.8     -14.1      +369.9     +6.7       0.0        -8.0
+shift  SS      +477.9     -135.9     +9,120.9   +29.1      +4,212.8   -27.0
+shift  FF      +630.8     -129.1     +9,481.0   +6.7       +4,470.0   -8.0
+=====  ======  =========  =========  =========  =========  =========  =========
+
+Setup at SS matches sign-off. The paths inside each tile keep the tile's
+sign-off slack. Through a tile port, hold now misses by 27.0 ps at SS
+(from the tile of column 3, south row, into the top) and by 8.0 ps at FF,
+against 19.5 and 19.2 ps in the second pass. The ECO's setup repair at
+SS may have sped up some of those paths; that was not checked. Sign-off,
+which reads the tiles by their views, does not see these misses. The cause of the difference between the
+views and the flat netlist was not traced. The clock reaches the tile pins
+294.3 to 421.0 ps late at SS, 51.0 ps apart at most. The same 2,059
+judged top nets have no SPEF annotation (not traced).
+
+8. Not run
 ==========
 
 The unannotated nets were not traced to their cause. The corners SS and FF

@@ -132,3 +132,4 @@ top-final-checks-3,top,8535599,final,,,,,,4228.2,"make final-checks-top on top-f
 top-ir-map-3,top,8535599,final,,,,,,,"make ir-map-top on top-signoff-4's drop: VDD worst 27.6 mV (3.94%) at (211.5, 138.5) um in channel 2, VSS 16.2 mV (2.31%) at (211.5, 91.3) um; at the tile pins 1.32% (VDD) and 1.27% (VSS); maps redrawn"
 top-clock-3,top,8535599,final,,,,,,,"make clock-report-top with top-signoff-4's SPEF: core_clk 235.8 to 742.9 ps at SS (skew 507.1 ps, slew 307.5 ps), scan_clk skew 524.5 ps and slew 599.9 ps at SS; FF core_clk 151.2 to 473.6 ps; no SDC clock transition limit"
 views-1,both,8535599,final,,,,,,,"make views after tile-signoff-4 and top-signoff-4: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"
+flat-timing-4,top,8535599,final,-263.5,-24625.5,-135.9,,,,"make flat-timing on top-signoff-4's netlist and SPEF: FAIL with the top's misses; func SS setup -263.5 ps and hold -27.0 ps, func FF hold -14.1 ps, shift hold -135.9 / -129.1 ps; tile paths keep their sign-off slack; tile-port hold -27.0 ps at SS and -8.0 ps at FF; 2,059 unannotated top nets"

@@ -112,12 +112,12 @@ In mode shift, OpenSTA passes no clock edge through a clock gate whose `SE`
 is held at 1, so a session that reads the shift SDC as written leaves the
 gated registers unclocked. The project's clock report and flat timing hold
 the scan flops' `SE` pins instead; the constraints themselves are
-unchanged. Flat timing on the routed top of the second pass
-(`flat-timing-3`) fails with the top's own misses; the tiles' internal
+unchanged. Flat timing on the routed top of the fifth pass
+(`flat-timing-4`) fails with the top's own misses; the tiles' internal
 paths keep their sign-off slack, paths through a tile port miss hold by
-19.5 ps at SS and 19.2 ps at FF, at least 16 ps worse than sign-off reads
-them through the tiles' timing views (cause not traced), and 2,059 top
-nets have no SPEF annotation (not traced; runs/flat_timing.rst).
+27.0 ps at SS and 8.0 ps at FF, which sign-off does not see through the
+tiles' timing views (cause not traced), and 2,059 top nets have no SPEF
+annotation (not traced; runs/flat_timing.rst).
 
 The flow's sessions load the slow and the fast corner together, and in
 such a session the hold check at the fast corner times the forwarded
