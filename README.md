@@ -32,14 +32,13 @@ is routed again. Its sign-off run (`top-signoff-4`) gives SIGNOFF OPEN
 with 20 checks passing: every miss is listed in `signoff/pending`. Against
 the second pass (`top-signoff-2`), setup at SS improved from -279.5 to
 -263.5 ps with 234 failing ends instead of 472, slew misses fell from
-1,103 to 194 pins, and DRC from 23,398 markers to 2. Still open: routing
-and LVS (124 violations and 12 shorts, most where the spine meets the
-tiles of columns 1 and 2, review row C6), IR drop (3.94% on VDD against
+1,103 to 194 pins, and DRC from 23,403 markers to 2. Still open: routing
+(124 violations, most where the spine meets the tiles of columns 1 and 2,
+review row C6) and LVS (12 shorts), IR drop (3.94% on VDD against
 1.9%, at the east ends of channel 2's rails, review row C11), slack (setup
 -263.5 ps, scan outputs -274.1 ps, hold -5.2 ps at FF, hold in mode shift
 -135.9 ps, review row C10), clocks (the tree's gated branches, review row
-C4) and electrical (194 slew pins). Two trials of this session were not
-kept: VSS-VDD strap pairs at the channel edges, which stalled detailed
+C4) and electrical (194 slew pins). Two trials were not kept: VSS-VDD strap pairs at the channel edges, which stalled detailed
 routing at the tile corners, and the cut pitch in the floorplan's grid,
 which changed the placement for the worse (runs/top/route.rst, sections 11
 and 12). The figures below come from commits 3245734 (tile) and 8535599
