@@ -133,3 +133,4 @@ top-ir-map-3,top,8535599,final,,,,,,,"make ir-map-top on top-signoff-4's drop: V
 top-clock-3,top,8535599,final,,,,,,,"make clock-report-top with top-signoff-4's SPEF: core_clk 235.8 to 742.9 ps at SS (skew 507.1 ps, slew 307.5 ps), scan_clk skew 524.5 ps and slew 599.9 ps at SS; FF core_clk 151.2 to 473.6 ps; no SDC clock transition limit"
 views-1,both,8535599,final,,,,,,,"make views after tile-signoff-4 and top-signoff-4: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"
 flat-timing-4,top,8535599,final,-263.5,-24625.5,-135.9,,,,"make flat-timing on top-signoff-4's netlist and SPEF: FAIL with the top's misses; func SS setup -263.5 ps and hold -27.0 ps, func FF hold -14.1 ps, shift hold -135.9 / -129.1 ps; tile paths keep their sign-off slack; tile-port hold -27.0 ps at SS and -8.0 ps at FF; 2,059 unannotated top nets"
+scan-shift-top-final-2,top,8535599,final,,,,,,,"make scan-shift-top on the ECO's netlist, written from the last timing session and identical to top-final-4's 6_final.v, with the routed tile netlist: 16 of 16 chains (3,088 to 3,093 stages), 227 clock gates, 7,273 s"

@@ -511,6 +511,10 @@ lockup latch ``scan_lockup_1_1``, which the ECO's slew repair does not
 touch, since it leaves clock nets alone. The two DRC markers (M4.S.2) lie
 at (211.2, 144.35) um, where the spine meets the tile of column 2.
 
+The scan shift simulation passes through all 16 chains of the ECO's
+netlist, which is identical to the final stage's (``scan-shift-top-final-2``,
+7,273 s).
+
 13. Not checked
 ===============
 
