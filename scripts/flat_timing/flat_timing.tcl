@@ -78,13 +78,18 @@ if {[llength [get_cells -filter "ref_name == acq_tile" *]] != [llength $tiles]} 
   error "flat_timing: the top holds other acq_tile instances than g_column\[0..3\].g_row\[0..1\].u_tile"
 }
 
+# The top's SPEF goes first. Read after the tiles' SPEFs, it left every net
+# across a tile port without wire (2,059 nets in flat-timing-4).
 set tile_spef [need_file $::env(FLAT_TILE_SPEF)]
-foreach tile $tiles {
-  read_spef -path $tile $tile_spef
+proc read_parasitics {tiles top_spef tile_spef} {
+  if {$top_spef ne "none"} {
+    read_spef [need_file $top_spef]
+  }
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+  }
 }
-if {$top_spef ne "none"} {
-  read_spef [need_file $top_spef]
-}
+read_parasitics $tiles $top_spef $tile_spef
 figure top_netlist $::env(FLAT_TOP_NETLIST)
 figure top_spef    $top_spef
 figure tile_spef   $tile_spef
@@ -104,11 +109,9 @@ foreach extra $::env(FLAT_EXTRA_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# The SDC sets port loads after the top SPEF was read, and a load set later
-# is timed wrongly until the SPEF is read again.
-if {$top_spef ne "none"} {
-  read_spef $top_spef
-}
+# The SDC sets port loads after the SPEFs were read, and a load set later
+# is timed wrongly until they are read again.
+read_parasitics $tiles $top_spef $tile_spef
 
 # Scan enable
 #
