@@ -45,6 +45,7 @@ TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.t
                        flow/top/fill_prepare.tcl \
                        flow/top/tile_pin_tracks.tcl flow/top/tile_cover.tcl
 TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
+TOP_ECO2_INPUTS      = $(TOP_ECO_INPUTS) flow/top/eco_unbuffer.tcl
 TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
                        $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.gds
 
@@ -84,6 +85,11 @@ $(TOP_BUILD)/eco.hash: FORCE
 	@mkdir -p $(@D)
 	@{ $(call top_section,Eco); sha256sum $(TOP_ECO_INPUTS); openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: ECO inputs changed"; fi
+
+$(TOP_BUILD)/eco2.hash: FORCE
+	@mkdir -p $(@D)
+	@{ $(call top_section,Eco); $(call top_section,Eco2); sha256sum $(TOP_ECO2_INPUTS); openroad -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: second ECO inputs changed"; fi
 
 $(TOP_BUILD)/final.hash: FORCE
 	@mkdir -p $(@D)
@@ -179,8 +185,40 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash $(TOP_BUILD)/droute.odb
 	  || { tail -20 $(TOP_BUILD)/eco_route.log; exit 1; }
 	@grep -h '^eco:' $(addprefix $(TOP_BUILD)/eco_,$(addsuffix .log,$(TOP_ECO_STEPS) route))
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/eco.odb
-	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb
+# The second round (flow/top/eco_unbuffer.tcl, then the four timing sessions
+# of the first) runs on the first round's route, whose wires sign-off reads:
+# hold buffers that hold at FF no longer needs come out of setup paths at
+# SS, and the top is routed again.
+TOP_ECO2 = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco2_nets.txt \
+           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
+           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco2_drc.rpt \
+           TOP_UNBUFFER_LIST=$(abspath $(TOP_BUILD))/eco2_unbuffer.txt \
+           TOP_UNBUFFER_SETUP=$$(awk '$$2 == "TOP_UNBUFFER_SETUP" {print $$4}' flow/top/config.mk) \
+           TOP_UNBUFFER_HOLD=$$(awk '$$2 == "TOP_UNBUFFER_HOLD" {print $$4}' flow/top/config.mk)
+
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.hash $(TOP_BUILD)/eco.odb
+	rm -f $(TOP_BUILD)/eco2_nets.txt $(TOP_BUILD)/eco2_unbuffer.txt
+	$(TOP_ECO2) TOP_UNBUFFER_STEP=LIST TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco.odb \
+	  openroad -no_init -threads 8 -exit flow/top/eco_unbuffer.tcl > $(TOP_BUILD)/eco2_LIST.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco2_LIST.log; exit 1; }
+	$(TOP_ECO2) TOP_UNBUFFER_STEP=UNBUF TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco.odb \
+	  TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco2_UNBUF.odb \
+	  openroad -no_init -threads 8 -exit flow/top/eco_unbuffer.tcl > $(TOP_BUILD)/eco2_UNBUF.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco2_UNBUF.log; exit 1; }
+	input=$(abspath $(TOP_BUILD))/eco2_UNBUF.odb; \
+	for step in $(TOP_ECO_STEPS); do \
+	  $(TOP_ECO2) TOP_ECO_STEP=$$step TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco2_$$step.odb \
+	    openroad -no_init -threads 8 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco2_$$step.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco2_$$step.log; exit 1; }; \
+	  input=$(abspath $(TOP_BUILD))/eco2_$$step.odb; \
+	done; \
+	$(TOP_ECO2) TOP_ECO_STEP=ROUTE TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $@) \
+	  openroad -no_init -threads 12 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco2_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco2_route.log; exit 1; }
+	@grep -h '^eco' $(addprefix $(TOP_BUILD)/eco2_,$(addsuffix .log,LIST UNBUF $(TOP_ECO_STEPS) route)) | grep -v ': kept '
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/eco2.odb
+	cp $(TOP_BUILD)/eco2.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 

@@ -175,6 +175,14 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # iterations.
 export TOP_ECO_ROUTE_ITERATIONS = 10
 
+# ========================================================== Eco2
+
+# Second ECO round on the first round's route (flow/top/eco_unbuffer.tcl).
+# The route moved clock arrivals at FF by about 20 ps on a gated leaf net,
+# so a hold buffer is removed only with 10 ps above the hold margin left.
+export TOP_UNBUFFER_SETUP = 20
+export TOP_UNBUFFER_HOLD  = 25
+
 # ========================================================== Finish
 
 # The routed tile goes into the top's GDS. The kit has no layout for the
