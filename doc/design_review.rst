@@ -215,7 +215,7 @@ review has worked cases through them.
      - high
      - Open in part. Hold is now repaired in sessions of one corner each,
        after the tree and again on the routed wires, and functional hold
-       passes at SS and misses by 5.2 ps at FF (``top-signoff-4``). The
+       passes at both corners (+4.9 ps at FF, ``top-signoff-5``). The
        spread stays: port registers of core_clk lie up to 229 ps from
        the mean, and hold buffers on paths into gated registers cost
        setup. Trials not kept: ``-balance_levels`` widened the spread
@@ -225,9 +225,11 @@ review has worked cases through them.
        within their enables' slack left setup worse (``top-cts-21``); a
        copy of each gate for every cluster of 20 of its registers brought
        the median register of column 2's reduction 245 ps earlier but
-       others later, and setup was not better (``top-cts-23``). Next is
-       the enables' logic next to their gates.
-     - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``
+       others later, and setup was not better (``top-cts-23``). A second
+       ECO round on the rerouted wires took out 158 hold buffers that
+       hold at FF no longer needed there (``top-eco-8``). Next is the
+       enables' logic next to their gates.
+     - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``
        (runs/top/clock.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
@@ -245,16 +247,19 @@ review has worked cases through them.
        for one pin of each of those tiles.
      - medium
      - One M5 track is added through each pin off the top's grid (286
-       tracks) before global routing. Open in part: of the 125 violations
-       that the ECO's route leaves (``top-eco-7``; 88 in the second
-       pass), 104 lie where the spine meets the tiles of columns 1 and 2,
-       between top wires on M2 to M5 and the tiles' corners, and sign-off
-       counts 12 shorts in LVS. Closing the 1 um slot between each tile's west edge
+       tracks) before global routing. Open in part: the second ECO round's
+       route leaves 146 violations (``top-eco-9``; 125 in the fifth pass),
+       most of them where the spine meets the tiles of columns 1 and 2,
+       between top wires on M2 to M5 and the tiles' corners. Sign-off
+       counts 14 shorts in LVS and 11 DRC markers there
+       (``top-signoff-5``). The reductions' logic of column 2 lies at
+       that corner, and its nets came out about 170 ps slower on the new
+       route than on the old one. Closing the 1 um slot between each tile's west edge
        and its obstructions, together with strap pairs at the channel
        edges, left 3,962 violations at those corners (``top-route-5``),
        and is not kept.
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
-       ``top-eco-7``, ``top-signoff-4`` (runs/top/route.rst)
+       ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst)
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the
@@ -298,7 +303,7 @@ review has worked cases through them.
      - runs ``top-eco-1``, ``top-eco-2`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
-       misses by up to 135.9 ps (``top-signoff-4``) on functional inputs of registers whose
+       misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
        launchers lie in those domains; the scan flop's Liberty checks hold
        on D without a condition on SE as well as with one.
      - high
@@ -316,7 +321,7 @@ review has worked cases through them.
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
        the rails at a channel's east end can lie 10 um from their VDD
        strap. Under the virus the cells at the east end of cavity 1 drop
-       27.6 mV (3.94%, ``top-signoff-4``) against 1.9%.
+       27.9 mV (3.98%, ``top-signoff-5``) against 1.9%.
      - high
      - Open. VSS-VDD pairs on a 10 um pitch at both edges of every channel
        put via stacks beside the tile corners in the spine, where

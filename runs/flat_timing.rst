@@ -231,18 +231,50 @@ shift  FF      +630.8     -129.1     +9,481.0   +6.7       +4,470.0   -8.0
 =====  ======  =========  =========  =========  =========  =========  =========
 
 Setup at SS matches sign-off. The paths inside each tile keep the tile's
-sign-off slack. Through a tile port, hold now misses by 27.0 ps at SS
-(from the tile of column 3, south row, into the top) and by 8.0 ps at FF,
-against 19.5 and 19.2 ps in the second pass. The ECO's setup repair at
-SS may have sped up some of those paths; that was not checked. Sign-off,
-which reads the tiles by their views, does not see these misses. The cause of the difference between the
-views and the flat netlist was not traced. The clock reaches the tile pins
-294.3 to 421.0 ps late at SS, 51.0 ps apart at most. The same 2,059
-judged top nets have no SPEF annotation (not traced).
+sign-off slack. Through a tile port, hold read -27.0 ps at SS and -8.0 ps
+at FF, and 2,059 judged top nets had no SPEF annotation. Both came from
+the run itself. It read the top's SPEF after the tiles' SPEFs, and the
+top's SPEF then left every net across a tile port without wire (18.8 fF
+in the SPEF for ``scan_chain_5_head``, none in the timer). With the top's
+SPEF read first, the worst of those paths reads +49.6 ps at SS against
++53.6 ps through the views, and no judged net is left without
+parasitics. The script reads them in that order since commit 8cab642.
 
-8. Not run
+8. Run on the sixth pass
+========================
+
+On the sixth pass's sign-off netlist and SPEF (``flat-timing-5``, run
+``top-signoff-5``), with the corrected read order, the check fails with
+the top's misses and no judged net without parasitics. The four sessions
+are given in the following table (ps).
+
+=====  ======  =========  =========  =========  =========  =========  =========
+Mode   Corner  setup      hold       tile       tile       port       port
+                                     setup      hold       setup      hold
+=====  ======  =========  =========  =========  =========  =========  =========
+func   SS      -259.7     +24.8      +9.8       +25.2      -151.7     +63.0
+func   FF      -30.3      -5.7       +369.9     +6.0       0.0        -5.7
+shift  SS      +489.1     -140.2     +9,120.9   +25.2      +4,027.7   +63.0
+shift  FF      +638.4     -132.3     +9,481.0   +6.0       +4,315.2   -5.7
+=====  ======  =========  =========  =========  =========  =========  =========
+
+Setup and shift hold at SS match sign-off. Three ends miss hold at FF by
+up to 5.7 ps on paths from the top into a tile (the worst from
+``u_broadcast/column_code[11]`` into the tile of column 2, north row),
+where sign-off through the views reads +4.9 ps at worst. Through a tile
+port, setup at SS reads -151.7 ps flat. The views read such paths more
+kindly, mostly because the view is written with an ideal edge on the
+tile's clock pin, where the top delivers 58 to 91 ps of slew. On the
+fifth pass, a trial view written with 70 ps there read two such paths at
+-53.6 and -43.5 ps against -55.0 and -51.5 ps flat (-35.6 and -27.5 ps
+through the views), but its output hold was 15 to 18 ps too kind, since one
+clock-to-output arc serves both checks. The views are therefore left as
+they are, and boundary paths are judged by this run. The clock reaches
+the tile pins 313.7 to 459.2 ps late at SS, 55.4 ps apart at most.
+
+9. Not run
 ==========
 
-The unannotated nets were not traced to their cause. The corners SS and FF
+The corners SS and FF
 read the same tile SPEF, because the kit has one RC set. The typical corner
 was not timed.

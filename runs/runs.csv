@@ -134,3 +134,14 @@ top-clock-3,top,8535599,final,,,,,,,"make clock-report-top with top-signoff-4's 
 views-1,both,8535599,final,,,,,,,"make views after tile-signoff-4 and top-signoff-4: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"
 flat-timing-4,top,8535599,final,-263.5,-24625.5,-135.9,,,,"make flat-timing on top-signoff-4's netlist and SPEF: FAIL with the top's misses; func SS setup -263.5 ps and hold -27.0 ps, func FF hold -14.1 ps, shift hold -135.9 / -129.1 ps; tile paths keep their sign-off slack; tile-port hold -27.0 ps at SS and -8.0 ps at FF; 2,059 unannotated top nets"
 scan-shift-top-final-2,top,8535599,final,,,,,,,"make scan-shift-top on the ECO's netlist, written from the last timing session and identical to top-final-4's 6_final.v, with the routed tile netlist: 16 of 16 chains (3,088 to 3,093 stages), 227 clock gates, 7,273 s"
+top-tool-1,top,68cd334,final,,,,,,4228.2,"signoff run signoff/top.toml --only macros,placement on top-final-4, to try the tool rows again: both checks still read each tile as its LEF box (50,136 macro overlaps, 12,902 placement overlaps); the rows stay open as tool rows"
+top-eco-8,top,aa64bbf,detailed route,-203.1,,15.0,,,,"second ECO round's timing sessions on top-eco-7's route (make stage eco2): 504 hold buffers on paths below +20 ps at SS listed, 158 removed at FF and 145 hold cells inserted again; SS1 setup -267.0 to -203.1 ps by the sessions' extraction, then 45, 45 and 5 cells; worst ends scan_out[14] -203.1, scan_out[9] -98.7, scan_out[10] -76.6 ps, then the dwell gate's enable -51.9 ps"
+top-eco-9,top,aa64bbf,detailed route,,,,0,146,,"second ECO round's routing session after top-eco-8: every signal wire removed, global route 0 overflow, detailed route 12 threads, iterations 0 to 10 in 61 min 55 s: 13,213 to 146 violations, most where the spine meets the tiles of columns 1 and 2"
+top-final-5,top,aa64bbf,final,,,,,146,4240.4,"final stage after top-eco-9: GDS and layout picture"
+top-signoff-5,top,aa64bbf,sign-off,-259.6,-11310,-140.2,,136,4240.4,"signoff run signoff/top.toml --record on top-final-5: SIGNOFF OPEN, 20 passed; setup -259.6 ps at SS (160 ends, TNS -11.3 ns, the column reductions' merge again), scan_out -236.6 ps, hold at FF +4.9 ps (passes), shift hold -140.2 ps (588 ends), router violations 136, LVS 14 shorts, DRC 11 markers (6 M4.S.2, 5 V4.S), slew 180 pins at SS, drop 3.98% / 2.35%"
+flat-timing-5,top,aa64bbf,final,-259.7,-15305.8,-140.2,,,,"make flat-timing on top-signoff-5's netlist and SPEF, the top's SPEF now read before the tiles' (commit 8cab642): FAIL with the top's misses; func SS setup -259.7 ps, through a tile port -151.7 ps; func FF hold -5.7 ps on 3 ends from the top into the tile of column 2, north row (sign-off through the views +4.9 ps); shift hold -140.2 / -132.3 ps; no judged net without parasitics"
+flat-probe-1,top,68cd334,final,,,,,,,"flat timing sessions on top-signoff-4 outside make, to trace flat-timing-4's tile-port hold: with the tiles' SPEFs read after the top's, the worst tile-port hold is +49.6 ps at SS (-27.0 before) and the top's own worst hold at FF -5.8 ps; a trial tile view with 70 ps on the clock pin read boundary setup within 8 ps of flat and output hold 15 to 18 ps too kind; not kept"
+top-final-checks-4,top,aa64bbf,final,,,,,,4240.4,"make final-checks-top and make check-top-cavities on top-final-5: SLVT 23.5% of cells and 23.1% of area; cavity check passes (122,227 instances, none on an L)"
+top-ir-map-4,top,aa64bbf,final,,,,,,,"make ir-map-top on top-signoff-5's drop: VDD worst 27.9 mV (3.98%) at (211.5, 138.5) um in channel 2, VSS 16.4 mV (2.35%) at (211.5, 91.3) um; at the tile pins 1.32% (VDD) and 1.27% (VSS); maps redrawn"
+top-clock-4,top,aa64bbf,final,,,,,,,"make clock-report-top with top-signoff-5's SPEF: core_clk 232.6 to 726.0 ps at SS (skew 493.4 ps, slew 315.5 ps), scan_clk skew 516.5 ps and slew 574.4 ps at SS; FF core_clk 150.1 to 467.9 ps; no SDC clock transition limit"
+top-eco-10,top,aa64bbf,detailed route,-92.8,,15.0,,,,"trial third ECO round on top-eco-9's route outside make, with placement estimates for the nets that the ECO leaves without wires: 237 hold buffers listed, 70 removed at FF; SS1 read -231.1 ps before repair and -92.8 ps after; the next session crashed in write_spef (signal 11 in extSpef::writeITerm) on the saved database; not routed, not kept"

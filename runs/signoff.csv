@@ -15,16 +15,16 @@ tile,timed_endpoints,23232
 tile,wire_length_um,160840
 top,bench_cycles_per_symbol,508
 top,bench_detect_latency_cycles,35
-top,cell_area_um2,4228.23
+top,cell_area_um2,4240.42
 top,core_area_um2,123577
 top,die_area_um2,123600
 top,excepted_endpoints,188
 top,exceptions,13
-top,hold_slack_ns,-0.135914
+top,hold_slack_ns,-0.140207
 top,max_delays_ns,0.8889
 top,period_ns,0.8889
-top,power_mw,178.483
-top,setup_slack_ns,-0.274096
+top,power_mw,178.51
+top,setup_slack_ns,-0.259628
 top,synth_cells,25156
 top,timed_endpoints,15340
-top,wire_length_um,346976
+top,wire_length_um,348327

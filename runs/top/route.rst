@@ -515,7 +515,85 @@ The scan shift simulation passes through all 16 chains of the ECO's
 netlist, which is identical to the final stage's (``scan-shift-top-final-2``,
 7,273 s).
 
-13. Not checked
+13. Second ECO round
+====================
+
+On the fifth pass's route, the worst setup path at SS carried eight hold
+buffers, about 250 ps, between the reductions of columns 1 and 2. Hold at
+FF on those wires kept 144.9 ps through them. The first round's FF session
+had inserted them against a miss of -52.6 ps, which it read on the wires
+of the detailed route before the ECO. There the leaf net of column 2's
+gated reduction clock had 57.9 ps of wire delay at FF, and on the ECO's
+own route it had 37.6 ps. The ECO's extraction of that route read the
+same setup as sign-off (-267.1 ps against -263.5 ps).
+
+A second round (``flow/top/eco_unbuffer.tcl``, make stage ``eco2``) runs
+on the first round's route. A session at SS lists the hold buffers on
+paths with less than 20 ps of setup slack. A session at FF removes each
+one whose worst hold path keeps 25 ps without it, then repairs hold. The
+four timing sessions of the first round and a new route follow. The
+resizer's ``remove_buffers`` refused every listed buffer here (RSZ-0097),
+so the script moves the loads to the buffer's input net itself.
+
+The round's sessions (``top-eco-8``) and its route (``top-eco-9``) gave
+the figures in the following table.
+
+=======================================  ==========================
+Step                                     result
+=======================================  ==========================
+listed at SS                             504 of 7,491 hold buffers
+removed at FF                            158 (hold then -20.6 ps)
+hold cells inserted again at FF          145
+SS1 setup, by the sessions' extraction   -267.0 to -203.1 ps
+detailed route, 12 threads               13,213 to 146 violations,
+                                         61 min 55 s
+=======================================  ==========================
+
+By the sessions' extraction, every end below -52 ps was then a scan
+output (``scan_out[14]`` at -203.1 ps). Sign-off on the new route
+(``top-signoff-5``, commit aa64bbf) gives the figures in the following
+table.
+
+=====================================  =================  =================
+Figure                                 fifth pass         sixth pass
+=====================================  =================  =================
+setup, func, SS                        -263.5 ps          -259.6 ps
+setup ends missing, func, SS           234 (TNS -24.1 ns) 160 (TNS -11.3 ns)
+scan_out setup, func, SS               -274.1 ps          -236.6 ps
+hold, func, FF                         -5.2 ps (6 ends)   +4.9 ps
+hold, shift, SS                        -135.9 ps          -140.2 ps
+slew, SS                               194 pins over      180 pins over
+clock slew, TT                         491.1 ps           471.0 ps
+router violations (sign-off's count)   124                136
+LVS                                    12 shorts          14 shorts
+DRC markers                            2                  11
+drop, VDD / VSS                        3.94% / 2.31%      3.98% / 2.35%
+=====================================  =================  =================
+
+Hold at FF now passes and the setup misses are halved in number and total,
+but the worst path is again the merge from column 1 into column 2
+(``g_column[1].u_reduce/peak[31]`` into ``g_column[2].u_reduce/peak[19]``),
+at -259.6 ps. The round's sessions read it at +9.5 ps. Two causes were
+found. First, a net whose cells the ECO changed has no wires until the
+route, and the sessions time it without any wire: with placement
+estimates for those 415 nets, the same database reads -43.4 ps on that
+end and -239.9 ps in all. Second, the new route itself is slower there.
+From the OR5 gate in column 2's reduction to the end, the path takes
+489 ps on the new route against 317 ps by the old route's extraction and
+those estimates (``clone11218`` alone 148.2 against 73.5 ps). That logic
+lies where the spine meets the tiles of column 2, and so do the DRC
+markers and most router violations (y 144 um, x 112 and 212 um).
+
+A third round was tried outside the flow on this route (``top-eco-10``),
+with placement estimates for the nets that the ECO leaves without wires.
+Its first slow session then read -231.1 ps before repair and -92.8 ps
+after it, where the second round's had stopped at -203.1 ps. The next
+session crashed in ``write_spef`` (signal 11 in
+``extSpef::writeITerm``) on the database that the first one saved, so
+the round was not routed. The estimates stay out of the flow until the
+saved database extracts cleanly.
+
+14. Not checked
 ===============
 
 ``make views`` ran after the sign-off runs of both levels (``views-1``).

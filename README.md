@@ -24,50 +24,53 @@ simulation, clock report, Vt and utilization checks and drop maps pass on
 the routed tile.
 
 The top is not signed off. Its flow places, builds the tree and routes as
-in the second pass, and then runs a timing ECO on the routed wires: four
-sessions of one corner each (slew, load and setup at SS, hold at FF, setup
-by sizing at SS, hold at FF again), after which the grid's V6 arrays
-between M6 and M7 are respaced to the deck's cut pitch and the whole top
-is routed again. Its sign-off run (`top-signoff-4`) gives SIGNOFF OPEN
-with 20 checks passing: every miss is listed in `signoff/pending`. Against
-the second pass (`top-signoff-2`), setup at SS improved from -279.5 to
--263.5 ps with 234 failing ends instead of 472, slew misses fell from
-1,103 to 194 pins, and DRC from 23,403 markers to 2. Still open: routing
-(124 violations, most where the spine meets the tiles of columns 1 and 2,
-review row C6) and LVS (12 shorts), IR drop (3.94% on VDD against
-1.9%, at the east ends of channel 2's rails, review row C11), slack (setup
--263.5 ps, scan outputs -274.1 ps, hold -5.2 ps at FF, hold in mode shift
--135.9 ps, review row C10), clocks (the tree's gated branches, review row
-C4) and electrical (194 slew pins). Two trials were not kept: VSS-VDD strap pairs at the channel edges, which stalled detailed
-routing at the tile corners, and the cut pitch in the floorplan's grid,
-which changed the placement for the worse (runs/top/route.rst, sections 11
-and 12). The figures below come from commits 3245734 (tile) and 8535599
-(top, run on that commit's flow), and the runs named in the last column
-(runs/runs.csv and the records beside it).
+in the second pass, and then runs two ECO rounds on the routed wires. The
+first runs four timing sessions of one corner each (slew, load and setup
+at SS, hold at FF, setup by sizing at SS, hold at FF again), respaces the
+grid's V6 arrays between M6 and M7 to the deck's cut pitch and routes the
+whole top again. The second, on that route, removes the hold buffers that
+sit on setup paths at SS and that hold at FF no longer needs there, runs
+the four sessions again and routes the top once more. Its sign-off run
+(`top-signoff-5`) gives SIGNOFF OPEN with 20 checks passing: every miss is
+listed in `signoff/pending`. Against the fifth pass (`top-signoff-4`),
+hold at FF now passes (+4.9 ps against -5.2 ps) and the setup misses at SS
+fell from 234 ends (TNS -24.1 ns) to 160 (TNS -11.3 ns). The worst setup
+path stays at -259.6 ps, in the merge from column 1's reduction into
+column 2's, whose logic lies where the spine meets the tiles and came out
+slower on each new route. Still open: routing (136 violations, most at
+those corners, review row C6), LVS (14 shorts) and DRC (11 markers), IR
+drop (3.98% on VDD against 1.9%, at the east ends of channel 2's rails,
+review row C11), slack (setup -259.6 ps, scan outputs -236.6 ps, hold in
+mode shift -140.2 ps, review row C10), clocks (the tree's gated branches,
+review row C4) and electrical (180 slew pins). Trials not kept are listed
+in runs/top/route.rst, sections 11 to 13. The figures below come from
+commits 3245734 (tile) and aa64bbf (top, run on that commit's flow), and
+the runs named in the last column (runs/runs.csv and the records beside
+it).
 
 <img src="runs/top/final.png" alt="Routed top" width="360">
 
 The routed top, 412 x 300 um, with eight tiles around the spine and the
 window banks in the cavities; supply nets and M8 and M9 are hidden (run
-`top-final-4`).
+`top-final-5`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -263.5 ps in the column reductions' merge, 234 ends, scan outputs -274.1 ps (open) | tile-signoff-4, top-signoff-4 |
-| Hold at FF | met | tile signed off +6.7 ps; top -5.2 ps at FF on 6 ends, passes at SS in mode func; -135.9 ps in mode shift on functional inputs (open) | tile-signoff-4, top-signoff-4 |
-| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 113.2 ps against 88.9 (open) | top-signoff-4 |
-| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-4 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile signed off +9.8 ps; top -259.6 ps in the column reductions' merge, 160 ends (TNS -11.3 ns), scan outputs -236.6 ps (open) | tile-signoff-4, top-signoff-5 |
+| Hold at FF | met | tile signed off +6.7 ps; top +4.9 ps in mode func; -140.2 ps in mode shift on functional inputs (open); flat, -5.7 ps on 3 ends into a tile (open) | tile-signoff-4, top-signoff-5, flat-timing-5 |
+| AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 112.7 ps against 88.9 (open) | top-signoff-5 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-5 |
 | Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the final netlist of the fifth pass | scan-shift-tile-1, scan-shift-top-final-2 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-4 |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-4 |
-| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 23.5% of cells (23.1% of area) | final-checks-tile, top-final-checks-3 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-5 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-5 |
+| SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 23.5% of cells (23.1% of area) | final-checks-tile, top-final-checks-4 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um L, 53.3% at the floorplan (open), 55.8% of the L routed; routed on M1 to M6 | final-checks-tile |
-| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route without overflow, detailed route 125 violations, 104 at the tile corners of columns 1 and 2 (open); DRC 2 markers (open) | top-grt-14, top-eco-7, top-signoff-4 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top 3.94% on VDD and 2.31% on VSS, worst at the east ends of channel 2's rails, 1.32% at the tile pins (open) | tile-signoff-4, top-signoff-4, top-ir-map-3 |
-| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top core_clk insertion 235.8 to 742.9 ps at SS, port skew 228.6 ps, clock slew 491.1 ps at TT (open) | clock-report-tile, top-clock-3, top-signoff-4 |
+| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7, M8 and M9 grid with M9 straps under their bumps; global route without overflow, detailed route 146 violations, most at the tile corners of columns 1 and 2 (open); DRC 11 markers, LVS 14 shorts (open) | top-grt-14, top-eco-9, top-signoff-5 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top at virus power) | tile 0.295% (VSS), 59% of its share; top 3.98% on VDD and 2.35% on VSS, worst at the east ends of channel 2's rails, 1.32% at the tile pins (open) | tile-signoff-4, top-signoff-5, top-ir-map-4 |
+| Clock tree | balanced against the tiles' insertion | tile 254.7 ps mean insertion and 44.9 ps skew at SS; top core_clk insertion 232.6 to 726.0 ps at SS, port skew 228.3 ps, clock slew 471.0 ps at TT (open) | clock-report-tile, top-clock-4, top-signoff-5 |
 | Latency | detection at most 40 core cycles | 27 cycles by design; 35 at most as measured from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
-| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 33,643 cells at the final stage | tile-final-4, top-final-checks-3 |
+| Size | planned 27,000 cells per tile and 14,000 for the top's own logic | tile 45,889 cells routed; top 33,773 cells at the final stage | tile-final-4, top-signoff-5 |
 
 ### Open items and known weaknesses
 
@@ -85,18 +88,24 @@ The top flow still carries the first pass's relaxations, so that every
 later stage has a layout: its global route may leave up to 1,000 overflow
 units (it leaves none), its timing floors are -500 ps, and the global
 route stage skips its own repair (flow/top/config.mk). Timing closure
-needs floors of -20 and 0 ps again. The ECO routes the whole top a second
-time, because the detailed router did not route the touched nets alone on
-the routed database (review row C9). Hold in mode shift misses by up to
-135.9 ps on functional inputs; a trial ECO that repaired it one mode a
-session left setup in mode func at -645.1 ps and was not kept, and a
+needs floors of -20 and 0 ps again. Each ECO round routes the whole top
+again, because the detailed router did not route the touched nets alone on
+the routed database (review row C9). The ECO's sessions time the nets that
+they change without any wire until that route, which reads setup too
+kindly (+9.5 ps on an end that sign-off reads at -259.6 ps); placement
+estimates for those nets were tried, and the database then crashed the
+next session's extraction (runs/top/route.rst, section 13). Hold in mode
+shift misses by up to 140.2 ps on functional inputs; a trial ECO that
+repaired it one mode a session left setup in mode func at -645.1 ps and was not kept, and a
 session with both modes stops in the timer (review row C10). The grid's
 V6 arrays get their cut pitch in the ECO rather than in flow/top/pdn.tcl,
 because the grid is an input of placement and the cut pitch there moved
 the placement to -316.8 ps (runs/top/route.rst, section 12). The
 detailed route before the ECO was taken from the second pass's run
 (`top-route-4`), since its stage inputs are unchanged and the stages
-before it repeated that pass's figures exactly.
+before it repeated that pass's figures exactly. The sixth pass likewise
+starts its second round from the fifth pass's first round (`top-eco-7`),
+whose inputs are unchanged.
 
 The known weaknesses of the testbench are the mutants that survive it: at
 the top a clock gate forced open (power only), a FIFO pointer synchronizer
@@ -111,12 +120,15 @@ In mode shift, OpenSTA passes no clock edge through a clock gate whose `SE`
 is held at 1, so a session that reads the shift SDC as written leaves the
 gated registers unclocked. The project's clock report and flat timing hold
 the scan flops' `SE` pins instead; the constraints themselves are
-unchanged. Flat timing on the routed top of the fifth pass
-(`flat-timing-4`) fails with the top's own misses; the tiles' internal
-paths keep their sign-off slack, paths through a tile port miss hold by
-27.0 ps at SS and 8.0 ps at FF, which sign-off does not see through the
-tiles' timing views (cause not traced), and 2,059 top nets have no SPEF
-annotation (not traced; runs/flat_timing.rst).
+unchanged. Flat timing on the routed top of the sixth pass
+(`flat-timing-5`) fails with the top's own misses, and with 3 ends from
+the top into a tile that miss hold at FF by up to 5.7 ps where sign-off
+through the tiles' timing views reads +4.9 ps. Through a tile port, setup
+at SS reads -151.7 ps flat; the views read such paths more kindly,
+because they are written with an ideal edge on the tile's clock pin
+(runs/flat_timing.rst, section 8). The tile-port hold misses and the
+unannotated nets of the fifth pass's flat run came from the order in
+which that run read the SPEFs, which is corrected.
 
 The flow's sessions load the slow and the fast corner together, and in
 such a session the hold check at the fast corner times the forwarded
