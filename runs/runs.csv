@@ -145,3 +145,4 @@ top-final-checks-4,top,aa64bbf,final,,,,,,4240.4,"make final-checks-top and make
 top-ir-map-4,top,aa64bbf,final,,,,,,,"make ir-map-top on top-signoff-5's drop: VDD worst 27.9 mV (3.98%) at (211.5, 138.5) um in channel 2, VSS 16.4 mV (2.35%) at (211.5, 91.3) um; at the tile pins 1.32% (VDD) and 1.27% (VSS); maps redrawn"
 top-clock-4,top,aa64bbf,final,,,,,,,"make clock-report-top with top-signoff-5's SPEF: core_clk 232.6 to 726.0 ps at SS (skew 493.4 ps, slew 315.5 ps), scan_clk skew 516.5 ps and slew 574.4 ps at SS; FF core_clk 150.1 to 467.9 ps; no SDC clock transition limit"
 top-eco-10,top,aa64bbf,detailed route,-92.8,,15.0,,,,"trial third ECO round on top-eco-9's route outside make, with placement estimates for the nets that the ECO leaves without wires: 237 hold buffers listed, 70 removed at FF; SS1 read -231.1 ps before repair and -92.8 ps after; the next session crashed in write_spef (signal 11 in extSpef::writeITerm) on the saved database; not routed, not kept"
+views-2,both,e6062dc,final,,,,,,,"make views after tile-signoff-4 and top-signoff-5: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"

@@ -584,6 +584,13 @@ those estimates (``clone11218`` alone 148.2 against 73.5 ps). That logic
 lies where the spine meets the tiles of column 2, and so do the DRC
 markers and most router violations (y 144 um, x 112 and 212 um).
 
+The worst scan output, ``scan_out[14]``, is driven by the last register
+of its chain, ``u_axi_regs/code_q[204]``, placed at (105.7, 40.2) um. Its
+port lies on the west edge at (0, 151.3) um, but the net's buffers stand
+at x 165 to 210 um, y 98 um, east of the register, and the net then runs
+back west along the spine. Chain ends placed near their ports would remove
+most of that path.
+
 A third round was tried outside the flow on this route (``top-eco-10``),
 with placement estimates for the nets that the ECO leaves without wires.
 Its first slow session then read -231.1 ps before repair and -92.8 ps
