@@ -299,8 +299,13 @@ review has worked cases through them.
      - medium
      - The ECO's routing session removes every signal wire and routes the
        top again from a new global route (58 min on 12 threads, 88
-       violations left).
-     - runs ``top-eco-1``, ``top-eco-2`` (runs/top/route.rst)
+       violations left). Open in part: each such route moves the wires
+       of paths that the ECO did not touch, and the ECO's sessions time
+       the nets that they change without wire until then. On the second
+       round's route the merge from column 1 into column 2 read -259.6 ps
+       where the round's sessions had read +9.5 ps (``top-signoff-5``).
+     - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``
+       (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose

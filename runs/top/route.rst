@@ -596,9 +596,13 @@ with placement estimates for the nets that the ECO leaves without wires.
 Its first slow session then read -231.1 ps before repair and -92.8 ps
 after it, where the second round's had stopped at -203.1 ps. The next
 session crashed in ``write_spef`` (signal 11 in
-``extSpef::writeITerm``) on the database that the first one saved, so
-the round was not routed. The estimates stay out of the flow until the
-saved database extracts cleanly.
+``extSpef::writeITerm``) on the database that the first one saved, after
+the setup repair had removed 19 buffers from routed nets. With buffer
+removal left out of that repair, the sessions ran through, but the second
+slow session read -232.1 ps before its sizing and -255.4 ps after it, so
+the first one's -139.0 ps had not held. Routed, the round gave -282.1 ps
+at SS by the flow's extraction and 221 router violations, and it is not
+kept. The estimates stay out of the flow.
 
 14. Not checked
 ===============

@@ -92,9 +92,9 @@ needs floors of -20 and 0 ps again. Each ECO round routes the whole top
 again, because the detailed router did not route the touched nets alone on
 the routed database (review row C9). The ECO's sessions time the nets that
 they change without any wire until that route, which reads setup too
-kindly (+9.5 ps on an end that sign-off reads at -259.6 ps); placement
-estimates for those nets were tried, and the database then crashed the
-next session's extraction (runs/top/route.rst, section 13). Hold in mode
+kindly (+9.5 ps on an end that sign-off reads at -259.6 ps). A third
+round with placement estimates for those nets was tried and routed at
+-282.1 ps, and is not kept (runs/top/route.rst, section 13). Hold in mode
 shift misses by up to 140.2 ps on functional inputs; a trial ECO that
 repaired it one mode a session left setup in mode func at -645.1 ps and was not kept, and a
 session with both modes stops in the timer (review row C10). The grid's
