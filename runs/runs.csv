@@ -146,3 +146,4 @@ top-ir-map-4,top,aa64bbf,final,,,,,,,"make ir-map-top on top-signoff-5's drop: V
 top-clock-4,top,aa64bbf,final,,,,,,,"make clock-report-top with top-signoff-5's SPEF: core_clk 232.6 to 726.0 ps at SS (skew 493.4 ps, slew 315.5 ps), scan_clk skew 516.5 ps and slew 574.4 ps at SS; FF core_clk 150.1 to 467.9 ps; no SDC clock transition limit"
 top-eco-10,top,aa64bbf,detailed route,-282.1,,25.4,0,221,,"trial third ECO round on top-eco-9's route outside make, with placement estimates for the nets that the ECO leaves without wires: 237 hold buffers listed, 70 removed at FF; SS1 read -231.1 ps before repair and -92.8 ps after, and the next session crashed in write_spef (signal 11 in extSpef::writeITerm) on the saved database, which held 19 buffers that the setup repair had removed; run again with the setup repair kept from removing buffers, the sessions ran through (SS1 -139.0 ps, SS2 -232.1 ps before and -255.4 ps after sizing) and the route left 221 violations and -282.1 ps at SS by the flow's extraction; not kept"
 views-2,both,e6062dc,final,,,,,,,"make views after tile-signoff-4 and top-signoff-5: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"
+scan-shift-top-final-3,top,e6062dc,final,,,,,,,"make scan-shift-top on top-signoff-5's netlist (the second ECO round's) with the routed tile netlist: 16 of 16 chains (3,088 to 3,093 stages), 227 clock gates, 8,740 s"

@@ -102,7 +102,7 @@ file. Chain j (0 to 7) threads tile chain j of the row ``g_row[0]`` from
 column 0 to 3, chain 8 + j does the same in ``g_row[1]``, and each then
 takes 216 or 217 of the top's 3,469 scan flops before its port.
 
-The check was run on three top databases, as the following table shows.
+The check was run on five top databases, as the following table shows.
 Each time the trace matched that composition for all 16 chains and every
 chain passed, with all 227 clock gates (26 in each tile, 19 in the top)
 open. The run times are for 9,375 cycles on a machine shared with other
@@ -114,6 +114,8 @@ Database                        Scan links              Run time       Result
 ``top-place-13``, by hand       direct                  85 min         16 PASS
 placement at 23:58, make        direct                  91 min         16 PASS
 ``top-cts-11``, make            5 lockup latches (DLL)  101 min        16 PASS
+``top-final-4``, make           5 lockup latches (DLL)  121 min        16 PASS
+``top-final-5``, make           5 lockup latches (DLL)  146 min        16 PASS
 ==============================  ======================  =============  ========
 
 The run by hand used the same prepare, compile and check steps as the
@@ -128,7 +130,7 @@ simulation confirms that it adds no cycle. Its run ended with::
     scan_shift top: 16 of 16 chains pass, 227 clock gates, PASS
     top: run time 6084 s
 
-The chain lengths are the same in all three runs and are given in the
+The chain lengths are the same in all five runs and are given in the
 following table.
 
 ============  ========  =====  ======
@@ -147,5 +149,7 @@ left to the timing of mode ``shift``. Capture is not simulated. The mode
 settings are written in the makefile from the constraints, not read from
 them. The ten non-scan flops of the top (the first stages of its
 synchronizers) and its asynchronous reset synchronizers lie on no chain and
-are not checked. The top's results rest on netlists before routing and on
-the composition of the chains from the stitch log.
+are not checked. The top's results rest on the composition of the chains
+from the stitch log. The last two runs read the final netlists of the
+fifth and sixth passes (``scan-shift-top-final-2`` and
+``scan-shift-top-final-3``).

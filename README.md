@@ -60,7 +60,7 @@ window banks in the cavities; supply nets and M8 and M9 are hidden (run
 | Hold at FF | met | tile signed off +6.7 ps; top +4.9 ps in mode func; -140.2 ps in mode shift on functional inputs (open); flat, -5.7 ps on 3 ends into a tile (open) | tile-signoff-4, top-signoff-5, flat-timing-5 |
 | AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 112.7 ps against 88.9 (open) | top-signoff-5 |
 | ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-5 |
-| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the final netlist of the fifth pass | scan-shift-tile-1, scan-shift-top-final-2 |
+| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the final netlist of the sixth pass | scan-shift-tile-1, scan-shift-top-final-3 |
 | Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-5 |
 | Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-5 |
 | SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 23.5% of cells (23.1% of area) | final-checks-tile, top-final-checks-4 |
