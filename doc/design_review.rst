@@ -336,9 +336,11 @@ review has worked cases through them.
      - runs ``top-signoff-2``, ``top-ir-map-2``, ``top-route-5``
        (runs/top/route.rst)
    * - C3
-     - The detection path is 27 cycles, one more than planned, because each
-       column's reduction takes two cycles.
+     - The detection path is 30 cycles, four more than planned, because each
+       column's reduction takes two cycles and columns 1 to 3 each register
+       the west result (added after the sign-off run ``top-signoff-5``, whose
+       worst setup path crossed from column 1 into column 2's merge).
      - low
-     - None needed. The budget of 40 cycles keeps 13 cycles, and the port
-       bound that the testbench measures is 35.
+     - None needed. The budget of 40 cycles keeps 10 cycles, and the port
+       bound that the testbench measures is 38.
      - ``test=virus``

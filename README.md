@@ -141,9 +141,21 @@ wires (flow/top/eco.tcl).
 
 ### RTL freeze
 
-The RTL is frozen at commit d58b6b6 (`rtl/` and `sim/` unchanged since).
-Every later RTL change names the report, review finding or failing test
-that calls for it. The die outline stays 412 x 300 um (123,600 um2): the
+The RTL was frozen at commit d58b6b6. Every later RTL change names the
+report, review finding or failing test that calls for it:
+
+- The reduction stages of columns 1 to 3 register the west result as it
+  arrives (detection latency 30 cycles, 38 as the testbench measures it).
+  Reason: the worst setup path of the sign-off run `top-signoff-5`
+  (-259.6 ps at SS) ran from column 1's peak register over the wire into
+  column 2's compare and merge in one cycle.
+- The reduction stages' registers and the window reader's dwell registers
+  take the free clock with load enables instead of a clock gate. Reason:
+  behind their gates they were clocked about 300 ps late (review row C4),
+  and in `top-signoff-5` and in the trial `top-grt-15` (west register
+  alone) the hold cells for that skew lay on their setup paths (window
+  reader -120.1 ps in sign-off, merge -246.5 ps at SS on the global
+  route). The die outline stays 412 x 300 um (123,600 um2): the
 tile box of 88 x 144 um is set by the bump grid, and the 56% starting
 utilization of the L would take a notch of 36 x 61 um in it (review row C1).
 
