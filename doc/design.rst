@@ -399,42 +399,34 @@ chip sum and group copy, last accumulate into the shadow          2       7
 eight values through each lane (squarer in 2 stages, add)         10      17
 tile reduction, running peak and output register (``res_valid``)  3       20
 column 3 compares its two tiles                                   1       21
-column 3 waits for the west register of each of columns 1 to 3    3       24
-merge with the west result, totals in carry-save form             1       25
-detector, noise sum in carry-save form and exponent               1       26
-detector, noise sum added and mantissa                            1       27
-detector, partial products and scaled peak in two words           1       28
-detector, final add, ``HIT`` and record                           1       29
-result queue to ``det_valid``                                     1       30
+merge with the west result, totals in carry-save form             1       22
+detector, noise sum in carry-save form and exponent               1       23
+detector, noise sum added and mantissa                            1       24
+detector, partial products and scaled peak in two words           1       25
+detector, final add, ``HIT`` and record                           1       26
+result queue to ``det_valid``                                     1       27
 ================================================================  ======  ==========
 
 The tile's own share, from ``bc_last`` at its ports to ``res_valid``, is the
 16 cycles of ``TILE_LATENCY``. The detection latency is therefore
-14 + ``TILE_LATENCY`` = 30 cycles, which leaves 10 cycles of the 40 as
+11 + ``TILE_LATENCY`` = 27 cycles, which leaves 13 cycles of the 40 as
 margin. The plan had 26 cycles, with a single reduction stage per column. In
-the RTL a column compares its two tiles in the cycle in which they report,
-and every column but the first registers the west result as it arrives, so
-the wire between two columns and the merge's 36-bit compare lie in different
-cycles. The totals travel as a sum and a carry word, so no stage of the chain
-holds a carry-propagate add, and only the detector adds them.
-
-The west register was added after the RTL freeze. In the top's sign-off run
-``top-signoff-5`` the worst setup path at the slow corner (-259.6 ps) ran
-from the peak register of column 1 over the wire to column 2 and through
-column 2's compare and merge in one cycle.
+the RTL a column compares its two tiles in the cycle in which they report and
+merges with the west result one cycle later. The totals travel as a sum and a
+carry word, so no stage of the chain holds a carry-propagate add, and only
+the detector adds them.
 
 The reduction chain is systolic. Column k receives its chips one cycle after
-column k - 1, and each west register adds a cycle between columns, so column
-k merges k + 1 cycles after its tiles report, while the tiles hold their
-results (at least a symbol). On equal peaks the chain keeps the lower
-hypothesis, as the interface specification requires.
+column k - 1, so its tiles' results meet the chain from the west in the same
+cycle. On equal peaks the chain keeps the lower hypothesis, as the interface
+specification requires.
 
 The testbench sees only the ports, so it counts from the ``adc_clk`` edge of
 the pass's last chip and assumes the earliest preroll start that the
 interface specification allows (4 cycles). Its figure can therefore exceed
 the true latency by up to 12 cycles. The reader starts the preroll 10.3 to
-12.3 cycles after that edge (section 4.4), and the virus run reports 38
-cycles, the RTL's 30 cycles plus the 8 cycles by which the preroll started
+12.3 cycles after that edge (section 4.4), and the virus run reports 35
+cycles, the RTL's 27 cycles plus the 8 cycles by which the preroll started
 later than the testbench assumes.
 
 6. Arithmetic widths
@@ -766,18 +758,6 @@ register keeps its load condition in its data path as well, so
 and never results. The tile receives it as ``bc_gate_open``. The energy banks
 load only at symbol ends, so they are gated in most cycles, and the virus
 opens them to reach the worst case.
-
-Two register banks of the top take the free clock with load enables and no
-gate: the registers of each column's reduction stage (west, peak, phase and
-total) and the window reader's dwell registers (pass time, symbol 1 time,
-dwell time and the threshold and time held for the detector). Behind their
-gates they were clocked about 300 ps after the registers that feed them, as
-the top's tree did not balance the gated branches against the free ones
-(review row C4). The hold cells that this skew called for lay on their setup
-paths, which held the top's worst setup misses at the slow corner in the
-sign-off run ``top-signoff-5``. Both banks load at most once a symbol, so the
-gates saved clock power only; the virus, which opens every gate, draws the
-same power either way.
 
 10. Risks
 =========

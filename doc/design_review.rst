@@ -227,10 +227,17 @@ review has worked cases through them.
        the median register of column 2's reduction 245 ps earlier but
        others later, and setup was not better (``top-cts-23``). A second
        ECO round on the rerouted wires took out 158 hold buffers that
-       hold at FF no longer needed there (``top-eco-8``). Next is the
-       enables' logic next to their gates.
-     - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``
-       (runs/top/clock.rst)
+       hold at FF no longer needed there (``top-eco-8``). A trial RTL
+       that put the reductions' and the window reader's dwell registers
+       on the free clock, with a west register in columns 1 to 3, took
+       the hold cells off the merge, but the worst path moved to the
+       tiles' results into the now early merge register, and sign-off
+       read -296.1 ps at SS with hold at FF missing again
+       (``top-signoff-6``); it is not kept. Next are the enables' logic
+       next to their gates and a register for the tiles' results ahead
+       of each column's compare.
+     - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
+       ``top-signoff-6`` (runs/top/clock.rst, runs/top/route.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
        cells in the cavities count as overlaps in its macro and placement
@@ -336,11 +343,9 @@ review has worked cases through them.
      - runs ``top-signoff-2``, ``top-ir-map-2``, ``top-route-5``
        (runs/top/route.rst)
    * - C3
-     - The detection path is 30 cycles, four more than planned, because each
-       column's reduction takes two cycles and columns 1 to 3 each register
-       the west result (added after the sign-off run ``top-signoff-5``, whose
-       worst setup path crossed from column 1 into column 2's merge).
+     - The detection path is 27 cycles, one more than planned, because each
+       column's reduction takes two cycles.
      - low
-     - None needed. The budget of 40 cycles keeps 10 cycles, and the port
-       bound that the testbench measures is 38.
+     - None needed. The budget of 40 cycles keeps 13 cycles, and the port
+       bound that the testbench measures is 35.
      - ``test=virus``

@@ -147,3 +147,14 @@ top-clock-4,top,aa64bbf,final,,,,,,,"make clock-report-top with top-signoff-5's 
 top-eco-10,top,aa64bbf,detailed route,-282.1,,25.4,0,221,,"trial third ECO round on top-eco-9's route outside make, with placement estimates for the nets that the ECO leaves without wires: 237 hold buffers listed, 70 removed at FF; SS1 read -231.1 ps before repair and -92.8 ps after, and the next session crashed in write_spef (signal 11 in extSpef::writeITerm) on the saved database, which held 19 buffers that the setup repair had removed; run again with the setup repair kept from removing buffers, the sessions ran through (SS1 -139.0 ps, SS2 -232.1 ps before and -255.4 ps after sizing) and the route left 221 violations and -282.1 ps at SS by the flow's extraction; not kept"
 views-2,both,e6062dc,final,,,,,,,"make views after tile-signoff-4 and top-signoff-5: GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of both levels in build/views"
 scan-shift-top-final-3,top,e6062dc,final,,,,,,,"make scan-shift-top on top-signoff-5's netlist (the second ECO round's) with the routed tile netlist: 16 of 16 chains (3,088 to 3,093 stages), 227 clock gates, 8,740 s"
+top-place-23,top,ab76430,placement,-11.1,-11.1,,,,,"trial with the west register of columns 1 to 3 alone (reduction and dwell registers still gated): the placement stage's setup repair ends at -11.07 ps; not kept"
+top-cts-27,top,ab76430,clock tree,-198.3,,14.8,,,,"trial tree of top-place-23: the tree stage's repair inserted 6,516 hold buffers; one-corner sessions SS (setup -198.3 ps, hold -22.7 to +17.7 ps, 2 cells) and FF (hold -2.7 to +14.8 ps, 59 cells); not kept"
+top-grt-15,top,ab76430,global route,-246.5,-18895.8,,89,,,"trial global route of top-cts-27: 89 overflow units; a session at SS alone with placement estimates reads -246.5 ps from column 2's north_wins_q through 16 hold buffers into its gated peak register (TNS -18.9 ns); the detailed route was stopped after 33 min for top-grt-16; not kept"
+top-place-24,top,ab76430,placement,-74.1,-92.2,,,,,"trial, not kept: west register of columns 1 to 3, reduction and dwell registers ungated: after the placement stage's setup repair the flow's two-corner session reports worst slack 0.00 ps; a session at SS alone (ideal clocks, placement estimates) reads -74.1 ps from column 3's peak register into the detector's exponent register, 3 ends below zero, TNS -92.2 ps; make top-views: spine use over arms 0 to 3 on M2 58/190/191/187 of 333 tracks, M4 52/141/160/162 of 250, M6 30/97/100/109 of 187; its trial global route (3 congestion iterations) overflows 7,730 units, 6,439 on M2"
+top-cts-28,top,ab76430,clock tree,-403.6,-6544.5,15.0,,,,"trial, not kept: tree of top-place-24: the tree stage's repair inserted 6,244 hold buffers; one-corner sessions SS (setup -403.6 ps on scan_out[14], hold -1.2 to +15.9 ps, 1 cell) and FF (hold -36.1 to +15.0 ps, 91 cells); SS alone with placement estimates: core_clk worst -138.0 ps from a column 2 tile's res_peak into column 2's peak register, TNS -6.5 ns; grid check passes"
+top-grt-16,top,ab76430,global route,-374.2,,-405.8,0,,,"trial, not kept: global route of top-cts-28: 0 overflow units; the stage's two-corner session reads setup -374.2 ps at slow and hold -405.8 ps at fast"
+top-route-6,top,ab76430,detailed route,,,,0,672,,"trial, not kept: detailed route of top-grt-16, 12 threads, iterations 0 to 6 in 59 min 19 s: 13,807 to 672 violations"
+top-eco-11,top,ab76430,detailed route,-443.7,-7060.8,15.0,,,,"trial, not kept: first ECO round's sessions on top-route-6: SS1 321 ends below zero (TNS -26.5 ns) to 77, hold -55.3 to +15.3 ps (309 cells); FF1 hold -82.5 to +15.0 ps (1,133 cells); SS2 214 ends to 83 (TNS -7.1 ns); FF2 10 cells; worst end scan_out[15] at -443.7 ps throughout; the second round's listing on FF2's database finds 150 of 7,569 hold buffers on paths below +20 ps, the worst -68.5 ps"
+top-eco-12,top,ab76430,detailed route,,,,0,301,,"trial, not kept: first ECO round's route after top-eco-11, every signal wire removed, 12 threads, iterations 0 to 10 in 84 min 50 s: 14,004 to 301 violations, at the tile corners of columns 1 and 3 (x 112 and 312 um, y 144 um) and in cavity 3 (x 370, y 122 um); the trial took this route without the second round (a setting not in the repository)"
+top-final-6,top,ab76430,final,,,,,301,,"trial, not kept: final stage after top-eco-12: GDS and layout picture (42,086 standard cells)"
+top-signoff-6,top,ab76430,sign-off,-346.5,-43370,-30.4,,301,,"trial, not kept: signoff run signoff/top.toml on top-final-6; size, equiv and gatesim stopped in error (the synthesized netlist had not been copied to build/top), and the run was stopped before drc had finished, to be run again with that netlist; the new run was stopped when the trial was not kept; setup SS -296.1 ps on a column 2 tile's res_peak into column 2's peak register (570 ends, TNS -43.4 ns), scan_out -346.5 ps, hold FF -30.4 ps (11 ends), shift hold SS -314.5 ps (577 ends), slew SS 34 pins over, drop VDD 2.36% (VSS within 1.9%), 29 LVS shorts; mutants pass with 6 of 56 surviving"

@@ -451,6 +451,8 @@ module acq_top
     ) u_reduce (
       .clk        (core_clk),
       .rst_n      (core_reset_n),
+      .gate_open  (ctrl_gate_open),
+      .scan_en    (scan_en),
       .west_peak  (chain_peak[c]),
       .west_phase (chain_phase[c]),
       .west_total (chain_total[c]),
@@ -471,9 +473,8 @@ module acq_top
   // -------------------------------------------------------------------------
 
   // Origin to det_valid: spine stages, tile, column 3 reduction (two
-  // stages, and a wait for the west register of each of columns 1 to 3),
-  // detector and queue
-  localparam int DETECT_LATENCY = COLUMNS + TILE_LATENCY + 2 + (COLUMNS - 1) + 4 + 1;
+  // stages), detector and queue
+  localparam int DETECT_LATENCY = COLUMNS + TILE_LATENCY + 2 + 4 + 1;
 
   initial begin
     assert (DETECT_LATENCY <= 40);

@@ -604,7 +604,78 @@ the first one's -139.0 ps had not held. Routed, the round gave -282.1 ps
 at SS by the flow's extraction and 221 router violations, and it is not
 kept. The estimates stay out of the flow.
 
-14. Not checked
+14. Trial pass: west register and ungated banks (not kept)
+==========================================================
+
+A seventh pass was run as a trial from synthesis of an RTL change (commit
+ab76430, taken back in the next commit). The reductions of columns 1 to 3
+registered the west result as it arrived, so that the wire between two
+columns and the merge's compare lay in different cycles (detection latency
+30 cycles, 38 at the ports), and the reductions' and the window reader's
+dwell registers took the free clock with load enables instead of their
+clock gates. The testbench passed (12 of 12 runs with the X check), as did
+sign-off's lock, design, bench, coverage and mutants checks on that RTL.
+
+A first variant with the west register alone (``top-place-23``,
+``top-cts-27``, ``top-grt-15``) placed with 11.1 ps of setup left by the
+flow's own session, but on its global route a session at SS alone read
+-246.5 ps from column 2's ``north_wins_q`` through 16 hold buffers into the
+gated peak register. That register came about 300 ps after the free one
+that feeds it, and the hold cells for that skew lay on the setup path. The
+global route also left 89 overflow units, so its detailed route was
+stopped after 33 minutes in favour of the second variant.
+
+With both changes (``top-place-24``) the placed top read -74.1 ps at SS
+alone with ideal clocks, on one end from column 3's peak register into the
+detector's exponent register, with 3 ends below zero. After the tree
+(``top-cts-28``) the worst end was ``scan_out[14]`` at -403.6 ps and the
+worst register end -138.0 ps, from a column 2 tile's ``res_peak`` through
+column 2's compare into its peak register. The global route
+(``top-grt-16``) left no overflow. The first ECO round's sessions
+(``top-eco-11``) took the ends below zero at SS from 321 to 83 (TNS -26.5
+to -7.1 ns), with ``scan_out[15]`` at -443.7 ps throughout. The second
+round's listing on their last database found 150 of 7,569 hold buffers on
+paths below +20 ps (504 in the sixth pass), so the trial took the first
+round's route (``top-eco-12``, 301 violations after ten iterations and
+85 min) without a second round.
+
+The sign-off run on it (``top-signoff-6``) gave the figures in the
+following table. Its ``size``, ``equiv`` and ``gatesim`` checks stopped in
+error because the synthesized netlist had not been copied into the build
+folder, and the run was stopped before its DRC had finished.
+
+=====================================  =================  =================
+Figure                                 sixth pass         trial
+=====================================  =================  =================
+setup, func, SS                        -259.6 ps          -296.1 ps
+setup ends missing, func, SS           160 (TNS -11.3 ns) 570 (TNS -43.4 ns)
+scan_out setup, func, SS               -236.6 ps          -346.5 ps
+hold, func, FF                         +4.9 ps            -30.4 ps (11 ends)
+hold, shift, SS                        -140.2 ps          -314.5 ps
+slew, SS                               180 pins over      34 pins over
+drop, VDD                              3.98%              2.36%
+LVS                                    14 shorts          29 shorts
+router violations (router's count)     146                301
+=====================================  =================  =================
+
+The west register and the free clock removed the merge's wire and its hold
+cells from the worst paths, but the worst path moved to the tiles' results:
+from a tile's ``res_peak`` (the tile's clock pin plus its 378 ps clock to
+output at SS) through the column's 36-bit compare into the merge register,
+which on the free clock came about 170 ps before the mean of the port
+registers (``g_column[1].u_reduce/total[14]`` at 288.4 ps against a mean of
+460.1 ps). Behind its gate the same register had been late, which had
+given those paths the time that the hold cells on the other paths took
+away. The scan outputs of chains 14 and 15 end on registers of the AXI
+domain (``u_axi_regs/code_q[168]`` at (103.6, 47.0) um and
+``presence_threshold[1]`` at (99.3, 102.6) um), whose tree comes late. The
+trial is therefore not kept, and the RTL and the flow stay the sixth
+pass's. A next RTL step that follows from it is a register for the two
+tiles' results in each column ahead of the compare, so that neither the
+tiles' clock to output nor the column's place in the tree sets the merge's
+cycle; the chain ends also need to lie in the core domain near their ports.
+
+15. Not checked
 ===============
 
 ``make views`` ran after the sign-off runs of both levels (``views-1``).

@@ -43,7 +43,12 @@ drop (3.98% on VDD against 1.9%, at the east ends of channel 2's rails,
 review row C11), slack (setup -259.6 ps, scan outputs -236.6 ps, hold in
 mode shift -140.2 ps, review row C10), clocks (the tree's gated branches,
 review row C4) and electrical (180 slew pins). Trials not kept are listed
-in runs/top/route.rst, sections 11 to 13. The figures below come from
+in runs/top/route.rst, sections 11 to 14. The last of them (section 14,
+`top-signoff-6`) registered the west result in columns 1 to 3 and put the
+reductions' and the dwell registers on the free clock: the merge's hold
+cells went, but the worst path moved to the tiles' results into the now
+early merge register (-296.1 ps at SS, 570 ends) and hold at FF missed
+again, so the RTL stays at the sixth pass's. The figures below come from
 commits 3245734 (tile) and aa64bbf (top, run on that commit's flow), and
 the runs named in the last column (runs/runs.csv and the records beside
 it).
@@ -107,13 +112,16 @@ before it repeated that pass's figures exactly. The sixth pass likewise
 starts its second round from the fifth pass's first round (`top-eco-7`),
 whose inputs are unchanged.
 
-The known weaknesses of the testbench are the mutants that survive it: at
-the top a clock gate forced open (power only), a FIFO pointer synchronizer
-bit that matters only at an occupancy the core never reaches, column 3's
-gate-open flag, a tile that reports at every symbol end and a column merge
-stuck on; in the tile a result bit that the column reads one cycle after it
-settles, a code stage whose inversion leaves every square unchanged, and a
-mask bit that only hypothesis counts other than 60 and 64 would show.
+The known weaknesses of the testbench are the mutants that survive it. In
+the top's draw of `top-signoff-5` six of 55 survive: a tile's clock gate
+forced open through its test enable (power only), a FIFO pointer
+synchronizer bit that matters only at an occupancy the core never reaches,
+column 3's gate-open flag in the broadcast (power only), a tile that
+reports at every symbol end, column 1's merge stuck on, and a tile whose
+configuration load is inverted. In the tile's own draw a result bit that
+the column reads one cycle after it settles, a code stage whose inversion
+leaves every square unchanged, and a mask bit that only hypothesis counts
+other than 60 and 64 would show survive.
 `DROP_COUNT` saturation is not simulated, because it needs 65,535 drops.
 
 In mode shift, OpenSTA passes no clock edge through a clock gate whose `SE`
@@ -141,21 +149,9 @@ wires (flow/top/eco.tcl).
 
 ### RTL freeze
 
-The RTL was frozen at commit d58b6b6. Every later RTL change names the
-report, review finding or failing test that calls for it:
-
-- The reduction stages of columns 1 to 3 register the west result as it
-  arrives (detection latency 30 cycles, 38 as the testbench measures it).
-  Reason: the worst setup path of the sign-off run `top-signoff-5`
-  (-259.6 ps at SS) ran from column 1's peak register over the wire into
-  column 2's compare and merge in one cycle.
-- The reduction stages' registers and the window reader's dwell registers
-  take the free clock with load enables instead of a clock gate. Reason:
-  behind their gates they were clocked about 300 ps late (review row C4),
-  and in `top-signoff-5` and in the trial `top-grt-15` (west register
-  alone) the hold cells for that skew lay on their setup paths (window
-  reader -120.1 ps in sign-off, merge -246.5 ps at SS on the global
-  route). The die outline stays 412 x 300 um (123,600 um2): the
+The RTL is frozen at commit d58b6b6 (`rtl/` and `sim/` unchanged since).
+Every later RTL change names the report, review finding or failing test
+that calls for it. The die outline stays 412 x 300 um (123,600 um2): the
 tile box of 88 x 144 um is set by the bump grid, and the 56% starting
 utilization of the L would take a notch of 36 x 61 um in it (review row C1).
 
