@@ -76,7 +76,7 @@
       "+test=presence",
       "+test=realtime",
       "+test=reset_each",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+0",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=virus"

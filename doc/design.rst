@@ -819,7 +819,7 @@ Run                    Content
 ``test=reset_each``    each reset alone in the middle of a pass or of AXI
                        traffic, and an access in the first cycle after release
 ``test=reset_sweep``   ADC and core resets swept across the cycles of a FIFO
-                       transfer
+                       transfer, from a start with every flop and memory at 0
 ``test=reset_all``     all three resets from a random start at their minimum
                        lengths, and together in the middle of a pass
 ``test=axi``           AXI4-Lite handshakes in either order, errors, byte strobes,
@@ -832,6 +832,16 @@ and valid outputs stay low while their resets are asserted, and that
 ``s_axi_aclk`` stops while ``core_rst_n`` and ``axi_rst_n`` are both asserted
 and runs otherwise. The virus run prints ``FIGURE cycles_per_symbol`` (at
 most 508) and ``FIGURE detect_latency_cycles`` (at most 40).
+
+The tile has a bench of its own (``tile_tb``, run ``test=tile``), which
+drives the tile ports directly and computes the expected results from their
+contract in *Acquisition engine: ports and registers*, section 1.2. It covers
+what the engine never applies: ``hyp_active`` counts other than 60 and 64,
+gaps in ``bc_valid`` within a symbol, ``bc_gate_open`` set during such gaps,
+and dwell flags that change away from ``bc_last``. It checks every result on
+its ``res_valid`` pulse, requires that pulse exactly 16 cycles after the
+dwell's last chip, and requires the result outputs to hold between pulses.
+The tile's sign-off runs it beside the engine's testbench.
 
 11.2 Power virus
 ----------------

@@ -8,6 +8,8 @@ TB_RTL       = rtl/acq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard
 TB_CELLS    := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 TB_PERIOD   := 0.8889
 TB_PROGRAM  := $(TB_BUILD)/obj/acq_tb
+TILE_TB_RTL  = rtl/acq_pkg.sv rtl/lib/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_PROGRAM := $(TB_BUILD)/tile_obj/tile_tb
 
 # Same options as the sign-off bench build
 TB_FLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -30,8 +32,15 @@ $(TB_PROGRAM): $(TB_RTL) tb/acq_tb.sv
 	    $(TB_RTL) $(TB_CELLS) tb/acq_tb.sv > $(TB_BUILD)/build.log 2>&1 \
 	    || { grep -m 10 "%Error" $(TB_BUILD)/build.log; exit 1; }
 
-bench: $(TB_PROGRAM)
+$(TILE_PROGRAM): $(TILE_TB_RTL) tb/tile_tb.sv
+	@mkdir -p $(TB_BUILD)
+	verilator $(TB_FLAGS) --Mdir $(TB_BUILD)/tile_obj --top-module tile_tb -o tile_tb -j $(THREADS) \
+	    $(TILE_TB_RTL) $(TB_CELLS) tb/tile_tb.sv > $(TB_BUILD)/tile_build.log 2>&1 \
+	    || { grep -m 10 "%Error" $(TB_BUILD)/tile_build.log; exit 1; }
+
+bench: $(TB_PROGRAM) $(TILE_PROGRAM)
 	@mk/tb_runs.sh $(TB_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/runs.txt
+	@mk/tb_runs.sh $(TILE_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/tile_runs.txt
 
 # ---------------------------------------------------------------- X check
 xcheck:
@@ -43,5 +52,6 @@ xcheck:
 	@tail -1 $(XCHECK_BUILD)/run.log | grep -qx "XCHECK PASS"
 
 # ---------------------------------------------------------------- all
-test: $(TB_PROGRAM)
+test: $(TB_PROGRAM) $(TILE_PROGRAM)
 	@mk/tb_runs.sh $(TB_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/runs.txt xcheck
+	@mk/tb_runs.sh $(TILE_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/tile_runs.txt

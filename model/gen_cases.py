@@ -621,7 +621,11 @@ def run_reset_each():
 
 
 def run_reset_sweep():
-    run = Run("reset_sweep", seed=0x5EED0008, adc_phase_ps=1161, watchdog=90000)
+    # Every flop and memory starts at 0 here, where a tile that never loads
+    # hyp_active after reset has no active hypothesis. From all ones it
+    # would search all 64 and pass unseen.
+    run = Run("reset_sweep", seed=0x5EED0008, adc_phase_ps=1161, watchdog=90000,
+              plusargs=["+verilator+rand+reset+0"])
     run.code(0, ternary_code(81))
     run.gap(LEAD_EDGES)
     run.signal(26 * PAIR_CHIPS, phase=400, amplitude=4, noise=4)

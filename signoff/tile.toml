@@ -60,3 +60,10 @@ reason = "scan flops are swapped and stitched into eight chains after placement"
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# The tile's own bench drives its ports directly, with gaps in bc_valid, the
+# gate override and hyp_active counts that the engine never applies.
+[[extra_bench]]
+top      = "tile_tb"
+files    = ["tb/tile_tb.sv"]
+plusargs = ["+test=tile"]

@@ -113,15 +113,21 @@ starts its second round from the fifth pass's first round (`top-eco-7`),
 whose inputs are unchanged.
 
 The known weaknesses of the testbench are the mutants that survive it. In
-the top's draw of `top-signoff-5` six of 55 survive: a tile's clock gate
-forced open through its test enable (power only), a FIFO pointer
-synchronizer bit that matters only at an occupancy the core never reaches,
-column 3's gate-open flag in the broadcast (power only), a tile that
-reports at every symbol end, column 1's merge stuck on, and a tile whose
-configuration load is inverted. In the tile's own draw a result bit that
-the column reads one cycle after it settles, a code stage whose inversion
-leaves every square unchanged, and a mask bit that only hypothesis counts
-other than 60 and 64 would show survive.
+the top's draw five of 55 survive (run `function-top-1`), and none can be
+told apart at the engine's ports: a tile's array clock gate forced open
+through its test enable and column 3's gate-open flag in the broadcast
+(power only, since the array adds nothing in a cycle without a chip), a
+FIFO read-pointer synchronizer bit that changes the full flag only at five
+or more entries (the core, reading every cycle, was seen at three at most),
+a tile that reports at every symbol end (its column acts only when both of
+its tiles report), and column 1's merge stuck on (it reloads inputs that
+hold). The sign-off's bench may not reach inside the engine, so these stay
+listed. A tile whose configuration load is inverted is now caught by
+`test=reset_sweep`, which starts with every flop and memory at 0. In the
+tile's draw none of 54 survives (`function-tile-1`): the tile's own bench
+(`tile_tb`, `test=tile`) drives its ports with gaps in `bc_valid`, the gate
+override and hypothesis counts other than 60 and 64, and catches the three
+that the engine's bench misses, which alone catches 90% of the tile's draw.
 `DROP_COUNT` saturation is not simulated, because it needs 65,535 drops.
 
 In mode shift, OpenSTA passes no clock edge through a clock gate whose `SE`
@@ -181,7 +187,7 @@ the work folder and is not committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | all testbench runs in Verilator and the X check in Icarus |
+| `make test` | all runs of the engine's testbench and the tile's own bench in Verilator, and the X check in Icarus |
 | `make cases` | checks the model and regenerates `tests/cases/` |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow by stage, each redone when its inputs' content changes |
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
