@@ -158,3 +158,5 @@ top-eco-11,top,ab76430,detailed route,-443.7,-7060.8,15.0,,,,"trial, not kept: f
 top-eco-12,top,ab76430,detailed route,,,,0,301,,"trial, not kept: first ECO round's route after top-eco-11, every signal wire removed, 12 threads, iterations 0 to 10 in 84 min 50 s: 14,004 to 301 violations, at the tile corners of columns 1 and 3 (x 112 and 312 um, y 144 um) and in cavity 3 (x 370, y 122 um); the trial took this route without the second round (a setting not in the repository)"
 top-final-6,top,ab76430,final,,,,,301,,"trial, not kept: final stage after top-eco-12: GDS and layout picture (42,086 standard cells)"
 top-signoff-6,top,ab76430,sign-off,-346.5,-43370,-30.4,,301,,"trial, not kept: signoff run signoff/top.toml on top-final-6; size, equiv and gatesim stopped in error (the synthesized netlist had not been copied to build/top), and the run was stopped before drc had finished, to be run again with that netlist; the new run was stopped when the trial was not kept; setup SS -296.1 ps on a column 2 tile's res_peak into column 2's peak register (570 ends, TNS -43.4 ns), scan_out -346.5 ps, hold FF -30.4 ps (11 ends), shift hold SS -314.5 ps (577 ends), slew SS 34 pins over, drop VDD 2.36% (VSS within 1.9%), 29 LVS shorts; mutants pass with 6 of 56 surviving"
+function-top-1,top,cc668d1,function,,,,,,,"signoff run signoff/top.toml --only lock,design,bench,mutants: 4 passed; 5 of 55 mutants survive (array gate test enable, FIFO read-pointer synchronizer bit, column 3 gate-open flag, tile reporting at every symbol end, column 1 merge stuck on), 6 of 55 before; bench 52 s in the command"
+function-tile-1,tile,cc668d1,function,,,,,,,"signoff run signoff/tile.toml --only lock,design,bench,mutants: 4 passed; 0 of 54 mutants survive with the tile's own bench, 3 of 54 before; the engine's bench alone catches 90% of the draw and 100% of its control part"
