@@ -160,3 +160,5 @@ top-final-6,top,ab76430,final,,,,,301,,"trial, not kept: final stage after top-e
 top-signoff-6,top,ab76430,sign-off,-346.5,-43370,-30.4,,301,,"trial, not kept: signoff run signoff/top.toml on top-final-6; size, equiv and gatesim stopped in error (the synthesized netlist had not been copied to build/top), and the run was stopped before drc had finished, to be run again with that netlist; the new run was stopped when the trial was not kept; setup SS -296.1 ps on a column 2 tile's res_peak into column 2's peak register (570 ends, TNS -43.4 ns), scan_out -346.5 ps, hold FF -30.4 ps (11 ends), shift hold SS -314.5 ps (577 ends), slew SS 34 pins over, drop VDD 2.36% (VSS within 1.9%), 29 LVS shorts; mutants pass with 6 of 56 surviving"
 function-top-1,top,cc668d1,function,,,,,,,"signoff run signoff/top.toml --only lock,design,bench,mutants: 4 passed; 5 of 55 mutants survive (array gate test enable, FIFO read-pointer synchronizer bit, column 3 gate-open flag, tile reporting at every symbol end, column 1 merge stuck on), 6 of 55 before; bench 52 s in the command"
 function-tile-1,tile,cc668d1,function,,,,,,,"signoff run signoff/tile.toml --only lock,design,bench,mutants: 4 passed; 0 of 54 mutants survive with the tile's own bench, 3 of 54 before; the engine's bench alone catches 90% of the draw and 100% of its control part"
+tile-final-5,tile,4bbd2fb,final,9.8,0.0,,0,0,6143.9,"make tile-final tile-abstract from an empty build folder on a new machine: the same figures as tile-final-4 (worst setup 9.77 ps at SS), its inputs being unchanged since c2474ac"
+tile-signoff-5,tile,86dfe08,sign-off,9.8,0.0,6.7,0,0,6143.9,"signoff run signoff/tile.toml on tile-final-5 with the tile's own bench as the extra bench: SIGNOFF PASS, 27 passed; mutants 100% (0 of 54 survive), 90% by the engine's bench alone; record within 2% of runs/signoff.csv; IR 0.295%; 17.7 mW on the virus"
