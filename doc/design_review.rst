@@ -233,11 +233,19 @@ review has worked cases through them.
        the hold cells off the merge, but the worst path moved to the
        tiles' results into the now early merge register, and sign-off
        read -296.1 ps at SS with hold at FF missing again
-       (``top-signoff-6``); it is not kept. Next are the enables' logic
-       next to their gates and a register for the tiles' results ahead
-       of each column's compare.
+       (``top-signoff-6``); it is not kept. A register for the column's
+       choice and its tiles' totals ahead of the merge, with the window
+       writer's write bus on the free clock, placed at -41.6 ps with
+       every core register end met (``top-place-27``), but its tree
+       stage failed in detailed placement on hold buffers in bank 3's
+       cavity (``top-cts-31``), and again with the tree's repair limited
+       to setup, when hold at SS needed 4,468 cells (``top-cts-32``); it
+       is not kept either. Next are a register for the tiles' results
+       ahead of the column's compare and the hold paths into bank 3.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
-       ``top-signoff-6`` (runs/top/clock.rst, runs/top/route.rst)
+       ``top-signoff-6``, ``top-place-25`` to ``top-place-27``,
+       ``top-cts-29`` to ``top-cts-32`` (runs/top/clock.rst,
+       runs/top/route.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
        cells in the cavities count as overlaps in its macro and placement

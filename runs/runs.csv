@@ -162,3 +162,11 @@ function-top-1,top,cc668d1,function,,,,,,,"signoff run signoff/top.toml --only l
 function-tile-1,tile,cc668d1,function,,,,,,,"signoff run signoff/tile.toml --only lock,design,bench,mutants: 4 passed; 0 of 54 mutants survive with the tile's own bench, 3 of 54 before; the engine's bench alone catches 90% of the draw and 100% of its control part"
 tile-final-5,tile,4bbd2fb,final,9.8,0.0,,0,0,6143.9,"make tile-final tile-abstract from an empty build folder on a new machine: the same figures as tile-final-4 (worst setup 9.77 ps at SS), its inputs being unchanged since c2474ac"
 tile-signoff-5,tile,86dfe08,sign-off,9.8,0.0,6.7,0,0,6143.9,"signoff run signoff/tile.toml on tile-final-5 with the tile's own bench as the extra bench: SIGNOFF PASS, 27 passed; mutants 100% (0 of 54 survive), 90% by the engine's bench alone; record within 2% of runs/signoff.csv; IR 0.295%; 17.7 mW on the virus"
+top-place-25,top,86dfe08,global placement,-157.9,-656.7,,,,,"trial A, not kept: the sixth pass's RTL with the scan stitch edited (not committed) to take the AXI domain first and the ADC domain last, lockup latches at their launching flop; SS alone with ideal clocks, worst u_detector/exponent_q[0], scan_out[14] (ADC end) -14.8 ps"
+top-cts-29,top,86dfe08,clock tree,-250.9,-8150.0,15.0,,,,"trial A, not kept: SS alone after the tree and one-corner hold repair (436 cells at SS, 749 at FF); worst scan_out[0], whose run ends on an AXI register (363 AXI registers against 274 a run); column 2 merge -204.0, detector -150.4, window writer -108.0; 92 ends"
+top-place-26,top,a71530a,global placement,-44.9,-109.8,,,,,"trial B, not kept: RTL of ab76430 with each column's choice and its tiles' totals registered ahead of the merge (a71530a without its window writer change), scan stitch of trial A; SS alone with ideal clocks; every register end met, 6 scan outputs below zero"
+top-cts-30,top,a71530a,clock tree,-245.0,-8289.8,15.0,,,,"trial B, not kept: SS alone after the tree and one-corner hold repair (1232 cells at SS, 1090 at FF); worst scan_out[0] from u_axi_regs/s_axi_rdata[10]; 90 window writer ends to -182.7 ps (index_q at 383 ps into gated pair_count at 686 ps through about 30 hold cells); 140 ends"
+top-grt-17,top,a71530a,global route,,,,,,,"trial B, not kept: stopped in its overflow iterations when trial C was started; no figure"
+top-place-27,top,a71530a,global placement,-41.6,-197.7,,,,,"trial C, not kept: B with the window writer's write bus on the free clock and scan runs that each end on a core register (12 lockup latches); SS alone with ideal clocks; misses are ten AXI drop counter bits and scan_out[13] and [11] (-16.8 ps)"
+top-cts-31,top,a71530a,clock tree,,,,,,,"trial C, not kept: failed in the tree stage; its two-corner repair inserted 382 hold buffers (worst hold -436.0 ps on s_axi_rdata[25]) and detailed placement could not place three of them in bank 3's wrapper in cavity 3 (DPL-0036)"
+top-cts-32,top,a71530a,clock tree,-199.5,-1776.6,,,,,"trial C, not kept: again from top-place-27 with the tree stage's repair limited to setup (flow edit not committed); SS alone before hold cells, worst column 2 north_wins_q; hold at SS -371.8 ps took 4468 cells, then the FF session failed in detailed placement on two hold cells in bank 3's wrapper (DPL-0036)"

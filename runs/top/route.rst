@@ -675,9 +675,96 @@ tiles' results in each column ahead of the compare, so that neither the
 tiles' clock to output nor the column's place in the tree sets the merge's
 cycle; the chain ends also need to lie in the core domain near their ports.
 
-15. Not checked
+15. Trials from a rebuilt tile: column registers, free write bus, scan runs
+==========================================================================
+
+The tile was rebuilt from an empty build folder (``tile-final-5``) and
+repeated ``tile-final-4`` exactly. Three trials then took the top from
+synthesis as far as the tree, each timed by a session of the slow corner
+alone (placement parasitics, the committed SDC; ideal clocks on the placed
+top and the built tree after it). None is kept.
+
+Trial A (``top-place-25``, ``top-cts-29``) kept the sixth pass's RTL and
+changed only the scan stitch. The AXI domain came first and the ADC domain
+last, so that no run ended on an AXI register, and each lockup latch stood
+at its launching flop rather than at its capturing one. Trial B
+(``top-place-26``, ``top-cts-30``) took the RTL of section 14 and
+registered each column's choice and its tiles' totals one cycle after the
+compare, ahead of the merge (detection latency 31 cycles, 39 at the
+ports). Trial C (``top-place-27``, ``top-cts-31``, commit a71530a) added to
+B the window writer's write bus on the free clock with load enables, and
+a scan stitch that cuts the AXI and ADC domains into pieces of at most half
+a run, each opening a run of its own, so that every run ends on a core
+register (12 lockup latches). The testbench passed on the RTL of B and C.
+
+The results are given in the following table (slow corner, ps).
+
+===========================  ==============  ==============  ==============
+Figure                       A               B               C
+===========================  ==============  ==============  ==============
+placed, worst setup          -157.9          -44.9           -41.6
+placed, ends below zero      8               6               12
+placed, worst register end   detector        none below 0    AXI drop count
+tree, worst setup            -250.9          -245.0          stage failed
+tree, ends below zero        92              140
+tree, TNS                    -8,150          -8,290
+===========================  ==============  ==============  ==============
+
+Placed, B and C meet every register end of the core domain, against
+-157.9 ps for the sixth pass's RTL on the same floorplan (A, the detector's
+exponent, as in ``top-place-22``). The column's merge and the detector no
+longer appear among the worst ends. C's misses are ten bits of the AXI
+drop counter (-41.6 ps) and two scan outputs (-16.8 ps).
+
+After the tree, A and B both miss worst on ``scan_out[0]`` (-250.9 and
+-245.0 ps). The AXI domain holds 363 registers and a run 274, so putting it
+first only moved the run that ends on an AXI register from chain 14 to
+chain 0 (``u_axi_regs/s_axi_rdata[10]``, whose clock arrives at 746.6 ps).
+A's next ends are column 2's merge (-204.0 ps) and the detector (-150.4
+ps). B's are 90 ends of the window writer (-182.7 ps), from ``index_q``,
+clocked at 383.0 ps, into ``pair_count``, clocked behind the write bus's
+gate at 686.2 ps, through about 30 hold buffers that this skew called for::
+
+    u_window_writer/index_q[5]/CLK             383.0   clock network delay
+    ... 30 BUFx2 hold cells, OR4x1, OR5x1 ...
+    u_window_writer/pair_count[28]/D          1745.1   data arrival
+    clock network delay (capture)              686.2
+    slack                                     -182.7
+
+C moved those registers to the free clock. Its tree stage then failed: the
+repair in the stage's two-corner session inserted 382 hold buffers (worst
+hold -436.0 ps on ``s_axi_rdata[25]``, the inflated AXI figure of
+runs/top/clock.rst, section 5), and detailed placement could not place
+three of them, inside bank 3's wrapper in cavity 3 (DPL-0036). Which paths
+they served was not traced. B's global route (``top-grt-17``) was stopped
+in its overflow iterations when C was started, and has no figure.
+
+C was then run again from its placement with the tree stage's repair
+limited to setup (``top-cts-32``, flow edit not committed), leaving hold to
+the sessions of one corner each. Before any hold cell the tree read
+-199.5 ps at SS (TNS -1,776.6 ps), worst on column 2's ``north_wins_q``
+(the compare of its two tiles' results, launched at the tiles' clock to
+output), then column 2's west register (-157.4 ps), three lockup latches
+at the ADC steps (about -100 ps) and 53 ends of the window reader
+(-67.4 ps). Hold at SS read -371.8 ps; its session added 4,468 cells, and
+the fast corner's session, after 2,946 more, failed in detailed placement
+on two of them inside bank 3's wrapper. The hold demand in cavity 3 is
+therefore not only the two-corner session's; which paths into bank 3 need
+it was not traced, and the write bus on the free clock is the first
+suspect.
+
+The column registers remove the merge from the critical paths, and the
+placed top meets the goal of -45 ps at SS. After the tree the tiles'
+results still reach a compare in the cycle in which they arrive. The next
+steps are to register the two tiles' results before the north-south
+compare (one more cycle of latency, 40 at the ports, the specification's
+limit), to find the hold paths into bank 3, and to take the result
+through the global route and the ECO rounds.
+
+16. Not checked
 ===============
 
 ``make views`` ran after the sign-off runs of both levels (``views-1``).
 ``make signoff`` has not run through as one command; its parts ran one
-by one. The DRC deck ran on 261 of the die's 1,302 windows.
+by one. The DRC deck ran on 261 of the die's 1,302 windows. The trials of
+section 15 were not routed, and their scan stitch was not simulated.

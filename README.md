@@ -19,7 +19,8 @@ The design is **not signed off**. The RTL, the reference model and the
 self-checking testbench are complete, and the function checks of the
 `signoff` command (lock, design, bench, mutants) pass at both levels. The
 tile is routed to GDS, and its whole run, `signoff run signoff/tile.toml`,
-gives SIGNOFF PASS (run `tile-signoff-4`). The project's own scan-shift
+gives SIGNOFF PASS (run `tile-signoff-4`, and `tile-signoff-5` after a
+rebuild from an empty build folder, with the tile's own bench). The project's own scan-shift
 simulation, clock report, Vt and utilization checks and drop maps pass on
 the routed tile.
 
@@ -43,12 +44,21 @@ drop (3.98% on VDD against 1.9%, at the east ends of channel 2's rails,
 review row C11), slack (setup -259.6 ps, scan outputs -236.6 ps, hold in
 mode shift -140.2 ps, review row C10), clocks (the tree's gated branches,
 review row C4) and electrical (180 slew pins). Trials not kept are listed
-in runs/top/route.rst, sections 11 to 14. The last of them (section 14,
+in runs/top/route.rst, sections 11 to 15. One of them (section 14,
 `top-signoff-6`) registered the west result in columns 1 to 3 and put the
 reductions' and the dwell registers on the free clock: the merge's hold
 cells went, but the worst path moved to the tiles' results into the now
 early merge register (-296.1 ps at SS, 570 ends) and hold at FF missed
-again, so the RTL stays at the sixth pass's. The figures below come from
+again, so the RTL stays at the sixth pass's. The latest (section 15,
+commit a71530a) also registers each column's choice and its tiles' totals
+ahead of the merge and puts the window writer's write bus on the free
+clock, and every scan run ends on a core register. It places at -41.6 ps
+at SS (`top-place-27`), within the placement goal of -45 ps, with every
+core register end met, but its tree stage failed in detailed placement on
+hold buffers in bank 3's cavity (`top-cts-31`, and `top-cts-32` with the
+tree's repair limited to setup, where the tiles' results into the
+column's compare read -199.5 ps before any hold cell). The figures below
+come from
 commits 3245734 (tile) and aa64bbf (top, run on that commit's flow), and
 the runs named in the last column (runs/runs.csv and the records beside
 it).
@@ -87,7 +97,10 @@ abstract, so the window banks and the cells in the cavities count as
 overlaps in its `macros` and `placement` checks. The project's own
 `make check-top-cavities`, which reads each tile as its L and runs the same
 placement check, stands in for both. It passes on the placed top and fails
-on a cell moved onto a tile.
+on a cell moved onto a tile. Both checks were run again with `signoff`
+1.6d on the placed top of section 15's trial, through a copy of the top's
+configuration that names that database, and read the tiles as boxes as
+before (12,090 and 13,517 overlaps).
 
 The top flow still carries the first pass's relaxations, so that every
 later stage has a layout: its global route may leave up to 1,000 overflow
