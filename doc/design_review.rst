@@ -240,11 +240,14 @@ review has worked cases through them.
        stage failed in detailed placement on hold buffers in bank 3's
        cavity (``top-cts-31``), and again with the tree's repair limited
        to setup, when hold at SS needed 4,468 cells (``top-cts-32``); it
-       is not kept either. Next are a register for the tiles' results
-       ahead of the column's compare and the hold paths into bank 3.
+       is not kept either. With the tiles' peaks registered ahead of the
+       compare as well, the tree's hold cells (5,231) left -628.0 ps at
+       SS (``top-cts-33``). Next is a balanced core tree, with the gated
+       branches no later than the free ones, before any of these RTL
+       changes can be judged past the tree stage.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
-       ``top-signoff-6``, ``top-place-25`` to ``top-place-27``,
-       ``top-cts-29`` to ``top-cts-32`` (runs/top/clock.rst,
+       ``top-signoff-6``, ``top-place-25`` to ``top-place-28``,
+       ``top-cts-29`` to ``top-cts-33`` (runs/top/clock.rst,
        runs/top/route.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the

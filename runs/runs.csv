@@ -170,3 +170,5 @@ top-grt-17,top,a71530a,global route,,,,,,,"trial B, not kept: stopped in its ove
 top-place-27,top,a71530a,global placement,-41.6,-197.7,,,,,"trial C, not kept: B with the window writer's write bus on the free clock and scan runs that each end on a core register (12 lockup latches); SS alone with ideal clocks; misses are ten AXI drop counter bits and scan_out[13] and [11] (-16.8 ps)"
 top-cts-31,top,a71530a,clock tree,,,,,,,"trial C, not kept: failed in the tree stage; its two-corner repair inserted 382 hold buffers (worst hold -436.0 ps on s_axi_rdata[25]) and detailed placement could not place three of them in bank 3's wrapper in cavity 3 (DPL-0036)"
 top-cts-32,top,a71530a,clock tree,-199.5,-1776.6,,,,,"trial C, not kept: again from top-place-27 with the tree stage's repair limited to setup (flow edit not committed); SS alone before hold cells, worst column 2 north_wins_q; hold at SS -371.8 ps took 4468 cells, then the FF session failed in detailed placement on two hold cells in bank 3's wrapper (DPL-0036)"
+top-place-28,top,a71530a,global placement,-44.7,-239.8,,,,,"trial D, not kept: B with the tiles' peaks and indices registered as they report, ahead of the north-south compare (RTL not committed); SS alone with ideal clocks; every core register end met, ten AXI drop counter bits and three scan outputs below zero"
+top-cts-33,top,a71530a,clock tree,-628.0,-77034.2,14.3,,,,"trial D, not kept: -180.7 ps at SS after the tree before hold cells; the one-corner sessions added 1927 hold cells at SS and 3304 at FF, and setup fell to -628.0 ps on 603 ends (column 2 merge through 37 hold cells, result queue, window writer, detector); global route stopped at its start"

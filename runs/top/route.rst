@@ -679,7 +679,7 @@ cycle; the chain ends also need to lie in the core domain near their ports.
 ==========================================================================
 
 The tile was rebuilt from an empty build folder (``tile-final-5``) and
-repeated ``tile-final-4`` exactly. Three trials then took the top from
+repeated ``tile-final-4`` exactly. Four trials then took the top from
 synthesis as far as the tree, each timed by a session of the slow corner
 alone (placement parasitics, the committed SDC; ideal clocks on the placed
 top and the built tree after it). None is kept.
@@ -695,7 +695,7 @@ ports). Trial C (``top-place-27``, ``top-cts-31``, commit a71530a) added to
 B the window writer's write bus on the free clock with load enables, and
 a scan stitch that cuts the AXI and ADC domains into pieces of at most half
 a run, each opening a run of its own, so that every run ends on a core
-register (12 lockup latches). The testbench passed on the RTL of B and C.
+register (12 lockup latches). The testbench passed on the RTL of B, C and D.
 
 The results are given in the following table (slow corner, ps).
 
@@ -753,13 +753,27 @@ therefore not only the two-corner session's; which paths into bank 3 need
 it was not traced, and the write bus on the free clock is the first
 suspect.
 
-The column registers remove the merge from the critical paths, and the
-placed top meets the goal of -45 ps at SS. After the tree the tiles'
-results still reach a compare in the cycle in which they arrive. The next
-steps are to register the two tiles' results before the north-south
-compare (one more cycle of latency, 40 at the ports, the specification's
-limit), to find the hold paths into bank 3, and to take the result
-through the global route and the ECO rounds.
+Trial D (``top-place-28``, ``top-cts-33``, RTL not committed) took B,
+with the write bus behind its gate again, and registered the two tiles'
+peaks and indices as they report, so that the north-south compare starts
+from registers; the latency stays that of B. It placed at -44.7 ps (ten
+AXI drop counter bits and three scan outputs below zero, every core
+register end met) and read -180.7 ps at SS after the tree, before hold
+cells. The sessions of one corner each then added 1,927 hold cells at SS
+and 3,304 at FF, and setup at SS fell to -628.0 ps (603 ends, TNS
+-77.0 ns): column 2's merge register, whose worst path from column 2's
+west register (clocked at 390.5 ps) runs through 37 hold cells, then the
+result queue (259 ends, -180.9 ps), the window writer (121 ends,
+-190.5 ps) and the detector (-157.2 ps). Its global route was stopped at
+its start.
+
+Registers ahead of the merge and of the compare remove those paths from
+the placed top, which meets the goal of -45 ps at SS. After the tree,
+though, the core domain's spread of clock arrivals (review row C4) calls
+for thousands of hold cells, and these cost more setup than the RTL
+gained. The next step is the tree itself: a balanced core tree, with the
+clock gates' branches no later than the free ones, is needed before any of
+these RTL changes can be judged past the tree stage.
 
 16. Not checked
 ===============
@@ -767,4 +781,5 @@ through the global route and the ECO rounds.
 ``make views`` ran after the sign-off runs of both levels (``views-1``).
 ``make signoff`` has not run through as one command; its parts ran one
 by one. The DRC deck ran on 261 of the die's 1,302 windows. The trials of
-section 15 were not routed, and their scan stitch was not simulated.
+section 15 were not routed, their scan stitch was not simulated, and the
+hold paths into bank 3 of trial C were not traced.

@@ -49,19 +49,22 @@ in runs/top/route.rst, sections 11 to 15. One of them (section 14,
 reductions' and the dwell registers on the free clock: the merge's hold
 cells went, but the worst path moved to the tiles' results into the now
 early merge register (-296.1 ps at SS, 570 ends) and hold at FF missed
-again, so the RTL stays at the sixth pass's. The latest (section 15,
-commit a71530a) also registers each column's choice and its tiles' totals
+again, so the RTL stays at the sixth pass's. A trial of section 15
+(commit a71530a) also registers each column's choice and its tiles' totals
 ahead of the merge and puts the window writer's write bus on the free
 clock, and every scan run ends on a core register. It places at -41.6 ps
 at SS (`top-place-27`), within the placement goal of -45 ps, with every
 core register end met, but its tree stage failed in detailed placement on
 hold buffers in bank 3's cavity (`top-cts-31`, and `top-cts-32` with the
 tree's repair limited to setup, where the tiles' results into the
-column's compare read -199.5 ps before any hold cell). The figures below
-come from
-commits 3245734 (tile) and aa64bbf (top, run on that commit's flow), and
-the runs named in the last column (runs/runs.csv and the records beside
-it).
+column's compare read -199.5 ps before any hold cell). A fourth trial,
+with the tiles' peaks registered ahead of that compare, placed at
+-44.7 ps but fell to -628.0 ps after the tree's hold cells
+(`top-cts-33`): the hold cells that the core tree's spread calls for
+cost more setup than these RTL changes gain (review row C4). The figures
+below come from commits 3245734 (tile) and aa64bbf (top, run on that
+commit's flow), and the runs named in the last column (runs/runs.csv and
+the records beside it).
 
 <img src="runs/top/final.png" alt="Routed top" width="360">
 
