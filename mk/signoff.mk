@@ -5,19 +5,69 @@
 TILE_SIGNOFF_OUT := $(BUILD)/tile/signoff
 TOP_SIGNOFF_OUT  := $(BUILD)/top/signoff
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks views
+.PHONY: signoff signoff-tile-flow signoff-tile signoff-top-flow signoff-top signoff-checks views
 
-# The tile's run must pass before the top's, which reads its report.
-signoff: signoff-tile signoff-top signoff-checks
+# Cores for each sign-off run, pinned so that runs repeat. Under make -j2 the
+# tile's run goes beside the top's flow, which reads only the tile's views.
+SIGNOFF_JOBS ?= 4
 
-signoff-tile:
+# The own checks follow the top's run, whose netlist copy they read.
+signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory signoff-checks
+
+# ===========================================================================
+# Sign-off runs
+# ===========================================================================
+
+# A run is redone when the content of what it reads changes: the RTL, the
+# benches and their cases, the constraints, the configurations, the level's
+# layout and the command's version. Its stamp is written only when the run
+# exits without failure.
+SIGNOFF_SOURCES = design.json $(shell git ls-files rtl tb sim tests constraints signoff designs)
+TILE_LAYOUT     = $(addprefix $(BUILD)/tile/orfs/results/asap7/tile/base/,1_2_yosys.v 6_final.odb 6_final.gds)
+TOP_LAYOUT      = $(addprefix $(BUILD)/top/orfs/results/asap7/top/base/,1_2_yosys.v 6_final.odb 6_final.gds)
+
+$(BUILD)/tile/signoff.hash: FORCE
+	@set -e -o pipefail; \
+	{ sha256sum $(SIGNOFF_SOURCES) $(TILE_LAYOUT); signoff --version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: sign-off inputs changed"; fi
+
+$(BUILD)/tile/signoff.done: $(BUILD)/tile/signoff.hash
+	rm -f $@
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF_OUT)
+	cp $< $@
+
+# The top's run also reads the tile's report.
+$(BUILD)/top/signoff.hash: FORCE
+	@set -e -o pipefail; \
+	{ sha256sum $(SIGNOFF_SOURCES) $(TOP_LAYOUT) $(TILE_SIGNOFF_OUT)/report.json; signoff --version; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: sign-off inputs changed"; fi
+
+$(BUILD)/top/signoff.done: $(BUILD)/top/signoff.hash
+	rm -f $@
+	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	cp $< $@
+
+# ===========================================================================
+# Order
+# ===========================================================================
+
+# The tile's flow runs once, ahead of both branches. Each run's stamp is made
+# by a make of its own, which reads the layout only once it exists.
+signoff-tile-flow:
 	$(MAKE) --no-print-directory tile-final
-	signoff run signoff/tile.toml --out $(TILE_SIGNOFF_OUT)
 
-signoff-top: signoff-tile
+signoff-tile: signoff-tile-flow
+	$(MAKE) --no-print-directory $(BUILD)/tile/signoff.done
+
+signoff-top-flow: signoff-tile-flow
 	$(MAKE) --no-print-directory tile-abstract
 	$(MAKE) --no-print-directory top-final
-	signoff run signoff/top.toml --out $(TOP_SIGNOFF_OUT)
+
+# The tile's run must pass before the top's, which reads its report.
+signoff-top: signoff-tile signoff-top-flow
+	$(MAKE) --no-print-directory $(BUILD)/top/signoff.done
 
 # Own checks on the signed-off layouts. Each fails on a miss, a missing
 # input or an unparsed figure; -k lets every one report.
