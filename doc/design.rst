@@ -874,8 +874,12 @@ and drop figure of the top is an estimate.
 CI runs the ``lock``, ``design`` and ``bench`` checks and the top's flow
 through global placement on every landing. ``make signoff`` rebuilds both
 levels from a clean checkout to GDS, the tile's ECO included, and runs the
-command and the project's scripts. The design is signed off when one such run
-passes at both levels and the scripts pass.
+command and the project's scripts. With ``make -j2 signoff`` the tile's
+sign-off run goes beside the top's flow, which reads only the tile's views.
+Like every stage, a sign-off run is redone only when the content of what it
+reads changes: the RTL, the benches and their cases, the constraints, the
+configurations, the level's layout and the command's version. The design is
+signed off when one such run passes at both levels and the scripts pass.
 
 The project's own scripts measure what the command does not. They are listed
 in the following table, and their figures are recorded in runs/ and the
@@ -909,6 +913,21 @@ first stage of each data synchronizer stay off the chains. A tile chain holds
 718 or 719 flops, and in the top's first placement each chain takes 216 or
 217 of the top's flops. A top chain therefore holds 3,088 to 3,093 flops, and
 one load takes about 31 us at 100 MHz.
+
+The scan shift script simulates a level's final netlist with cell models
+written from the kit's Liberty function attributes. Every chain receives a
+random pattern, its complement and a fresh pattern. A chain passes when its
+``scan_out`` repeats its ``scan_in`` after exactly the chain's length, with
+no unknown bit from then on and with the polarity of the traced netlist.
+Every clock gate must be open through its test enable. The tile is simulated
+in four states by Icarus. The top is simulated by Verilator, because an
+Icarus run there takes hours. Verilator is two-state, so its model is run
+three times, with every flop, latch and undriven net starting at 0, at 1 and
+at random. A bit on which the runs differ counts as unknown, and a clock gate
+counts as open only if it is open in all three. A net with two drivers stops
+the Verilator build, because Icarus would see an unknown where the drivers
+disagree. The make variable ``SCAN_SIMULATOR`` selects either simulator at
+either level.
 
 11.4 Tile ECO
 -------------

@@ -35,31 +35,74 @@ SCAN_TOP_MODE  := --set scan_en=1 --set test_mode=1 \
                   --set core_rst_n=1 --set adc_rst_n=1 --set axi_rst_n=1
 
 # ===========================================================================
+# Simulators
+# ===========================================================================
+
+# Verilator is two-state, so a flop, latch or undriven net that Icarus would
+# leave unknown gets a definite value. Its model is therefore run from three
+# initial states (all zeros, all ones, random), and a bit on which the runs
+# differ is merged as unknown before the check. The random run reaches
+# unknowns that cancel in the first two, such as the XOR of two of them. A
+# net with two drivers stops the build, because Icarus would see an unknown
+# where the drivers disagree. The build takes most of the time, so the DFG
+# optimizer is left out and the C++ is compiled at -O0. At the top this also
+# shortened each run.
+SCAN_VERILATOR_FLAGS := --binary --timing --top-module scan_shift_tb -o sim \
+                        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-COMBDLY \
+                        -Werror-MULTIDRIVEN --x-initial unique --x-assign unique -fno-dfg -CFLAGS -O0
+SCAN_STATES          := 0 1 2
+SCAN_STATE_SEED      ?= 1
+
+# $(1) folder
+scan_icarus = (cd $(1) && iverilog -g2005 -s scan_shift_tb -o sim.vvp -c sources.f) || exit 1; \
+	(cd $(1) && timeout $(SCAN_TIMEOUT) vvp -n sim.vvp > sim.log 2>&1); \
+	status=$$?;
+
+scan_verilator = (cd $(1) && verilator $(SCAN_VERILATOR_FLAGS) -j $(THREADS) --Mdir obj -f sources.f > build.log 2>&1) \
+	  || { grep -m 10 "%Error" $(1)/build.log; exit 1; }; \
+	status=0; \
+	for state in $(SCAN_STATES); do \
+	  mkdir -p $(1)/state_$$state && rm -f $(1)/state_$$state/shift.out && ln -sf ../stimulus.mem $(1)/state_$$state/; \
+	  (cd $(1)/state_$$state && timeout $(SCAN_TIMEOUT) ../obj/sim +verilator+rand+reset+$$state \
+	    +verilator+seed+$(SCAN_STATE_SEED) > sim.log 2>&1) || { code=$$?; [ $$status -ne 0 ] || status=$$code; }; \
+	done; \
+	$(SCAN_SCRIPT) merge --out $(1)/shift.out $(foreach state,$(SCAN_STATES),$(1)/state_$(state)/shift.out) || exit 1;
+
+# ===========================================================================
 # Run
 # ===========================================================================
 
 # The pattern is as long as the longest chain unless SCAN_PATTERN names a
-# shorter one, which shortens the top's run of about 100 minutes.
+# shorter one, which shortens an Icarus run at the top.
 SCAN_PATTERN ?=
 
 # $(1) folder, $(2) level, $(3) prepare options, $(4) verdict command
 define scan_shift_run
+	$(if $(filter icarus verilator,$(SCAN_SIMULATOR)),,$(error SCAN_SIMULATOR is icarus or verilator, not "$(SCAN_SIMULATOR)"))
 	@mkdir -p $(1)
 	@start=$$(date +%s); \
 	$(SCAN_SCRIPT) prepare --kit $(SCAN_KIT) --out $(1) $(if $(SCAN_PATTERN),--pattern $(SCAN_PATTERN)) $(3) || exit 1; \
-	(cd $(1) && iverilog -g2005 -s scan_shift_tb -o sim.vvp -c sources.f) || exit 1; \
-	(cd $(1) && timeout $(SCAN_TIMEOUT) vvp -n sim.vvp > sim.log 2>&1); \
-	$(SCAN_SCRIPT) check --level $(2) --expect $(1)/expect.json --result $(1)/shift.out --status $$? > $(1)/result.txt; \
+	rm -f $(1)/shift.out; \
+	$(call scan_$(SCAN_SIMULATOR),$(1)) \
+	$(SCAN_SCRIPT) check --level $(2) --expect $(1)/expect.json --result $(1)/shift.out --status $$status > $(1)/result.txt; \
 	status=$$?; \
 	cat $(1)/result.txt; \
-	echo "$(2): run time $$(( $$(date +%s) - start )) s"; \
+	echo "$(2): $(SCAN_SIMULATOR), run time $$(( $$(date +%s) - start )) s"; \
 	$(if $(4),$(4),exit $$status)
 endef
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-top-placed scan-shift-tile-negative
 
-# Wall-clock limits, well above the measured runs (2 minutes at the tile,
-# 85 to 101 minutes at the top before routing)
+# The tile keeps the four-state run, which costs no more there than a
+# Verilator build. The top uses Verilator, because an Icarus run there takes
+# 85 to 146 minutes. The negative runs use Verilator too, because they must
+# show that the top's check fails on a broken chain.
+scan-shift-tile:                                SCAN_SIMULATOR ?= icarus
+scan-shift-top scan-shift-top-placed:           SCAN_SIMULATOR ?= verilator
+scan-shift-tile-negative:                       SCAN_SIMULATOR ?= verilator
+
+# Wall-clock limits of each simulation, well above the measured Icarus runs
+# (2 minutes at the tile, 85 to 146 minutes at the top)
 scan-shift-tile scan-shift-tile-negative: SCAN_TIMEOUT ?= 1800
 scan-shift-top scan-shift-top-placed:     SCAN_TIMEOUT ?= 14400
 

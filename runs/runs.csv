@@ -172,3 +172,4 @@ top-cts-31,top,a71530a,clock tree,,,,,,,"trial C, not kept: failed in the tree s
 top-cts-32,top,a71530a,clock tree,-199.5,-1776.6,,,,,"trial C, not kept: again from top-place-27 with the tree stage's repair limited to setup (flow edit not committed); SS alone before hold cells, worst column 2 north_wins_q; hold at SS -371.8 ps took 4468 cells, then the FF session failed in detailed placement on two hold cells in bank 3's wrapper (DPL-0036)"
 top-place-28,top,a71530a,global placement,-44.7,-239.8,,,,,"trial D, not kept: B with the tiles' peaks and indices registered as they report, ahead of the north-south compare (RTL not committed); SS alone with ideal clocks; every core register end met, ten AXI drop counter bits and three scan outputs below zero"
 top-cts-33,top,a71530a,clock tree,-628.0,-77034.2,14.3,,,,"trial D, not kept: -180.7 ps at SS after the tree before hold cells; the one-corner sessions added 1927 hold cells at SS and 3304 at FF, and setup fell to -628.0 ps on 603 ends (column 2 merge through 37 hold cells, result queue, window writer, detector); global route stopped at its start"
+scan-shift-compare-1,top,ab94545,detailed placement,,,,,,,"scan shift check by Verilator from three initial states against Icarus: tile final netlist identical output (125 s against 345 s), both tile negative runs fail their chain, placed top with a 128-bit pattern identical (667 s against 3,021 s), placed top in full 16 of 16 chains and 227 clock gates open in 444 s; runs/scan_shift.rst section 5"

@@ -141,7 +141,37 @@ Chains        Expected  Seen   Result
 the other 10  3,093     3,093  PASS
 ============  ========  =====  ======
 
-5. Not checked
+5. Two-state runs at the top
+============================
+
+An Icarus run of the top's final netlist took up to 146 minutes, which made
+``make signoff`` longer than its other parts together. The top's runs now
+use Verilator, whose model is run from three initial states (every flop,
+latch and undriven net at 0, at 1 and at random). A bit on which the three
+runs differ is merged as unknown, and a clock gate counts as open only if
+it is open in all three, so the check reads the same figures as before. The
+tile keeps Icarus. The comparisons in the following table were run beside
+flow runs on the same machine (run ``scan-shift-compare-1``).
+
+==========================================  ============  ==========  ===================
+Run                                         Icarus        Verilator   Outcome
+==========================================  ============  ==========  ===================
+tile final netlist, 2,253 cycles            345 s         125 s       8 PASS, identical
+tile negative runs (bypass, long chain)     238 s         not timed   each fails its chain
+top placed, 128-bit pattern, 3,381 cycles   3,021 s       667 s       16 PASS, identical
+top placed, full pattern, 9,375 cycles      85 to 146 min 444 s       16 PASS
+==========================================  ============  ==========  ===================
+
+"Identical" means that the merged ``shift.out`` equals Icarus's byte for
+byte, unknown bits included. The merged unknown count was exactly the
+chains' initial contents at both levels (5,749 bits at the tile and 49,461
+at the top). Of the 444 s at the top, 342 s are the Verilator build, and
+each of the three runs takes about 30 s. A trial, not kept as a target,
+left the test enable of one tile clock gate open: Icarus passed all eight
+chains and failed only the gate count, while Verilator failed six chains
+with 632 to 787 unknown bits and the gate count.
+
+6. Not checked
 ==============
 
 The simulation has no delays, so it says nothing of shift timing, which is
@@ -153,3 +183,11 @@ are not checked. The top's results rest on the composition of the chains
 from the stitch log. The last two runs read the final netlists of the
 fifth and sixth passes (``scan-shift-top-final-2`` and
 ``scan-shift-top-final-3``).
+
+A two-state run cannot show Icarus's pessimism on a function of one unknown
+that is constant (``s & ~s``), which can occur only on scan-enable, clock or
+gate-enable logic, since the trace allows only buffers, inverters, scan
+flops and latches on a chain. Two unknowns that cancel (their XOR) are seen
+only by the random run, with a chance of one half each. A clock that is
+unknown ticks in Icarus and not in Verilator. The two simulators were
+compared only on the tile's final netlist and the placed top.

@@ -236,6 +236,8 @@ def testbench(module, settings, clock, scan_in, scan_out, cycles, gates, period)
         "  integer cycle;",
         "  integer log;",
         "  integer closed;",
+        "  integer gate;",
+        f"  reg [{max(len(gates), 1) - 1}:0] gate_open;",
         "",
         f"  {module.name} dut (",
         ",\n".join(f"    .{escaped(port)}({escaped(port)})" for port in module.ports),
@@ -243,13 +245,15 @@ def testbench(module, settings, clock, scan_in, scan_out, cycles, gates, period)
         "",
         "  task check_gates;",
         "    begin",
-        "      closed = 0;",
+        "      gate_open = 0;",
     ]
-    for path, roles in gates:
+    for index, (path, roles) in enumerate(gates):
         test = roles.get("clock_gate_test_pin")
-        lines.append(f"      if ({path}.IQ !== 1'b1 || {path}.{test} !== 1'b1) closed = closed + 1;")
+        lines.append(f"      gate_open[{index}] = {path}.IQ === 1'b1 && {path}.{test} === 1'b1;")
     lines += [
-        "      $fwrite(log, \"gates %0d closed %0d\\n\", " + str(len(gates)) + ", closed);",
+        "      closed = 0;",
+        f"      for (gate = 0; gate < {len(gates)}; gate = gate + 1) if (!gate_open[gate]) closed = closed + 1;",
+        "      $fwrite(log, \"gates %0d closed %0d open %b\\n\", " + str(len(gates)) + ", closed, gate_open);",
         "    end",
         "  endtask",
         "",
@@ -370,6 +374,46 @@ def prepare(arguments):
     for line in block_report:
         print(line)
     print(f"scan_shift: {len(expected)} chains traced in {module.name}, {len(gates)} clock gates, {cycles} shift cycles")
+
+# ---------------------------------------------------------------------------
+# Two-state runs
+# ---------------------------------------------------------------------------
+
+SAMPLE = re.compile(r"[01xzXZ]+")
+
+
+def merged_gates(lines):
+    """A clock gate is open only where it is open in every run."""
+    fields = [line.split() for line in lines]
+    count = int(fields[0][1])
+    if any(len(field) != 6 or field[:2] != fields[0][:2] for field in fields):
+        return f"gates {count} closed {max(int(field[3]) for field in fields)}"
+    opened = "".join("1" if set(bits) == {"1"} else "0" for bits in zip(*(field[5] for field in fields)))
+    return f"gates {count} closed {count - opened.count('1')} open {opened}"
+
+
+def merge(arguments):
+    """One result from several two-state runs of differing initial state. A
+    bit on which the runs differ is written as unknown, and the merge stops
+    at the first line on which they differ in form, so an incomplete run
+    leaves the result incomplete."""
+    runs = []
+    for path in arguments.results:
+        path = pathlib.Path(path)
+        runs.append(path.read_text().split("\n") if path.is_file() else [])
+    lines = []
+    for row in zip(*runs):
+        if all(SAMPLE.fullmatch(line) for line in row) and len({len(line) for line in row}) == 1:
+            lines.append("".join(bits[0] if len(set(bits)) == 1 else "x" for bits in zip(*row)))
+        elif all(line.startswith("gates ") for line in row):
+            lines.append(merged_gates(row))
+        elif len(set(row)) == 1:
+            lines.append(row[0])
+        else:
+            break
+    pathlib.Path(arguments.out).write_text("\n".join(lines))
+    unknown = sum(line.count("x") for line in lines if SAMPLE.fullmatch(line))
+    print(f"scan_shift: {len(runs)} runs merged, {unknown} output bits differ between them")
 
 # ---------------------------------------------------------------------------
 # Result check
@@ -502,6 +546,10 @@ def main():
     step.add_argument("--minimum", type=int, default=64)
     step.add_argument("--status", type=int, default=0)
 
+    step = steps.add_parser("merge")
+    step.add_argument("--out", required=True)
+    step.add_argument("results", nargs="+")
+
     step = steps.add_parser("top-chains")
     step.add_argument("--tile-chains", required=True)
     step.add_argument("--stitch-log", required=True)
@@ -523,6 +571,8 @@ def main():
         prepare(arguments)
     elif arguments.step == "check":
         sys.exit(check(arguments))
+    elif arguments.step == "merge":
+        merge(arguments)
     elif arguments.step == "top-chains":
         top_chains(arguments)
     else:

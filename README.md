@@ -217,7 +217,7 @@ the work folder and is not committed.
 | `make check-top-cavities` | top cells and banks clear of every tile's L, legal with the tiles read as their L |
 | `make check-top-grid` | every cell of the top joined to VDD and VSS of the grid (also run in the tree stage) |
 | `make check-route-overflow` | the global route's overflow reader on five set cases, three of which must stop it |
-| `make scan-shift-tile`, `scan-shift-top` | scan shift simulation through every chain of the final netlist |
+| `make scan-shift-tile`, `scan-shift-top` | scan shift simulation through every chain of the final netlist, by Icarus at the tile and by Verilator from three initial states at the top (`SCAN_SIMULATOR` chooses) |
 | `make flat-timing` | flat timing of the top with every tile by instance, modes func and shift, SS and FF |
 | `make clock-report-tile`, `clock-report-top` | insertion delay, skew and clock slew per corner and mode |
 | `make final-checks-tile`, `final-checks-top` | SLVT share and utilization of the L on the final netlist |
