@@ -242,12 +242,18 @@ review has worked cases through them.
        to setup, when hold at SS needed 4,468 cells (``top-cts-32``); it
        is not kept either. With the tiles' peaks registered ahead of the
        compare as well, the tree's hold cells (5,231) left -628.0 ps at
-       SS (``top-cts-33``). Next is a balanced core tree, with the gated
-       branches no later than the free ones, before any of these RTL
-       changes can be judged past the tree stage.
+       SS (``top-cts-33``). A balance step after the tree, with buffer
+       chains ahead of every early group of registers, brought trial C's
+       tree to -22.4 ps at SS before hold cells (``top-cts-36``), but
+       balanced at the slow corner alone it left the result queue's and
+       detector's branches up to 80 ps apart at the fast one, and the
+       hold cells on ``det_ready``'s path into the result queue left
+       -221.0 ps; it is not kept. Next is a balance judged at both
+       corners, scan links kept within a clock group, and the tiles'
+       insertion taken into the tree.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
-       ``top-signoff-6``, ``top-place-25`` to ``top-place-28``,
-       ``top-cts-29`` to ``top-cts-33`` (runs/top/clock.rst,
+       ``top-signoff-6``, ``top-place-25`` to ``top-place-30``,
+       ``top-cts-29`` to ``top-cts-36`` (runs/top/clock.rst,
        runs/top/route.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the

@@ -172,4 +172,10 @@ top-cts-31,top,a71530a,clock tree,,,,,,,"trial C, not kept: failed in the tree s
 top-cts-32,top,a71530a,clock tree,-199.5,-1776.6,,,,,"trial C, not kept: again from top-place-27 with the tree stage's repair limited to setup (flow edit not committed); SS alone before hold cells, worst column 2 north_wins_q; hold at SS -371.8 ps took 4468 cells, then the FF session failed in detailed placement on two hold cells in bank 3's wrapper (DPL-0036)"
 top-place-28,top,a71530a,global placement,-44.7,-239.8,,,,,"trial D, not kept: B with the tiles' peaks and indices registered as they report, ahead of the north-south compare (RTL not committed); SS alone with ideal clocks; every core register end met, ten AXI drop counter bits and three scan outputs below zero"
 top-cts-33,top,a71530a,clock tree,-628.0,-77034.2,14.3,,,,"trial D, not kept: -180.7 ps at SS after the tree before hold cells; the one-corner sessions added 1927 hold cells at SS and 3304 at FF, and setup fell to -628.0 ps on 603 ends (column 2 merge through 37 hold cells, result queue, window writer, detector); global route stopped at its start"
-scan-shift-compare-1,top,ab94545,detailed placement,,,,,,,"scan shift check by Verilator from three initial states against Icarus: tile final netlist identical output (125 s against 345 s), both tile negative runs fail their chain, placed top with a 128-bit pattern identical (667 s against 3,021 s), placed top in full 16 of 16 chains and 227 clock gates open in 444 s; runs/scan_shift.rst section 5"
+scan-shift-compare-1,top,1db8460,detailed placement,,,,,,,"scan shift check by Verilator from three initial states against Icarus: tile final netlist identical output (125 s against 345 s), both tile negative runs fail their chain, placed top with a 128-bit pattern identical (667 s against 3,021 s), placed top in full 16 of 16 chains and 227 clock gates open in 444 s; runs/scan_shift.rst section 5"
+tile-signoff-6,tile,ab94545,sign-off,9.8,0.0,6.7,0,0,6143.9,"make signoff-tile (signoff run signoff/tile.toml -j 4, stamp written) on tile-final-5: SIGNOFF PASS, 27 passed, the figures of tile-signoff-5"
+top-place-29,top,f892259,detailed placement,-158.7,-381.9,,,,,"kept RTL and flow rebuilt from synthesis by make top-final: SS alone with ideal clocks, the figures of top-place-22 repeated"
+top-cts-34,top,f892259,clock tree,-153.7,-4055.4,14.5,,,,"tree of top-place-29: SS session 316 cells, FF 549, as top-cts-26; core_clk arrivals at SS: 280 free registers 280 to 456 ps, 2,526 gated 447 to 736 ps, tile pins 349 to 477 ps (runs/top/route.rst section 16)"
+top-place-30,top,a71530a,detailed placement,-41.6,-197.7,,,,,"trial C's RTL and flow placed again for the balance trials, 4 threads: the figures of top-place-27 repeated"
+top-cts-35,top,a71530a,clock tree,-239.9,-41330.4,-31.9,,,,"trial F, not kept: tree of top-place-30 with a balance step in the stage's session (2,149 chain cells, target 859.5 ps, balanced at FF by the session's arrival query) and setup-only repair: -15.3 ps at SS before hold cells, hold -309.4 ps on 1,971 ends (mostly scan inputs); one-corner sessions 4,736 cells at SS and 4,395 at FF, then -239.9 ps at SS (281 ends, u_result_queue)"
+top-cts-36,top,a71530a,clock tree,-221.0,-40728.9,-4.0,,,,"trial F2, not kept: tree of top-place-30 without repair, balanced in an SS-only session (2,331 LVT chain cells) and setup repaired there (-195.8 to -22.4 ps); one-corner hold sessions 2,794 cells at SS and 4,813 at FF; then -221.0 ps at SS on 261 result queue ends fed by det_ready through 12 hold cells, AXI drop count -48.8 ps, scan_out -26.9 ps; units balanced at SS within 790 to 802 ps spread 466 to 544 ps at FF"

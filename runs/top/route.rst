@@ -775,7 +775,110 @@ gained. The next step is the tree itself: a balanced core tree, with the
 clock gates' branches no later than the free ones, is needed before any of
 these RTL changes can be judged past the tree stage.
 
-16. Not checked
+16. A balanced core tree on trial C's placement
+===============================================
+
+The top was built again from synthesis with the kept RTL and flow
+(``top-place-29``, ``top-cts-34``). Placement and the tree repeat
+``top-place-22`` and ``top-cts-26`` to the picosecond (-158.7 ps placed,
+-153.7 ps after the tree and its one-corner hold sessions at SS).
+
+On that tree the arrivals at the slow corner, measured at every register
+clock pin of ``core_clk`` with placement parasitics, are given in the
+following table.
+
+=====================================  ==========  ===================
+Sinks                                  Registers   Arrival (ps)
+=====================================  ==========  ===================
+free registers (31 leaf nets)          280         280 to 456, mean 393
+gated registers (19 gates)             2,526       447 to 736, mean 584
+clock gates' own clock pins            19          347 to 440
+tile clock pins                        8           349 to 477
+tile registers (pin + 257 ps view)     8 tiles     619 to 747
+=====================================  ==========  ===================
+
+The clock gates hang on leaf nets, so each gated branch comes after the
+free registers by the gate and its own subtree (100 to 320 ps). Column 2's
+reduction (703 ps) and the window reader's dwell registers (683 ps) are
+the latest groups, and these are the captures of the worst paths.
+
+Two trials then took trial C's RTL (commit a71530a, placed at -41.6 ps
+with every core register end met, ``top-place-30``) through the tree with
+a balance step written for them (not committed). The step walks the core
+tree from ``core_clk`` and forms groups: the free registers of each leaf
+net, each clock gate (its registers' mean arrival), each tile (pin plus
+the view's internal latency) and each bank. Every group earlier than the
+latest clock gate's group gets a chain of two-input buffers ahead of it,
+sized in two passes from the measured stage delay.
+
+* Trial F (``top-cts-35``) balanced inside the tree stage's two-corner
+  session and kept the stage's setup-only repair. That session's arrival
+  query gave fast-corner times, so the chains of RVT buffers balanced the
+  fast corner. At SS the free registers came about 80 ps after the gated
+  ones, and the tiles, which the step can only delay, 50 to 170 ps after
+  the target of 859.5 ps. Before any hold cell setup at SS read -15.3 ps
+  (TNS -54 ps). Hold at SS read -309.4 ps on 1,971 ends, most of them scan
+  inputs (the code generator's 257 at -309.4 ps, the window reader's and
+  writer's about 150 each) and the banks' write inputs (about 140 ends).
+  The sessions of one corner each added 4,736 hold cells at SS and 4,395
+  at FF, and setup at SS fell to -239.9 ps.
+* Trial F2 (``top-cts-36``) built the tree with no repair in the stage,
+  balanced in a session of the slow corner alone with LVT chain cells
+  (2,331 in two passes) and a bank target 60 ps ahead of its writers, then
+  repaired setup there: -195.8 ps after the balance, -22.4 ps after the
+  repair. The hold sessions added 2,794 cells at SS (setup -45.9 ps, hold
+  -29.5 ps left) and 4,813 at FF (hold +3.1 ps).
+
+The results at SS alone, after both hold sessions, are compared with the
+kept tree in the following table.
+
+=================================  ============  ============  ============
+Figure                             kept          trial F       trial F2
+=================================  ============  ============  ============
+setup before hold cells            -153.7 (a)    -15.3         -22.4
+hold cells, SS and FF sessions     316, 549      4,736, 4,395  2,794, 4,813
+setup after the sessions           -153.7        -239.9        -221.0
+ends below zero                    87            281           273
+TNS                                -4.1 ns       -41.3 ns      -40.7 ns
+worst                              scan_out      result queue  result queue
+=================================  ============  ============  ============
+
+(a) The kept stage repairs hold in its two-corner session before the
+one-corner sessions, so this figure already includes hold cells.
+
+In F2 every miss but 12 is in the result queue (261 ends, -221.0 ps),
+whose entries are loaded from the input ``det_ready`` through twelve hold
+cells::
+
+    det_ready (in), clock network delay            877.6
+    ... input buffer, 12 hold cells, place3022 (fanout 35) ...
+    u_result_queue/entry_q[203]/D                 1810.9   data arrival
+    clock network delay (capture)                  739.6
+    slack                                         -239.9
+
+The rest are ten AXI drop counter bits (-48.8 ps) and two scan outputs
+(-26.9 ps). The cause of the result queue's hold cells is a spread across
+corners. The balance was measured at SS, where every unit's registers came
+within 790 to 802 ps (mean 794.6 ps). At FF the same registers range from
+466 to 544 ps around a mean of 491.8 ps: the result queue (ratio of SS to
+FF arrival 1.46) and the detector (1.51) scale less than the chains and
+the other branches (1.60 to 1.71). The input budget counts from the
+register nearest the mean, so at FF the result queue's entries capture
+``det_ready`` about 60 ps after it and need hold cells, which at SS cost
+the setup that the input's 355 ps budget leaves.
+
+A balanced core tree with trial C's RTL therefore meets setup at SS to
+-22.4 ps before hold repair, against -199.5 ps unbalanced (``top-cts-32``).
+It is not kept. It needs about 2,300 chain cells, the tiles can only be
+delayed by this step (hanging them on earlier nets cost up to 250 ps of
+wire over 160 to 195 um, a trial on the kept tree), the scan links between
+groups still need several thousand hold cells, and a balance at one corner
+leaves the branches that scale differently up to 80 ps apart at the other.
+The next steps are a balance judged at both corners (the result queue's
+and detector's branches), scan links ordered within a clock group, and the
+tiles' insertion taken into the tree rather than after it.
+
+17. Not checked
 ===============
 
 ``make views`` ran after the sign-off runs of both levels (``views-1``).
