@@ -244,16 +244,17 @@ review has worked cases through them.
        compare as well, the tree's hold cells (5,231) left -628.0 ps at
        SS (``top-cts-33``). A balance step after the tree, with buffer
        chains ahead of every early group of registers, brought trial C's
-       tree to -22.4 ps at SS before hold cells (``top-cts-36``), but
-       balanced at the slow corner alone it left the result queue's and
-       detector's branches up to 80 ps apart at the fast one, and the
-       hold cells on ``det_ready``'s path into the result queue left
-       -221.0 ps; it is not kept. Next is a balance judged at both
-       corners, scan links kept within a clock group, and the tiles'
-       insertion taken into the tree.
+       tree to -5.5 to -22.4 ps at SS before hold cells (``top-cts-36``
+       to ``top-cts-38``), but the result queue's branch scales less
+       between the corners than the rest, and the hold cells that
+       ``det_ready``'s path into it then needs at FF left -157.9 to
+       -221.0 ps at SS; it is not kept. Next are the result queue's
+       branch (or a register on ``det_ready``'s path), scan links kept
+       within a clock group, and the tiles' insertion taken into the
+       tree.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
        ``top-signoff-6``, ``top-place-25`` to ``top-place-30``,
-       ``top-cts-29`` to ``top-cts-36`` (runs/top/clock.rst,
+       ``top-cts-29`` to ``top-cts-38`` (runs/top/clock.rst,
        runs/top/route.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the

@@ -179,3 +179,5 @@ top-cts-34,top,f892259,clock tree,-153.7,-4055.4,14.5,,,,"tree of top-place-29: 
 top-place-30,top,a71530a,detailed placement,-41.6,-197.7,,,,,"trial C's RTL and flow placed again for the balance trials, 4 threads: the figures of top-place-27 repeated"
 top-cts-35,top,a71530a,clock tree,-239.9,-41330.4,-31.9,,,,"trial F, not kept: tree of top-place-30 with a balance step in the stage's session (2,149 chain cells, target 859.5 ps, balanced at FF by the session's arrival query) and setup-only repair: -15.3 ps at SS before hold cells, hold -309.4 ps on 1,971 ends (mostly scan inputs); one-corner sessions 4,736 cells at SS and 4,395 at FF, then -239.9 ps at SS (281 ends, u_result_queue)"
 top-cts-36,top,a71530a,clock tree,-221.0,-40728.9,-4.0,,,,"trial F2, not kept: tree of top-place-30 without repair, balanced in an SS-only session (2,331 LVT chain cells) and setup repaired there (-195.8 to -22.4 ps); one-corner hold sessions 2,794 cells at SS and 4,813 at FF; then -221.0 ps at SS on 261 result queue ends fed by det_ready through 12 hold cells, AXI drop count -48.8 ps, scan_out -26.9 ps; units balanced at SS within 790 to 802 ps spread 466 to 544 ps at FF"
+top-cts-37,top,a71530a,clock tree,-210.7,-38484.0,-3.8,,,,"trial F3, not kept: F2's tree balanced with each chain limited by the groups' arrivals at FF measured in a session of their own; -19.3 ps at SS before hold cells, 3,163 and 5,018 hold cells, then -210.7 ps on the same 261 result queue ends"
+top-cts-38,top,a71530a,clock tree,-157.9,-33203.4,10.6,,,,"trial F4, not kept: as F3 with an 800 ps target and the result queue's and detector's clock gates moved to nearer leaf nets (25 ps earlier and 40 ps later); -5.5 ps at SS before hold cells, 2,427 and 5,158 hold cells, then -157.9 ps on the result queue"

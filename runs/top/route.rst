@@ -867,16 +867,30 @@ register nearest the mean, so at FF the result queue's entries capture
 ``det_ready`` about 60 ps after it and need hold cells, which at SS cost
 the setup that the input's 355 ps budget leaves.
 
+Two further balances from the same tree tried to keep the fast corner in
+line. F3 (``top-cts-37``) measured every group at FF in a session of its
+own and limited each chain so that no group came after the latest gate's
+group at FF as well (16 chains shortened). The latest gate at both corners
+was the result queue's own, so nothing changed there: -19.3 ps before hold
+cells, 3,163 and 5,018 hold cells, -210.7 ps after them on the same 261
+result queue ends. F4 (``top-cts-38``) set the target 60 ps earlier
+(800 ps) and moved the result queue's and detector's clock gates to nearer
+leaf nets: the result queue's gate came only 25 ps earlier, and the
+detector's 40 ps later than before, since no net within 80 um was early
+enough. It read -5.5 ps at SS before hold cells and -157.9 ps after 2,427
+and 5,158 of them (TNS -33.2 ns), again on the result queue.
+
 A balanced core tree with trial C's RTL therefore meets setup at SS to
--22.4 ps before hold repair, against -199.5 ps unbalanced (``top-cts-32``).
+-5.5 to -22.4 ps before hold repair, against -199.5 ps unbalanced (``top-cts-32``).
 It is not kept. It needs about 2,300 chain cells, the tiles can only be
 delayed by this step (hanging them on earlier nets cost up to 250 ps of
 wire over 160 to 195 um, a trial on the kept tree), the scan links between
 groups still need several thousand hold cells, and a balance at one corner
 leaves the branches that scale differently up to 80 ps apart at the other.
-The next steps are a balance judged at both corners (the result queue's
-and detector's branches), scan links ordered within a clock group, and the
-tiles' insertion taken into the tree rather than after it.
+The next steps are the result queue's own branch (its clock gate and
+subtree, which scale with the corners unlike the rest, or a register on
+``det_ready``'s path into the entries), scan links ordered within a clock
+group, and the tiles' insertion taken into the tree rather than after it.
 
 17. Not checked
 ===============
