@@ -861,8 +861,14 @@ The rest are ten AXI drop counter bits (-48.8 ps) and two scan outputs
 corners. The balance was measured at SS, where every unit's registers came
 within 790 to 802 ps (mean 794.6 ps). At FF the same registers range from
 466 to 544 ps around a mean of 491.8 ps: the result queue (ratio of SS to
-FF arrival 1.46) and the detector (1.51) scale less than the chains and
-the other branches (1.60 to 1.71). The input budget counts from the
+FF arrival 1.46) and the detector (1.51) scale less than the chained
+branches (1.60 to 1.71). Before the balance the same units read 1.47 and
+1.51 against 1.52 to 1.59 for the rest of the tree. These two are the
+latest gated branches and get no chain, while the chains of small LVT
+buffers, which carry up to 400 ps of the other branches' arrival at SS,
+scale more than the tree's larger buffers and wires. The result queue's
+branch is compact (its gate, an ICGx1, and 13 leaf nets within 15 um), so
+its lateness comes from the gate's subtree depth, not from wire. The input budget counts from the
 register nearest the mean, so at FF the result queue's entries capture
 ``det_ready`` about 60 ps after it and need hold cells, which at SS cost
 the setup that the input's 355 ps budget leaves.
