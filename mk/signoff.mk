@@ -25,7 +25,8 @@ signoff: signoff-tile signoff-top
 # exits without failure.
 SIGNOFF_SOURCES = design.json $(shell git ls-files rtl tb sim tests constraints signoff designs)
 TILE_LAYOUT     = $(addprefix $(BUILD)/tile/orfs/results/asap7/tile/base/,1_2_yosys.v 6_final.odb 6_final.gds)
-TOP_LAYOUT      = $(addprefix $(BUILD)/top/orfs/results/asap7/top/base/,1_2_yosys.v 6_final.odb 6_final.gds)
+TOP_LAYOUT      = $(BUILD)/top/synth.v \
+                  $(addprefix $(BUILD)/top/orfs/results/asap7/top/base/,6_final.odb 6_final.gds)
 
 $(BUILD)/tile/signoff.hash: FORCE
 	@set -e -o pipefail; \
@@ -63,7 +64,7 @@ signoff-tile: signoff-tile-flow
 
 signoff-top-flow: signoff-tile-flow
 	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-synth top-final
 
 # The tile's run must pass before the top's, which reads its report.
 signoff-top: signoff-tile signoff-top-flow
