@@ -181,3 +181,8 @@ top-cts-35,top,a71530a,clock tree,-239.9,-41330.4,-31.9,,,,"trial F, not kept: t
 top-cts-36,top,a71530a,clock tree,-221.0,-40728.9,-4.0,,,,"trial F2, not kept: tree of top-place-30 without repair, balanced in an SS-only session (2,331 LVT chain cells) and setup repaired there (-195.8 to -22.4 ps); one-corner hold sessions 2,794 cells at SS and 4,813 at FF; then -221.0 ps at SS on 261 result queue ends fed by det_ready through 12 hold cells, AXI drop count -48.8 ps, scan_out -26.9 ps; units balanced at SS within 790 to 802 ps spread 466 to 544 ps at FF"
 top-cts-37,top,a71530a,clock tree,-210.7,-38484.0,-3.8,,,,"trial F3, not kept: F2's tree balanced with each chain limited by the groups' arrivals at FF measured in a session of their own; -19.3 ps at SS before hold cells, 3,163 and 5,018 hold cells, then -210.7 ps on the same 261 result queue ends"
 top-cts-38,top,a71530a,clock tree,-157.9,-33203.4,10.6,,,,"trial F4, not kept: as F3 with an 800 ps target and the result queue's and detector's clock gates moved to nearer leaf nets (25 ps earlier and 40 ps later); -5.5 ps at SS before hold cells, 2,427 and 5,158 hold cells, then -157.9 ps on the result queue"
+top-grt-18,top,f892259,global route,-327.7,,-347.7,0,,,"kept RTL and flow rebuilt by make top-final: 0 overflow units, the figures of top-grt-14 repeated"
+top-route-7,top,f892259,detailed route,,,,0,156,,"detailed route of top-grt-18, 12 threads: 13,439 to 156 violations"
+top-eco-13,top,f892259,detailed route,-181.4,,15.0,0,125,,"first ECO round on top-route-7: the sessions of top-eco-6 repeated (673, 929, 134 and 36 cells), 7,327 V6 arrays respaced, route to 125 violations as top-eco-7"
+top-eco-14,top,f892259,detailed route,-203.1,,15.0,0,146,,"second ECO round on top-eco-13: 504 listed, 158 removed, 145 inserted again, SS -267.1 to -203.1 ps, route to 146 violations, as top-eco-8 and top-eco-9"
+top-final-7,top,f892259,final,,,,,146,4240.4,"final stage after top-eco-14: GDS; the layout picture is byte for byte runs/top/final.png of top-final-5"

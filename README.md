@@ -19,8 +19,9 @@ The design is **not signed off**. The RTL, the reference model and the
 self-checking testbench are complete, and the function checks of the
 `signoff` command (lock, design, bench, mutants) pass at both levels. The
 tile is routed to GDS, and its whole run, `signoff run signoff/tile.toml`,
-gives SIGNOFF PASS (run `tile-signoff-4`, and `tile-signoff-5` after a
-rebuild from an empty build folder, with the tile's own bench). The project's own scan-shift
+gives SIGNOFF PASS (run `tile-signoff-4`, `tile-signoff-5` after a
+rebuild from an empty build folder, with the tile's own bench, and
+`tile-signoff-6` through `make signoff-tile`). The project's own scan-shift
 simulation, clock report, Vt and utilization checks and drop maps pass on
 the routed tile.
 
@@ -44,7 +45,7 @@ drop (3.98% on VDD against 1.9%, at the east ends of channel 2's rails,
 review row C11), slack (setup -259.6 ps, scan outputs -236.6 ps, hold in
 mode shift -140.2 ps, review row C10), clocks (the tree's gated branches,
 review row C4) and electrical (180 slew pins). Trials not kept are listed
-in runs/top/route.rst, sections 11 to 15. One of them (section 14,
+in runs/top/route.rst, sections 11 to 16. One of them (section 14,
 `top-signoff-6`) registered the west result in columns 1 to 3 and put the
 reductions' and the dwell registers on the free clock: the merge's hold
 cells went, but the worst path moved to the tiles' results into the now
@@ -61,7 +62,16 @@ column's compare read -199.5 ps before any hold cell). A fourth trial,
 with the tiles' peaks registered ahead of that compare, placed at
 -44.7 ps but fell to -628.0 ps after the tree's hold cells
 (`top-cts-33`): the hold cells that the core tree's spread calls for
-cost more setup than these RTL changes gain (review row C4). The figures
+cost more setup than these RTL changes gain (review row C4). Section 16
+adds a balance step after the tree, with chains of buffers ahead of every
+early group of core registers: on trial C's placement it reached -5.5 to
+-22.4 ps at SS before hold cells (`top-cts-36` to `top-cts-38`), but the
+chains scale between the corners unlike the tree's latest gated branch,
+the result queue's, so the input `det_ready` into that queue needed hold
+cells at FF that left -157.9 ps or worse at SS. It is not kept. The top
+was also built again from synthesis with the kept RTL and flow by
+`make top-final` on this machine, and placement, tree and ECO rounds
+repeated the sixth pass's figures (`top-place-29`, `top-cts-34`). The figures
 below come from commits 3245734 (tile) and aa64bbf (top, run on that
 commit's flow), and the runs named in the last column (runs/runs.csv and
 the records beside it).
