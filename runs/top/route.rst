@@ -902,7 +902,9 @@ group, and the tiles' insertion taken into the tree rather than after it.
 ===============
 
 ``make views`` ran after the sign-off runs of both levels (``views-1``).
-``make signoff`` has not run through as one command; its parts ran one
-by one. The DRC deck ran on 261 of the die's 1,302 windows. The trials of
-section 15 were not routed, their scan stitch was not simulated, and the
-hold paths into bank 3 of trial C were not traced.
+``make -j3 signoff`` ran through once (``make-signoff-1``), with the flow's
+stages current from ``make top-final`` and ``make tile-final`` at the same
+inputs; it was not run from an empty build folder in one go. The DRC deck
+ran on 261 of the die's 1,302 windows. The trials of sections 15 and 16
+were not routed, their scan stitch was not simulated, and the hold paths
+into bank 3 of trial C were not traced.

@@ -71,10 +71,15 @@ the result queue's, so the input `det_ready` into that queue needed hold
 cells at FF that left -157.9 ps or worse at SS. It is not kept. The top
 was also built again from synthesis with the kept RTL and flow by
 `make top-final` on this machine, and placement, tree and ECO rounds
-repeated the sixth pass's figures (`top-place-29`, `top-cts-34`). The figures
+repeated the sixth pass's figures (`top-place-29`, `top-cts-34`,
+`top-final-7`). `make -j3 signoff` then ran through as one command
+(`make-signoff-1`, 1 h 40 min with every flow stage current): the top's
+sign-off run repeated `top-signoff-5` (`top-signoff-7`, SIGNOFF OPEN), and
+every own check passed or listed its open item except flat timing, which
+fails on the top's open misses, so the command's exit status is 2. The figures
 below come from commits 3245734 (tile) and aa64bbf (top, run on that
-commit's flow), and the runs named in the last column (runs/runs.csv and
-the records beside it).
+commit's flow), repeated at f6b4823, and the runs named in the last column
+(runs/runs.csv and the records beside it).
 
 <img src="runs/top/final.png" alt="Routed top" width="360">
 
@@ -88,7 +93,7 @@ window banks in the cavities; supply nets and M8 and M9 are hidden (run
 | Hold at FF | met | tile signed off +6.7 ps; top +4.9 ps in mode func; -140.2 ps in mode shift on functional inputs (open); flat, -5.7 ps on 3 ends into a tile (open) | tile-signoff-4, top-signoff-5, flat-timing-5 |
 | AXI clock | 562.5 MHz, divided from core | generated clock, forwarded on `s_axi_aclk`; AXI setup and output hold pass at every corner in mode func; port skew 112.7 ps against 88.9 (open) | top-signoff-5 |
 | ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-5 |
-| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the final netlist of the sixth pass | scan-shift-tile-1, scan-shift-top-final-3 |
+| Scan shift | 100 MHz, full scan | tile 8 chains of 718 and 719 flops; top 16 chains of 3,088 to 3,093 stages with 5 lockup latches, on the final netlist of the sixth pass (415 s by Verilator) | scan-shift-tile-2, scan-shift-top-final-4 |
 | Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-5 |
 | Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | in the top's SDC against the mean register arrival; `sdc` and `constrained` pass | top-signoff-5 |
 | SLVT share | at most 35% per level | tile 19.1% of cells (16.9% of area); top 23.5% of cells (23.1% of area) | final-checks-tile, top-final-checks-4 |
@@ -219,7 +224,7 @@ the work folder and is not committed.
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
-| `make signoff` | every level to GDS, both `signoff` runs and the own checks below (not yet run through as one command) |
+| `make signoff` | every level to GDS, both `signoff` runs and the own checks below; with `make -j2 signoff` the tile's run goes beside the top's flow, and each sign-off run is redone only when its inputs change (run through in `make-signoff-1`, where it fails on flat timing with the top's open misses) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, in `build/views` |
 | `signoff run signoff/top.toml --only lock,design,bench,mutants` | the function checks of the engine |
 | `signoff run signoff/tile.toml --early build/tile/place.odb` | constraints and taps of the placed tile |
