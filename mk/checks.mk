@@ -47,3 +47,20 @@ GRID_ODB ?= $(BUILD)/top/cts.odb
 .PHONY: check-top-grid
 check-top-grid:
 	CHECK_ODB=$(GRID_ODB) openroad -no_init -threads 4 -exit scripts/check_grid.tcl
+
+# Tile pins against the top's M5 tracks in each column (west edges in um).
+# CHECK_NARROW cuts one pin back to a single wire, and the check must fail.
+TILE_PIN_ODB     ?= $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.odb
+TILE_PIN_COLUMNS ?= 12 112 212 312
+.PHONY: check-tile-pins check-tile-pins-negative
+check-tile-pins:
+	CHECK_ODB=$(TILE_PIN_ODB) CHECK_COLUMNS='$(TILE_PIN_COLUMNS)' \
+	  openroad -no_init -threads 4 -exit scripts/check_tile_pins.tcl
+
+check-tile-pins-negative:
+	@if CHECK_ODB=$(TILE_PIN_ODB) CHECK_COLUMNS='$(TILE_PIN_COLUMNS)' CHECK_NARROW='bc_chip[0]' \
+	    openroad -no_init -threads 4 -exit scripts/check_tile_pins.tcl > $(BUILD)/check_tile_pins_negative.log 2>&1; then \
+	  echo "check_tile_pins passed a pin narrowed to one wire"; exit 1; \
+	else \
+	  grep -h "^FAIL\|missed\|FLW-0872\|PIN TRACK" $(BUILD)/check_tile_pins_negative.log; echo "negative run failed as it must"; \
+	fi

@@ -44,10 +44,13 @@ export ABC_AREA       = 0
 
 # ========================================================== Floorplan
 
-# L outline: 88 x 144 um box with a 36 x 46 um notch at the north-east
-# corner. The core lies about 1.08 um inside every edge, on the row grid.
-export DIE_AREA  = 0 0 88 0 88 98 52 98 52 144 0 144
-export CORE_AREA = 1.08 1.08 86.94 1.08 86.94 96.93 50.922 96.93 50.922 142.83 1.08 142.83
+# L outline: 88 x 144 um box with a 36 x 65 um notch at the north-east
+# corner. The core lies about 1 um inside every edge, on the row grid.
+export DIE_AREA  = 0 0 88 0 88 79 52 79 52 144 0 144
+export CORE_AREA = 1.08 1.08 86.94 1.08 86.94 78.03 50.922 78.03 50.922 142.83 1.08 142.83
+
+# The top's columns repeat at this pitch (um), which sets the pin shapes.
+export TILE_COLUMN_PITCH = 100
 
 export FOOTPRINT_TCL     = $(TILE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_DIR)/scan_swap.tcl

@@ -76,7 +76,26 @@ set track_x     [lsort -integer [[$block findTrackGrid $layer] getGridX]]
 set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
 set pin_pitch   [expr {6 * $track_pitch}]
 set end_margin  [expr {1 * $dbu}]
-set pin_size    [list [expr {[$layer getWidth] / double($dbu)}] 0.2]
+
+# The top's columns repeat every TILE_COLUMN_PITCH, which is not a whole
+# number of M5 tracks, so in other columns the top's tracks cross a pin
+# east of the tile's own track, in steps of the greatest common divisor of
+# the two pitches. Each pin reaches east to the last such step, so that a
+# wire of the layer's width on any of them lies inside it.
+set column_pitch [expr {round($::env(TILE_COLUMN_PITCH) * $dbu)}]
+set step $track_pitch
+set rest [expr {$column_pitch % $track_pitch}]
+while {$rest} {
+  set next [expr {$step % $rest}]
+  set step $rest
+  set rest $next
+}
+set reach      [expr {$track_pitch - $step}]
+set wire_width [$layer getWidth]
+set pin_width  [expr {$wire_width + $reach}]
+set pin_length [expr {round(0.2 * $dbu)}]
+utl::info FLW 905 "M5 pins [expr {$pin_width / double($dbu)}] um wide, from their track to\
+  [expr {$reach / double($dbu)}] um east of it in steps of [expr {$step / double($dbu)}] um."
 
 proc on_track {track_x x} {
   foreach track $track_x {
@@ -106,11 +125,13 @@ foreach name [lreverse $outputs] {
   lappend order [list $name $x]
 }
 
+# The pin's centre lies half the reach east of its track. Without
+# -force_to_die_boundary place_pin keeps that off-track centre.
 foreach entry $order {
   lassign $entry name x
-  place_pin -pin_name $name -layer M5 -pin_size $pin_size \
-    -location [list [expr {$x / double($dbu)}] [expr {$edge_y / double($dbu)}]] \
-    -force_to_die_boundary
+  place_pin -pin_name $name -layer M5 \
+    -pin_size [list [expr {$pin_width / double($dbu)}] [expr {$pin_length / double($dbu)}]] \
+    -location [list [expr {($x + $reach / 2.0) / $dbu}] [expr {($edge_y - $pin_length / 2.0) / $dbu}]]
 }
 
 # ===========================================================================
@@ -118,11 +139,13 @@ foreach entry $order {
 # ===========================================================================
 
 set file [open $::env(RESULTS_DIR)/pin_order.txt w]
-puts $file [format "%-18s %-6s %-5s %9s %9s" pin dir layer x_um y_um]
+puts $file [format "%-18s %-6s %-5s %9s %9s %9s %9s" pin dir layer track_um x_min_um x_max_um y_um]
 foreach entry [lsort -integer -index 1 $order] {
-  set bterm [$block findBTerm [lindex $entry 0]]
-  set box   [$bterm getBBox]
-  puts $file [format "%-18s %-6s %-5s %9.3f %9.3f" [$bterm getName] [string tolower [$bterm getIoType]] M5 \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  lassign $entry name x
+  set box [[$block findBTerm $name] getBBox]
+  puts $file [format "%-18s %-6s %-5s %9.3f %9.3f %9.3f %9.3f" $name \
+    [string tolower [[$block findBTerm $name] getIoType]] M5 [expr {$x / double($dbu)}] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 close $file
