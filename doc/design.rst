@@ -511,34 +511,38 @@ scan flops (SDFH for DFFHQN)   included    +419 um^2
 cell area with scan            3,715 um^2  6,147 um^2
 =============================  ==========  ==========
 
-At the starting utilization of 56% the L needs 6,147 / 0.56 = 10,977 um^2.
 The width of the bounding box is the 100 um tile pitch less one 12 um
-channel, 88 um. The notch keeps its planned 36 x 46 um, because its size is
-set by what the cavity holds, not by the tile's logic. Its width of 36 um
-lets the cavity, with the 12 um channel, hold a bank (16.72 um) and the
-column's stages side by side. The box then needs (10,977 + 1,656) / 88 =
-143.6 um of height. The tile height plus half the spine must lie on a 25 um
-line of the bump grid (section 7.3), so the height is 144 um, and the
-spine's centre line lies 150 um above the tile's origin. The outline is given
-in the following table.
+channel, 88 um. The tile height plus half the spine must lie on a 25 um line
+of the bump grid (section 7.3). At 119 um the box alone would be filled to
+56% with no notch, so the height is 144 um, and the spine's centre line lies
+150 um above the tile's origin. The notch is 36 um wide, which lets the
+cavity, with the 12 um channel, hold a bank (16.72 um) and the column's
+stages side by side.
 
-==============================  ===================  ==============
+The depth of the notch sets the starting utilization. The project's
+floorplan check counts the synthesized cells, every flop as a scan flop and
+without taps, against the area of the L. On the floorplan that is
+5,867 um^2, so a depth d gives 5,867 / (12,672 - 36 d). The check allows 56%
+within one percent, which limits the depth to 66.1 um. A notch of a fifth
+(70.4 um) would give 57.9%. The depth is 65 um, 18.5% of the box, which
+leaves the figure 0.2% inside its bound. The outline is given in the
+following table (run ``tile-floorplan-1``).
+
+==============================  ===================  ==================
 Item                            Size                 Area
-==============================  ===================  ==============
+==============================  ===================  ==================
 bounding box                    88 x 144 um          12,672 um^2
-notch (spine edge, east side)   36 x 46 um           1,656 um^2 (13%)
-L                                                    11,016 um^2
-arm (spine edge)                52 x 46 um           2,392 um^2
-body (full width)               88 x 98 um           8,624 um^2
-core (1.08 um inside the L)                          10,517 um^2
-utilization at 6,147 um^2                            55.8%
-==============================  ===================  ==============
+notch (spine edge, east side)   36 x 65 um           2,340 um^2 (18.5%)
+L                                                    10,332 um^2
+arm (spine edge)                52 x 65 um           3,380 um^2
+body (full width)               88 x 79 um           6,952 um^2
+core rows (about 1 um inside)                        9,837 um^2
+starting utilization            5,867 um^2           56.8%
+==============================  ===================  ==================
 
-The next lower height on the bump grid, 119 um, would give an L of
-8,816 um^2 and 70% utilization. The plan's box of 88 x 94 um, with a notch of
-about a fifth, came from an estimated 3,715 um^2. The measured area with scan
-is 65% larger. Because the notch is fixed by the cavity and the height by the
-bump rule, the notch is now 13% of the box.
+The plan's box of 88 x 94 um, with a notch of about a fifth, came from an
+estimated 3,715 um^2. The tile holds 58% more, and the height is fixed by
+the bump rule, so the notch is somewhat less than a fifth of the box.
 
 The tile's local origin is the south-west corner of its box, with the spine
 edge to the north. The arm is the part of the L along the spine, and its end,
@@ -567,7 +571,7 @@ channel east of column c starts at x = 100 + 100c and is 12 um wide, and the
 west channel runs from x = 0 to 12.
 
 The die is 4 x 100 + 12 = 412 um wide and 2 x 144 + 12 = 300 um high. The
-eight tiles' L outlines take 71% of it. The floorplan reads the tile's height
+eight tiles' L outlines take 67% of it. The floorplan reads the tile's height
 from its abstract and stops if the spine's centre line falls off the 25 um
 lines of the bump grid.
 
@@ -603,31 +607,31 @@ VSS     (25, 125)                            arm
 VSS     (75, 125)                            notch (in the cavity)
 ======  ===================================  ==========================
 
-The VDD bump at (50, 100) lies about 3 um from the notch's inner corner at
-(52, 98), so VDD is well fed there. The nearest VSS bumps are (75, 75) in the
-body, (75, 125) in the cavity and (25, 125) on the arm, 33, 36 and 38 um from
-the corner. VSS is therefore the rail to read first at the inner corner.
+The notch's inner corner lies at (52, 79). The nearest bumps are the VDD
+bump at (50, 100) on the arm and the VSS bump at (75, 75) in the body, 21 and
+23 um from the corner, and the next are VSS at (25, 75) and VDD at (50, 50),
+27 and 29 um away. Both rails are fed about equally there.
 
 7.4 Cavities
 ------------
 
 Each column's two notches and the spine between them form a cavity 48 um wide
-(notch and channel) and 104 um high (two notches and the spine). The cavity
+(notch and channel) and 142 um high (two notches and the spine). The cavity
 holds the column's window bank in orientation R0, upright and centred on the
 spine, with its pin edge to the west, 6 um from the end of the arm and
 towards the column's stages. The bank takes 16.72 of the 48 um and 42 of the
-104 um. It blocks M1 to M4, so the spine's nets pass it on M6 or around it in
-the cavity, where 31 um remain above and below it. Its supply pins on M4 are
+142 um. It blocks M1 to M4, so the spine's nets pass it on M6 or around it in
+the cavity, where 50 um remain above and below it. Its supply pins on M4 are
 reached by via stacks from the top's M7 straps.
 
 The rest of the cavity holds the column's reduction stage, the broadcast
 stage of the next column, and decap. Cavity 0 also holds the central logic
 (FIFO, window controller, code generator, presence, register file and clock
 wrapper), and cavity 3 holds the detector and the result queue. The four
-cavities have 19,968 um^2, of which the banks take 2,809 um^2. A trial
+cavities have 27,264 um^2, of which the banks take 2,809 um^2. A trial
 synthesis of the top's own logic gave about 22,000 cells, 2,933 um^2 and
 3,479 flops, against the 14,000 cells of the plan. With scan flops it takes
-about 3,190 um^2, or 19% of the rest of the cavities. The channels beside
+about 3,190 um^2, or 13% of the rest of the cavities. The channels beside
 the taller tiles add room outside the cavities.
 
 The tools read a tile as its bounding box, which would leave the cavities
@@ -655,7 +659,7 @@ ADC, core clock and reset, test           west    63     at the spine (y = 144 t
                                                          the west channel
 AXI4-Lite, ``s_axi_aclk``, ``axi_rst_n``  south   108    in the 12 um of the channel east of
                                                          column 0, below cavity 0
-result link                               east    66     along cavity 3 (y = 98 to 202 um)
+result link                               east    66     along cavity 3 (y = 79 to 221 um)
 ========================================  ======  =====  ======================================
 
 The south edge can take AXI pins only where the channel meets it, because the
@@ -664,7 +668,12 @@ top can cross a tile only on M7 and only north to south. The 12 um there hold
 
 Every tile port lies on the tile's spine edge, 52 um long. The tile has 50
 inputs and 93 outputs, 143 pins in all. They sit on M5, six tracks (0.288 um)
-apart, so they take 41 um of the edge, with 1 um kept free at each end. The
+apart, so they take 41 um of the edge, with 1 um kept free at each end.
+The columns repeat every 100 um, 16 nm more than a whole number of 48 nm
+tracks, so the top's M5 tracks cross a pin of column 1 or 2 at 32 or 16 nm
+east of the tile's own track. Each pin shape is therefore 56 nm wide, from
+12 nm west of its track to 44 nm east of it, and holds a 24 nm wire on any
+of the three (``make check-tile-pins``). The
 broadcast inputs fill the edge from the west end, and the clock and the
 result outputs from the east end, next to the notch and the column's
 reduction stage, so neither group crosses the arm. The pin order is written
@@ -737,8 +746,8 @@ drops several times more than the tile's own grid. The planning estimate is
 about 1.6% for the path to the pins and about 0.25% inside the tile.
 
 This estimate rests on the planned outline. The measured tile has 5,749
-flops on an L of 11,016 um^2, which at the same power per flop is about
-0.7 W/mm^2 before the tree, the data and the adders. The estimate above is
+flops on an L of 10,332 um^2, which at the same power per flop is about
+0.8 W/mm^2 before the tree, the data and the adders. The estimate above is
 therefore on the safe side, and the split below stands until the first virus
 power run replaces it.
 
