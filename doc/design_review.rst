@@ -180,10 +180,13 @@ review has worked cases through them.
        planned 27,000 cells, so the 88 x 94 um L holds it at about 90%.
      - high
      - The tile grows to 88 x 144 um, the only height on the bump grid
-       near 56%, and the die to 412 x 300 um. With the 36 x 46 um notch the
-       starting utilization is 53.3%, and the notch is 13% of the box. A
-       notch of a fifth (36 x 70 um) would give 57.8%. Open.
-     - runs ``tile-synth-1``, ``tile-place-3``, own floorplan check
+       near 56%, and the die to 412 x 300 um. The notch is deepened from
+       36 x 46 um (53.3%) to 36 x 65 um, the deepest at which the
+       floorplan check reads 56% within one percent. The check reads 56.8%
+       (5,867 of 10,332 um2), and the notch is 18.5% of the box. A notch
+       of a fifth (36 x 70 um) would give 57.8%.
+     - runs ``tile-synth-1``, ``tile-place-3``, ``tile-floorplan-1``, own
+       floorplan check
    * - C2
      - The spine over arms 1 and 2 carries about 430 nets against the 275
        of the plan, because the totals travel in carry-save form, the
@@ -293,9 +296,13 @@ review has worked cases through them.
        route than on the old one. Closing the 1 um slot between each tile's west edge
        and its obstructions, together with strap pairs at the channel
        edges, left 3,962 violations at those corners (``top-route-5``),
-       and is not kept.
+       and is not kept. The tile's M5 pins are now 56 nm wide, from 12 nm
+       west to 44 nm east of the tile's track, so a wire on a top track lies
+       inside every pin in each column (``make check-tile-pins``, which
+       fails on a pin narrowed to one wire, ``tile-floorplan-1``).
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
-       ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst)
+       ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst),
+       ``tile-floorplan-1``
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the
