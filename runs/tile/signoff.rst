@@ -91,3 +91,114 @@ and 16 ps of hold margin, and the fourth run judged that route.
 The whole run leaves out nothing that applies to the tile. The project's
 own scripts for scan shift through the chains, the four-state check after
 reset and flat timing across the levels were not run for this record.
+
+5. Rebuild with the 36 x 65 um notch
+====================================
+
+The tile was rebuilt from its synthesis with the deeper notch and the 56 nm
+M5 pins (flow ``adf26f6``, runs ``tile-floorplan-1`` and ``tile-final-6``),
+with ``make tile-final tile-abstract`` on 8 threads. Global routing left no
+overflow, and its hook read::
+
+    [INFO FLW-0971] Global route leaves setup 25.9 ps at slow and hold 15.5 ps at fast.
+
+Detailed routing went from 12,764 violations after the first pass to 0
+after the seventh, in 61 minutes on a machine shared with other runs
+(14.3 GB peak, 166,297 um of wire, 442,178 vias). The views were written
+one corner a session. ``signoff run signoff/tile.toml -j 4 --out
+build/tile/signoff`` on that layout (run ``tile-signoff-7``) ended::
+
+    FAIL  ir           1 of 2 items passed, 1779 s
+            fail drop/VSS: 0.55814 % (at most 0.5), 3.91 mV at clkbuf_0_group[3].correlators/shadow_clk (19.602, 52.92)
+    FAIL  record       13 of 16 items passed, 0 s
+            fail bench_detect_latency_cycles: 39, recorded as 35 (within 0.7)
+            fail power_mw: 18.293, recorded as 17.695 (within 0.354)
+            fail wire_length_um: 1.663e+05, recorded as 1.6084e+05 (within 3.22e+03)
+    SIGNOFF FAIL tile (not signed off): 26 passed; failed: ir, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every other check passed, among them slack, clocks, electrical, routing,
+drc, lvs, bench, gatesim, mutants and the goal on the die area. The
+figures before and after are given in the following table. Those before
+are ``tile-signoff-6`` on ``tile-final-5``.
+
+=============================  ====================  ====================
+Figure                         Notch 36 x 46 um      Notch 36 x 65 um
+=============================  ====================  ====================
+setup slack, func SS           +9.8 ps               +11.6 ps
+setup slack, func TT / FF      +116.9 / +154.8 ps    +117.2 / +157.5 ps
+hold slack, func FF            +6.7 ps               +10.0 ps
+hold slack, func TT / SS       +14.7 / +21.9 ps      +19.8 / +21.5 ps
+setup slack, shift SS          +3,233 ps             +3,234 ps
+mean clock latency, SS / FF    255 / 146 ps          275 / 159 ps
+register skew, SS              45 ps                 54 ps
+port register skew             11.2 ps               24.4 ps
+clock pin slew, TT             33.1 ps               33.8 ps
+power, virus workload          17.7 mW               18.3 mW (6.9 in clock)
+static IR drop, VSS / VDD      0.295% / 0.277%       0.558% / 0.343%
+router violations              0                     0
+DRC markers judged             0                     0
+placed cells, cell area        45,889, 6,144 um^2    46,169, 6,176 um^2
+wire length                    160,840 um            166,297 um
+die area (goal 12,672 um^2)    12,672 um^2           12,672 um^2
+=============================  ====================  ====================
+
+The worst setup path is still the reduction's peak compare
+(``pair_peak[49]`` to ``cycle_peak[24]``). The worst hold path at FF runs
+from lane 6 into ``carry_row[2]`` of the reduction. ``make
+final-checks-tile`` reads::
+
+    PASS  SLVT share 19.0% of cells, at most 35.0%
+    PASS  SLVT share 16.7% of cell area, at most 35.0%
+    PASS  starting utilization 56.8% of the L
+    NOTE  final utilization 62.8% of the L's core rows, 59.8% of the L, not bounded
+    FINAL CHECKS PASS
+
+``make check-tile-pins`` on the final database reaches 143 of 143 pins in
+each of the four columns, and its negative run, with ``bc_chip[0]`` cut
+back to one wire, misses that pin in columns 1 and 2 and fails.
+
+5.1 IR drop
+-----------
+
+``make ir-map-tile`` reads the same worst points as the sign-off::
+
+    VDD  worst drop 2.398 mV (0.3426% of 0.70 V) at (19.332, 52.650) um, clkbuf_0_group[3].correlators/array_clk, 91463 pins
+    VSS  worst drop 3.907 mV (0.5581% of 0.70 V) at (19.602, 52.920) um, clkbuf_0_group[3].correlators/shadow_clk, 91463 pins
+    tile uses 0.5581% of its 0.5% share (112%); the share itself is judged by the sign-off ir check
+
+The hot spot is one point in the body, not the notch's inner corner. The
+root buffers of group 3's two gated trees (``array_clk`` and
+``shadow_clk``, both BUFx8) stand in the two rows on either side of the VSS
+rail at y = 52.92 um, at x = 19.0 and 19.3 um, with their clock gates in
+the rows above. The nearest VSS straps on M5 lie at x = 17.6 and 23.0 um,
+so both buffers draw their current along one rail segment and through the
+M2 to M5 via stacks at its ends. The next worst VSS point is 2.40 mV, at a
+leaf buffer of lane 7 on the east edge. On the old placement the worst VSS
+point was 2.06 mV, also at a clock buffer in the body. The deeper notch
+moved the placement, but the grid and the tree settings are unchanged.
+
+The cause is the placement of the gated trees' roots against the grid, so
+the fix belongs to the tree stage (root buffers of gated trees kept apart
+by more than one strap pitch, or placement padding around them before the
+detailed placement after the tree) or to the tile's ECO, which adds straps
+and vias and spreads clock buffers on the routed tile. Neither was run: a
+new run from the tree through detailed routing took about 1 hour 45
+minutes on this machine, and the sign-off run another 48, which did not
+fit in the time left for this rebuild. The VSS drop stays a miss of the rebuilt tile.
+
+5.2 Record
+----------
+
+The record check compares the run with ``runs/signoff.csv``, which was last
+written by ``tile-signoff-4``. The detection latency of 39 cycles comes
+from the seventh pass's RTL (``function-top-2`` reads the same), and
+power and wire length moved with the new outline by 3.4% each. The file is
+renewed only by a recording run, which was not made here.
+
+5.3 Not run
+-----------
+
+``make clock-report-tile``, the scan shift simulation and flat timing
+across the levels were not run on the rebuilt tile. The IR maps of
+``make ir-map-tile`` were drawn but not committed, and runs/tile/ir.rst
+still describes the old tile. The top was not rebuilt on the new views.
