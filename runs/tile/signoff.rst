@@ -176,6 +176,10 @@ M2 to M5 via stacks at its ends. The next worst VSS point is 2.40 mV, at a
 leaf buffer of lane 7 on the east edge. On the old placement the worst VSS
 point was 2.06 mV, also at a clock buffer in the body. The deeper notch
 moved the placement, but the grid and the tree settings are unchanged.
+The pairing is not particular to group 3. A query of the final database
+finds the two gated roots of groups 0, 1, 2, 3 and 7 within 2 um of each
+other, beside their clock gates, and only group 3's pair shares one rail
+segment.
 
 The cause is the placement of the gated trees' roots against the grid, so
 the fix belongs to the tree stage (root buffers of gated trees kept apart
