@@ -4,13 +4,17 @@
 
 CHECK_RUN = openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-.PHONY: check-tile-floorplan check-top-floorplan
+.PHONY: check-tile-floorplan check-top-floorplan check-top-place
 check-tile-floorplan: $(BUILD)/tile/place.odb
 	CHECK_LEVEL=tile CHECK_STAGE=floorplan CHECK_ODB=$(BUILD)/tile/floorplan.odb CHECK_CONFIG=flow/tile/config.mk $(CHECK_RUN)
 	CHECK_LEVEL=tile CHECK_STAGE=place CHECK_ODB=$(BUILD)/tile/place.odb CHECK_CONFIG=flow/tile/config.mk $(CHECK_RUN)
 
-check-top-floorplan: $(BUILD)/top/place.odb
+# CI makes the top's floorplan database on the placed tile's abstract and
+# checks it there; the placed top adds the stitched chains.
+check-top-floorplan: $(BUILD)/top/floorplan.odb
 	CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_ODB=$(BUILD)/top/floorplan.odb CHECK_CONFIG=flow/top/config.mk $(CHECK_RUN)
+
+check-top-place: $(BUILD)/top/place.odb
 	CHECK_LEVEL=top CHECK_STAGE=place CHECK_ODB=$(BUILD)/top/place.odb CHECK_CONFIG=flow/top/config.mk $(CHECK_RUN)
 
 # Cells and banks in the cavities, clear of every tile's L. CHECK_STAGE
