@@ -4,7 +4,7 @@
 
 CHECK_RUN = openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-.PHONY: check-tile-floorplan check-top-floorplan check-top-place
+.PHONY: check-tile-floorplan check-top-floorplan check-top-place check-top-floorplan-negative
 check-tile-floorplan: $(BUILD)/tile/place.odb
 	CHECK_LEVEL=tile CHECK_STAGE=floorplan CHECK_ODB=$(BUILD)/tile/floorplan.odb CHECK_CONFIG=flow/tile/config.mk $(CHECK_RUN)
 	CHECK_LEVEL=tile CHECK_STAGE=place CHECK_ODB=$(BUILD)/tile/place.odb CHECK_CONFIG=flow/tile/config.mk $(CHECK_RUN)
@@ -16,6 +16,28 @@ check-top-floorplan: $(BUILD)/top/floorplan.odb
 
 check-top-place: $(BUILD)/top/place.odb
 	CHECK_LEVEL=top CHECK_STAGE=place CHECK_ODB=$(BUILD)/top/place.odb CHECK_CONFIG=flow/top/config.mk $(CHECK_RUN)
+
+# The negative run spoils the floorplan database in memory (CHECK_BREAK=1)
+# and reads a copy of the settings with M8 as the top routing layer. It
+# must fail, and on every group of targets.
+TOP_NEGATIVE_CONFIG := $(BUILD)/top/check_negative_config.mk
+TOP_NEGATIVE_LOG    := $(BUILD)/top/check_floorplan_negative.log
+TOP_NEGATIVE_FAULTS := "MAX_ROUTING_LAYER is M8" "has a pin on M8" "special wire on M8" "not scan flops" \
+                       "not under a VSS bump column" "is R0, not MX" "off the 50 um bump pitch" \
+                       "not the mirror image" "the spine is up to" "channel from x" "is MY, not R0" \
+                       "does not face an arm's end" "on the north edge, not west" "chain 0 forks or breaks"
+
+check-top-floorplan-negative: $(BUILD)/top/floorplan.odb
+	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M8/' flow/top/config.mk > $(TOP_NEGATIVE_CONFIG)
+	@if CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_BREAK=1 CHECK_ODB=$(BUILD)/top/floorplan.odb \
+	    CHECK_CONFIG=$(TOP_NEGATIVE_CONFIG) $(CHECK_RUN) > $(TOP_NEGATIVE_LOG) 2>&1; then \
+	  echo "check_floorplan passed a spoiled top"; exit 1; \
+	fi
+	@grep -h "^NOTE\|^FAIL\|^FLOORPLAN" $(TOP_NEGATIVE_LOG)
+	@for fault in $(TOP_NEGATIVE_FAULTS); do \
+	  grep -q "^FAIL .*$$fault" $(TOP_NEGATIVE_LOG) || { echo "negative run: no fault reads '$$fault'"; exit 1; }; \
+	done
+	@echo "negative run failed on every spoiled target, as it must"
 
 # Cells and banks in the cavities, clear of every tile's L. CHECK_STAGE
 # names the database; CHECK_BREAK=1 moves one cell onto a tile, and the
