@@ -25,7 +25,8 @@ TOP_NEGATIVE_LOG    := $(BUILD)/top/check_floorplan_negative.log
 TOP_NEGATIVE_FAULTS := "MAX_ROUTING_LAYER is M8" "has a pin on M8" "special wire on M8" "not scan flops" \
                        "not under a VSS bump column" "is R0, not MX" "off the 50 um bump pitch" \
                        "not the mirror image" "the spine is up to" "channel from x" "is MY, not R0" \
-                       "does not face an arm's end" "on the north edge, not west" "chain 0 forks or breaks"
+                       "does not face an arm's end" "on the north edge, not west" "chain 0 forks or breaks" \
+                       "det_data\[0\] at .* lies outside" "routed on M8"
 
 check-top-floorplan-negative: $(BUILD)/top/floorplan.odb
 	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M8/' flow/top/config.mk > $(TOP_NEGATIVE_CONFIG)

@@ -115,6 +115,26 @@ if {$level eq "top" && [info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK)} 
   odb::dbSBox_create $strap $m9 [expr {100 * $dbu}] 0 [expr {101 * $dbu}] [expr {50 * $dbu}] STRIPE
   puts "NOTE  negative run: adc_valid on M8 at the north edge, an M8 stripe on det_valid's net, a VSS strap at x 100.5 um"
 
+  # A result port below cavity 3 and a result net routed on M8
+  set port [$block findBTerm "det_data\[0\]"]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set shape [list [$box xMin] [expr {50 * $dbu}] [$box xMax] [expr {50 * $dbu + [$box getDY]}]]
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $layer {*}$shape
+  $pin setPlacementStatus PLACED
+  set wire [odb::dbWire_create [$port getNet]]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $m8 ROUTED
+  $encoder addPoint [expr {380 * $dbu}] [expr {150 * $dbu}]
+  $encoder addPoint [expr {400 * $dbu}] [expr {150 * $dbu}]
+  $encoder end
+  puts "NOTE  negative run: det_data\[0\] at y 50 um on the east edge and routed on M8"
+
   # A broken chain and a plain flop
   set chain_pin [lindex [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] 0]
   $chain_pin disconnect

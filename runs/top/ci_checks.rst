@@ -92,10 +92,11 @@ reads a copy of the top's settings with M8 as the top routing layer. It moves
 the south tile of column 1 by 1 um east and the north tile of column 3 by
 1 um north, turns the north tile of column 2 to R0 and the bank of column 0
 to MY, moves ``adc_valid`` to the north edge on M8, adds an M8 stripe to the
-net of ``det_valid`` and a VSS strap on M9 at x = 100.5 um, cuts the first
-tile input of chain 0 and adds a plain flop. The check failed with 35 faults,
-and the target found a fault for each of its 14 spoiled targets. Some of the
-lines were these.
+net of ``det_valid`` and a VSS strap on M9 at x = 100.5 um, moves
+``det_data[0]`` to y = 50 um on the east edge and routes its net on M8, cuts
+the first tile input of chain 0 and adds a plain flop. The check failed with
+37 faults, and the target found a fault for each of its 16 spoiled targets.
+Some of the lines were these.
 
 .. code-block:: text
 
@@ -110,10 +111,12 @@ lines were these.
    FAIL  bank g_column\[0\].u_bank/u_sram is MY, not R0
    FAIL  bank g_column\[0\].u_bank/u_sram does not face an arm's end with its pin edge from its column's notch
    FAIL  port adc_valid is on the north edge, not west
+   FAIL  port det_data[0] at 50.000 to 50.024 um lies outside 98.000 to 202.000 um on the east edge
    FAIL  signal net det_valid has a special wire on M8
+   FAIL  signal net det_data[0] is routed on M8
    FAIL  chain 0 forks or breaks after 0 tiles and 0 flops: 0 successors
    FAIL  the chains pass 60 tile chains of 64
-   FLOORPLAN CHECK FAIL: 35 faults, 0 open
+   FLOORPLAN CHECK FAIL: 37 faults, 0 open
 
 The tile turned to R0 in the north row reaches above the die, so the spine
 there reads 156 um. Because the shifted tile of column 1 has no mirror
@@ -156,9 +159,10 @@ top's floorplan, but that figure was not measured.
 ==============
 
 The negative run spoils every group at once, so a fault that only shows
-when it is alone was not tried. A port off its span but on the right edge,
-a spine too narrow but above 0, and a tile flipped MY were not tried. The
-routed-wire layer test was seen to pass on the final top, and was not run
-on a database with a signal wire above M7. The check does not read the
-bumps themselves, which the database does not hold, only the M9 straps that
-the grid lays under them.
+when it is alone was not tried. A spine narrower than 12 um but above 0, a
+tile flipped MY (on which the L's shape is not defined, so the check stops
+with an error) and a chain that passes a column twice were not tried. The
+chain trace of a stitched top was seen to pass on the placed and the final
+top, and was not run on a spoiled one. The check does not read the bumps
+themselves, which the database does not hold, only the M9 straps that the
+grid lays under them.
