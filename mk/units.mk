@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 UNITS_BUILD    := $(BUILD)/units
-UNITS          := clock_gate sample_fifo broadcast reduce_stage result_queue axi_regs
+UNITS          := clock_gate sample_fifo broadcast reduce_stage result_queue axi_regs window_reader
 UNITS_THREADS  ?= 4
 UNITS_PROGRAMS := $(foreach unit,$(UNITS),$(UNITS_BUILD)/$(unit)/testbench)
 SURVIVORS_RUN   = $(PYTHON) scripts/survivors/survivors.py --flags "$(TB_FLAGS)" --cells "$(TB_CELLS)" \
