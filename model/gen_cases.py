@@ -394,10 +394,12 @@ def run_config():
     run.configure(0, length=0, threshold=fixed(8.0))
     run.write(ADDR_CTRL, CTRL_ENABLE)
 
-    # Half a code written: staging only
+    # Half a code written: staging only, with every clock gate held open
+    # across the next pass starts, which must not change a record
     words_b = m.code_words(code_b)
     run.wait_records(2)
     run.wait_core(200)
+    run.write(ADDR_CTRL, CTRL_ENABLE | CTRL_GATE_OPEN)
     for i in range(4):
         run.write(ADDR_CODE0 + 4 * i, words_b[i])
 
