@@ -157,6 +157,7 @@ module window_reader_tb;
   typedef struct {
     bit                        pending;
     bit                        replay;
+    bit                        enable;
     bit                        apply_taken;
     bit                        code_apply;
     logic [7:0]                dwell_length;
@@ -197,6 +198,7 @@ module window_reader_tb;
     cycle_t now;
     now.pending      = apply_pending;
     now.replay       = replay;
+    now.enable       = enable;
     now.apply_taken  = apply_taken;
     now.code_apply   = code_apply;
     now.dwell_length = staging_dwell_length;
@@ -208,6 +210,10 @@ module window_reader_tb;
     if (code_apply)
       code_cycles = code_cycles + 1;
 
+    // ENABLE low in a cycle ends the continuation from the next edge. It is
+    // taken four cycles late, in step with the pass starts found at the origin.
+    if (cycles >= 4 && !seen[(cycles - 4) % HISTORY].enable)
+      prev_sequence_ok = 1'b0;
     if (!rst_n) begin
       first_pass       = 1'b1;
       preroll_last     = 1'b0;
@@ -378,6 +384,55 @@ module window_reader_tb;
     end
   endtask
 
+  // REPLAY cleared a few cycles either side of the next replay pass start,
+  // or ENABLE either side of a real-time pass start. A clear that acts
+  // before the start stops it, and one at the edge of the start or later
+  // lets the pass start and run to its end.
+  int stops [2] = '{0, 0};
+
+  task automatic run_stop(input bit real_time);
+    logic [31:0] random;
+    int          planned;
+    int          cleared;
+    int          passes_before;
+    random = next_random();
+    if (real_time) begin
+      wait (!read_active);
+      wait_cycles(6);
+      pair_sequence[0] = pair_sequence[0] + 2'd1;
+      pair_count[0]    = pair_count[0] + TIME_WIDTH'(PAIR_CHIPS);
+      planned          = cycles + 1;
+      cleared          = planned - 2 + int'(random[1:0]);
+      passes_before    = passes;
+      pair_fresh[0]    = 1'b1;
+      while (cycles < cleared)
+        next_cycle();
+      enable = 1'b0;
+      wait_cycles(5);
+      enable = 1'b1;
+      wait (passes > passes_before);
+      if ((last_start == planned) != (cleared >= planned))
+        fail($sformatf("ENABLE cleared at edge %0d: the pass planned for edge %0d starts at edge %0d", cleared,
+                       planned, last_start));
+      stops[cleared >= planned] += 1;
+    end else begin
+      replay        = 1'b1;
+      passes_before = passes;
+      wait (passes > passes_before);
+      planned       = last_start + (last_preroll ? PREROLL_CYCLES : 0) + PAIR_CHIPS;
+      cleared       = planned - 2 + int'(random[1:0]);
+      passes_before = passes;
+      while (cycles < cleared)
+        next_cycle();
+      replay = 1'b0;
+      wait (!read_active);
+      if ((passes > passes_before) != (cleared >= planned))
+        fail($sformatf("REPLAY cleared at edge %0d: %0d passes start after it, the next was due at edge %0d",
+                       cleared, passes - passes_before, planned));
+      stops[cleared >= planned] += 1;
+    end
+  endtask
+
   // A core reset in the middle of a pass, with or without an APPLY pending
   // through it. The first pass after it takes the staging registers either
   // way, and raises apply_taken only for the pending APPLY.
@@ -425,6 +480,18 @@ module window_reader_tb;
 
     run_real_time(PASSES / 4);
     run_core_reset(1'b0);
+
+    // Three-symbol dwells, so that a pass that wrongly continues the dwell
+    // of the one before it shows in the dwell flags
+    wait (!read_active && !apply_pending);
+    stage();
+    staging_dwell_length = 8'd2;
+    apply_target         = cycles + 1;
+    run_real_time(1, 1'b0);
+    repeat (8) begin
+      run_stop(1'b0);
+      run_stop(1'b1);
+    end
     run_replay(PASSES / 2);
     wait (!read_active);
     run_real_time(PASSES / 8);
@@ -438,11 +505,12 @@ module window_reader_tb;
       fail($sformatf("apply_taken high in %0d cycles and code_apply in %0d, expected %0d and %0d", taken_cycles,
                      code_cycles, expected_taken, expected_code));
     if (pending_at_start[0] == 0 || pending_at_start[1] == 0 || pending_after == 0 || dwell_ends < PASSES / 2
-        || resets != 3)
-      fail($sformatf("too little checked: %0d and %0d passes that take an APPLY raised before and one cycle before their start, %0d passes with an APPLY raised at their start, %0d dwell ends, %0d core resets",
-                     pending_at_start[0], pending_at_start[1], pending_after, dwell_ends, resets));
-    $display("%s: seed %0d, %0d passes, %0d take the staging registers (%0d with an APPLY raised in the cycle before the start), %0d with an APPLY raised at the start, %0d dwell ends, %0d errors",
-             test_name, seed, passes, applied_passes, pending_at_start[1], pending_after, dwell_ends, errors);
+        || resets != 3 || stops[0] == 0 || stops[1] == 0)
+      fail($sformatf("too little checked: %0d and %0d passes that take an APPLY raised before and one cycle before their start, %0d passes with an APPLY raised at their start, %0d dwell ends, %0d core resets, %0d and %0d clears of REPLAY or ENABLE before and at a pass start",
+                     pending_at_start[0], pending_at_start[1], pending_after, dwell_ends, resets, stops[0], stops[1]));
+    $display("%s: seed %0d, %0d passes, %0d take the staging registers (%0d with an APPLY raised in the cycle before the start), %0d with an APPLY raised at the start, %0d dwell ends, %0d and %0d clears of REPLAY or ENABLE before and at a pass start, %0d errors",
+             test_name, seed, passes, applied_passes, pending_at_start[1], pending_after, dwell_ends, stops[0], stops[1],
+             errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
