@@ -858,7 +858,8 @@ Run                    Content
 ``test=backpressure``  ``det_ready`` held low, full queue, drops, ``DROP_COUNT``,
                        ``CTRL.CLEAR``, a core reset that keeps the registers
 ``test=config``        staging registers written while enabled, ``APPLY`` in real
-                       time and in replay, the threshold travelling with its dwell
+                       time and in replay, the threshold travelling with its dwell,
+                       ``GATE_OPEN`` set across pass starts with half a code staged
 ``test=presence``      presence check with ``DWELL`` of 1, 2 and 3, and a threshold
                        above every sum
 ``test=realtime``      three-symbol dwells across passes, ``ENABLE`` and
@@ -891,32 +892,48 @@ its ``res_valid`` pulse, requires that pulse exactly 16 cycles after the
 dwell's last chip, and requires the result outputs to hold between pulses.
 The tile's sign-off runs it beside the engine's testbench.
 
-Four units have benches of their own, which drive the unit's ports where
+Seven units have benches of their own, which drive the unit's ports where
 the engine cannot. They are listed in the following table. Each runs from
 three seeds in ``make test``.
 
-===================  ==========================================================
-Bench                Content
-===================  ==========================================================
-``clock_gate_tb``    the gated clock stays low with both enables low, follows
-                     the clock with either high, and takes an enable only at a
-                     rising edge
-``sample_fifo_tb``   read clock 1.1 to 3.5 times slower than the write clock,
-                     so the FIFO runs full: order kept, no chip dropped while
-                     the write side can see space, none written over a full
-                     FIFO, each entry read as soon as its crossing allows, the
-                     pair's count with its marked entry, also with marked
-                     chips 2 to 12 chips apart, dropped when full or offered
-                     in reset, resets of both sides in mid-traffic
-``broadcast_tb``     origin and column outputs one and c + 2 cycles after the
-                     inputs, flags cleared in reset, ``column_gate_open`` and
-                     ``column_rst_n`` of every column
-``reduce_stage_tb``  column 1's ``valid`` only four cycles after both tiles
-                     report with the west valid two cycles after the report,
-                     and never after a core reset in between, peak, phase and
-                     tie rules, the total of both words, results held between
-                     merges
-===================  ==========================================================
+====================  ==========================================================
+Bench                 Content
+====================  ==========================================================
+``clock_gate_tb``     the gated clock stays low with both enables low, follows
+                      the clock with either high, and takes an enable only at a
+                      rising edge
+``sample_fifo_tb``    read clock 1.1 to 3.5 times slower than the write clock,
+                      so the FIFO runs full: order kept, no chip dropped while
+                      the write side can see space, none written over a full
+                      FIFO, each entry read as soon as its crossing allows, the
+                      pair's count with its marked entry, also with marked
+                      chips 2 to 12 chips apart, dropped when full or offered
+                      in reset, resets of both sides in mid-traffic
+``broadcast_tb``      origin and column outputs one and c + 2 cycles after the
+                      inputs, flags cleared in reset, ``column_gate_open`` and
+                      ``column_rst_n`` of every column
+``reduce_stage_tb``   column 1's ``valid`` only four cycles after both tiles
+                      report with the west valid two cycles after the report,
+                      and never after a core reset in between, peak, phase and
+                      tie rules, the total of both words, results held between
+                      merges
+``result_queue_tb``   the result queue and the register file's drop counter,
+                      records at least two cycles apart, ``det_ready`` low,
+                      random or high, about 70,000 drops with the count read
+                      near 65,535 and beyond, ``CTRL.CLEAR`` in a drop's cycle
+                      and while a record leaves, a record stored at a full
+                      queue as one is taken, each domain reset in mid-traffic
+``axi_regs_tb``       the register file's AXI port with a write and a read
+                      master side by side, addresses that meet, responses held
+                      back, ``APPLY`` against ``apply_taken`` at either phase
+                      of the divided clock, AXI resets with transfers offered
+                      through the release
+``window_reader_tb``  ``apply_pending`` raised a few cycles either side of a
+                      pass start in real time and in replay, ``REPLAY`` and
+                      ``ENABLE`` cleared the same way, core resets with and
+                      without an ``APPLY`` pending, the preroll, the dwell
+                      flags and the active set of every pass
+====================  ==========================================================
 
 The top's mutant draw on this RTL (the sign-off's function checks) leaves
 four mutants that no input at the engine's ports can show in specified
@@ -943,6 +960,49 @@ the same way (``make test-probes``). In the first, the held count is loaded
 from a marked chip that the full FIFO drops (``sample_fifo_tb``). The other
 three are caught by ``reduce_stage_tb``: column 1's merge enable stuck at 1,
 a merge one cycle early, and a report kept in flight through a reset.
+
+The outcomes where requests meet (*Acquisition engine: ports and
+registers*, section 6) are checked as in the following table. A row whose
+order is free has no check of its own, because either outcome passes.
+
+==============================================  ==========================================
+Requests                                        Checked by
+==============================================  ==========================================
+a write and a read at one edge, a read after    ``axi_regs_tb``, ``test=axi``
+a write
+a write while a read waits, and the other way   ``axi_regs_tb``
+``APPLY`` at the edge of a pass start           ``window_reader_tb``
+``APPLY`` at the edge at which an earlier one   ``axi_regs_tb``
+is taken, ``APPLY`` while one is pending
+staging writes with no ``APPLY`` pending        ``window_reader_tb``, ``test=config``
+``ENABLE`` or ``REPLAY`` cleared during a pass  ``window_reader_tb``, ``test=realtime``
+or at its start
+``GATE_OPEN`` written at any time               ``test=config``, ``test=virus``,
+                                                ``window_reader_tb``, ``result_queue_tb``
+``CTRL.CLEAR`` and a drop in one core cycle     ``result_queue_tb``, ``test=backpressure``
+``CTRL.CLEAR`` while records are held or taken  ``result_queue_tb``
+a new record at a full queue, with and          ``result_queue_tb``, ``test=backpressure``
+without a record taken, and the count's
+saturation at 65,535
+a presence check that completes at a dwell's    ``test=presence``
+end
+a core reset with records in the queue          ``result_queue_tb``, ``test=backpressure``
+an AXI reset while records are dropped          ``result_queue_tb``
+an AXI access during a core reset               ``test=reset_each``
+an AXI transfer offered through the release     ``axi_regs_tb``, ``test=reset_each``
+of ``axi_rst_n``
+==============================================  ==========================================
+
+The benches of the register file and the result queue make the AXI clock's
+rising edge in the same simulation step as the core clock's, so each flop
+samples the other domain's values from before the edge, as the balanced
+trees of the layout do. In the engine's RTL simulation the divided clock
+rises one step later, behind the divider flop, so the register file there
+takes a drop, ``apply_taken`` or a ``STATUS`` field from after the
+coincident core edge, one core cycle later than the layout. Both pulses
+last two core cycles, so each is still taken exactly once, and the engine's
+testbench judges these rows by the order of events only (the clear sweep of
+``test=backpressure``), never by the cycle.
 
 11.2 Power virus
 ----------------

@@ -201,10 +201,10 @@ of them into its active set as one, a new dwell starts, and
 ``APPLY_PENDING`` clears. A pass in replay at which an ``APPLY`` takes effect
 gets a preroll, because the tiles' code shift registers must be loaded with
 the new code. The first pass after a core reset takes the staging registers
-as if an ``APPLY`` were pending. Writes to staging registers while
-``APPLY_PENDING`` is set may or may not be taken by that ``APPLY``, so
-software waits for it to clear. Each dwell uses the active set of its first
-symbol, threshold included. An AXI reset clears ``APPLY_PENDING`` and leaves
+as if an ``APPLY`` were pending. Each dwell uses the active set of its first
+symbol, threshold included. Writes to the staging registers take effect
+only through an ``APPLY``, so software writes them first and waits for
+``APPLY_PENDING`` to clear before it writes them again. An AXI reset clears ``APPLY_PENDING`` and leaves
 the active set as it is. A core reset leaves ``APPLY_PENDING`` set, and the
 first pass after it clears the bit.
 
@@ -276,9 +276,10 @@ The reset values are 0, except ``THRESHOLD`` (0x0800, 8.0) and
 ``PRESENCE_THRESHOLD`` (0x004000). ``STATUS.STATE`` is 0 while ``ENABLE`` is
 clear, 1 while the reader waits for a full pair, 2 while it searches a pair
 in real time and 3 while it replays. Writing 1 to ``CTRL.CLEAR`` clears
-``DROP_COUNT`` and ``STATUS.OVERFLOW``. The clear takes effect in one core
-cycle during the AXI write. A record dropped in that same core cycle counts
-after the clear, so the count then reads 1.
+``DROP_COUNT`` and ``STATUS.OVERFLOW``, and reading them clears nothing.
+``CTRL.GATE_OPEN`` forces every clock gate open. It can be written at any
+time and changes power only, never a record, a register or the timing of a
+port.
 
 3.1 AXI4-Lite behaviour
 -----------------------
@@ -288,11 +289,12 @@ either order, and raises ``AWREADY`` and ``WREADY`` together for one cycle.
 It sends ``BVALID`` in the next cycle and takes no new write until ``BREADY``
 is seen. A read is taken with ``ARREADY`` for one cycle, ``RVALID`` follows
 in the next cycle with the data, and no new read is taken until ``RREADY`` is
-seen. ``WSTRB`` enables each byte of a RW register. An address that is not in
+seen. The write and read channels are independent. Each takes a transfer at
+the second rising edge of ``s_axi_aclk`` at which it is offered, counted from
+the edge after its previous response was accepted, whatever the other channel
+does. ``WSTRB`` enables each byte of a RW register. An address that is not in
 the table or not word-aligned gives SLVERR, read data 0 and no effect. A
-write to a RO register is ignored and gives OKAY. When a write and a read are
-taken in the same cycle, the read returns the value from before the write,
-whatever their addresses.
+write to a RO register is ignored and gives OKAY.
 
 4. Detection record
 ===================
@@ -363,3 +365,64 @@ stays in reset until the AXI domain has left reset, so that the core sees only
 reset values. The clock has stopped at most 16 ``core_clk`` cycles after the
 later of the two assertions, and it runs again at most 16 ``core_clk`` cycles
 after the earlier of the two releases.
+
+6. Requests that meet
+=====================
+
+A write is taken, and acts, at the rising edge of ``s_axi_aclk`` at which
+its handshake completes, which is also a rising edge of ``core_clk``. The
+core sees the written values from the next ``core_clk`` edge on, so a pass
+that starts at the edge of the write, or earlier, still sees the old ones.
+The outcomes where two requests can meet on one register or resource are
+given in the following table. Where the order is free, either outcome is
+correct and software must not depend on one.
+
+==========================================  ==========================================================
+Requests                                    Outcome
+==========================================  ==========================================================
+a write and a read taken at one edge        the read returns the value from before the write,
+                                            whatever their addresses
+a read taken after a write                  the read returns the written value
+a read of ``STATUS`` or ``DROP_COUNT``      the order is free. The read returns the value from
+at the edge of a core event (a drop, a      before or after the event, and the next read shows it
+pass start, a completed check)
+a write offered while a read waits for      each is taken as section 3.1 gives, and neither waits
+``RREADY``, or a read while a write waits   for the other
+for ``BREADY``
+``CTRL.APPLY`` at the edge at which a       that pass does not take it. ``APPLY_PENDING`` stays set,
+pass starts, or at the edge at which an     and the next pass takes the staging registers, with a
+earlier ``APPLY`` is taken                  preroll and a new dwell. An ``APPLY`` is never lost
+``CTRL.APPLY`` while ``APPLY_PENDING`` is   one pass start takes both
+set
+staging writes while ``APPLY_PENDING`` is   the order is free. Each write on its own may or may not
+set, or after a core reset until the        be taken, so the active set can mix old and new values
+first pass has started
+staging writes with no ``APPLY`` pending    no effect on any pass or record until an ``APPLY``
+``ENABLE`` or ``REPLAY`` cleared during a   the pass runs to its end (section 2.2). A clear taken at
+pass or at the edge at which it starts      an earlier edge keeps the pass from starting
+``GATE_OPEN`` written at any time           no effect on records, registers or port timing
+``CTRL.CLEAR`` and a drop in one core       the drop counts after the clear, so ``DROP_COUNT`` and
+cycle                                       ``OVERFLOW`` read 1. A drop in an earlier cycle is
+                                            cleared
+``CTRL.CLEAR`` while records are held or    the queue and ``det_data`` are unchanged
+one is taken
+a new record at a full queue, and a         the new record is stored (section 2.7)
+record taken in the same cycle
+a new record at a full queue, none taken    the record is dropped and counted. After 65,535 drops
+                                            since the last clear the count stays at 65,535
+a presence check that completes at the      the check counts as complete for that dwell, and
+end of a dwell's last symbol                ``IN_DWELL`` is 1 when both of its symbols lie in the
+                                            dwell
+a core reset with records in the queue      the records are discarded and not counted as drops, and
+                                            ``det_valid`` is low from the assertion (section 5)
+a record dropped within a few core          the order is free. It may or may not be counted
+cycles of the assertion of ``core_rst_n``
+an AXI reset while records are dropped      ``DROP_COUNT`` restarts at 0 and counts only the drops
+                                            after the AXI domain has left reset
+an AXI access during a core reset           taken as usual, since the register file keeps running
+an AXI transfer offered through the         taken after the release, at the latency of section 3.1
+release of ``axi_rst_n``
+==========================================  ==========================================================
+
+A transfer is taken or refused at the port as sections 3.1 and 5 give. The
+rows only decide which of two requests that are both taken acts first.
