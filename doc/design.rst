@@ -957,9 +957,14 @@ Mutant   Change                                                 Caught by
 
 Further edits are listed in ``tests/units/probes.txt`` and must be caught in
 the same way (``make test-probes``). In the first, the held count is loaded
-from a marked chip that the full FIFO drops (``sample_fifo_tb``). The other
+from a marked chip that the full FIFO drops (``sample_fifo_tb``). The next
 three are caught by ``reduce_stage_tb``: column 1's merge enable stuck at 1,
-a merge one cycle early, and a report kept in flight through a reset.
+a merge one cycle early, and a report kept in flight through a reset. The
+last three are caught by the benches of the requests that meet: a
+``DROP_COUNT`` that wraps (``result_queue_tb``), an ``APPLY`` lost when it is
+written at the edge at which the core takes the pending one
+(``axi_regs_tb``), and a replay pass that takes an ``APPLY`` without its
+preroll (``window_reader_tb``).
 
 The outcomes where requests meet (*Acquisition engine: ports and
 registers*, section 6) are checked as in the following table. A row whose
