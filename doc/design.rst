@@ -976,9 +976,10 @@ Requests                                        Checked by
 a write and a read at one edge, a read after    ``axi_regs_tb``, ``test=axi``
 a write
 a write while a read waits, and the other way   ``axi_regs_tb``
-``APPLY`` at the edge of a pass start           ``window_reader_tb``
-``APPLY`` at the edge at which an earlier one   ``axi_regs_tb``
-is taken, ``APPLY`` while one is pending
+``APPLY`` at the edge of a pass start, none     ``window_reader_tb``, ``axi_regs_tb``
+pending
+``APPLY`` while one is pending, before the      ``axi_regs_tb``, ``window_reader_tb``
+pass start
 staging writes with no ``APPLY`` pending        ``window_reader_tb``, ``test=config``
 ``ENABLE`` or ``REPLAY`` cleared during a pass  ``window_reader_tb``, ``test=realtime``
 or at its start
@@ -1003,11 +1004,15 @@ rising edge in the same simulation step as the core clock's, so each flop
 samples the other domain's values from before the edge, as the balanced
 trees of the layout do. In the engine's RTL simulation the divided clock
 rises one step later, behind the divider flop, so the register file there
-takes a drop, ``apply_taken`` or a ``STATUS`` field from after the
-coincident core edge, one core cycle later than the layout. Both pulses
-last two core cycles, so each is still taken exactly once, and the engine's
-testbench judges these rows by the order of events only (the clear sweep of
-``test=backpressure``), never by the cycle.
+takes a drop, ``apply_taken`` or a ``STATUS`` field that the core changes at
+a coincident edge at that same edge, where the layout takes it at the next
+AXI edge. The pulses last two core cycles, so each is still taken exactly
+once, and the engine's testbench judges these rows by the order of events
+only (the clear sweep of ``test=backpressure``), never by the cycle. The
+difference decides one row: an ``APPLY`` written at the edge at which a
+pass takes a pending one stays pending in the RTL simulation and clears in
+the layout, which is why the interface specification leaves that order
+free.
 
 11.2 Power virus
 ----------------

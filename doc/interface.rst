@@ -289,10 +289,11 @@ either order, and raises ``AWREADY`` and ``WREADY`` together for one cycle.
 It sends ``BVALID`` in the next cycle and takes no new write until ``BREADY``
 is seen. A read is taken with ``ARREADY`` for one cycle, ``RVALID`` follows
 in the next cycle with the data, and no new read is taken until ``RREADY`` is
-seen. The write and read channels are independent. Each takes a transfer at
-the second rising edge of ``s_axi_aclk`` at which it is offered, counted from
-the edge after its previous response was accepted, whatever the other channel
-does. ``WSTRB`` enables each byte of a RW register. An address that is not in
+seen. The write and read channels are independent. A write is offered
+while ``AWVALID`` and ``WVALID`` are both high, and a read while ``ARVALID``
+is high. Each channel takes a transfer at the second rising edge of
+``s_axi_aclk`` at which it is offered, counted from the edge after its
+previous response was accepted, whatever the other channel does. ``WSTRB`` enables each byte of a RW register. An address that is not in
 the table or not word-aligned gives SLVERR, read data 0 and no effect. A
 write to a RO register is ignored and gives OKAY.
 
@@ -390,10 +391,16 @@ a write offered while a read waits for      each is taken as section 3.1 gives, 
 ``RREADY``, or a read while a write waits   for the other
 for ``BREADY``
 ``CTRL.APPLY`` at the edge at which a       that pass does not take it. ``APPLY_PENDING`` stays set,
-pass starts, or at the edge at which an     and the next pass takes the staging registers, with a
-earlier ``APPLY`` is taken                  preroll and a new dwell. An ``APPLY`` is never lost
+pass starts, with no ``APPLY`` pending      and the next pass takes the staging registers, with a
+                                            preroll and a new dwell
 ``CTRL.APPLY`` while ``APPLY_PENDING`` is   one pass start takes both
-set
+set, before the pass start
+``CTRL.APPLY`` from the edge at which a     the order is free. That pass takes the staging registers
+pass takes a pending ``APPLY`` to the       as they were before the edge, and ``APPLY_PENDING``
+next AXI edge                               either clears with it or stays set for the next pass.
+                                            An ``APPLY`` is never lost, since the staging registers
+                                            written before it reach a pass that starts at its edge
+                                            or later
 staging writes while ``APPLY_PENDING`` is   the order is free. Each write on its own may or may not
 set, or after a core reset until the        be taken, so the active set can mix old and new values
 first pass has started
