@@ -235,9 +235,8 @@ module window_reader_tb;
         direct = last_start >= 0 && start == last_start + (last_preroll ? PREROLL_CYCLES : 0) + PAIR_CHIPS
                  && seen[(start - 1) % HISTORY].replay;
         if (origin_preroll !== (applied || !direct))
-          fail($sformatf("pass started at edge %0d %s a preroll, APPLY %s, %s", start,
-                         origin_preroll ? "with" : "without", applied ? "taken" : "not taken",
-                         direct ? "directly after a replay pass" : "from idle or in real time"));
+          fail($sformatf("pass started at edge %0d with preroll %b, APPLY taken %b, directly after a replay pass %b",
+                         start, origin_preroll, applied, direct));
         if (seen[(start - 1) % HISTORY].pending) begin
           expected_taken = expected_taken + 2;
           if (!seen[start % HISTORY].apply_taken || !seen[(start + 1) % HISTORY].apply_taken)
