@@ -970,34 +970,47 @@ The outcomes where requests meet (*Acquisition engine: ports and
 registers*, section 6) are checked as in the following table. A row whose
 order is free has no check of its own, because either outcome passes.
 
-==============================================  ==========================================
-Requests                                        Checked by
-==============================================  ==========================================
-a write and a read at one edge, a read after    ``axi_regs_tb``, ``test=axi``
-a write
-a write while a read waits, and the other way   ``axi_regs_tb``
-``APPLY`` at the edge of a pass start, none     ``window_reader_tb``, ``axi_regs_tb``
-pending
-``APPLY`` while one is pending, before the      ``axi_regs_tb``, ``window_reader_tb``
-pass start
-staging writes with no ``APPLY`` pending        ``window_reader_tb``, ``test=config``
-``ENABLE`` or ``REPLAY`` cleared during a pass  ``window_reader_tb``, ``test=realtime``
-or at its start
-``GATE_OPEN`` written at any time               ``test=config``, ``test=virus``,
-                                                ``window_reader_tb``, ``result_queue_tb``
-``CTRL.CLEAR`` and a drop in one core cycle     ``result_queue_tb``, ``test=backpressure``
-``CTRL.CLEAR`` while records are held or taken  ``result_queue_tb``
-a new record at a full queue, with and          ``result_queue_tb``, ``test=backpressure``
-without a record taken, and the count's
-saturation at 65,535
-a presence check that completes at a dwell's    ``test=presence``
-end
-a core reset with records in the queue          ``result_queue_tb``, ``test=backpressure``
-an AXI reset while records are dropped          ``result_queue_tb``
-an AXI access during a core reset               ``test=reset_each``
-an AXI transfer offered through the release     ``axi_regs_tb``, ``test=reset_each``
-of ``axi_rst_n``
-==============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Requests
+     - Checked by
+   * - A write and a read at one edge, a read after a write
+     - ``axi_regs_tb``, ``test=axi``
+   * - A write while a read waits, and the other way round
+     - ``axi_regs_tb``
+   * - ``APPLY`` at the edge of a pass start, none pending
+     - ``window_reader_tb``, ``axi_regs_tb``
+   * - ``APPLY`` while one is pending, before the pass start
+     - ``axi_regs_tb``, ``window_reader_tb``
+   * - ``APPLY`` at the first AXI edge after a pass start that takes a pending
+       one
+     - ``axi_regs_tb``
+   * - Staging writes with no ``APPLY`` pending
+     - ``window_reader_tb``, ``test=config``
+   * - ``ENABLE`` or ``REPLAY`` cleared during a pass or at its start
+     - ``window_reader_tb``, ``test=realtime``
+   * - ``GATE_OPEN`` written at any time
+     - ``test=config``, ``test=virus``, ``window_reader_tb``,
+       ``result_queue_tb``
+   * - ``CTRL.CLEAR`` and a drop in one core cycle
+     - ``result_queue_tb``, ``test=backpressure``
+   * - ``CTRL.CLEAR`` while records are held or taken
+     - ``result_queue_tb``
+   * - A new record at a full queue, with and without a record taken, and the
+       count's saturation at 65,535
+     - ``result_queue_tb``, ``test=backpressure``
+   * - A presence check that completes at a dwell's end
+     - ``test=presence``
+   * - A core reset with records in the queue
+     - ``result_queue_tb``, ``test=backpressure``
+   * - An AXI reset while records are dropped
+     - ``result_queue_tb``
+   * - An AXI access during a core reset
+     - ``test=reset_each``
+   * - An AXI transfer offered through the release of ``axi_rst_n``
+     - ``axi_regs_tb``, ``test=reset_each``
 
 The benches of the register file and the result queue make the AXI clock's
 rising edge in the same simulation step as the core clock's, so each flop

@@ -378,58 +378,79 @@ The outcomes where two requests can meet on one register or resource are
 given in the following table. Where the order is free, either outcome is
 correct and software must not depend on one.
 
-==========================================  ==========================================================
-Requests                                    Outcome
-==========================================  ==========================================================
-a write and a read taken at one edge        the read returns the value from before the write,
-                                            whatever their addresses
-a read taken after a write                  the read returns the written value
-a read of ``STATUS`` or ``DROP_COUNT``      the order is free. The read returns the value from
-at the edge of a core event (a drop, a      before or after the event, and the next read shows it
-pass start, a completed check)
-a write offered while a read waits for      each is taken as section 3.1 gives, and neither waits
-``RREADY``, or a read while a write waits   for the other
-for ``BREADY``
-``CTRL.APPLY`` at the edge at which a       that pass does not take it. ``APPLY_PENDING`` stays set,
-pass starts, with no ``APPLY`` pending      and the next pass takes the staging registers, with a
-                                            preroll and a new dwell
-``CTRL.APPLY`` while ``APPLY_PENDING`` is   one pass start takes both
-set, before the pass start
-``CTRL.APPLY`` from the edge at which a     the order is free. That pass takes the staging registers
-pass takes a pending ``APPLY`` to the       as they were before the edge, and ``APPLY_PENDING``
-next AXI edge                               either clears with it or stays set for the next pass.
-                                            An ``APPLY`` is never lost, since the staging registers
-                                            written before it reach a pass that starts at its edge
-                                            or later
-staging writes while ``APPLY_PENDING`` is   the order is free. Each write on its own may or may not
-set, or after a core reset until the        be taken, so the active set can mix old and new values
-first pass has started
-staging writes with no ``APPLY`` pending    no effect on any pass or record until an ``APPLY``
-``ENABLE`` or ``REPLAY`` cleared during a   the pass runs to its end (section 2.2). A clear taken at
-pass or at the edge at which it starts      an earlier edge keeps the pass from starting
-``GATE_OPEN`` written at any time           no effect on records, registers or port timing
-``CTRL.CLEAR`` and a drop in one core       the drop counts after the clear, so ``DROP_COUNT`` and
-cycle                                       ``OVERFLOW`` read 1. A drop in an earlier cycle is
-                                            cleared
-``CTRL.CLEAR`` while records are held or    the queue and ``det_data`` are unchanged
-one is taken
-a new record at a full queue, and a         the new record is stored (section 2.7)
-record taken in the same cycle
-a new record at a full queue, none taken    the record is dropped and counted. After 65,535 drops
-                                            since the last clear the count stays at 65,535
-a presence check that completes at the      the check counts as complete for that dwell, and
-end of a dwell's last symbol                ``IN_DWELL`` is 1 when both of its symbols lie in the
-                                            dwell
-a core reset with records in the queue      the records are discarded and not counted as drops, and
-                                            ``det_valid`` is low from the assertion (section 5)
-a record dropped within a few core          the order is free. It may or may not be counted
-cycles of the assertion of ``core_rst_n``
-an AXI reset while records are dropped      ``DROP_COUNT`` restarts at 0 and counts only the drops
-                                            after the AXI domain has left reset
-an AXI access during a core reset           taken as usual, since the register file keeps running
-an AXI transfer offered through the         taken after the release, at the latency of section 3.1
-release of ``axi_rst_n``
-==========================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A write and a read taken at one edge
+     - The read returns the value from before the write, whatever their
+       addresses.
+   * - A read taken after a write
+     - The read returns the written value.
+   * - A read of ``STATUS`` or ``DROP_COUNT`` at the edge of a core event (a
+       drop, a pass start, a completed check)
+     - The order is free. The read returns the value from before or after the
+       event, and the next read shows it.
+   * - A write offered while a read waits for ``RREADY``, or a read while a
+       write waits for ``BREADY``
+     - Each is taken as section 3.1 gives, and neither waits for the other.
+   * - ``CTRL.APPLY`` at the edge at which a pass starts, with no ``APPLY``
+       pending
+     - That pass does not take it. ``APPLY_PENDING`` stays set, and the next
+       pass takes the staging registers, with a preroll and a new dwell.
+   * - ``CTRL.APPLY`` while ``APPLY_PENDING`` is set, before the pass start
+     - One pass start takes both.
+   * - ``CTRL.APPLY`` at the edge at which a pass starts and takes a
+       pending ``APPLY``
+     - The order is free. That pass takes the staging registers as they were
+       before the edge, and ``APPLY_PENDING`` either clears with it or stays
+       set for the next pass. An ``APPLY`` is never lost, since the staging
+       registers written before it reach a pass that starts at its edge or
+       later.
+   * - ``CTRL.APPLY`` at the first AXI edge after a pass start that takes a
+       pending ``APPLY``
+     - ``APPLY_PENDING`` stays set, and the next pass takes the staging
+       registers, with a preroll and a new dwell.
+   * - Staging writes while ``APPLY_PENDING`` is set, or after a core reset
+       until the first pass has started
+     - The order is free. Each write on its own may or may not be taken, so the
+       active set can mix old and new values.
+   * - Staging writes with no ``APPLY`` pending
+     - No effect on any pass or record until an ``APPLY``.
+   * - ``ENABLE`` or ``REPLAY`` cleared during a pass or at the edge at which
+       it starts
+     - The pass runs to its end (section 2.2). A clear taken at an earlier edge
+       keeps the pass from starting.
+   * - ``GATE_OPEN`` written at any time
+     - No effect on records, registers or port timing.
+   * - ``CTRL.CLEAR`` and a drop in one core cycle
+     - The drop counts after the clear, so ``DROP_COUNT`` and ``OVERFLOW`` read
+       1. A drop in an earlier cycle is cleared.
+   * - ``CTRL.CLEAR`` while records are held or one is taken
+     - The queue and ``det_data`` are unchanged.
+   * - A new record at a full queue, and a record taken in the same cycle
+     - The new record is stored (section 2.7).
+   * - A new record at a full queue, none taken
+     - The record is dropped and counted. After 65,535 drops since the last
+       clear the count stays at 65,535.
+   * - A presence check that completes at the end of a dwell's last symbol
+     - The check counts as complete for that dwell, and ``IN_DWELL`` is 1 when
+       both of its symbols lie in the dwell.
+   * - A core reset with records in the queue
+     - The records are discarded and not counted as drops, and ``det_valid`` is
+       low from the assertion (section 5).
+   * - A record dropped within a few core cycles of the assertion of
+       ``core_rst_n``
+     - The order is free. It may or may not be counted.
+   * - An AXI reset while records are dropped
+     - ``DROP_COUNT`` restarts at 0 and counts only the drops after the AXI
+       domain has left reset.
+   * - An AXI access during a core reset
+     - Taken as usual, since the register file keeps running.
+   * - An AXI transfer offered through the release of ``axi_rst_n``
+     - Taken after the release, at the latency of section 3.1.
 
 A transfer is taken or refused at the port as sections 3.1 and 5 give. The
 rows only decide which of two requests that are both taken acts first.
