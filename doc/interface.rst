@@ -197,16 +197,16 @@ multiple of the noise floor with 8 fraction bits.
 ``CODE0`` to ``CODE7``, ``DWELL``, ``THRESHOLD`` and ``PRESENCE_THRESHOLD``
 are staging registers. Writing 1 to ``CTRL.APPLY`` sets
 ``STATUS.APPLY_PENDING``. At the start of the next pass the core copies all
-of them into its active set as one, a new dwell starts, and
-``APPLY_PENDING`` clears. A pass in replay at which an ``APPLY`` takes effect
-gets a preroll, because the tiles' code shift registers must be loaded with
-the new code. The first pass after a core reset takes the staging registers
-as if an ``APPLY`` were pending. Each dwell uses the active set of its first
-symbol, threshold included. Writes to the staging registers take effect
-only through an ``APPLY``, so software writes them first and waits for
-``APPLY_PENDING`` to clear before it writes them again. An AXI reset clears ``APPLY_PENDING`` and leaves
-the active set as it is. A core reset leaves ``APPLY_PENDING`` set, and the
-first pass after it clears the bit.
+of them into its active set as one, a new dwell starts, and ``APPLY_PENDING``
+clears. A pass in replay at which an ``APPLY`` takes effect gets a preroll,
+because the tiles' code shift registers must be loaded with the new code. The
+first pass after a core reset takes the staging registers as if an ``APPLY``
+were pending. Each dwell uses the active set of its first symbol, threshold
+included. Writes to the staging registers take effect only through an
+``APPLY``, so software writes them first and waits for ``APPLY_PENDING`` to
+clear before it writes them again. An AXI reset clears ``APPLY_PENDING`` and
+leaves the active set as it is. A core reset leaves ``APPLY_PENDING`` set,
+and the first pass after it clears the bit.
 
 2.6 Presence check
 ------------------
@@ -277,9 +277,7 @@ The reset values are 0, except ``THRESHOLD`` (0x0800, 8.0) and
 clear, 1 while the reader waits for a full pair, 2 while it searches a pair
 in real time and 3 while it replays. Writing 1 to ``CTRL.CLEAR`` clears
 ``DROP_COUNT`` and ``STATUS.OVERFLOW``, and reading them clears nothing.
-``CTRL.GATE_OPEN`` forces every clock gate open. It can be written at any
-time and changes power only, never a record, a register or the timing of a
-port.
+``CTRL.GATE_OPEN`` forces every clock gate open, which changes power only.
 
 3.1 AXI4-Lite behaviour
 -----------------------
@@ -289,13 +287,14 @@ either order, and raises ``AWREADY`` and ``WREADY`` together for one cycle.
 It sends ``BVALID`` in the next cycle and takes no new write until ``BREADY``
 is seen. A read is taken with ``ARREADY`` for one cycle, ``RVALID`` follows
 in the next cycle with the data, and no new read is taken until ``RREADY`` is
-seen. The write and read channels are independent. A write is offered
-while ``AWVALID`` and ``WVALID`` are both high, and a read while ``ARVALID``
-is high. Each channel takes a transfer at the second rising edge of
+seen. The write and read channels are independent. A write is offered while
+``AWVALID`` and ``WVALID`` are both high, and a read while ``ARVALID`` is
+high. Each channel takes a transfer at the second rising edge of
 ``s_axi_aclk`` at which it is offered, counted from the edge after its
-previous response was accepted, whatever the other channel does. ``WSTRB`` enables each byte of a RW register. An address that is not in
-the table or not word-aligned gives SLVERR, read data 0 and no effect. A
-write to a RO register is ignored and gives OKAY.
+previous response was accepted, whatever the other channel does. ``WSTRB``
+enables each byte of a RW register. An address that is not in the table or
+not word-aligned gives SLVERR, read data 0 and no effect. A write to a RO
+register is ignored and gives OKAY.
 
 4. Detection record
 ===================
@@ -426,8 +425,8 @@ correct and software must not depend on one.
    * - ``GATE_OPEN`` written at any time
      - No effect on records, registers or port timing.
    * - ``CTRL.CLEAR`` and a drop in one core cycle
-     - The drop counts after the clear, so ``DROP_COUNT`` and ``OVERFLOW`` read
-       1. A drop in an earlier cycle is cleared.
+     - The drop counts after the clear, so ``DROP_COUNT`` and
+       ``OVERFLOW`` read 1. A drop in an earlier cycle is cleared.
    * - ``CTRL.CLEAR`` while records are held or one is taken
      - The queue and ``det_data`` are unchanged.
    * - A new record at a full queue, and a record taken in the same cycle
