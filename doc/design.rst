@@ -1005,12 +1005,23 @@ order is free has no check of its own, because either outcome passes.
      - ``test=presence``
    * - A core reset with records in the queue
      - ``result_queue_tb``, ``test=backpressure``
+   * - A pair that completes while the AXI domain is in reset
+     - ``test=axi_reset_fill`` (``make test-misses``), a listed miss
    * - An AXI reset while records are dropped
      - ``result_queue_tb``
    * - An AXI access during a core reset
      - ``test=reset_each``
    * - An AXI transfer offered through the release of ``axi_rst_n``
      - ``axi_regs_tb``, ``test=reset_each``
+
+The RTL fails one row. ``CTRL`` resets with the rest of the register file,
+so the core sees ``ENABLE`` low from the third ``s_axi_aclk`` edge after
+``axi_rst_n`` falls, not once the AXI domain has left reset. In
+``test=axi_reset_fill`` an AXI reset starts 8 ADC edges before the last
+chip of a pair, the writer stops and drops that pair, and 2 of the 4 records
+that the model gives never come. The run is generated with the others but
+kept out of ``make test`` and the sign-off's bench, and ``make test-misses``
+runs it and fails until the RTL or the specification changes.
 
 The benches of the register file and the result queue make the AXI clock's
 rising edge in the same simulation step as the core clock's, so each flop

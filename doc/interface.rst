@@ -443,6 +443,10 @@ correct and software must not depend on one.
    * - A record dropped within a few core cycles of the assertion of
        ``core_rst_n``
      - The order is free. It may or may not be counted.
+   * - A pair whose last chip arrives while the AXI domain is in reset, with
+       ``ENABLE`` set
+     - The pair is searched in full, since the core follows ``ENABLE`` only
+       once the AXI domain has left reset (section 5).
    * - An AXI reset while records are dropped
      - ``DROP_COUNT`` restarts at 0 and counts only the drops after the AXI
        domain has left reset.

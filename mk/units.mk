@@ -9,7 +9,7 @@ UNITS_PROGRAMS := $(foreach unit,$(UNITS),$(UNITS_BUILD)/$(unit)/testbench)
 SURVIVORS_RUN   = $(PYTHON) scripts/survivors/survivors.py --flags "$(TB_FLAGS)" --cells "$(TB_CELLS)" \
                   --threads $(UNITS_THREADS)
 
-.PHONY: test-units test-survivors test-survivors-negative test-probes
+.PHONY: test-units test-survivors test-survivors-negative test-probes test-misses
 
 # ---------------------------------------------------------------- benches
 $(UNITS_BUILD)/%/testbench: tests/units/%_tb.sv $(TB_RTL)
@@ -46,3 +46,9 @@ test-survivors-negative:
 	    echo "NEGATIVE FAIL: the harness exited $$code on the inert edit"; \
 	    exit 1; \
 	fi
+
+# ---------------------------------------------------------------- misses
+# Engine runs that the RTL fails against the interface specification. They
+# stay out of make test and stand as listed misses until the RTL is fixed.
+test-misses: $(TB_PROGRAM)
+	@mk/tb_runs.sh $(TB_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/misses.txt

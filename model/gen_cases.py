@@ -811,6 +811,29 @@ def run_virus():
     return run
 
 
+def run_axi_reset_fill():
+    # An AXI reset asserted 8 ADC edges before the last chip of pair 1, with
+    # ENABLE set. The core keeps ENABLE until the AXI domain has left reset,
+    # so pair 1 still completes and is searched in full after ENABLE falls.
+    run = Run("axi_reset_fill", seed=0x5EED0101, adc_phase_ps=1333, watchdog=40000)
+    run.code(0, ternary_code(131))
+    run.gap(LEAD_EDGES)
+    run.signal(3 * PAIR_CHIPS, phase=123, amplitude=4, noise=4)
+    run.gap(200)
+
+    run.start()
+    run.ready(m.READY_HIGH)
+    run.configure(0, length=0)
+    run.write(ADDR_CTRL, CTRL_ENABLE)
+    run.wait_adc(edge_of(run, 2 * PAIR_CHIPS - 1) - 8)
+    run.reset(RESET_AXI, 0, AXI_RESET_PS)
+    run.wait_core(100)
+    run.read(ADDR_CTRL, 0)
+    run.wait_adc(run.adc_edges - 100)
+    run.end()
+    return run
+
+
 RUNS = {
     "detect": run_detect,
     "replay": run_replay,
@@ -823,6 +846,11 @@ RUNS = {
     "reset_all": run_reset_all,
     "axi": run_axi,
     "virus": run_virus,
+}
+
+# Runs that the RTL fails, kept out of make test and listed as misses
+MISSES = {
+    "axi_reset_fill": run_axi_reset_fill,
 }
 
 # ---------------------------------------------------------------------------
@@ -880,10 +908,11 @@ def main():
     args = parser.parse_args()
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    names = args.runs or list(RUNS)
+    every = {**RUNS, **MISSES}
+    names = args.runs or list(every)
     failed = 0
     for name in names:
-        run = RUNS[name]()
+        run = every[name]()
         engine = m.Engine(run)
         try:
             records = engine.simulate()
@@ -900,8 +929,9 @@ def main():
             for note in engine.notes:
                 print("  note:", note)
     if not args.runs:
-        lines = [" ".join([f"+test={name}"] + RUNS[name]().plusargs) + "\n" for name in RUNS]
-        (folder / "runs.txt").write_text("".join(lines))
+        for listing, runs in (("runs.txt", RUNS), ("misses.txt", MISSES)):
+            lines = [" ".join([f"+test={name}"] + runs[name]().plusargs) + "\n" for name in runs]
+            (folder / listing).write_text("".join(lines))
     return 1 if failed else 0
 
 
