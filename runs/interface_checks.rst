@@ -143,7 +143,33 @@ The interface specification therefore leaves that order free. Every other
 row of its section 6 has the same outcome under both clockings, because
 the drop and ``apply_taken`` pulses last two core cycles.
 
-5. Not checked
+5. Listed miss
+==============
+
+Reading the resets against the register file found one place where the
+RTL differs from the interface specification. Section 5 of the
+specification lets the core follow ``ENABLE``, ``REPLAY`` and
+``GATE_OPEN`` only once the AXI domain has left reset, and the model does
+so. In the RTL ``CTRL`` resets with the rest of the register file, so the
+core sees ``ENABLE`` low from the third ``s_axi_aclk`` edge after
+``axi_rst_n`` falls. ``test=axi_reset_fill`` (commit df46c58) asserts the
+AXI reset for its minimum length 8 ADC edges before the last chip of pair 1
+with ``ENABLE`` set. The model completes that pair and searches it in full
+after ``ENABLE`` falls, and the RTL's writer drops it::
+
+    record 2 expected 9ee2d911000003f8 (phase 123, time 1016) at cycle 5637
+    record 3 expected 9ee2f2b9000005f4 (phase 123, time 1524) at cycle 6145
+    ERROR at 7773.875 ns, core cycle 8745: 2 records came, 4 expected
+    BENCH FAIL: 1 errors
+
+The same reset asserted 40 or 100 ADC edges before that chip gives 2
+records in both, since the core then follows ``ENABLE`` before the pair
+completes. The RTL was not changed. The run stays out of ``make test`` and
+the sign-off's bench, and ``make test-misses`` runs it and fails. Either
+the RTL keeps the core's view of ``CTRL`` through the AXI reset, or the
+specification lets the core follow it from the third edge of the reset.
+
+6. Not checked
 ==============
 
 * The engine's testbench does not time an ``APPLY`` or a ``CLEAR`` to the
