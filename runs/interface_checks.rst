@@ -155,10 +155,14 @@ core sees ``ENABLE`` low from the third ``s_axi_aclk`` edge after
 ``axi_rst_n`` falls. ``test=axi_reset_fill`` (commit df46c58) asserts the
 AXI reset for its minimum length 8 ADC edges before the last chip of pair 1
 with ``ENABLE`` set. The model completes that pair and searches it in full
-after ``ENABLE`` falls, and the RTL's writer drops it::
+after ``ENABLE`` falls (``gen_cases.py --show``, records 2 and 3), and the
+RTL's writer drops it (the bench)::
 
-    record 2 expected 9ee2d911000003f8 (phase 123, time 1016) at cycle 5637
-    record 3 expected 9ee2f2b9000005f4 (phase 123, time 1524) at cycle 6145
+    9ee2d911000003f8 {'hit': 1, 'phase': 123, 'presence': 1, 'in_dwell': 0,
+        'exponent': 5, 'mantissa': 45602, 'time': 1016} at cycle 5637
+    9ee2f2b9000005f4 {'hit': 1, 'phase': 123, 'presence': 1, 'in_dwell': 0,
+        'exponent': 5, 'mantissa': 58738, 'time': 1524} at cycle 6145
+
     ERROR at 7773.875 ns, core cycle 8745: 2 records came, 4 expected
     BENCH FAIL: 1 errors
 
