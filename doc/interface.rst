@@ -432,8 +432,8 @@ correct and software must not depend on one.
    * - A new record at a full queue, and a record taken in the same cycle
      - The new record is stored (section 2.7).
    * - A new record at a full queue, none taken
-     - The record is dropped and counted. After 65,535 drops since the last
-       clear the count stays at 65,535.
+     - The record is dropped and counted (section 2.7). The count stays at
+       65,535 from that many drops after a clear on, and never wraps.
    * - A presence check that completes at the end of a dwell's last symbol
      - The check counts as complete for that dwell, and ``IN_DWELL`` is 1 when
        both of its symbols lie in the dwell.
@@ -455,5 +455,5 @@ correct and software must not depend on one.
    * - An AXI transfer offered through the release of ``axi_rst_n``
      - Taken after the release, at the latency of section 3.1.
 
-A transfer is taken or refused at the port as sections 3.1 and 5 give. The
-rows only decide which of two requests that are both taken acts first.
+Which transfers a port takes or refuses is given in sections 3.1 and 5, and
+the table does not change it.
