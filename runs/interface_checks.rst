@@ -22,13 +22,27 @@ run the same way directly after it in a worktree of its own, took 3 min
 both, so the figures carry that noise, and the branch point took 3 min 5 s
 in an earlier run of this work. The added 49 s are the three benches' builds
 and the probe harness, whose seven rows now run in two rounds of four.
-The new runs themselves take 2.8 s::
+At the last commit of the work, 03689f1, which changed only documents,
+the record and the listed miss outside ``make test`` since then, it took
+4 min 4 s at a load of 12 to 17 (``collisions-2``). The new runs themselves
+take 2.8 s::
 
     PASS  result_queue_1       0.50 s
     PASS  axi_regs_1           0.20 s
     PASS  window_reader_1      0.22 s
     ...
     SURVIVORS CAUGHT 7 of 7
+
+The sign-off's function checks were run at commit df46c58 with 4 cores,
+each group into a folder of its own (``function-iface-1``). ``design``
+(14 of 14 items) and ``bench`` (15 of 15, 37 s, latency 39 cycles and 508
+cycles per symbol) pass with the new config case, and ``coverage`` (773 of
+773 lines, 340 of 340 branches) and ``mutants`` (28 of 30 caught, 18 of 20
+in control logic, 893 s) pass with the same four survivors as before (6,
+22, 93 and 95). ``lock`` fails, because the two limits files at the branch
+point differ from the locked ones, which changed after it::
+
+    fail files: 2 of 2 locked files are missing or changed: signoff/tile.limits.toml, signoff/top.limits.toml
 
 2. Benches
 ==========
