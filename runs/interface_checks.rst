@@ -33,7 +33,7 @@ take 2.8 s::
     ...
     SURVIVORS CAUGHT 7 of 7
 
-The sign-off's function checks were run at commit df46c58 with 4 cores,
+The sign-off's function checks were run at commit 0b66866 with 4 cores,
 each group into a folder of its own (``function-iface-1``). ``design``
 (14 of 14 items) and ``bench`` (15 of 15, 37 s, latency 39 cycles and 508
 cycles per symbol) pass with the new config case, and ``coverage`` (773 of
