@@ -858,7 +858,8 @@ Run                    Content
 ``test=backpressure``  ``det_ready`` held low, full queue, drops, ``DROP_COUNT``,
                        ``CTRL.CLEAR``, a core reset that keeps the registers
 ``test=config``        staging registers written while enabled, ``APPLY`` in real
-                       time and in replay, the threshold travelling with its dwell
+                       time and in replay, the threshold travelling with its dwell,
+                       ``GATE_OPEN`` set across pass starts with half a code staged
 ``test=presence``      presence check with ``DWELL`` of 1, 2 and 3, and a threshold
                        above every sum
 ``test=realtime``      three-symbol dwells across passes, ``ENABLE`` and
@@ -891,32 +892,48 @@ its ``res_valid`` pulse, requires that pulse exactly 16 cycles after the
 dwell's last chip, and requires the result outputs to hold between pulses.
 The tile's sign-off runs it beside the engine's testbench.
 
-Four units have benches of their own, which drive the unit's ports where
+Seven units have benches of their own, which drive the unit's ports where
 the engine cannot. They are listed in the following table. Each runs from
 three seeds in ``make test``.
 
-===================  ==========================================================
-Bench                Content
-===================  ==========================================================
-``clock_gate_tb``    the gated clock stays low with both enables low, follows
-                     the clock with either high, and takes an enable only at a
-                     rising edge
-``sample_fifo_tb``   read clock 1.1 to 3.5 times slower than the write clock,
-                     so the FIFO runs full: order kept, no chip dropped while
-                     the write side can see space, none written over a full
-                     FIFO, each entry read as soon as its crossing allows, the
-                     pair's count with its marked entry, also with marked
-                     chips 2 to 12 chips apart, dropped when full or offered
-                     in reset, resets of both sides in mid-traffic
-``broadcast_tb``     origin and column outputs one and c + 2 cycles after the
-                     inputs, flags cleared in reset, ``column_gate_open`` and
-                     ``column_rst_n`` of every column
-``reduce_stage_tb``  column 1's ``valid`` only four cycles after both tiles
-                     report with the west valid two cycles after the report,
-                     and never after a core reset in between, peak, phase and
-                     tie rules, the total of both words, results held between
-                     merges
-===================  ==========================================================
+====================  ==========================================================
+Bench                 Content
+====================  ==========================================================
+``clock_gate_tb``     the gated clock stays low with both enables low, follows
+                      the clock with either high, and takes an enable only at a
+                      rising edge
+``sample_fifo_tb``    read clock 1.1 to 3.5 times slower than the write clock,
+                      so the FIFO runs full: order kept, no chip dropped while
+                      the write side can see space, none written over a full
+                      FIFO, each entry read as soon as its crossing allows, the
+                      pair's count with its marked entry, also with marked
+                      chips 2 to 12 chips apart, dropped when full or offered
+                      in reset, resets of both sides in mid-traffic
+``broadcast_tb``      origin and column outputs one and c + 2 cycles after the
+                      inputs, flags cleared in reset, ``column_gate_open`` and
+                      ``column_rst_n`` of every column
+``reduce_stage_tb``   column 1's ``valid`` only four cycles after both tiles
+                      report with the west valid two cycles after the report,
+                      and never after a core reset in between, peak, phase and
+                      tie rules, the total of both words, results held between
+                      merges
+``result_queue_tb``   the result queue and the register file's drop counter,
+                      records at least two cycles apart, ``det_ready`` low,
+                      random or high, about 70,000 drops with the count read
+                      near 65,535 and beyond, ``CTRL.CLEAR`` in a drop's cycle
+                      and while a record leaves, a record stored at a full
+                      queue as one is taken, each domain reset in mid-traffic
+``axi_regs_tb``       the register file's AXI port with a write and a read
+                      master side by side, addresses that meet, responses held
+                      back, ``APPLY`` against ``apply_taken`` at either phase
+                      of the divided clock, AXI resets with transfers offered
+                      through the release
+``window_reader_tb``  ``apply_pending`` raised a few cycles either side of a
+                      pass start in real time and in replay, ``REPLAY`` and
+                      ``ENABLE`` cleared the same way, core resets with and
+                      without an ``APPLY`` pending, the preroll, the dwell
+                      flags and the active set of every pass
+====================  ==========================================================
 
 The top's mutant draw on this RTL (the sign-off's function checks) leaves
 four mutants that no input at the engine's ports can show in specified
@@ -940,9 +957,86 @@ Mutant   Change                                                 Caught by
 
 Further edits are listed in ``tests/units/probes.txt`` and must be caught in
 the same way (``make test-probes``). In the first, the held count is loaded
-from a marked chip that the full FIFO drops (``sample_fifo_tb``). The other
+from a marked chip that the full FIFO drops (``sample_fifo_tb``). The next
 three are caught by ``reduce_stage_tb``: column 1's merge enable stuck at 1,
-a merge one cycle early, and a report kept in flight through a reset.
+a merge one cycle early, and a report kept in flight through a reset. The
+last three are caught by the benches of the requests that meet: a
+``DROP_COUNT`` that wraps (``result_queue_tb``), an ``APPLY`` lost when it is
+written at the edge at which the core takes the pending one
+(``axi_regs_tb``), and a replay pass that takes an ``APPLY`` without its
+preroll (``window_reader_tb``).
+
+The outcomes where requests meet (*Acquisition engine: ports and
+registers*, section 6) are checked as in the following table. A row whose
+order is free has no check of its own, because either outcome passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Requests
+     - Checked by
+   * - A write and a read at one edge, a read after a write
+     - ``axi_regs_tb``, ``test=axi``
+   * - A write while a read waits, and the other way round
+     - ``axi_regs_tb``
+   * - ``APPLY`` at the edge of a pass start, none pending
+     - ``window_reader_tb``, ``axi_regs_tb``
+   * - ``APPLY`` while one is pending, before the pass start
+     - ``axi_regs_tb``, ``window_reader_tb``
+   * - ``APPLY`` at the first AXI edge after a pass start that takes a pending
+       one
+     - ``axi_regs_tb``
+   * - Staging writes with no ``APPLY`` pending
+     - ``window_reader_tb``, ``test=config``
+   * - ``ENABLE`` or ``REPLAY`` cleared during a pass or at its start
+     - ``window_reader_tb``, ``test=realtime``
+   * - ``GATE_OPEN`` written at any time
+     - ``test=config``, ``test=virus``, ``window_reader_tb``,
+       ``result_queue_tb``
+   * - ``CTRL.CLEAR`` and a drop in one core cycle
+     - ``result_queue_tb``, ``test=backpressure``
+   * - ``CTRL.CLEAR`` while records are held or taken
+     - ``result_queue_tb``
+   * - A new record at a full queue, with and without a record taken, and the
+       count's saturation at 65,535
+     - ``result_queue_tb``, ``test=backpressure``
+   * - A presence check that completes at a dwell's end
+     - ``test=presence``
+   * - A core reset with records in the queue
+     - ``result_queue_tb``, ``test=backpressure``
+   * - A pair that completes while the AXI domain is in reset
+     - ``test=axi_reset_fill`` (``make test-misses``), a listed miss
+   * - An AXI reset while records are dropped
+     - ``result_queue_tb``
+   * - An AXI access during a core reset
+     - ``test=reset_each``
+   * - An AXI transfer offered through the release of ``axi_rst_n``
+     - ``axi_regs_tb``, ``test=reset_each``
+
+The RTL fails one row. ``CTRL`` resets with the rest of the register file,
+so the core sees ``ENABLE`` low from the third ``s_axi_aclk`` edge after
+``axi_rst_n`` falls, not once the AXI domain has left reset. In
+``test=axi_reset_fill`` an AXI reset starts 8 ADC edges before the last
+chip of a pair, the writer stops and drops that pair, and 2 of the 4 records
+that the model gives never come. The run is generated with the others but
+kept out of ``make test`` and the sign-off's bench, and ``make test-misses``
+runs it and fails until the RTL or the specification changes.
+
+The benches of the register file and the result queue make the AXI clock's
+rising edge in the same simulation step as the core clock's, so each flop
+samples the other domain's values from before the edge, as the balanced
+trees of the layout do. In the engine's RTL simulation the divided clock
+rises one step later, behind the divider flop, so the register file there
+takes a drop, ``apply_taken`` or a ``STATUS`` field that the core changes at
+a coincident edge at that same edge, where the layout takes it at the next
+AXI edge. The pulses last two core cycles, so each is still taken exactly
+once, and the engine's testbench judges these rows by the order of events
+only (the clear sweep of ``test=backpressure``), never by the cycle. The
+difference decides one row: an ``APPLY`` written at the edge at which a
+pass takes a pending one stays pending in the RTL simulation and clears in
+the layout, which is why the interface specification leaves that order
+free.
 
 11.2 Power virus
 ----------------
