@@ -6,8 +6,9 @@
 # on its clock and inputs, or every arc gains that buffer's delay (about
 # 25 ps) and the next level reads hold from the view that much too well.
 # The driver lines are left out of a copy, which is read, and the ports get
-# an ideal edge instead.
-proc read_view_sdc {source copy} {
+# the edge rate that the next level must deliver at most (ps): data_slew on
+# the inputs, clock_slew on the clock ports.
+proc read_view_sdc {source copy data_slew clock_slew} {
   set handle [open $source]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -25,5 +26,10 @@ proc read_view_sdc {source copy} {
     utl::error FLW 972 "No set_driving_cell found in $source; the view copy would be unchanged."
   }
   read_sdc $copy
-  set_input_transition 0 [all_inputs]
+  set_input_transition $data_slew [all_inputs]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_input_transition $clock_slew [get_ports [get_full_name $source]]
+    }
+  }
 }

@@ -25,7 +25,14 @@ set routed [expr {[info exists ::env(TILE_VIEW_SPEF)] && [file exists $::env(TIL
 set ::clock_tree_built $routed
 
 source flow/view_sdc.tcl
-read_view_sdc constraints/tile.sdc $::env(TILE_VIEW_DIR)/acq_tile_view_$corner.sdc
+# The view is characterized at the slowest edges that the top may deliver,
+# which its input pins then carry as their max_transition. Built with an
+# ideal edge, the views read the top's boundary kinder than flat timing did
+# (-151.7 ps through a tile port, top-signoff-7), where the top delivered
+# up to 109 ps at a clock pin and 324 ps at a data pin.
+set data_slew  150
+set clock_slew 40
+read_view_sdc constraints/tile.sdc $::env(TILE_VIEW_DIR)/acq_tile_view_$corner.sdc $data_slew $clock_slew
 
 if {$routed} {
   set_propagated_clock [all_clocks]
@@ -42,7 +49,35 @@ if {$routed} {
 set views $::env(TILE_VIEW_DIR)
 file mkdir $views
 
-write_timing_model -library_name acq_tile_$corner $views/acq_tile_[string map {SS slow FF fast TT typical} $corner].lib
+set liberty $views/acq_tile_[string map {SS slow FF fast TT typical} $corner].lib
+write_timing_model -library_name acq_tile_$corner $liberty
+
+# Each input pin of the view carries the edge rate it was characterized at,
+# so that the top's repair and sign-off hold the top to it.
+set handle [open $liberty]
+set lines [split [read $handle] \n]
+close $handle
+set edited {}
+set limits 0
+set pin ""
+foreach line $lines {
+  lappend edited $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    set limit [expr {$pin eq "core_clk" ? $clock_slew : $data_slew}]
+    lappend edited "${indent}max_transition : $limit;"
+    incr limits
+  }
+}
+if {$limits == 0} {
+  utl::error FLW 973 "No input pin found in $liberty."
+}
+set handle [open $liberty w]
+puts -nonewline $handle [join $edited \n]
+close $handle
+utl::info FLW 974 "$limits input pins of $liberty carry a max_transition."
 
 # The abstract is written once, from the slow session
 if {$corner ne "SS"} {
