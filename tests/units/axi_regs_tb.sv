@@ -170,11 +170,14 @@ module axi_regs_tb;
   int          writes_in_rwait = 0;
   int          status_reads    = 0;
   int          reset_offers    = 0;
+  int          ctrl_holds      = 0;
   int          writes          = 0;
   int          reads           = 0;
   logic [11:0] last_write      = '0;
   longint      last_write_edge = -10;
   longint      axi_edges       = 0;
+  bit          async_last      = 1'b0;
+  bit          ctrl_known      = 1'b0;
 
   function automatic registers_t reset_registers();
     registers_t value;
@@ -230,6 +233,7 @@ module axi_regs_tb;
     bit          write_fire;
     bit          read_fire;
     bit          ctrl_write;
+    logic [2:0]  ctrl;
     logic [31:0] value;
     if (axi_clk === 1'b0 && cycles > 2) begin
       axi_edges   = axi_edges + 1;
@@ -296,10 +300,18 @@ module axi_regs_tb;
           rvalid_model = 1'b0;
       end
 
-      // Registers
-      if (!rst_n)
+      // Registers. CTRL keeps its outputs through the reset and clears at
+      // its last edge, the second at which the synchronizer output is high.
+      if (!rst_n) begin
+        ctrl  = model.ctrl;
         model = reset_registers();
-      else begin
+        if (!async_last)
+          model.ctrl = ctrl;
+        else if (ctrl_known && ctrl != 3'b000)
+          ctrl_holds = ctrl_holds + 1;
+        if (async_last)
+          ctrl_known = 1'b1;
+      end else begin
         ctrl_write = write_fire && s_axi_awaddr == ADDR_CTRL && s_axi_wstrb[0];
         if (ctrl_write)
           model.ctrl = s_axi_wdata[2:0];
@@ -337,6 +349,7 @@ module axi_regs_tb;
           endcase
         end
       end
+      async_last = reset_async_n;
     end
   end
 
@@ -357,7 +370,7 @@ module axi_regs_tb;
       fail($sformatf("RVALID %b, expected %b", s_axi_rvalid, rvalid_model && port_enable));
     else if (s_axi_rvalid && (s_axi_rdata !== rdata_model || s_axi_rresp !== rresp_model))
       fail($sformatf("read data %08h %b, expected %08h %b", s_axi_rdata, s_axi_rresp, rdata_model, rresp_model));
-    if ({ctrl_gate_open, ctrl_replay, ctrl_enable} !== model.ctrl)
+    if (ctrl_known && {ctrl_gate_open, ctrl_replay, ctrl_enable} !== model.ctrl)
       fail($sformatf("CTRL outputs %b, expected %b", {ctrl_gate_open, ctrl_replay, ctrl_enable}, model.ctrl));
     if (apply_pending !== model.apply_pending)
       fail($sformatf("apply_pending %b, expected %b", apply_pending, model.apply_pending));
@@ -591,13 +604,14 @@ module axi_regs_tb;
     core_cycles(4 * TRANSFER_LIMIT);
 
     if (same_cycle < 20 || same_address < 5 || read_after < 5 || apply_taken_hit == 0 || apply_taken_off == 0
-        || reads_in_bwait == 0 || writes_in_rwait == 0 || status_reads == 0 || reset_offers == 0)
-      fail($sformatf("too little checked: %0d writes and reads in one cycle (%0d at one address), %0d reads just after a write of the address, %0d APPLY and %0d other cycles with apply_taken, %0d reads while BVALID waits, %0d writes while RVALID waits, %0d STATUS reads, %0d transfers offered through a reset release",
+        || reads_in_bwait == 0 || writes_in_rwait == 0 || status_reads == 0 || reset_offers == 0
+        || ctrl_holds == 0)
+      fail($sformatf("too little checked: %0d writes and reads in one cycle (%0d at one address), %0d reads just after a write of the address, %0d APPLY and %0d other cycles with apply_taken, %0d reads while BVALID waits, %0d writes while RVALID waits, %0d STATUS reads, %0d transfers offered through a reset release, %0d resets with CTRL set",
                      same_cycle, same_address, read_after, apply_taken_hit, apply_taken_off, reads_in_bwait,
-                     writes_in_rwait, status_reads, reset_offers));
-    $display("%s: seed %0d, %0d writes and %0d reads taken, %0d in one cycle (%0d at one address), %0d reads just after a write of the address, %0d APPLY and %0d other cycles with apply_taken, %0d reads while BVALID waits, %0d writes while RVALID waits, %0d transfers offered through a reset release, %0d errors",
+                     writes_in_rwait, status_reads, reset_offers, ctrl_holds));
+    $display("%s: seed %0d, %0d writes and %0d reads taken, %0d in one cycle (%0d at one address), %0d reads just after a write of the address, %0d APPLY and %0d other cycles with apply_taken, %0d reads while BVALID waits, %0d writes while RVALID waits, %0d transfers offered through a reset release, %0d resets with CTRL set, %0d errors",
              test_name, seed, writes, reads, same_cycle, same_address, read_after, apply_taken_hit, apply_taken_off,
-             reads_in_bwait, writes_in_rwait, reset_offers, errors);
+             reads_in_bwait, writes_in_rwait, reset_offers, ctrl_holds, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
