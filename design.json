@@ -79,6 +79,7 @@
       "+test=reset_sweep +verilator+rand+reset+0",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
+      "+test=axi_reset_fill",
       "+test=virus"
     ]
   },

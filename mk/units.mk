@@ -50,5 +50,12 @@ test-survivors-negative:
 # ---------------------------------------------------------------- misses
 # Engine runs that the RTL fails against the interface specification. They
 # stay out of make test and stand as listed misses until the RTL is fixed.
+MISSES_LIST := tests/cases/misses.txt
+
 test-misses: $(TB_PROGRAM)
-	@mk/tb_runs.sh $(TB_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/misses.txt
+	@test -f $(MISSES_LIST) || { echo "FAIL  $(MISSES_LIST) is missing"; exit 1; }
+	@if grep -q -v -e '^\s*$$' -e '^#' $(MISSES_LIST); then \
+	    mk/tb_runs.sh $(TB_PROGRAM) $(TB_BUILD) $(TB_PERIOD) $(MISSES_LIST); \
+	else \
+	    echo "no listed misses: $(MISSES_LIST) holds no run"; \
+	fi

@@ -845,13 +845,12 @@ RUNS = {
     "reset_sweep": run_reset_sweep,
     "reset_all": run_reset_all,
     "axi": run_axi,
+    "axi_reset_fill": run_axi_reset_fill,
     "virus": run_virus,
 }
 
 # Runs that the RTL fails, kept out of make test and listed as misses
-MISSES = {
-    "axi_reset_fill": run_axi_reset_fill,
-}
+MISSES = {}
 
 # ---------------------------------------------------------------------------
 # Case files
