@@ -187,6 +187,15 @@ pointer that has jumped several bits at once. After the reset the two sides
 leave reset through a handshake, and the window writer restarts at a pair
 boundary.
 
+An AXI reset holds the register file like the rest of the domain, except
+``CTRL.ENABLE``, ``CTRL.REPLAY`` and ``CTRL.GATE_OPEN``, which the core reads
+directly. These three keep their values through the reset and are cleared at
+its last edge, at which the domain's reset flops release. A flop that follows
+the synchronizer output marks that edge, because it rises one edge before the
+reset does. The core therefore follows the bits until the AXI domain has left
+reset and sees 0 from then on, while the AXI port takes nothing in between.
+A core reset does not touch them, since it keeps the register file.
+
 When ``core_rst_n`` and ``axi_rst_n`` are both asserted, the divider stops and
 ``axi_clk`` with it. The divider's reset passes its own synchronizer and two
 further flops, so ``s_axi_aclk`` stops low from the third rising edge of
@@ -847,34 +856,36 @@ specification by an engineer other than the RTL's author, and compares every
 record with the model. It has at most twelve runs, which together take less
 than 40 seconds. The runs are listed in the following table.
 
-=====================  ===========================================================
-Run                    Content
-=====================  ===========================================================
-``test=detect``        real-time search with ``DWELL`` = 1, peaks at phases 0, 63,
-                       64, 447, 448 and 507, noise, silence and a full-scale symbol,
-                       then two-symbol dwells with near ties and thresholds one step
-                       either side of the test's edge
-``test=replay``        back-to-back replay with ``DWELL`` of 1, 2 and 256
-``test=backpressure``  ``det_ready`` held low, full queue, drops, ``DROP_COUNT``,
-                       ``CTRL.CLEAR``, a core reset that keeps the registers
-``test=config``        staging registers written while enabled, ``APPLY`` in real
-                       time and in replay, the threshold travelling with its dwell,
-                       ``GATE_OPEN`` set across pass starts with half a code staged
-``test=presence``      presence check with ``DWELL`` of 1, 2 and 3, and a threshold
-                       above every sum
-``test=realtime``      three-symbol dwells across passes, ``ENABLE`` and
-                       ``REPLAY`` set and cleared with a dwell open, an ADC reset
-                       in replay
-``test=reset_each``    each reset alone in the middle of a pass or of AXI
-                       traffic, and an access in the first cycle after release
-``test=reset_sweep``   ADC and core resets swept across the cycles of a FIFO
-                       transfer, from a start with every flop and memory at 0
-``test=reset_all``     all three resets from a random start at their minimum
-                       lengths, and together in the middle of a pass
-``test=axi``           AXI4-Lite handshakes in either order, errors, byte strobes,
-                       a read and a write in one cycle, reserved code values
-``test=virus``         the power virus (section 11.2), throughput and latency
-=====================  ===========================================================
+=======================  ===========================================================
+Run                      Content
+=======================  ===========================================================
+``test=detect``          real-time search with ``DWELL`` = 1, peaks at phases 0, 63,
+                         64, 447, 448 and 507, noise, silence and a full-scale symbol,
+                         then two-symbol dwells with near ties and thresholds one step
+                         either side of the test's edge
+``test=replay``          back-to-back replay with ``DWELL`` of 1, 2 and 256
+``test=backpressure``    ``det_ready`` held low, full queue, drops, ``DROP_COUNT``,
+                         ``CTRL.CLEAR``, a core reset that keeps the registers
+``test=config``          staging registers written while enabled, ``APPLY`` in real
+                         time and in replay, the threshold travelling with its dwell,
+                         ``GATE_OPEN`` set across pass starts with half a code staged
+``test=presence``        presence check with ``DWELL`` of 1, 2 and 3, and a threshold
+                         above every sum
+``test=realtime``        three-symbol dwells across passes, ``ENABLE`` and
+                         ``REPLAY`` set and cleared with a dwell open, an ADC reset
+                         in replay
+``test=reset_each``      each reset alone in the middle of a pass or of AXI
+                         traffic, and an access in the first cycle after release
+``test=reset_sweep``     ADC and core resets swept across the cycles of a FIFO
+                         transfer, from a start with every flop and memory at 0
+``test=reset_all``       all three resets from a random start at their minimum
+                         lengths, and together in the middle of a pass
+``test=axi``             AXI4-Lite handshakes in either order, errors, byte strobes,
+                         a read and a write in one cycle, reserved code values
+``test=axi_reset_fill``  an AXI reset 8 ADC edges before the last chip of a pair,
+                         which is still searched in full
+``test=virus``           the power virus (section 11.2), throughput and latency
+=======================  ===========================================================
 
 In every run the testbench also checks that ``det_valid`` and the AXI ready
 and valid outputs stay low while their resets are asserted, and that
@@ -927,7 +938,8 @@ Bench                 Content
                       master side by side, addresses that meet, responses held
                       back, ``APPLY`` against ``apply_taken`` at either phase
                       of the divided clock, AXI resets with transfers offered
-                      through the release
+                      through the release, the ``CTRL`` outputs held through
+                      each AXI reset and 0 from its last edge on
 ``window_reader_tb``  ``apply_pending`` raised a few cycles either side of a
                       pass start in real time and in replay, ``REPLAY`` and
                       ``ENABLE`` cleared the same way, core resets with and
@@ -1006,7 +1018,7 @@ order is free has no check of its own, because either outcome passes.
    * - A core reset with records in the queue
      - ``result_queue_tb``, ``test=backpressure``
    * - A pair that completes while the AXI domain is in reset
-     - ``test=axi_reset_fill`` (``make test-misses``), a listed miss
+     - ``test=axi_reset_fill``, ``axi_regs_tb``
    * - An AXI reset while records are dropped
      - ``result_queue_tb``
    * - An AXI access during a core reset
@@ -1014,14 +1026,9 @@ order is free has no check of its own, because either outcome passes.
    * - An AXI transfer offered through the release of ``axi_rst_n``
      - ``axi_regs_tb``, ``test=reset_each``
 
-The RTL fails one row. ``CTRL`` resets with the rest of the register file,
-so the core sees ``ENABLE`` low from the third ``s_axi_aclk`` edge after
-``axi_rst_n`` falls, not once the AXI domain has left reset. In
-``test=axi_reset_fill`` an AXI reset starts 8 ADC edges before the last
-chip of a pair, the writer stops and drops that pair, and 2 of the 4 records
-that the model gives never come. The run is generated with the others but
-kept out of ``make test`` and the sign-off's bench, and ``make test-misses``
-runs it and fails until the RTL or the specification changes.
+``make test-misses`` runs the engine runs that the RTL fails against the
+specification, listed in ``tests/cases/misses.txt``, and fails when one of
+them fails. The list is empty, and the target then says so.
 
 The benches of the register file and the result queue make the AXI clock's
 rising edge in the same simulation step as the core clock's, so each flop
