@@ -187,7 +187,82 @@ the sign-off's bench, and ``make test-misses`` runs it and fails. Either
 the RTL keeps the core's view of ``CTRL`` through the AXI reset, or the
 specification lets the core follow it from the third edge of the reset.
 
-6. Not checked
+6. The miss fixed
+=================
+
+The specification was read again against the requirements' rule that it
+says what a reset of one domain alone does and that no port accepts a
+transfer while the logic behind it is in reset. Section 5 meets both. An
+AXI reset alone leaves the core running, the AXI port takes nothing until
+the domain has left reset, and the core keeps following the control bits
+that it already had. The RTL was changed, and the specification was not.
+
+In ``axi_regs`` the three bits are now cleared only at the reset's last
+edge, where ``rst_n`` is still low and a new flop, ``reset_ending_q``, which
+follows the synchronizer output, is already high. Through the rest of the
+reset the bits keep their values, and from the edge at which the domain
+leaves reset they read 0 and the core follows 0 (commit 75e97a6). No write
+can reach ``CTRL`` during the reset, because the port is closed, and a core
+reset never acted on these bits. The outputs that the core reads come
+straight from the same three flops as before, so the change adds a gate
+only in front of their clear. ``test=axi_reset_fill`` then moved from
+``tests/cases/misses.txt`` into the engine's runs, which are now twelve, and
+into the sign-off's bench (commit a6b8144). Its case file did not change.
+
+The run before and after the fix is compared in the following table. The
+``make test`` figure is from 3 threads on a machine at a load of about 20
+(``axi-reset-fix-1``).
+
+=========================  ================================  ==================================
+Check                      Before (c5efbe2)                  After (a6b8144)
+=========================  ================================  ==================================
+``test=axi_reset_fill``    FAIL, 2 records of 4              PASS, 4 records, 0 errors
+``axi_regs_tb``, 3 seeds   PASS, ``CTRL`` expected 0 in      PASS, 10, 10 and 9 resets taken
+                           reset                             with ``CTRL`` set
+``make test``              not run                           PASS, 12 engine runs and the X
+                                                             check, 21 unit runs, 4 of 4
+                                                             survivors and 7 of 7 probes
+                                                             caught, 5 min 7 s
+=========================  ================================  ==================================
+
+The bench's lines before and after::
+
+    ERROR at 7773.875 ns, core cycle 8745: 2 records came, 4 expected
+    BENCH FAIL: 1 errors
+
+    axi_reset_fill: 4 records compared, 0 errors
+    BENCH PASS
+
+The engine's runs take 25.4 s together, and the virus run still gives
+``detect_latency_cycles 39`` and ``cycles_per_symbol 508``.
+
+The register file's bench now holds the ``CTRL`` outputs through each AXI
+reset and expects 0 from the reset's last edge on. It was seen to fail, on
+all three seeds, on four copies of the RTL: ``CTRL`` cleared through the
+whole reset as before, cleared one edge early or one edge late, and never
+cleared. The first failing line of seed 1 is given in the following table.
+
+=====================  ================================================================
+Edit                   First failing line, seed 1
+=====================  ================================================================
+cleared in reset       core cycle 11094: CTRL outputs 000, expected 001
+one edge early         core cycle 11096: CTRL outputs 000, expected 001
+one edge late          core cycle 11098: CTRL outputs 001, expected 000
+never cleared          core cycle 11098: CTRL outputs 001, expected 000
+=====================  ================================================================
+
+``make test-misses`` says ``no listed misses`` when the list holds no run.
+It fails when the list is missing, and with a list that names a case file
+that does not exist it runs that line and fails::
+
+    FAIL  no_such_case         0.02 s
+          BENCH FAIL: watchdog
+    0 passed, 1 failed
+
+The sign-off's function checks were started at commit a6b8144 with 3 cores
+(``function-axi-reset-1``). Their figures are not yet recorded.
+
+7. Not checked
 ==============
 
 * The engine's testbench does not time an ``APPLY`` or a ``CLEAR`` to the
@@ -205,3 +280,9 @@ specification lets the core follow it from the third edge of the reset.
 * The rows whose order is free have no check.
 * ``make test`` was timed once on each side of the change, on a loaded
   machine, and not on an idle one.
+* The fix was not synthesized or timed. It adds one flop and a gate on the
+  clear of three flops in the AXI domain, and leaves the path from those
+  flops into the core as it was.
+* The engine's bench asserts the AXI reset at one place in a pair only.
+  The register file's bench checks the ``CTRL`` outputs at every AXI edge,
+  through 29 resets taken with ``CTRL`` set over its three seeds.
