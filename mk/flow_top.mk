@@ -40,9 +40,11 @@ TOP_PLACE_INPUTS     = flow/top/global_place.tcl flow/top/global_place_post.tcl 
                        flow/top/resize.tcl flow/top/repair_setup.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_CLOCK_INPUTS     = constraints/top_func.sdc flow/tile/wire_rc.tcl flow/top/clock_prepare.tcl \
                        flow/top/clock_tree.tcl flow/top/clock_balance.tcl flow/top/tile_cover.tcl \
-                       flow/top/hold_repair.tcl \
+                       flow/top/hold_repair.tcl flow/top/clock_shift.tcl flow/top/critical_nets.tcl \
+                       constraints/top_shift.sdc \
                        scripts/check_grid.tcl
 TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.tcl flow/top/route_overflow.tcl \
+                       flow/top/route_gate.tcl constraints/top_func.sdc \
                        flow/top/fill_prepare.tcl \
                        flow/top/tile_pin_tracks.tcl flow/top/tile_cover.tcl
 TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
@@ -129,9 +131,9 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash $(TOP_BUILD)/floorplan.odb
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 
-# After the tree stage, hold is repaired once more in two sessions of one
-# corner each, slow then fast (flow/top/hold_repair.tcl), with the flow's
-# hold margin; the fast session writes the stage's database back.
+# After the tree stage, hold is repaired once more in sessions of one corner
+# each (flow/top/hold_repair.tcl) with the flow's hold margin: slow then
+# fast in mode func, then the same in mode shift.
 TOP_HOLD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
            TOP_SDC=$(abspath constraints/top_func.sdc) \
@@ -139,7 +141,9 @@ TOP_HOLD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            TOP_HOLD_MARGIN=$$(awk '$$2 == "HOLD_SLACK_MARGIN" {print $$4}' flow/top/config.mk)
 
 # The tree is balanced and setup repaired in a session of the slow corner
-# alone (flow/top/clock_balance.tcl), before the hold sessions.
+# alone (flow/top/clock_balance.tcl), the test clock inputs are delayed to
+# the core tree in mode shift (flow/top/clock_shift.tcl), and then hold is
+# repaired.
 top_setting = $$(awk '$$2 == "$(1)" {print $$4}' flow/top/config.mk)
 TOP_BALANCE = $(TOP_HOLD) \
               TOP_SETUP_MARGIN=$(call top_setting,SETUP_SLACK_MARGIN) \
@@ -152,21 +156,48 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb
 	  openroad -no_init -threads 8 -exit flow/top/clock_balance.tcl > $(TOP_BUILD)/balance.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/balance.log; exit 1; }
 	@grep '^clock_balance:' $(TOP_BUILD)/balance.log
-	$(TOP_HOLD) TOP_HOLD_CORNER=SS TOP_ODB_IN=$(TOP_RESULTS)/4_2_balance.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_3_hold_ss.odb \
+	$(TOP_HOLD) TOP_SHIFT_SDC=$(abspath constraints/top_shift.sdc) \
+	  TOP_ODB_IN=$(TOP_RESULTS)/4_2_balance.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_2_shift.odb \
+	  openroad -no_init -threads 8 -exit flow/top/clock_shift.tcl > $(TOP_BUILD)/shift.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/shift.log; exit 1; }
+	@grep '^clock_shift:' $(TOP_BUILD)/shift.log
+	$(TOP_HOLD) TOP_HOLD_CORNER=SS TOP_ODB_IN=$(TOP_RESULTS)/4_2_shift.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_3_hold_ss.odb \
 	  openroad -no_init -threads 8 -exit flow/top/hold_repair.tcl > $(TOP_BUILD)/hold_ss.log 2>&1
-	$(TOP_HOLD) TOP_HOLD_CORNER=FF TOP_ODB_IN=$(TOP_RESULTS)/4_3_hold_ss.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_cts.odb \
+	$(TOP_HOLD) TOP_HOLD_CORNER=FF TOP_ODB_IN=$(TOP_RESULTS)/4_3_hold_ss.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_4_hold_ff.odb \
 	  openroad -no_init -threads 8 -exit flow/top/hold_repair.tcl > $(TOP_BUILD)/hold_ff.log 2>&1
-	@grep '^hold_repair:' $(TOP_BUILD)/hold_ss.log $(TOP_BUILD)/hold_ff.log
+	$(TOP_HOLD) TOP_ODB_IN=$(TOP_RESULTS)/4_4_hold_ff.odb TOP_PROTECT_NETS=$(abspath $(TOP_BUILD))/protect_nets.txt \
+	  TOP_PROTECT_SLACK=$(call top_setting,TOP_PROTECT_SLACK) \
+	  openroad -no_init -threads 8 -exit flow/top/critical_nets.tcl > $(TOP_BUILD)/critical_nets.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/critical_nets.log; exit 1; }
+	@grep '^critical_nets:' $(TOP_BUILD)/critical_nets.log
+	$(TOP_HOLD) TOP_SDC=$(abspath constraints/top_shift.sdc) TOP_HOLD_CORNER=SS \
+	  TOP_HOLD_PROTECT=$(abspath $(TOP_BUILD))/protect_nets.txt \
+	  TOP_ODB_IN=$(TOP_RESULTS)/4_4_hold_ff.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_5_shift_hold_ss.odb \
+	  openroad -no_init -threads 8 -exit flow/top/hold_repair.tcl > $(TOP_BUILD)/shift_hold_ss.log 2>&1
+	$(TOP_HOLD) TOP_SDC=$(abspath constraints/top_shift.sdc) TOP_HOLD_CORNER=FF \
+	  TOP_HOLD_PROTECT=$(abspath $(TOP_BUILD))/protect_nets.txt \
+	  TOP_ODB_IN=$(TOP_RESULTS)/4_5_shift_hold_ss.odb TOP_ODB_OUT=$(TOP_RESULTS)/4_cts.odb \
+	  openroad -no_init -threads 8 -exit flow/top/hold_repair.tcl > $(TOP_BUILD)/shift_hold_ff.log 2>&1
+	@grep '^hold_repair:' $(addprefix $(TOP_BUILD)/,hold_ss.log hold_ff.log shift_hold_ss.log shift_hold_ff.log)
 	CHECK_ODB=$(TOP_RESULTS)/4_cts.odb openroad -no_init -threads 8 -exit scripts/check_grid.tcl \
 	  > $(TOP_BUILD)/check_grid.log 2>&1 || { grep '^check_grid' $(TOP_BUILD)/check_grid.log; exit 1; }
 	@grep '^check_grid' $(TOP_BUILD)/check_grid.log
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-# The global route's hook stops on overflow above a bound and on timing below
-# the floors of flow/top/config.mk, so detailed routing starts only from a
-# usable route.
+# The global route's hook stops on overflow above a bound, and the gate's
+# sessions (setup at SS, hold at FF) on timing below the floors of
+# flow/top/config.mk, so detailed routing starts only from a usable route.
+TOP_GATE = $(TOP_HOLD) TOP_ODB_IN=$(TOP_RESULTS)/5_1_grt.odb
+
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.odb
 	$(TOP_ORFS) do-5_1_grt
+	$(TOP_GATE) TOP_GATE_CORNER=SS TOP_GATE_FLOOR=$(call top_setting,TOP_GRT_SETUP_FLOOR) \
+	  openroad -no_init -threads 8 -exit flow/top/route_gate.tcl > $(TOP_BUILD)/gate_ss.log 2>&1 \
+	  || { grep -h '^route_gate\|Error' $(TOP_BUILD)/gate_ss.log; exit 1; }
+	$(TOP_GATE) TOP_GATE_CORNER=FF TOP_GATE_FLOOR=$(call top_setting,TOP_GRT_HOLD_FLOOR) \
+	  openroad -no_init -threads 8 -exit flow/top/route_gate.tcl > $(TOP_BUILD)/gate_ff.log 2>&1 \
+	  || { grep -h '^route_gate\|Error' $(TOP_BUILD)/gate_ff.log; exit 1; }
+	@grep -h '^route_gate' $(TOP_BUILD)/gate_ss.log $(TOP_BUILD)/gate_ff.log
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing runs on 12 threads, its own fixed count.

@@ -76,7 +76,7 @@ proc location {iterm} {
 
 # A chain of cells from a net to a pin, its cells spread along an L from
 # the start point to the pin
-proc chain {name master net start iterm stages} {
+proc chain {name master net start iterm stages {last ""}} {
   lassign $start sx sy
   lassign [location $iterm] px py
   set length [expr {abs($px - $sx) + abs($py - $sy)}]
@@ -91,7 +91,8 @@ proc chain {name master net start iterm stages} {
       set x $px
       set y [expr {int($sy + ($py >= $sy ? $rest : -$rest))}]
     }
-    set cell [odb::dbInst_create [ord::get_db_block] $master "${name}_$stage"]
+    set cell [odb::dbInst_create [ord::get_db_block] \
+      [expr {$stage == $stages && $last ne "" ? $last : $master}] "${name}_$stage"]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     $cell setSourceType TIMING
@@ -273,8 +274,12 @@ proc groups {} {
 
 # Every group meets the latest gate's registers. A bank comes 60 ps ahead
 # of its target, so that the registers that write it hold their data past
-# its edge.
-set small      [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# its edge. The last cell of a group's chain drives all its registers as a
+# leaf buffer of the tree does; a BUFx2 there left 531 register clock pins
+# over the 60 ps clock slew limit at TT (top-final-8).
+set small        [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set group_driver [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set pin_driver   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tolerance  12.0
 set bank_lead  60.0
 set stage_time 22.0
@@ -326,7 +331,8 @@ foreach pass {1 2} {
       set start [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
       set previous $net
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set cell [odb::dbInst_create $block $small "balance_${chains}_$stage"]
+        set master [expr {$stage == $stages ? $group_driver : $small}]
+        set cell [odb::dbInst_create $block $master "balance_${chains}_$stage"]
         $cell setLocation {*}$start
         $cell setPlacementStatus PLACED
         $cell setSourceType TIMING
@@ -341,7 +347,7 @@ foreach pass {1 2} {
         set previous $next
       }
     } else {
-      chain balance_$chains $small $net $start $first $stages
+      chain balance_$chains $small $net $start $first $stages $pin_driver
     }
     dict set added $key $stages
     incr chains

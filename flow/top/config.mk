@@ -132,22 +132,25 @@ export HOLD_SLACK_MARGIN  = 15
 export TOP_LAST_MILE_LATE = 520
 export TOP_TILE_LATENCY   = 270
 
+# The hold sessions of mode shift keep off every net of a path of mode func
+# with less setup slack at SS than this (ps). Without it their buffers
+# added up to 100 ps to det_ready's path, and setup at SS went from -5.9
+# to -40.9 ps.
+export TOP_PROTECT_SLACK = 120
+
 # ========================================================== Route
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
-export TOP_GRT_SETUP_MARGIN = 30
-export TOP_GRT_HOLD_MARGIN  = 20
 
-# The spine over the arms is nearly full (global_route_prepare.tcl), so a
-# few hundred overflow units may remain for detailed routing to clear. The
-# route hook stops the flow above TOP_GRT_OVERFLOW_MAX units, and when setup
-# at the slow corner or hold at the fast one is below the floors (ps).
+# The route hook stops the flow above TOP_GRT_OVERFLOW_MAX overflow units.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                -allow_congestion -verbose
 
-# Timing is repaired after the tree only. Ten congestion iterations left 266
-# units in 74 s and thirty left 330 in 724 s, and the incremental route after
-# the stage's own repair ran 27 minutes without finishing (top-grt-2).
+# The stage's own repair is left out. It runs in a session of both corners,
+# whose fast-corner hold of the divided and forwarded clocks reads up to
+# 352 ps too low (runs/top/clock.rst, section 5), and it spent its buffers
+# there. Timing is repaired in sessions of one corner each after the tree
+# and again on the routed wires (flow/top/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The kit has no diode cell, so antenna repair at global route finds nothing
@@ -155,16 +158,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # stage's parasitics estimate then stops (EST-0005, top-grt-4 and -5).
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
-export TOP_GRT_OVERFLOW_MAX  = 1000
 
-# The first full pass routes the top with the misses of its clock tree, so
-# that the later stages and the sign-off run have a layout to read. Its
-# global route leaves setup at -438.9 ps and hold at -373.7 ps in the
-# flow's two-corner session (top-grt-6), so these floors stop only a route
-# that is worse still. Timing closure needs floors of -20 and 0 again.
-export TOP_GRT_SETUP_FLOOR   = -500
-export TOP_GRT_HOLD_FLOOR    = -500
+# Detailed routing starts only from a route without overflow, since what
+# the router leaves it must clear by detours that no timing gate has read.
+# The seventh pass left 152 units on one clock net (top-grt-20).
+export TOP_GRT_OVERFLOW_MAX = 0
 
+# Floors of the gate to detailed routing, read with the global route's
+# parasitics in a session of one corner each (flow/top/route_gate.tcl).
+# On the seventh pass the ECO rounds on the routed wires took setup at SS
+# from -117.5 ps to -50.6 ps and hold at FF from -32.0 ps to +15.0 ps
+# (top-grt-20, top-final-8). A route below these floors cannot close by
+# those rounds alone, so the flow stops there.
+export TOP_GRT_SETUP_FLOOR = -60
+export TOP_GRT_HOLD_FLOOR  = -40
 
 export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_prepare.tcl
 

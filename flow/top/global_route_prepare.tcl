@@ -39,8 +39,3 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 \
     uplevel 1 [list ::stage_global_route {*}$args]
   }
 }
-
-# Detailed routing takes some setup and hold from the repaired estimate, so
-# this repair keeps wider margins than the one after the tree.
-set ::env(SETUP_SLACK_MARGIN) $::env(TOP_GRT_SETUP_MARGIN)
-set ::env(HOLD_SLACK_MARGIN)  $::env(TOP_GRT_HOLD_MARGIN)

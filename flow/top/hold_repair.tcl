@@ -74,7 +74,30 @@ puts "hold_repair: $corner before, setup [format %.1f [sta::worst_slack -max]] p
 set block  [ord::get_db_block]
 set before [llength [$block getInsts]]
 
+# A session of mode shift leaves the nets of near-critical paths of mode
+# func alone (flow/top/critical_nets.tcl).
+set protected {}
+if {[info exists ::env(TOP_HOLD_PROTECT)] && $::env(TOP_HOLD_PROTECT) ne ""} {
+  set file [open $::env(TOP_HOLD_PROTECT)]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "hold_repair.tcl: no net $name"
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  close $file
+  puts "hold_repair: [llength $protected] nets kept"
+}
+
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+
+foreach net $protected {
+  $net setDoNotTouch 0
+}
 
 # The new buffers go to legal sites near their loads.
 detailed_placement

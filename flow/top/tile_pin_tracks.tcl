@@ -6,8 +6,9 @@
 # origin. The columns repeat every 100 um, which is not a whole number of
 # tracks, so the pins of columns 1 and 2 lie 16 and 32 nm off the top's
 # tracks, and the router found no access point for some of them (DRT-0073
-# on bc_chip[0] of both tiles in columns 1 and 2). One extra track runs
-# through each such pin.
+# on bc_chip[0] of both tiles in columns 1 and 2). An extra track runs
+# through each pin that holds no top track for a wire of the layer's width;
+# a tile whose pins are wide enough for every column's offset needs none.
 proc add_tile_pin_tracks {} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer M5]
@@ -26,8 +27,15 @@ proc add_tile_pin_tracks {} {
         continue
       }
       set box [$iterm getBBox]
+      set half [expr {[$layer getWidth] / 2}]
+      set low  [expr {[$box xMin] + $half}]
+      set high [expr {[$box xMax] - $half}]
+      set first [expr {$origin + int(ceil(($low - $origin) / double($step))) * $step}]
+      if {$first <= $high} {
+        continue
+      }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {($x - $origin) % $step != 0 && $x ni $added} {
+      if {$x ni $added} {
         lappend added $x
       }
     }
