@@ -75,14 +75,17 @@ proc location {iterm} {
 }
 
 # A chain of cells from a net to a pin, its cells spread along an L from
-# the start point to the pin
+# the start point to the pin. The last cell stands at the pin, so that the
+# pin sees a sharp edge: a tile's clock pin 70 um from its chain's last cell
+# read 109 ps of slew at SS (top-final-8), where the tile's view assumes an
+# ideal edge.
 proc chain {name master net start iterm stages {last ""}} {
   lassign $start sx sy
   lassign [location $iterm] px py
   set length [expr {abs($px - $sx) + abs($py - $sy)}]
   set previous $net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {$length * $stage / double($stages + 1)}]
+    set along [expr {$length * $stage / double($stages)}]
     if {$along <= abs($px - $sx)} {
       set x [expr {int($sx + ($px >= $sx ? $along : -$along))}]
       set y $sy
