@@ -147,8 +147,7 @@ TOP_HOLD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 top_setting = $$(awk '$$2 == "$(1)" {print $$4}' flow/top/config.mk)
 TOP_BALANCE = $(TOP_HOLD) \
               TOP_SETUP_MARGIN=$(call top_setting,SETUP_SLACK_MARGIN) \
-              TOP_LAST_MILE_LATE=$(call top_setting,TOP_LAST_MILE_LATE) \
-              TOP_TILE_LATENCY=$(call top_setting,TOP_TILE_LATENCY)
+              TOP_LAST_MILE_LATE=$(call top_setting,TOP_LAST_MILE_LATE)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb
 	$(TOP_ORFS) do-cts

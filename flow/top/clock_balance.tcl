@@ -1,5 +1,5 @@
 # ===========================================================================
-# clock_balance.tcl : core tree's last mile and balance, slow corner
+# clock_balance.tcl : clock trees' last mile and balance, slow corner
 # ===========================================================================
 
 # The tree builder reaches every tap of its H-tree within 10 ps, but the
@@ -9,14 +9,15 @@
 # leaves and every tile clock pin are fed here from the tree's first level
 # through a chain of strong buffers. Then every group that still comes
 # early gets a chain of small buffers, so that free registers, gated
-# registers, tiles and banks meet the latest clock gate's registers.
+# registers, tiles and banks meet the latest clock gate's registers, and
+# the AXI domain meets them too.
 #
 # Environment: TOP_TILE_VIEWS, TOP_SDC, TOP_DONT_USE, TOP_ODB_IN,
-# TOP_ODB_OUT, PLATFORM_DIR, TOP_LAST_MILE_LATE (ps), TOP_TILE_LATENCY (ps),
+# TOP_ODB_OUT, PLATFORM_DIR, TOP_LAST_MILE_LATE (ps),
 # TOP_SETUP_MARGIN (ps).
 
 foreach name {TOP_TILE_VIEWS TOP_SDC TOP_DONT_USE TOP_ODB_IN TOP_ODB_OUT PLATFORM_DIR
-              TOP_LAST_MILE_LATE TOP_TILE_LATENCY TOP_SETUP_MARGIN} {
+              TOP_LAST_MILE_LATE TOP_SETUP_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock_balance.tcl: $name is not set"
   }
@@ -38,6 +39,16 @@ foreach vt {L R SL} {
 }
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_liberty $::env(TOP_TILE_VIEWS)/acq_tile_slow.lib
+
+# A tile's registers come its view's latest clock tree path after its pin,
+# with the late derate of the constraints.
+set handle [open $::env(TOP_TILE_VIEWS)/acq_tile_slow.lib]
+set view [read $handle]
+close $handle
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> latest]} {
+  error "clock_balance.tcl: no max_clock_tree_path in the tile's slow view"
+}
+set ::tile_latency [expr {1.05 * $latest}]
 
 read_db $::env(TOP_ODB_IN)
 source [file join [file dirname [info script]] .. tile wire_rc.tcl]
@@ -61,6 +72,12 @@ proc arrival {iterm} {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL" || $path eq ""} {
+    # An edit since the last timing update leaves no arrival until a
+    # slack query brings the timer up to date.
+    sta::worst_slack -max
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  }
+  if {$path eq "NULL" || $path eq ""} {
     error "clock_balance.tcl: no clock arrival at [get_full_name $pin]"
   }
   return [sta::time_sta_ui [$path arrival]]
@@ -75,17 +92,17 @@ proc location {iterm} {
 }
 
 # A chain of cells from a net to a pin, its cells spread along an L from
-# the start point to the pin. The last cell stands at the pin, so that the
-# pin sees a sharp edge: a tile's clock pin 70 um from its chain's last cell
-# read 109 ps of slew at SS (top-final-8), where the tile's view assumes an
-# ideal edge.
+# the start point to the pin. At a tile the last cell stands at the pin, so
+# that the pin sees a sharp edge: a tile's clock pin 70 um from its chain's
+# last cell read 109 ps of slew at SS (top-final-8).
 proc chain {name master net start iterm stages {last ""}} {
   lassign $start sx sy
   lassign [location $iterm] px py
   set length [expr {abs($px - $sx) + abs($py - $sy)}]
   set previous $net
+  set block_pin [[[$iterm getInst] getMaster] isBlock]
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {$length * $stage / double($stages)}]
+    set along [expr {$length * $stage / double($block_pin ? $stages : $stages + 1)}]
     if {$along <= abs($px - $sx)} {
       set x [expr {int($sx + ($px >= $sx ? $along : -$along))}]
       set y $sy
@@ -108,6 +125,140 @@ proc chain {name master net start iterm stages {last ""}} {
   $iterm disconnect
   $iterm connect $previous
 }
+
+# ===========================================================================
+# Divider
+# ===========================================================================
+
+# The tree builder hung the AXI divider on a leaf of the core tree, 484 ps
+# after the root at SS, so the whole AXI domain came 150 to 300 ps after the
+# core registers, and its port registers spread 119 ps about their mean
+# against the port skew limit of 88.9 ps (top-signoff-8). The divider takes
+# its clock at the root instead; the balance below then delays the AXI
+# domain onto the core's target.
+set divider {}
+foreach inst [$block getInsts] {
+  if {[string match *u_axi_divider/divide_q* [$inst getName]]} {
+    lappend divider $inst
+  }
+}
+if {[llength $divider] != 1} {
+  error "clock_balance.tcl: found [llength $divider] AXI divider registers, not one"
+}
+set divider_clock [[lindex $divider 0] findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect [$block findNet core_clk]
+estimate_parasitics -placement
+puts "clock_balance: AXI divider clocked from the root, at [format %.1f [arrival $divider_clock]] ps"
+
+# ===========================================================================
+# Crossings over the tiles
+# ===========================================================================
+
+# The top has no horizontal layer over a tile, so a tree net whose driver
+# and load stand in different channels of one tile row has no route but
+# the spine. The tree builder does not know this, and the global router
+# left 152 overflow units on such a net, straight across column 1's north
+# tile (top-grt-20). Each such load is fed from a buffer in the spine, so
+# that both pieces have a legal L.
+source [file join [file dirname [info script]] tile_shape.tcl]
+set group_driver [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tile_boxes {}
+set spine_low  ""
+set spine_high ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acq_tile"} {
+    continue
+  }
+  lappend tile_boxes {*}[tile_l_boxes $inst]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_low [expr {$spine_low eq "" ? [$box yMax] : max($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {$spine_high eq "" ? [$box yMin] : min($spine_high, [$box yMin])}]
+  }
+}
+if {$spine_low eq "" || $spine_high eq "" || $spine_high <= $spine_low} {
+  error "clock_balance.tcl: no spine found between the tile rows"
+}
+
+# A horizontal segment at height y from x1 to x2 that passes over a tile
+proc over_tile {x1 x2 y} {
+  upvar #0 tile_boxes tile_boxes
+  set low  [expr {min($x1, $x2)}]
+  set high [expr {max($x1, $x2)}]
+  foreach box $tile_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$y > $by1 && $y < $by2 && $high > $bx1 && $low < $bx2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set crossings 0
+set spine_y [expr {($spine_low + $spine_high) / 2}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [location $driver] dx dy
+  set blocked {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [location $iterm] lx ly
+    if {[over_tile $dx $lx $dy] && [over_tile $dx $lx $ly]} {
+      lappend blocked $iterm
+    }
+  }
+  # Loads within 30 um of each other share one spine buffer.
+  set clusters {}
+  foreach iterm [lsort -command {apply {{a b} {
+      expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $blocked] {
+    lassign [location $iterm] lx ly
+    if {[llength $clusters] && $lx - [lindex $clusters end 0] < 30 * $units} {
+      lset clusters end 1 [concat [lindex $clusters end 1] [list $iterm]]
+    } else {
+      lappend clusters [list $lx [list $iterm]]
+    }
+  }
+  foreach cluster $clusters {
+    lassign $cluster x loads
+    set sum 0
+    foreach iterm $loads {
+      incr sum [lindex [location $iterm] 0]
+    }
+    set cell [odb::dbInst_create $block $group_driver "spine_feed_$crossings"]
+    $cell setLocation [expr {$sum / [llength $loads]}] $spine_y
+    $cell setPlacementStatus PLACED
+    $cell setSourceType TIMING
+    [$cell findITerm A] connect $net
+    set output [odb::dbNet_create $block "spine_feed_${crossings}_net"]
+    $output setSigType CLOCK
+    [$cell findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "clock_balance: [llength $loads] loads of [$net getName] fed through the spine"
+    incr crossings
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+puts "clock_balance: $crossings spine buffers for loads across a tile"
 
 # ===========================================================================
 # Last mile
@@ -207,11 +358,11 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-proc groups {} {
+proc groups {root} {
   set block [ord::get_db_block]
   set found {}
   set gated [dict create]
-  set queue [list [list [$block findNet core_clk] {}]]
+  set queue [list [list $root {}]]
   set seen [dict create]
   while {[llength $queue]} {
     lassign [lindex $queue 0] net gate
@@ -263,7 +414,7 @@ proc groups {} {
     lassign $group kind net pins key
     switch -- $kind {
       gate    {set time [mean_arrival [dict get $gated $key]]}
-      tile    {set time [expr {[arrival [lindex $pins 0]] + $::env(TOP_TILE_LATENCY)}]}
+      tile    {set time [expr {[arrival [lindex $pins 0]] + $::tile_latency}]}
       default {set time [mean_arrival $pins]}
     }
     lappend result [list $kind $net $pins $key $time]
@@ -288,97 +439,217 @@ set bank_lead  60.0
 set stage_time 22.0
 set chains     0
 
-set target 0.0
-foreach group [groups] {
-  lassign $group kind net pins key time
-  if {$kind eq "gate" && $time > $target} {
-    set target $time
-    set target_key $key
-  }
+# The AXI registers form a domain of their own behind the divider and the
+# test clock mux. Left unbalanced, the AXI port registers of the seventh
+# pass spread 119 ps about their mean at SS against the port skew limit of
+# 88.9 ps (top-signoff-8).
+set axi_mux [$block findInst u_clocks/u_axi_clock_mux/u_mux]
+if {$axi_mux eq "NULL"} {
+  error "clock_balance.tcl: no AXI clock mux"
 }
-puts "clock_balance: target [format %.1f $target] ps, the registers behind $target_key"
+set domains [list core [$block findNet core_clk] axi [[$axi_mux findITerm Y] getNet]]
 
-# The first pass sizes the chains from an assumed stage delay, the second
-# from the delay that the first measured.
-foreach pass {1 2} {
-  set added  [dict create]
-  set before [dict create]
-  foreach group [groups] {
-    lassign $group kind net pins key time
-    dict set before $key $time
-    set missing [expr {$target - $time - ($kind eq "bank" ? $bank_lead : 0.0)}]
-    if {$missing < $tolerance} {
-      continue
-    }
-    set stages [expr {int(floor($missing / $stage_time))}]
-    if {$stages < 1} {
-      continue
-    }
-    set first [lindex $pins 0]
-    set start [location $first]
-    if {[llength $pins] > 1} {
-      # The chain stands at the registers' centre, and its last cell drives them all
-      set output [odb::dbNet_create $block "balance_${chains}_pins_net"]
-      $output setSigType CLOCK
-      foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $output
+foreach {domain root} $domains {
+  # The core's groups meet its latest gate's registers. The AXI domain's
+  # early groups come up to its registers' mean: its staging gate's
+  # registers come 100 ps after the rest, and a target there would delay
+  # every AXI register against the core.
+  # The core's groups meet its latest gate's registers. The AXI domain
+  # first gets a chain at its root that brings its latest group onto that
+  # target, and then the same balance.
+  if {$domain eq "core"} {
+    set target 0.0
+    foreach group [groups $root] {
+      lassign $group kind net pins key time
+      if {$kind eq "gate" && $time > $target} {
+        set target $time
+        set target_key "the registers behind $key"
       }
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $pins {
-        lassign [location $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
+    }
+  } else {
+    set latest 0.0
+    foreach group [groups $root] {
+      set latest [expr {max($latest, [lindex $group 4])}]
+    }
+    set stages [expr {int(floor(($target - $latest) / $stage_time))}]
+    if {$stages > 0} {
+      set loads {}
+      foreach iterm [$root getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
       }
-      set start [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-      set previous $net
+      set previous $root
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set master [expr {$stage == $stages ? $group_driver : $small}]
-        set cell [odb::dbInst_create $block $master "balance_${chains}_$stage"]
-        $cell setLocation {*}$start
+        set cell [odb::dbInst_create $block $pin_driver "balance_axi_root_$stage"]
+        $cell setLocation {*}[$axi_mux getLocation]
         $cell setPlacementStatus PLACED
         $cell setSourceType TIMING
         [$cell findITerm A] connect $previous
-        if {$stage == $stages} {
-          set next $output
-        } else {
-          set next [odb::dbNet_create $block "balance_${chains}_${stage}_net"]
-          $next setSigType CLOCK
-        }
-        [$cell findITerm Y] connect $next
-        set previous $next
+        set previous [odb::dbNet_create $block "balance_axi_root_${stage}_net"]
+        $previous setSigType CLOCK
+        [$cell findITerm Y] connect $previous
       }
-    } else {
-      chain balance_$chains $small $net $start $first $stages $pin_driver
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      report_worst_slack -max
     }
-    dict set added $key $stages
-    incr chains
+    set target_key "the core's target, after $stages stages at the AXI root (latest group [format %.1f $latest] ps)"
+  }
+  puts "clock_balance: $domain target [format %.1f $target] ps, $target_key"
+
+  # The first pass sizes the chains from an assumed stage delay, the second
+  # from the delay that the first measured.
+  foreach pass {1 2} {
+    set added  [dict create]
+    set before [dict create]
+    foreach group [groups $root] {
+      lassign $group kind net pins key time
+      dict set before $key $time
+      set missing [expr {$target - $time - ($kind eq "bank" ? $bank_lead : 0.0)}]
+      if {$missing < $tolerance} {
+        continue
+      }
+      set stages [expr {int(floor($missing / $stage_time))}]
+      if {$stages < 1} {
+        continue
+      }
+      set first [lindex $pins 0]
+      set start [location $first]
+      if {[llength $pins] > 1} {
+        # The chain stands at the registers' centre, and its last cell drives them all
+        set output [odb::dbNet_create $block "balance_${chains}_pins_net"]
+        $output setSigType CLOCK
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+          lassign [location $iterm] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set start [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        set previous $net
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+          set master [expr {$stage == $stages ? $group_driver : $small}]
+          set cell [odb::dbInst_create $block $master "balance_${chains}_$stage"]
+          $cell setLocation {*}$start
+          $cell setPlacementStatus PLACED
+          $cell setSourceType TIMING
+          [$cell findITerm A] connect $previous
+          if {$stage == $stages} {
+            set next $output
+          } else {
+            set next [odb::dbNet_create $block "balance_${chains}_${stage}_net"]
+            $next setSigType CLOCK
+          }
+          [$cell findITerm Y] connect $next
+          set previous $next
+        }
+      } else {
+        chain balance_$chains $small $net $start $first $stages $pin_driver
+      }
+      dict set added $key $stages
+      incr chains
+    }
+
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max
+
+    set delays {}
+    foreach group [groups $root] {
+      lassign $group kind net pins key time
+      if {[dict exists $added $key]} {
+        lappend delays [expr {($time - [dict get $before $key]) / [dict get $added $key]}]
+      }
+    }
+    if {[llength $delays]} {
+      set stage_time [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+    }
+    puts "clock_balance: $domain pass $pass, [dict size $added] chains, stage delay [format %.1f $stage_time] ps"
   }
 
+  set times {}
+  foreach group [groups $root] {
+    lappend times [lindex $group 4]
+  }
+  set times [lsort -real $times]
+  puts "clock_balance: $domain groups from [format %.1f [lindex $times 0]] to [format %.1f [lindex $times end]] ps"
+}
+
+# ===========================================================================
+# Port registers
+# ===========================================================================
+
+# Sign-off holds the registers on each interface's port paths within 5% of
+# the period of the mean of their arrivals. The AXI ports reach AXI
+# registers and core registers (the drop counter, the write staging), which
+# the two balances leave 150 to 300 ps apart. Every port register more
+# than a third of the limit before its interface's mean gets a chain of
+# its own up to that mean.
+proc port_registers {ports} {
+  set found {}
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
+                      [get_fanin -to $ports -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    # The divider makes the AXI clock and forwards it, so it stays as built.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master] \
+        || [string match *u_axi_divider* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock in $found || [catch {arrival $clock}]} {
+      continue
+    }
+    lappend found $clock
+  }
+  return $found
+}
+
+# Only the result link's registers are moved. The AXI ports also reach core
+# registers, and chains that brought those onto the AXI registers' mean
+# left setup at SS at -385 ps; the AXI interface is reported only.
+set interfaces [list \
+  result [get_ports {det_*}]   [expr {0.05 * [get_property [get_clocks core_clk] period]}] 1 \
+  axi    [get_ports {s_axi_*}] [expr {0.05 * [get_property [get_clocks axi_clk] period]}] 0]
+foreach {interface ports limit move} $interfaces {
+  sta::worst_slack -max
+  set clocks [port_registers $ports]
+  set target [mean_arrival $clocks]
+  set moved 0
+  foreach iterm $clocks {
+    set time [arrival $iterm]
+    set missing [expr {$target - $time}]
+    if {!$move || $missing < $limit / 3.0} {
+      continue
+    }
+    set stages [expr {max(1, int(round($missing / $stage_time)))}]
+    chain balance_$chains $small [$iterm getNet] [location $iterm] $iterm $stages $pin_driver
+    incr chains
+    incr moved
+  }
   detailed_placement
   estimate_parasitics -placement
-  report_worst_slack -max
-
-  set delays {}
-  foreach group [groups] {
-    lassign $group kind net pins key time
-    if {[dict exists $added $key]} {
-      lappend delays [expr {($time - [dict get $before $key]) / [dict get $added $key]}]
-    }
+  set times {}
+  foreach iterm $clocks {
+    lappend times [arrival $iterm]
   }
-  if {[llength $delays]} {
-    set stage_time [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
-  }
-  puts "clock_balance: pass $pass, [dict size $added] chains, stage delay [format %.1f $stage_time] ps"
+  set times [lsort -real $times]
+  puts "clock_balance: $interface port registers [llength $clocks], $moved moved, mean [format %.1f $target] ps,\
+    now [format %.1f [lindex $times 0]] to [format %.1f [lindex $times end]] ps"
 }
-
-set times {}
-foreach group [groups] {
-  lappend times [lindex $group 4]
-}
-set times [lsort -real $times]
-puts "clock_balance: groups from [format %.1f [lindex $times 0]] to [format %.1f [lindex $times end]] ps"
 
 # ===========================================================================
 # Setup repair

@@ -126,11 +126,9 @@ export HOLD_SLACK_MARGIN  = 15
 
 # The balance after the tree (flow/top/clock_balance.tcl) feeds every leaf
 # buffer of core_clk whose clock comes later than TOP_LAST_MILE_LATE at SS
-# from the tree's first level. A tile's registers come TOP_TILE_LATENCY
-# after its pin: the latest register of the tile's slow view (257.1 ps,
-# runs/tile/clock.rst) with the 5% derate.
+# from the tree's first level. A tile's registers count from its pin by its
+# slow view's latest clock tree path with the 5% derate.
 export TOP_LAST_MILE_LATE = 520
-export TOP_TILE_LATENCY   = 270
 
 # The hold sessions of mode shift keep off every net of a path of mode func
 # with less setup slack at SS than this (ps). Without it their buffers
