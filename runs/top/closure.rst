@@ -1,0 +1,188 @@
+=====================================
+Top run record: closure by class
+=====================================
+
+1. Baseline
+===========
+
+The seventh pass (runs/top/route.rst, section 19) was judged by a full
+sign-off run, ``signoff run signoff/top.toml -j 4`` (``top-signoff-8``),
+and by the project's own checks on its netlist, parasitics and database.
+Two inputs were mended first. The top's synthesized netlist copy was
+missing from the build folder, and the crossing entry for a FIFO word
+into ``scan_out`` matched nothing, since every scan run now ends on a
+core register; the entry was removed from ``signoff/top.toml``.
+
+The classes of the run are given in the following table, with the sixth
+pass's figures (``top-signoff-7``) beside them.
+
+==========================  ==================================  ==================================
+Class                       Sixth pass (top-signoff-7)          Seventh pass (top-signoff-8)
+==========================  ==================================  ==================================
+setup, func, SS             -259.6 ps, 160 ends                 -36.7 ps, 5 ends (TNS -52.5 ps)
+scan_out setup, func, SS    -236.6 ps, 4 ends                   -57.7 ps, 3 ends
+hold, func, FF              met                                 -2.2 ps, 2 ends
+hold, shift, SS             -140.2 ps                           -383.2 ps, 893 ends
+output hold, shift, SS      -39.6 ps (FF)                       -154.2 ps, 39 ends (AXI read data)
+port skew, core_clk, SS     228.3 ps (limit 44.4)               met
+port skew, axi_clk, SS      112.7 ps (limit 88.9)               118.8 ps, 61 of 363 registers
+clock slew, TT              471.0 ps, 469 pins (limit 60)       106.7 ps, 539 of 4,429 pins
+slew, SS                    180 pins over 320 ps                53 pins, worst 443.4 ps
+IR drop VDD / VSS           3.98% / 2.35% (limit 1.9%)          4.99% / 9.06%
+==========================  ==================================  ==================================
+
+The own checks on the same layout read as follows. The scan shift
+simulation passes all 16 chains through 221 clock gates in 9,549 shift
+cycles (Verilator, 581 s). Flat timing reads -36.7 ps at SS in mode func,
+the sign-off's figure, and 0.0 ps of setup and 43.5 ps of hold on the
+worst paths through a tile port. The sixth pass's flat run had read
+-151.7 ps there. Hold in mode shift reads -383.2 ps at SS and -268.0 ps
+at FF. The cavity check and the final checks (SLVT 20.0% of cells) pass.
+
+2. Clock structure and hold in mode shift
+=========================================
+
+2.1 Causes
+----------
+
+The sign-off's clock slew item names register clock pins at up to
+106.7 ps at TT. A session of the typical corner on the final layout
+counted 645 clock pins over 60 ps, 531 of them register pins on 28 nets
+that the balance's chains end on a BUFx2 with 20 registers each. The
+remaining pins are inputs of tree buffers on long H-tree nets, which the
+sign-off item does not judge.
+
+In mode shift the ADC and AXI registers take ``core_clk`` through the test
+input of their clock mux, straight from the root. A session of mode shift
+at SS on the final layout read the core registers' mean at 632.3 ps, the
+ADC registers' at 260.0 ps and the AXI registers' at 215.2 ps, so paths
+from those registers into core registers missed hold by up to 383 ps.
+
+The AXI port registers include core registers that the AXI ports reach
+(the drop counter, the register file's write staging). The tree builder
+hung the AXI divider on a leaf of the core tree, 484 ps after the root at
+SS, so the AXI registers came 150 to 300 ps after the core's, and the port
+registers spread 119 ps about their mean.
+
+The global route of the seventh pass left 152 overflow units on one tree
+net, ``clknet_4_15_0_core_clk``, in a straight run over column 1's north
+tile at y 272 um. The top has no horizontal layer over a tile, and the
+tree builder does not know it.
+
+2.2 Fixes
+---------
+
+The tree stage (flow/top/clock_balance.tcl, clock_shift.tcl,
+critical_nets.tcl and hold_repair.tcl) now does the following.
+
+* The last cell of a group's balance chain is a BUFx8, as a leaf buffer of
+  the tree, and a tile's clock pin is fed with the chain's last cell at the
+  pin.
+* The AXI divider is clocked from the root, and the AXI domain gets a chain
+  at its root and the same group balance, onto the core's target.
+* Every tree load whose driver stands in another channel of the same tile
+  row is fed through a BUFx8 in the spine.
+* The result link's port registers are brought to their mean; the AXI
+  interface's are reported only, since chains that moved the core
+  registers on AXI port paths onto the AXI mean left setup at SS at
+  -385 ps.
+* In mode shift, a chain of BUFx2 on each test mux input brings the ADC and
+  AXI registers to the core registers' mean (flow/top/clock_shift.tcl).
+* Hold is then repaired in mode func (SS, FF) and in mode shift (SS, FF).
+  The shift sessions keep off every net of a path of mode func with less
+  than 120 ps of setup slack at SS. Without that, their buffers on
+  ``det_ready``'s path took setup at SS from -5.9 ps to -40.9 ps.
+
+2.3 Trials on the seventh pass's placement
+------------------------------------------
+
+Each trial reran the tree stage from the seventh pass's placement in a
+build folder of its own, and was read in sessions of one corner each with
+placement parasitics on the stage's final database, unless the table says
+otherwise.
+
+===================================  ===========  ===========  ===========  ===========  ===========
+Figure (ps)                          top-cts-43   top-cts-44   top-cts-45   top-cts-46   top-cts-47
+===================================  ===========  ===========  ===========  ===========  ===========
+setup, func, SS                      -32.1        -40.9        -11.4        -27.4 (a)    -22.0
+hold, func, FF                       +10.3        -16.5        -16.5        +11.2 (a)    +4.4
+hold, shift, SS                      not read     +18.6        +16.0        +15.8        +16.3
+hold, shift, FF                      not read     +14.7        +14.7        +13.8        +5.4
+ADC / AXI registers in shift, SS     260 / 215    649 / 639    649 / 639    670 / 680    708 / 721
+hold cells, func SS + FF             1,222+2,573  1,007+2,627  1,007+2,627  1,300+3,017  1,391+5,173
+===================================  ===========  ===========  ===========  ===========  ===========
+
+(a) as the flow's own session printed it after the functional hold
+sessions, before the shift sessions.
+
+``top-cts-43`` is the seventh pass's own tree stage. ``top-cts-44`` adds
+the shift chains, the shift hold sessions and the BUFx8 group drivers.
+``top-cts-45`` reruns its shift sessions kept off the near-critical nets
+of mode func. ``top-cts-46`` also puts the last cell of every chain at its
+pin, which made the core's groups later (target 685.7 ps against
+657.3 ps), so that is kept for tile pins only. ``top-cts-47`` adds the
+divider at the root, the AXI balance, the spine feeds and the tile's
+latency read from its view: the AXI groups lie at 705.3 to 713.1 ps
+against the core's 648.1 to 748.4 ps, the AXI port registers within
+10.7 ps and the result link's within 15.6 ps at SS. Its functional hold
+session at SS stopped at -45.4 ps on a scan input behind the divider,
+which the session at FF then repaired; it added about twice the hold
+cells of the earlier trials, and that cost is open. Its worst setup path
+is ``det_ready`` into the result queue (-22.0 ps).
+
+The global route of ``top-cts-46`` still left the 152 units on
+``clknet_4_15_0_core_clk`` (``top-grt-21``), and the stage's overflow
+gate stopped it, as it must. That of ``top-cts-47`` left 193 units, 89 of
+them on the same net, now on a horizontal run at y 162 um just north of
+the spine between x 113 and 163 um, and the rest on M4 and M6 in the
+spine (``top-grt-22``). The spine feeds moved the net's crossing from the
+middle of the tile to the spine's edge, where the spine's horizontal
+tracks were full. Open: the spine carries the tree's horizontal runs as
+well as the 430 to 620 signal nets of review row C2.
+
+3. Flow settings
+================
+
+The first pass's relaxations are replaced as given in the following
+table; each value has its reason beside it in flow/top/config.mk.
+
+=================================  ==============  =========================================================
+Setting                            Value           Reason
+=================================  ==============  =========================================================
+``TOP_GRT_OVERFLOW_MAX``           1000 to 0       detailed routing starts only from a route without overflow
+setup floor at global route        -500 to -60 ps  read at SS alone with global route parasitics; the ECO
+                                                   rounds recovered 67 ps on the seventh pass
+hold floor at global route         -500 to -40 ps  read at FF alone; the ECO rounds took -32.0 ps to +15.0 ps
+``SKIP_INCREMENTAL_REPAIR``        kept at 1       the stage's repair runs with both corners loaded, whose
+                                                   fast-corner hold of the divided clocks reads 352 ps low
+=================================  ==============  =========================================================
+
+The floors are read by flow/top/route_gate.tcl in a session of one corner
+each after the stage. The gate stopped the seventh pass's own global
+route, which reads -117.5 ps at SS, and both trials above stopped at the
+overflow bound.
+
+The ECO rounds still route the whole top again (review row C9). Their
+incremental form was not written in this pass.
+
+4. The tile's views at the boundary
+===================================
+
+The tile's views were characterized with an ideal edge at every input,
+while the top delivered 30 to 109 ps at the tiles' clock pins and up to
+324 ps at their data pins at SS (``bc_valid`` of column 3). The views are
+now characterized at 40 ps on the clock and 150 ps on the data inputs,
+and each input pin of a view carries that edge rate as its
+``max_transition``, so that the top's repair and the sign-off's electrical
+check hold the top to it. On the signed-off tile the slow view's latest
+clock tree path grows from 257.1 to 266.9 ps and the clock to output of
+``res_valid`` by 10.8 ps. The boundary is also closed against flat timing,
+which reads the tiles' own cells and the top's real edges.
+
+5. Not checked
+==============
+
+The trials of section 2 were not routed; their figures rest on placement
+parasitics. The spine's congestion after the feeds, the hold cell count of
+``top-cts-47`` and the AXI interface's port skew on a routed top were not
+judged. The new views were not yet read by a top.
