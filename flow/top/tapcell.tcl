@@ -120,6 +120,40 @@ if {$arms != 4} {
   error "tapcell.tcl: found $arms arms on the spine, not 4"
 }
 
+# The spine's rows stop 5 um short of each tile's west edge and of the
+# die's east edge, where its nets crowd onto the next arm. No via stack of
+# the grid stands there: stacks of a strap pair at the channel's east edge
+# stalled detailed routing with 3,948 of 3,962 violations in that zone
+# (top-route-5). The east pair of M7 straps still feeds every other row's
+# east end (pdn.tcl).
+set spine_low  [expr {$tile_height}]
+set spine_high [expr {$tile_height + 12 * $dbu}]
+set spine_clear [expr {round(5.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acq_tile" && [$inst getOrient] eq "R0"} {
+    set west [[$inst getBBox] xMin]
+    lappend keep_out [list [expr {$west - $spine_clear}] $spine_low $west $spine_high]
+  }
+}
+lappend keep_out [list [expr {[[$block getDieArea] xMax] - $spine_clear}] $spine_low \
+                       [[$block getDieArea] xMax] $spine_high]
+
+# A row whose outer rail lies on a tile's edge, at the foot of a notch, gets
+# no via from the straps, because each via's pads would overlap the tile's
+# obstructions. Fed only from the channel 36 um away, such a rail dropped
+# 63 mV in the estimate of runs/top/ir.rst. That row goes.
+set rail_reach [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acq_tile"} {
+    continue
+  }
+  foreach box [tile_l_boxes $inst] {
+    lassign $box x1 y1 x2 y2
+    lappend keep_out [list $x1 $y2 $x2 [expr {$y2 + $rail_reach}]]
+    lappend keep_out [list $x1 [expr {$y1 - $rail_reach}] $x2 $y1]
+  }
+}
+
 # The lowest row's outer rail (VSS) would lie on the die's edge, where the
 # grid makes no follow-pin stripe, and its 27 cells in channels 0 and 1 were
 # cut off from VSS (check_power_grid on the tree of top-cts-18). That row
@@ -127,11 +161,10 @@ if {$arms != 4} {
 set die [$block getDieArea]
 lappend keep_out [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + 1}]]
 
-# A row part shorter than the M7 straps' pitch plus their width (10.8 and
-# 0.544 um, pdn.tcl) may lie between two straps of one net, so that its
-# cells get no via to that net. Parts between a cavity's west edge and its
-# bank are 4.5 um wide and lost one supply each in the first pass (end caps,
-# fillers and two reduction cells cut off), so every shorter part goes.
+# Row parts shorter than 11.4 um go. The 4.5 um parts between a cavity's
+# west edge and its bank lay between two M7 straps of one net in the first
+# pass and lost one supply each (end caps, fillers and two reduction cells
+# cut off). pdn.tcl now checks that a pair of straps crosses every part.
 remove_rows_under $block $keep_out [expr {round(11.4 * $dbu)}]
 
 # ===========================================================================
