@@ -360,17 +360,23 @@ review has worked cases through them.
        ``top-shift-1``, ``top-mm-1`` (runs/top/route.rst)
    * - C11
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
-       the rails at a channel's east end can lie 10 um from their VDD
-       strap. Under the virus the cells at the east end of cavity 1 drop
-       27.9 mV (3.98%, ``top-signoff-5``) against 1.9%.
+       the rails at a cavity's east end can lie 10 um from their VDD
+       strap, and no via stack fits on the outer rail of the row at a
+       notch's foot. Under the virus the cells at the east end of cavity 1
+       drop 34.9 mV (4.99%) on VDD and a buffer on the foot row of cavity
+       2's north notch 63.4 mV (9.06%) on VSS (``top-signoff-8``), against
+       1.9%.
      - high
-     - Open. VSS-VDD pairs on a 10 um pitch at both edges of every channel
-       put via stacks beside the tile corners in the spine, where
-       detailed routing then stalled at 3,962 violations
-       (``top-route-5``). A feed for the channels' east ends that leaves
-       the spine free is still needed.
-     - runs ``top-signoff-2``, ``top-ir-map-2``, ``top-route-5``
-       (runs/top/route.rst)
+     - Open until a sign-off run of the new grid. The M7 straps stand in
+       VDD-VSS pairs at set distances from each column's edges, found in
+       the database, with the column pitch, so every row end lies within
+       0.3 um of a pair. The spine's rows stop 5 um short of the next
+       tile, away from the stacks that stalled ``top-route-5``, and the
+       foot rows go (``flow/top/pdn.tcl``, ``flow/top/tapcell.tcl``). The
+       drop estimate, within 10% of sign-off on the old grid, falls from
+       33.2 to 9.3 mV on VDD and from 63.3 to 9.0 mV on VSS.
+     - runs ``top-signoff-8``, ``top-ir-estimate-2``,
+       ``top-ir-estimate-10``, ``top-place-32`` (runs/top/ir.rst)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

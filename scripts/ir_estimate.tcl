@@ -3,12 +3,12 @@
 # ===========================================================================
 
 # Static drop of VDD and VSS on a placed or final top (EST_ODB), with the
-# cells' power of a sign-off run (EST_POWER, its power/instances.tsv), each
-# tile at its own run's total (EST_TILE_MW) and the bumps of the sign-off
+# cells' power of a sign-off run (EST_POWER, its power/instances.tsv), a
+# set power for each tile (EST_TILE_MW) and the bumps of the sign-off
 # configuration (EST_TOML) as sources. EST_PDN names a grid script that
 # replaces the database's grid. The figures are an estimate for comparing
-# grids, calibrated once against a sign-off run (runs/top/ir.rst); they
-# are never a sign-off figure.
+# grids, calibrated once against a sign-off run (runs/top/ir.rst), and are
+# never a sign-off figure.
 
 foreach name {EST_ODB EST_POWER EST_TOML EST_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -23,7 +23,11 @@ foreach name {EST_ODB EST_POWER EST_TOML} {
 file mkdir $::env(EST_OUT)
 
 set supply_volts 0.7
-set tile_watts   [expr {([info exists ::env(EST_TILE_MW)] ? $::env(EST_TILE_MW) : 17.7) / 1000.0}]
+
+# The top's sign-off run analyses its drop at 182.0 mW, 28.5 mW of them in
+# the top's own cells and banks (top-signoff-8), which leaves 19.2 mW for
+# each tile, against 17.7 mW in the tile's own run.
+set tile_watts   [expr {([info exists ::env(EST_TILE_MW)] ? $::env(EST_TILE_MW) : 19.2) / 1000.0}]
 set source_size  1.6
 
 # No Liberty is read, so the timer adds no power of its own to the

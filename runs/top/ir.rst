@@ -1,0 +1,234 @@
+================================
+Top run record: grid and IR drop
+================================
+
+1. Cause
+========
+
+The sign-off run of the seventh pass (``top-signoff-8``) analyses the drop
+from the bumps at 182.0 mW and gives 4.99% on VDD and 9.06% on VSS, against
+the specification's 1.9% for the top::
+
+    Net              : VDD
+    Total power      : 1.82e-01 W
+    Worstcase IR drop: 3.49e-02 V
+    Percentage drop  : 4.99 %
+
+    Net              : VSS
+    Worstcase IR drop: 6.34e-02 V
+    Percentage drop  : 9.06 %
+
+The worst VDD pins (``last_mile_7_1`` and ``last_mile_8_1`` at (211.2,
+138.5) um) sit at the east end of cavity 1's rails. The M7 straps stood at
+a uniform 10.8 um pitch from x = 2.0 um, so their pattern moved against the
+100 um columns. At cavity 1 the last VDD strap west of the next tile stood
+at x = 201.8 um, the rails ended at 211.95 um, and the strap at 212.6 um
+lay over the tile, where the top has no rails. The rails' east ends were
+fed from one side, 10.2 um away, although a VDD bump stands at (212, 150) um.
+
+The worst VSS pin (``wire4572``, a BUFx12f at (264.6, 202.0) um) lies on a
+row at the foot of a notch. That row's outer rail is 31 nm from the tile's
+obstructions, and no via stack from the straps fits beside them, so the rail
+was fed only from the channel, 36 um east of the buffer. The drop rises
+linearly along the rail, as for a cantilever that carries the buffer's
+whole current.
+
+2. Grid
+=======
+
+The M7 straps now stand in VDD-VSS pairs, each 0.544 um wide with 0.416 um
+between them (1.504 um for a pair). Every pair stands at a set distance
+from an edge of its column, and every edge is found in the database by
+``flow/top/pdn.tcl``: the tiles' west edges and arm ends, the banks' east
+edges and the ends of the spine's rows. Each pair is one stripe with the
+column pitch, so every tile, cavity and channel sees the same straps. The
+pairs of a column are given in the following table, with today's positions
+from the tile's west edge.
+
+==================================  =============  ===============================
+Pair                                west edge      feeds
+==================================  =============  ===============================
+five over the arm, evenly spread    4.45 to 46.05  the tile's M6 pins
+arm end plus 0.3 um                 52.30          west ends of the cavity's rows
+two over the bank, in thirds        60.38, 68.46   the bank and the rows around it
+spine rows' start plus 0.3 um       76.54          west ends of rows beside the bank
+tile's east edge plus 0.3 um        88.30          west ends of the channel's rows
+spine rows' end less 0.3 um         93.20          east ends of the spine's rows
+next tile's west edge less 0.3 um   98.20          east ends of every other row
+==================================  =============  ===============================
+
+Every row end thus lies within 0.3 um of a pair of both nets, in the
+channels, in the cavities, in the spine's rows and in the channel west of
+column 0. The longest stretch of rail between two pairs is 10.3 um (from
+the pair at 76.54 to the one at 88.30), fed at both ends, so no pin lies
+more than 5.2 um from a via stack. ``pdn.tcl`` stops the floorplan when a
+row part has no whole pair over it.
+
+The spine keeps its tracks free in two ways. Over the arms it has no rows
+and so no via stacks, as before. In the cavities its rows now stop 5 um
+short of the next tile and of the die's east edge (``flow/top/tapcell.tcl``),
+where the spine's nets crowd onto the next arm and where 3,948 of the 3,962
+violations of ``top-route-5`` lay. Those rows are fed from their two ends
+(76.54 and 93.20) and by the channel's west pair (88.30), which is 6 stack
+columns over 18.8 um of rows. The old grid had 4 columns there, the east one
+4.5 um from the next tile. ``pdn.tcl`` stops the floorplan when a row of
+the spine reaches an east pair. The rows at the foot of each notch are
+removed, as the lowest row at the die's edge had been (review row C8).
+
+The straps take 102 of M7's strips, 13.5% of its width and 17.8% of its
+tracks (a track counts as taken within 72 nm of a strap), against 76
+straps, 10.0% and 13.1% before. Over an arm, where the top's north-south
+signals cross a tile, they take 10.5% of the width. M8 and M9, the tiles'
+and banks' macro grids and their V6 cut pitches are unchanged, and the
+ECO's respacing of the rail stacks' V6 arrays still applies.
+
+The cuts take 466 um^2 of rows, 2.1% of the 22,065 um^2 of the seventh
+pass's floorplan. They also drop the spine's rows of the channels west of
+column 0 and east of column 3, which become shorter than the 11.4 um that a
+row part must keep.
+
+3. Estimate
+===========
+
+``scripts/ir_estimate.tcl`` runs OpenROAD's drop analysis on a placed or
+final top in about four minutes. It replaces the database's grid with a
+given grid script, gives every cell the power of a sign-off run's
+``power/instances.tsv`` and every tile a set power, feeds VDD and VSS at the
+bumps of ``signoff/top.toml`` and reports the worst pin of each region:
+channel, cavity, the notch's foot row, spine and tile pins. It reads no
+Liberty file. The first run (``top-ir-estimate-1``) read one, and the
+analysis then drew that file's default-activity power on its buffers as
+well: a rail in cavity 1 fell by 1.56 V. With only the given power, the
+analysis of the seventh pass's final top with its own grid
+(``top-ir-estimate-2``) finds the same worst pin as the sign-off run in
+every region. Its tiles take 19.2 mW each, which is what remains of the
+sign-off run's 182.0 mW after the 28.5 mW of the top's cells and banks
+(17.7 mW in the tile's own run). The calibration is given in the following
+table, in millivolts.
+
+===========  ======  =============  ========  =================
+Region       net     top-signoff-8  estimate  estimate/sign-off
+===========  ======  =============  ========  =================
+channel      VDD     14.23          14.06     0.99
+cavity       VDD     34.90          33.22     0.95
+spine        VDD     19.88          18.14     0.91
+tile pins    VDD     9.24           9.22      1.00
+channel      VSS     11.93          11.77     0.99
+cavity       VSS     23.07          21.69     0.94
+notch foot   VSS     63.44          63.26     1.00
+spine        VSS     14.90          13.34     0.90
+tile pins    VSS     8.94           8.95      1.00
+===========  ======  =============  ========  =================
+
+The estimate therefore reads up to 10% low, and its figures below are read
+with that margin.
+
+For the new grid, the estimate cuts the rows of the seventh pass's final top
+as ``tapcell.tcl`` now does, moves the 3,160 cells that stood in the cut
+parts onto the nearest row that stays (west, or two rows into the cavity)
+and gives the V6 arrays the ECO's 340 nm cut pitch. The moved cells pile up
+at the ends of the spine's rows, which is harsher than a legal placement.
+
+4. Before and after
+===================
+
+The worst pins of each region with the seventh pass's final cells are given
+in the following table, in millivolts (``top-ir-estimate-2`` for the old
+grid, ``top-ir-estimate-10`` for the new one).
+
+===========  ======  =========  =========
+Region       net     old grid   new grid
+===========  ======  =========  =========
+channel      VDD     14.06      5.17
+cavity       VDD     33.22      9.25
+notch foot   VDD     3.32       3.24
+spine        VDD     18.14      7.32
+tile pins    VDD     9.22       8.03
+channel      VSS     11.77      4.77
+cavity       VSS     21.69      9.00
+notch foot   VSS     63.26      3.73
+spine        VSS     13.34      8.97
+tile pins    VSS     8.95       7.07
+===========  ======  =========  =========
+
+Only the channel's part of the notch's foot row remains in the new grid.
+The worst pin falls from 33.22 to 9.25 mV on VDD (4.75% to 1.32%) and from
+63.26 to 9.00 mV on VSS (9.04% to 1.29%). Read 10% higher for the calibration, the
+new grid's worst is about 10.3 mV (1.47%), within the top's 13.3 mV. The
+pins now worst lie between the arm's pair and the bank's first pair
+(VDD, (268.4, 127.2) um) and beside the east pair (VSS, ``last_mile_3_1``
+at (210.1, 138.8) um). The tile pins keep most of their drop, because it
+is made in M8 and M9, which stay as they are.
+
+The same comparison on placed databases, with the placement's cells only
+and no clock tree, is given in the following table (``top-ir-estimate-11``
+on the seventh pass's placement ``top-place-31``, ``top-ir-estimate-12`` on
+the new grid's ``top-place-32``). 1,338 cells of the new placement, 0.6 mW,
+carry names that the sign-off run does not know and take no power there.
+
+===========  ======  =========  =========
+Region       net     old grid   new grid
+===========  ======  =========  =========
+cavity       VDD     8.77       5.58
+spine        VDD     7.58       6.35
+tile pins    VDD     9.15       7.96
+cavity       VSS     5.86       5.08
+spine        VSS     7.07       5.96
+tile pins    VSS     8.79       7.03
+===========  ======  =========  =========
+
+5. Trials
+=========
+
+Each idea was judged by the estimate on the final cells, with the tiles at
+17.7 mW, before the calibration. The trials are given in the following
+table, in millivolts (worst pins outside the notch's foot row).
+
+====================  =====================================  ======  ======  ======  ======  ======
+Run                   grid                                   pairs   cavity  spine   cavity  spine
+                                                                     VDD     VDD     VSS     VSS
+====================  =====================================  ======  ======  ======  ======  ======
+top-ir-estimate-3     spine rows 2.4 um short, their pair    10      12.71   22.32   9.66    20.77
+                      two thirds along
+top-ir-estimate-4     spine rows 5 um short, pair at their   10      12.70   9.71    10.66   11.82
+                      end
+top-ir-estimate-5     as -4, channel's west pair, four       11      12.46   7.99    9.28    8.84
+                      arm pairs
+top-ir-estimate-6     as -4, channel's west pair             11      12.66   8.09    9.38    8.92
+top-ir-estimate-7     as -4, two bank pairs in thirds        11      11.56   9.34    10.58   11.71
+top-ir-estimate-8     as -6 and -7 (kept)                    12      9.14    7.28    8.84    8.82
+top-ir-estimate-9     as -6 without the spine's end pair     10      12.72   21.33   9.88    20.86
+====================  =====================================  ======  ======  ======  ======  ======
+
+Four arm pairs instead of five raised the tiles' VSS pins from 6.59 to
+8.61 mV (``top-ir-estimate-5``), so five stay. Without a pair at the spine
+rows' end, the cells that the cut moves there drop 21 mV.
+
+6. Flow
+=======
+
+The floorplan of the seventh pass's synthesis with the new scripts runs
+through, and ``pdn.tcl``'s checks pass. On the seventh pass's own rows,
+which still reach the next tile, it stops as it must (``top-grid-check-4``,
+a session that reads that pass's tapcell stage and sources ``pdn.tcl``)::
+
+    Error: pdnneg.tcl, 2 pdn.tcl: spine row ROW_534_0 reaches the east pair at 10.196 um
+
+The placement on the new floorplan (``top-place-32``) reads -8.0 ps at SS
+with ideal clocks (TNS -8.0 ps), against -41.6 ps for ``top-place-31``, and
+its wire length is 1.9% longer (285,009 against 279,623 um). OpenROAD's
+connectivity check (``scripts/check_grid.tcl``) passes on it
+(``top-grid-check-3``) and on the estimate's final top with the new grid
+(``top-grid-check-2``).
+
+7. Not run
+==========
+
+The sign-off's drop of the new grid comes only with the next full pass, and
+the figures above are estimates. The new grid has not been through the clock
+tree, routing or DRC: whether six stack columns in the spine's rows route,
+and whether the pairs' V6 and M7 spacing pass the deck, is not known.
+``make check-top-grid`` on a tree database was not run, since no tree was
+built. The tile with the deeper notch was not available; the scripts take
+every edge from the database and stop on tiles, banks or rows that break
+their pattern, but they have run only on today's tile.
