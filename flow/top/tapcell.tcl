@@ -89,12 +89,27 @@ foreach inst [$block getInsts] {
 # channels, which the placer sees as close, are joined over a tile, where
 # the top has no horizontal layer. The channel east of column 0 keeps its
 # full height for the AXI interface at the south edge.
+#
+# They reach at least down to the notches' feet. The grid makes no rails for
+# a row that lies wholly inside a tile's box, so a notch row must run on
+# into the channel (a copy of the tile's abstract with its notch 18 um
+# deeper left the notch rows below the channels' reach without rails).
 set tile_height [[[ord::get_db] findMaster acq_tile] getHeight]
 set spine_centre [expr {$tile_height + 6 * $dbu}]
 set die_top [[$block getDieArea] yMax]
+set reach [expr {round(60 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acq_tile" && [$inst getOrient] eq "R0"} {
+    foreach box [tile_l_boxes $inst] {
+      lassign $box x1 y1 x2 y2
+      if {$y2 < $tile_height} {
+        set reach [expr {max($reach, $spine_centre - $y2)}]
+      }
+    }
+  }
+}
 foreach column {1 2 3} {
   set channel_x [expr {round((100 + 100 * $column) * $dbu)}]
-  set reach [expr {round(60 * $dbu)}]
   lappend keep_out [list $channel_x 0 [expr {$channel_x + 12 * $dbu}] [expr {$spine_centre - $reach}]]
   lappend keep_out [list $channel_x [expr {$spine_centre + $reach}] [expr {$channel_x + 12 * $dbu}] $die_top]
 }

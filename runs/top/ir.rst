@@ -218,17 +218,55 @@ The placement on the new floorplan (``top-place-32``) reads -8.0 ps at SS
 with ideal clocks (TNS -8.0 ps), against -41.6 ps for ``top-place-31``, and
 its wire length is 1.9% longer (285,009 against 279,623 um). OpenROAD's
 connectivity check (``scripts/check_grid.tcl``) passes on it
-(``top-grid-check-3``) and on the estimate's final top with the new grid
-(``top-grid-check-2``).
+(``top-grid-check-3``), on the estimate's final top with the new grid
+(``top-grid-check-2``) and, as ``make check-top-grid``, on the tree that the
+flow's tree step builds on that placement (``top-grid-check-5`` on
+``top-cts-44``, without the balance and hold sessions).
+
+The trial global route of ``flow/top/views.tcl`` (adjustment 0.25, three
+congestion iterations) was run on both placements. Its figures are given in
+the following table (``top-grt-21`` on ``top-place-31``, ``top-grt-22`` on
+``top-place-32``).
+
+==============================  ==========  ==========
+Figure                          old grid    new grid
+==============================  ==========  ==========
+overflow units                  7,669       7,941
+of them on M2, M4, M6           7,421       7,636
+M3 and M5 resource              2,040,428   1,895,457
+M7 resource                     608,071     534,898
+M7 use                          1.2%        2.4%
+nets over arm 2 (M2, M4, M6)    193, 156,   202, 147,
+                                90          105
+==============================  ==========  ==========
+
+The straps and stacks take 7% of M3 and M5 and 12% of M7 from the router,
+and the trial route's overflow rises by 3.5%. Whether the stage's own route
+and the detailed route absorb it was not run.
+
+The tile with the deeper notch was not yet built, so a copy of today's
+abstract was given a notch 18 um deeper (obstructions and the M6 supply
+pins above the new foot cut back to the arm) and floorplanned with the
+seventh pass's synthesis. The first run (``top-notch-1``) showed a hazard
+of the rows rather than of the straps: the grid makes no rails for a row
+that lies wholly inside a tile's box, and the notch rows below the
+channels' 60 um reach had neither rails nor via stacks (21 VDD rails
+between 80 and 91 um in column 0, 2 in each of columns 1 to 3). The
+channels now reach down to the notches' feet (``tapcell.tcl``), which
+leaves today's rows as they were (3,504 rows, 21,599.3 um^2). With that, every
+column has its 21 rails there, and the foot row's rail, 0.19 um from the
+tile's obstructions, takes the via stacks of the four pairs over it
+(``top-notch-2``). The pairs stand at the same distances from the queried
+edges as in today's floorplan.
 
 7. Not run
 ==========
 
 The sign-off's drop of the new grid comes only with the next full pass, and
-the figures above are estimates. The new grid has not been through the clock
-tree, routing or DRC: whether six stack columns in the spine's rows route,
+the figures above are estimates. The new grid has not been routed or checked
+by the DRC deck, so whether six stack columns in the spine's rows route,
 and whether the pairs' V6 and M7 spacing pass the deck, is not known.
-``make check-top-grid`` on a tree database was not run, since no tree was
-built. The tile with the deeper notch was not available; the scripts take
-every edge from the database and stop on tiles, banks or rows that break
-their pattern, but they have run only on today's tile.
+The tree step ran without the balance and hold sessions, and ``make
+check-top-grid`` ran on that tree only. The deeper notch was tried on a
+copy of the abstract, through the floorplan alone, and the drop with it was
+not estimated.
