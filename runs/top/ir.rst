@@ -75,7 +75,7 @@ columns over 18.8 um of rows. The old grid had 4 columns there, the east one
 the spine reaches an east pair. The rows at the foot of each notch are
 removed, as the lowest row at the die's edge had been (review row C8).
 
-The straps take 102 of M7's strips, 13.5% of its width and 17.8% of its
+The die has 102 straps, which take 13.5% of M7's width and 17.8% of its
 tracks (a track counts as taken within 72 nm of a strap), against 76
 straps, 10.0% and 13.1% before. Over an arm, where the top's north-south
 signals cross a tile, they take 10.5% of the width. M8 and M9, the tiles'
@@ -95,11 +95,17 @@ final top in about four minutes. It replaces the database's grid with a
 given grid script, gives every cell the power of a sign-off run's
 ``power/instances.tsv`` and every tile a set power, feeds VDD and VSS at the
 bumps of ``signoff/top.toml`` and reports the worst pin of each region:
-channel, cavity, the notch's foot row, spine and tile pins. It reads no
-Liberty file. The first run (``top-ir-estimate-1``) read one, and the
-analysis then drew that file's default-activity power on its buffers as
-well: a rail in cavity 1 fell by 1.56 V. With only the given power, the
-analysis of the seventh pass's final top with its own grid
+channel, cavity, the notch's foot row, spine and tile pins. A run on the
+seventh pass's final top with the kept grid reads::
+
+    EST_ODB=6_final.odb EST_PDN=flow/top/pdn.tcl EST_ROW_CUT=5 \
+    EST_POWER=signoff/power/instances.tsv EST_TOML=signoff/top.toml EST_OUT=estimate \
+    openroad -no_init -threads 4 -exit scripts/ir_estimate.tcl
+
+The script reads no Liberty file. The first run (``top-ir-estimate-1``)
+read one, and the analysis then drew that file's default-activity power on
+its buffers as well: a rail in cavity 1 fell by 1.56 V. With only the given
+power, the analysis of the seventh pass's final top with its own grid
 (``top-ir-estimate-2``) finds the same worst pin as the sign-off run in
 every region. Its tiles take 19.2 mW each, which is what remains of the
 sign-off run's 182.0 mW after the 28.5 mW of the top's cells and banks
