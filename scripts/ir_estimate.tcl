@@ -6,7 +6,8 @@
 # cells' power of a sign-off run (EST_POWER, its power/instances.tsv), a
 # set power for each tile (EST_TILE_MW) and the bumps of the sign-off
 # configuration (EST_TOML) as sources. EST_PDN names a grid script that
-# replaces the database's grid. The figures are an estimate for comparing
+# replaces the database's grid, and EST_SAVE a database to write with it.
+# Reports go to EST_OUT. The figures are an estimate for comparing
 # grids, calibrated once against a sign-off run (runs/top/ir.rst), and are
 # never a sign-off figure.
 

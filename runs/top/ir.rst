@@ -29,7 +29,7 @@ fed from one side, 10.2 um away, although a VDD bump stands at (212, 150) um.
 The worst VSS pin (``wire4572``, a BUFx12f at (264.6, 202.0) um) lies on a
 row at the foot of a notch. That row's outer rail is 31 nm from the tile's
 obstructions, and no via stack from the straps fits beside them, so the rail
-was fed only from the channel, 36 um east of the buffer. The drop rises
+was fed only from the channel, about 36 um east of the buffer. The drop rises
 linearly along the rail, as for a cantilever that carries the buffer's
 whole current.
 
@@ -72,8 +72,9 @@ violations of ``top-route-5`` lay. Those rows are fed from their two ends
 (76.54 and 93.20) and by the channel's west pair (88.30), which is 6 stack
 columns over 18.8 um of rows. The old grid had 4 columns there, the east one
 4.5 um from the next tile. ``pdn.tcl`` stops the floorplan when a row of
-the spine reaches an east pair. The rows at the foot of each notch are
-removed, as the lowest row at the die's edge had been (review row C8).
+the spine reaches an east pair. A row whose outer rail lies within 0.1 um
+of a tile's edge, as at the foot of today's notches, is removed, as the
+lowest row at the die's edge had been (review row C8).
 
 The die has 102 straps, which take 13.5% of M7's width and 17.8% of its
 tracks (a track counts as taken within 72 nm of a strap), against 76
@@ -98,8 +99,9 @@ bumps of ``signoff/top.toml`` and reports the worst pin of each region:
 channel, cavity, the notch's foot row, spine and tile pins. A run on the
 seventh pass's final top with the kept grid reads::
 
-    EST_ODB=6_final.odb EST_PDN=flow/top/pdn.tcl EST_ROW_CUT=5 \
-    EST_POWER=signoff/power/instances.tsv EST_TOML=signoff/top.toml EST_OUT=estimate \
+    EST_ODB=build/top/orfs/results/asap7/top/base/6_final.odb \
+    EST_PDN=flow/top/pdn.tcl EST_ROW_CUT=5 EST_TOML=signoff/top.toml \
+    EST_POWER=build/top/signoff/power/instances.tsv EST_OUT=build/top/estimate \
     openroad -no_init -threads 4 -exit scripts/ir_estimate.tcl
 
 The script reads no Liberty file. The first run (``top-ir-estimate-1``)
