@@ -71,7 +71,9 @@ where the spine's nets crowd onto the next arm and where 3,948 of the 3,962
 violations of ``top-route-5`` lay. Those rows are fed from their two ends
 (76.54 and 93.20) and by the channel's west pair (88.30), which is 6 stack
 columns over 18.8 um of rows. The old grid had 4 columns there, the east one
-4.5 um from the next tile. ``pdn.tcl`` stops the floorplan when a row of
+4.5 um from the next tile. Should six columns not route, the channel's west
+pair can go, which leaves four columns and raised the worst pin to 11.7 mV
+in the trials (``top-ir-estimate-7``, section 5). ``pdn.tcl`` stops the floorplan when a row of
 the spine reaches an east pair. A row whose outer rail lies within 0.1 um
 of a tile's edge, as at the foot of today's notches, is removed, as the
 lowest row at the die's edge had been (review row C8).
@@ -171,16 +173,16 @@ is made in M8 and M9, which stay as they are.
 The same comparison on placed databases, with the placement's cells only
 and no clock tree, is given in the following table (``top-ir-estimate-11``
 on the seventh pass's placement ``top-place-31``, ``top-ir-estimate-12`` on
-the new grid's ``top-place-32``). 1,338 cells of the new placement, 0.6 mW,
+the new grid's ``top-place-33``). 1,358 cells of the new placement, 0.6 mW,
 carry names that the sign-off run does not know and take no power there.
 
 ===========  ======  =========  =========
 Region       net     old grid   new grid
 ===========  ======  =========  =========
-cavity       VDD     8.77       5.58
+cavity       VDD     8.77       5.75
 spine        VDD     7.58       6.35
 tile pins    VDD     9.15       7.96
-cavity       VSS     5.86       5.08
+cavity       VSS     5.86       5.21
 spine        VSS     7.07       5.96
 tile pins    VSS     8.79       7.03
 ===========  ======  =========  =========
@@ -222,34 +224,40 @@ a session that reads that pass's tapcell stage and sources ``pdn.tcl``)::
 
     Error: pdnneg.tcl, 2 pdn.tcl: spine row ROW_534_0 reaches the east pair at 10.196 um
 
-The placement on the new floorplan (``top-place-32``) reads -8.0 ps at SS
-with ideal clocks (TNS -8.0 ps), against -41.6 ps for ``top-place-31``, and
-its wire length is 1.9% longer (285,009 against 279,623 um). OpenROAD's
-connectivity check (``scripts/check_grid.tcl``) passes on it
-(``top-grid-check-3``), on the estimate's final top with the new grid
-(``top-grid-check-2``) and, as ``make check-top-grid``, on the tree that the
-flow's tree step builds on that placement (``top-grid-check-5`` on
-``top-cts-44``, without the balance and hold sessions).
+Two placements were made on the new floorplan. The first
+(``top-place-32``) came from a form of ``pdn.tcl`` whose bank-side pair
+stood 8 nm further west and read -8.0 ps at SS with ideal clocks (TNS
+-8.0 ps). The second, from the committed scripts (``top-place-33``), reads
+-73.1 ps (TNS -315.5 ps). ``top-place-31`` read -41.6 ps (TNS -197.7 ps),
+so the grid's effect on placement timing is within the spread that such a
+small change gives. The wire length is 2.7% longer (287,083 against
+279,623 um). OpenROAD's connectivity check (``scripts/check_grid.tcl``)
+passes on both placements (``top-grid-check-3``, ``top-grid-check-6``), on
+the estimate's final top with the new grid (``top-grid-check-2``) and, as
+``make check-top-grid``, on the tree that the flow's tree step builds on
+each placement (``top-grid-check-5`` on ``top-cts-44``,
+``top-grid-check-7`` on ``top-cts-45``), without the balance and hold
+sessions.
 
 The trial global route of ``flow/top/views.tcl`` (adjustment 0.25, three
 congestion iterations) was run on both placements. Its figures are given in
 the following table (``top-grt-21`` on ``top-place-31``, ``top-grt-22`` on
-``top-place-32``).
+``top-place-33``).
 
 ==============================  ==========  ==========
 Figure                          old grid    new grid
 ==============================  ==========  ==========
-overflow units                  7,669       7,941
-of them on M2, M4, M6           7,421       7,636
-M3 and M5 resource              2,040,428   1,895,457
-M7 resource                     608,071     534,898
-M7 use                          1.2%        2.4%
-nets over arm 2 (M2, M4, M6)    193, 156,   202, 147,
-                                90          105
+overflow units                  7,669       7,776
+of them on M2, M4, M6           7,421       7,470
+M3 and M5 resource              2,040,428   1,895,276
+M7 resource                     608,071     535,993
+M7 use                          1.2%        2.7%
+nets over arm 2 (M2, M4, M6)    193, 156,   195, 155,
+                                90          101
 ==============================  ==========  ==========
 
 The straps and stacks take 7% of M3 and M5 and 12% of M7 from the router,
-and the trial route's overflow rises by 3.5%. Whether the stage's own route
+and the trial route's overflow rises by 1.4%. Whether the stage's own route
 and the detailed route absorb it was not run.
 
 The tile with the deeper notch was not yet built, so a copy of today's
