@@ -376,7 +376,7 @@ review has worked cases through them.
        drop estimate, within 10% of sign-off on the old grid, falls from
        33.2 to 9.3 mV on VDD and from 63.3 to 9.0 mV on VSS.
      - runs ``top-signoff-8``, ``top-ir-estimate-2``,
-       ``top-ir-estimate-10``, ``top-place-32`` (runs/top/ir.rst)
+       ``top-ir-estimate-10``, ``top-place-33`` (runs/top/ir.rst)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.
