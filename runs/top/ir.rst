@@ -235,9 +235,27 @@ small change gives. The wire length is 2.7% longer (287,083 against
 passes on both placements (``top-grid-check-3``, ``top-grid-check-6``), on
 the estimate's final top with the new grid (``top-grid-check-2``) and, as
 ``make check-top-grid``, on the tree that the flow's tree step builds on
-each placement (``top-grid-check-5`` on ``top-cts-44``,
-``top-grid-check-7`` on ``top-cts-45``), without the balance and hold
-sessions.
+the first placement (``top-grid-check-5`` on ``top-cts-44``).
+
+The second placement went on through the tree stage as ``make top-cts``
+runs it, on 4 threads (``top-cts-45``), and through the global route stage
+(``top-grt-23``). Its figures are given in the following table beside the
+seventh pass's (``top-cts-43``, ``top-grt-20``).
+
+=====================================  =================  =================
+Figure                                 seventh pass       new grid
+=====================================  =================  =================
+balance session, setup at SS           -28.7 ps           -29.4 ps
+hold cells at SS, FF                   1,222, 2,573       1,553, 2,743
+tree and hold sessions, setup at SS    -32.1 ps           -36.5 ps
+tree and hold sessions, hold SS, FF    +11.0, +10.3 ps    +13.2, +11.1 ps
+grid check on the tree                 passes             passes
+global route overflow units            152                0
+global route, setup SS / hold FF       -359.9 / -422.6    -368.3 / -410.8
+=====================================  =================  =================
+
+The grid check on that tree (``top-grid-check-7``) is the one that
+``make top-cts`` runs.
 
 The trial global route of ``flow/top/views.tcl`` (adjustment 0.25, three
 congestion iterations) was run on both placements. Its figures are given in
@@ -257,8 +275,8 @@ nets over arm 2 (M2, M4, M6)    193, 156,   195, 155,
 ==============================  ==========  ==========
 
 The straps and stacks take 7% of M3 and M5 and 12% of M7 from the router,
-and the trial route's overflow rises by 1.4%. Whether the stage's own route
-and the detailed route absorb it was not run.
+and the trial route's overflow rises by 1.4%. The stage's own route above
+leaves none.
 
 The tile with the deeper notch was not yet built, so a copy of today's
 abstract was given a notch 18 um deeper (obstructions and the M6 supply
@@ -279,10 +297,9 @@ edges as in today's floorplan.
 ==========
 
 The sign-off's drop of the new grid comes only with the next full pass, and
-the figures above are estimates. The new grid has not been routed or checked
-by the DRC deck, so whether six stack columns in the spine's rows route,
-and whether the pairs' V6 and M7 spacing pass the deck, is not known.
-The tree step ran without the balance and hold sessions, and ``make
-check-top-grid`` ran on that tree only. The deeper notch was tried on a
+the figures above are estimates. The new grid has not been through detailed
+routing or the DRC deck, so whether six stack columns in the spine's rows
+route in detail, and whether the pairs' V6 and M7 spacing pass the deck, is
+not known. The deeper notch was tried on a
 copy of the abstract, through the floorplan alone, and the drop with it was
 not estimated.
