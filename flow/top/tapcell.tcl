@@ -153,10 +153,10 @@ foreach inst [$block getInsts] {
 lappend keep_out [list [expr {[[$block getDieArea] xMax] - $spine_clear}] $spine_low \
                        [[$block getDieArea] xMax] $spine_high]
 
-# A row whose outer rail lies on a tile's edge, at the foot of a notch, gets
-# no via from the straps, because each via's pads would overlap the tile's
-# obstructions. Fed only from the channel 36 um away, such a rail dropped
-# 63 mV in the estimate of runs/top/ir.rst. That row goes.
+# A row whose outer rail lies within 0.1 um of a tile's edge, as at the foot
+# of each notch, gets no via from the straps, because the vias' pads would
+# overlap the tile's obstructions. Fed only from the channel about 36 um
+# away, such a rail dropped 63.4 mV on VSS (top-signoff-8). That row goes.
 set rail_reach [expr {round(0.1 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_tile"} {
