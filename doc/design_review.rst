@@ -263,13 +263,23 @@ review has worked cases through them.
        hold met at both corners (``top-cts-43``). Routed, with both ECO
        rounds, the final top reads -50.6 ps at SS on 7 ends in a session
        of that corner alone, which reads the sixth pass's final top at
-       its sign-off figure of -259.6 ps (``top-final-8``). Open until the
-       seventh pass's sign-off run; scan links kept within a clock group
-       remain a next step.
+       its sign-off figure of -259.6 ps (``top-final-8``). Its sign-off
+       run read -36.7 ps at SS, the core's port registers within their
+       limit, the AXI port registers 118.8 ps about their mean and 539
+       register clock pins over 60 ps at TT behind balance chains that
+       end on a BUFx2 (``top-signoff-8``). The tree stage now ends each
+       group's chain on a BUFx8, clocks the AXI divider from the root and
+       balances the AXI domain onto the core's target, feeds tree loads
+       whose net would cross a tile through the spine, and brings the
+       result link's port registers to their mean. On the seventh pass's
+       placement the AXI port registers then lie within 10.7 ps and setup
+       at SS reads -22.0 ps (``top-cts-47``), but the global route left
+       193 overflow units in and beside the spine (``top-grt-22``). Open.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
        ``top-signoff-6``, ``top-place-25`` to ``top-place-31``,
-       ``top-cts-29`` to ``top-cts-43``, ``top-grt-20``,
-       ``top-final-8`` (runs/top/clock.rst, runs/top/route.rst)
+       ``top-cts-29`` to ``top-cts-47``, ``top-grt-20`` to ``top-grt-22``,
+       ``top-final-8``, ``top-signoff-8`` (runs/top/clock.rst,
+       runs/top/route.rst, runs/top/closure.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
        cells in the cavities count as overlaps in its macro and placement
@@ -347,24 +357,33 @@ review has worked cases through them.
        the nets that they change without wire until then. On the second
        round's route the merge from column 1 into column 2 read -259.6 ps
        where the round's sessions had read +9.5 ps (``top-signoff-5``).
-     - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``
-       (runs/top/route.rst)
+       On the seventh pass the rounds' sessions read -38.4 ps and the
+       sign-off -36.7 ps at SS (``top-eco-17``, ``top-signoff-8``). The
+       incremental route of the touched nets is not yet written.
+     - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
+       ``top-eco-17``, ``top-signoff-8`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
        launchers lie in those domains; the scan flop's Liberty checks hold
        on D without a condition on SE as well as with one.
      - high
-     - Open. Repairing it in sessions of one mode (``top-eco-3``) cleared
+     - Repairing it in sessions of one mode (``top-eco-3``) cleared
        those misses but left setup in mode func at -645.1 ps against
        -279.5 ps, since the buffers sit on paths that mode func times
-       from the AXI clock. A session with both modes stops in the timer
-       (``top-mm-1``). Of 935 missing ends, 556 are launched by AXI
-       registers, which take core_clk from the port through the test
-       clock mux, and 301 by input ports (``top-shift-1``); a delay on
-       the mux's test input could give at most about 65 ps.
+       from the AXI clock. On the seventh pass the miss grew to -383.2 ps
+       (``top-signoff-8``): in mode shift the ADC and AXI registers came
+       370 to 420 ps before the core's. The tree stage now delays each
+       test mux's input by a chain of small buffers onto the core
+       registers' mean, which mode func does not see, and then repairs
+       hold in mode shift at SS and FF away from every net of a path of
+       mode func with under 120 ps of setup slack. On the seventh pass's
+       placement hold in mode shift then reads +16.3 ps at SS and +5.4 ps
+       at FF with setup at SS unchanged by the shift sessions
+       (``top-cts-45``, ``top-cts-47``). Open until a routed sign-off.
      - runs ``top-signoff-2``, ``top-eco-3``, ``top-signoff-3``,
-       ``top-shift-1``, ``top-mm-1`` (runs/top/route.rst)
+       ``top-shift-1``, ``top-mm-1``, ``top-signoff-8``, ``top-cts-44``
+       to ``top-cts-47`` (runs/top/route.rst, runs/top/closure.rst)
    * - C11
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
        the rails at a cavity's east end can lie 10 um from their VDD
