@@ -44,7 +44,7 @@ TOP_CLOCK_INPUTS     = constraints/top_func.sdc flow/tile/wire_rc.tcl flow/top/c
                        constraints/top_shift.sdc \
                        scripts/check_grid.tcl
 TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.tcl flow/top/route_overflow.tcl \
-                       flow/top/route_gate.tcl constraints/top_func.sdc \
+                       flow/top/route_gate.tcl flow/top/route_repair.tcl constraints/top_func.sdc \
                        flow/top/fill_prepare.tcl \
                        flow/top/tile_pin_tracks.tcl flow/top/tile_cover.tcl
 TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
@@ -183,13 +183,26 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb
 	@grep '^check_grid' $(TOP_BUILD)/check_grid.log
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-# The global route's hook stops on overflow above a bound, and the gate's
-# sessions (setup at SS, hold at FF) on timing below the floors of
-# flow/top/config.mk, so detailed routing starts only from a usable route.
+# The global route's hook stops on overflow above a bound. The route is
+# then repaired in sessions of one corner each (setup at SS, hold at FF,
+# flow/top/route_repair.tcl), and the gate's sessions stop on timing below
+# the floors of flow/top/config.mk, so detailed routing starts only from a
+# usable route.
 TOP_GATE = $(TOP_HOLD) TOP_ODB_IN=$(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE_REPAIR = $(TOP_HOLD) TOP_SETUP_MARGIN=$(call top_setting,TOP_GRT_SETUP_MARGIN)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.odb
 	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_route.odb
+	$(TOP_ROUTE_REPAIR) TOP_REPAIR_CORNER=SS TOP_ODB_IN=$(TOP_RESULTS)/5_1_grt_route.odb \
+	  TOP_ODB_OUT=$(TOP_RESULTS)/5_1_grt_ss.odb \
+	  openroad -no_init -threads 8 -exit flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair_ss.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/route_repair_ss.log; exit 1; }
+	$(TOP_ROUTE_REPAIR) TOP_REPAIR_CORNER=FF TOP_ODB_IN=$(TOP_RESULTS)/5_1_grt_ss.odb \
+	  TOP_ODB_OUT=$(TOP_RESULTS)/5_1_grt.odb \
+	  openroad -no_init -threads 8 -exit flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair_ff.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/route_repair_ff.log; exit 1; }
+	@grep -h '^route_repair:' $(TOP_BUILD)/route_repair_ss.log $(TOP_BUILD)/route_repair_ff.log
 	$(TOP_GATE) TOP_GATE_CORNER=SS TOP_GATE_FLOOR=$(call top_setting,TOP_GRT_SETUP_FLOOR) \
 	  openroad -no_init -threads 8 -exit flow/top/route_gate.tcl > $(TOP_BUILD)/gate_ss.log 2>&1 \
 	  || { grep -h '^route_gate\|Error' $(TOP_BUILD)/gate_ss.log; exit 1; }

@@ -147,9 +147,12 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter
 # The stage's own repair is left out. It runs in a session of both corners,
 # whose fast-corner hold of the divided and forwarded clocks reads up to
 # 352 ps too low (runs/top/clock.rst, section 5), and it spent its buffers
-# there. Timing is repaired in sessions of one corner each after the tree
-# and again on the routed wires (flow/top/eco.tcl).
+# there. The route is repaired instead in sessions of one corner each
+# after the stage (flow/top/route_repair.tcl), setup to this margin (ps),
+# hold to the flow's hold margin. Detailed routing takes some slack from
+# the global route's estimate, which the margin keeps.
 export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_GRT_SETUP_MARGIN    = 10
 
 # The kit has no diode cell, so antenna repair at global route finds nothing
 # to insert. After a route with overflow it also drops the routes, and the
