@@ -196,7 +196,48 @@ proc over_tile {x1 x2 y} {
   return 0
 }
 
-set crossings 0
+# A load is moved to the tree net of its own channel or the spine whose
+# driver reaches it without a crossing and comes no later than its own
+# driver; the balance below then evens out the arrivals. Only where no such
+# net exists is the load fed from a buffer in the spine.
+proc reachable {dx dy lx ly} {
+  return [expr {![over_tile $dx $lx $dy] || ![over_tile $dx $lx $ly]}]
+}
+
+# The net at the head of a chain of buffers and inverters: the clock's root
+proc tree_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock_balance.tcl: no root above [$net getName]"
+}
+
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend taps [list $net $iterm [tree_root $net]]
+      }
+    }
+  }
+}
+
+set moved      0
+set crossings  0
 set spine_y [expr {($spine_low + $spine_high) / 2}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -218,10 +259,46 @@ foreach net [$block getNets] {
       continue
     }
     lassign [location $iterm] lx ly
-    if {[over_tile $dx $lx $dy] && [over_tile $dx $lx $ly]} {
+    if {![reachable $dx $dy $lx $ly]} {
       lappend blocked $iterm
     }
   }
+  if {![llength $blocked]} {
+    continue
+  }
+  set limit [arrival $driver]
+  set root  [tree_root $net]
+  set feed {}
+  foreach iterm $blocked {
+    lassign [location $iterm] lx ly
+    set best ""
+    set best_distance 0
+    foreach tap $taps {
+      lassign $tap tap_net tap_driver tap_root
+      if {$tap_root ne $root || $tap_net eq $net || [$iterm getInst] eq [$tap_driver getInst]} {
+        continue
+      }
+      lassign [location $tap_driver] tx ty
+      if {![reachable $tx $ty $lx $ly] || [arrival $tap_driver] > $limit} {
+        continue
+      }
+      set distance [expr {abs($tx - $lx) + abs($ty - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $tap_net
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best_distance < 150 * $units} {
+      $iterm disconnect
+      $iterm connect $best
+      puts "clock_balance: [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+      incr moved
+    } else {
+      lappend feed $iterm
+    }
+  }
+  set blocked $feed
+
   # Loads within 30 um of each other share one spine buffer.
   set clusters {}
   foreach iterm [lsort -command {apply {{a b} {
@@ -258,7 +335,7 @@ foreach net [$block getNets] {
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
-puts "clock_balance: $crossings spine buffers for loads across a tile"
+puts "clock_balance: $moved loads moved to a reachable tree net, $crossings spine buffers for the rest"
 
 # ===========================================================================
 # Last mile
