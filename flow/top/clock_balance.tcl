@@ -221,9 +221,12 @@ proc tree_root {net} {
   error "clock_balance.tcl: no root above [$net getName]"
 }
 
+# The tree's first three levels are its trunk and take no more loads, and
+# no net takes more than eight moved loads, so that no branch slows down.
 set taps {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]
+      || [regexp {^clknet_[0-2]_} [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -238,6 +241,7 @@ foreach net [$block getNets] {
 
 set moved      0
 set crossings  0
+set taken      [dict create]
 set spine_y [expr {($spine_low + $spine_high) / 2}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -275,7 +279,8 @@ foreach net [$block getNets] {
     set best_distance 0
     foreach tap $taps {
       lassign $tap tap_net tap_driver tap_root
-      if {$tap_root ne $root || $tap_net eq $net || [$iterm getInst] eq [$tap_driver getInst]} {
+      if {$tap_root ne $root || $tap_net eq $net || [$iterm getInst] eq [$tap_driver getInst]
+          || ([dict exists $taken [$tap_net getName]] && [dict get $taken [$tap_net getName]] >= 8)} {
         continue
       }
       lassign [location $tap_driver] tx ty
@@ -289,6 +294,7 @@ foreach net [$block getNets] {
       }
     }
     if {$best ne "" && $best_distance < 150 * $units} {
+      dict incr taken [$best getName]
       $iterm disconnect
       $iterm connect $best
       puts "clock_balance: [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
