@@ -81,7 +81,10 @@ critical_nets.tcl and hold_repair.tcl) now does the following.
 * The AXI divider is clocked from the root, and the AXI domain gets a chain
   at its root and the same group balance, onto the core's target.
 * Every tree load whose driver stands in another channel of the same tile
-  row is fed through a BUFx8 in the spine.
+  row moves to the nearest tree net of its own clock that reaches it
+  without a crossing and comes no later, outside the tree's first three
+  levels and at most eight to a net; the rest are fed through a BUFx8 in
+  the spine (section 2.4).
 * The result link's port registers are brought to their mean; the AXI
   interface's are reported only, since chains that moved the core
   registers on AXI port paths onto the AXI mean left setup at SS at
@@ -140,6 +143,39 @@ middle of the tile to the spine's edge, where the spine's horizontal
 tracks were full. Open: the spine carries the tree's horizontal runs as
 well as the 430 to 620 signal nets of review row C2.
 
+2.4 Tree loads across a tile
+----------------------------
+
+Feeding every crossing load through the spine put the tree's horizontal
+runs into the spine's full tracks (``top-grt-22``). Moving each such load
+onto a reachable tree net instead left no overflow, but loaded the tree's
+trunk (13 leaf buffers onto one first-level net) and made the core's
+groups 60 ps later (``top-cts-48``, ``top-grt-23``). With the first three
+levels excluded and at most eight moved loads a net, 39 loads move and 9
+go through the spine, and the global route again leaves no overflow
+(``top-cts-49``, ``top-grt-24``).
+
+===================================  ============  ============  ============
+Figure                               top-cts-47    top-cts-48    top-cts-49
+===================================  ============  ============  ============
+loads moved / spine buffers          0 / 22        67 / 3        39 / 9
+core groups, SS (ps)                 648 to 748    714 to 809    696 to 791
+func hold cells at FF                5,173         6,200         5,479
+global route overflow                193           0             0
+setup at SS at the gate (ps)         not read      -145.0        -176.7
+===================================  ============  ============  ============
+
+Both routes without overflow stopped at the gate's setup floor, worst on
+the path from the result queue's drop flag to the AXI drop counter, which
+crosses the die from core_clk into axi_clk in one core period with the
+AXI registers now on the core's target. A repair of the global route in
+sessions of one corner each (flow/top/route_repair.tcl, with incremental
+reroutes) took ``top-grt-23`` from -145.0 to -36.6 ps at SS (TNS -19.8 to
+-0.2 ns); the session at FF then took hold from -67.5 to -18.5 ps with
+3,537 cells and did not repair every end within the margin
+(``top-grt-repair-1``). The repair is part of the route stage at this
+commit; it has not run inside a full pass.
+
 3. Flow settings
 ================
 
@@ -157,8 +193,10 @@ hold floor at global route         -500 to -40 ps  read at FF alone; the ECO rou
                                                    fast-corner hold of the divided clocks reads 352 ps low
 =================================  ==============  =========================================================
 
-The floors are read by flow/top/route_gate.tcl in a session of one corner
-each after the stage. The gate stopped the seventh pass's own global
+The route is repaired in sessions of one corner each after the stage
+(flow/top/route_repair.tcl, setup to a 10 ps margin at SS, hold at FF),
+and the floors are then read by flow/top/route_gate.tcl, also one corner
+a session. The gate stopped the seventh pass's own global
 route, which reads -117.5 ps at SS, and both trials above stopped at the
 overflow bound.
 
@@ -179,10 +217,51 @@ clock tree path grows from 257.1 to 266.9 ps and the clock to output of
 ``res_valid`` by 10.8 ps. The boundary is also closed against flat timing,
 which reads the tiles' own cells and the top's real edges.
 
-5. Not checked
+5. Eighth pass
 ==============
 
-The trials of section 2 were not routed; their figures rest on placement
-parasitics. The spine's congestion after the feeds, the hold cell count of
-``top-cts-47`` and the AXI interface's port skew on a routed top were not
-judged. The new views were not yet read by a top.
+The eighth pass starts from the RTL with the AXI reset fix, the tile of the
+36 x 65 um notch (runs/tile/outline.rst) with its views characterized at
+the edges the top must deliver, and the grid placed from the columns'
+geometry (runs/top/ir.rst). It placed at -23.3 ps at SS (``top-place-34``,
+against -41.6 ps for the seventh pass), and its tree stage, with
+``top-cts-47``'s balance, ended with setup at SS 0.0 ps after the
+balance's repair and hold in mode shift +15.4 ps at SS and +8.9 ps at FF
+(``top-cts-50``).
+
+Its global route stopped in the router's pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for g_column\[0\].g_row\[1\].u_tile/bc_chip[0] (acq_tile).
+   [ERROR DRT-0073] No access point for g_column\[0\].g_row\[0\].u_tile/bc_chip[0] (acq_tile).
+   [ERROR DRT-0073] No access point for g_column\[1\].g_row\[1\].u_tile/bc_chip[0] (acq_tile).
+
+The pin is the westmost of the tile's spine edge, 1 um from the tile's
+corner, now 56 nm wide. Pin access alone (the ``pin_access`` command on the
+tree stage's database, or on a DEF of it read with the abstract) reproduced
+it in a minute, and the following variants were read. None of them clears
+it, so its cause is not found and the pin's access is open
+(``top-grt-25``). The last variant ran on the DEF, without the extra tracks
+that columns 1 and 2 had on the old tile.
+
+=============================================================  ==============================================
+Variant                                                        Pins without access
+=============================================================  ==============================================
+as built                                                       bc_chip[0] of columns 0 to 2
+every supply wire of the top removed                           the same
+an extra M5 track through the pin's centre                     bc_chip[0] of columns 0 to 3
+the tile's obstructions from 0.997 um, as in the old tile      the same as built
+``-min_access_points 1``, or vias in the pin on M5 and M6      the same as built
+bc_chip[0] narrowed to 24 nm in a copy of the abstract         bc_chip[10] of column 0, bc_chip[0] of 1 and 2
+=============================================================  ==============================================
+
+6. Not checked
+==============
+
+The trials of section 2 were not routed in detail; their figures rest on
+placement or global route parasitics. The hold cell count of the trees with
+the AXI domain on the core's target, and the AXI interface's port skew on
+a routed top, were not judged. The eighth pass has no global route, so the
+new grid, the new views and the route repair have not been read on it by
+sign-off.
