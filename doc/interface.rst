@@ -197,16 +197,16 @@ multiple of the noise floor with 8 fraction bits.
 ``CODE0`` to ``CODE7``, ``DWELL``, ``THRESHOLD`` and ``PRESENCE_THRESHOLD``
 are staging registers. Writing 1 to ``CTRL.APPLY`` sets
 ``STATUS.APPLY_PENDING``. At the start of the next pass the core copies all
-of them into its active set as one, a new dwell starts, and
-``APPLY_PENDING`` clears. A pass in replay at which an ``APPLY`` takes effect
-gets a preroll, because the tiles' code shift registers must be loaded with
-the new code. The first pass after a core reset takes the staging registers
-as if an ``APPLY`` were pending. Writes to staging registers while
-``APPLY_PENDING`` is set may or may not be taken by that ``APPLY``, so
-software waits for it to clear. Each dwell uses the active set of its first
-symbol, threshold included. An AXI reset clears ``APPLY_PENDING`` and leaves
-the active set as it is. A core reset leaves ``APPLY_PENDING`` set, and the
-first pass after it clears the bit.
+of them into its active set as one, a new dwell starts, and ``APPLY_PENDING``
+clears. A pass in replay at which an ``APPLY`` takes effect gets a preroll,
+because the tiles' code shift registers must be loaded with the new code. The
+first pass after a core reset takes the staging registers as if an ``APPLY``
+were pending. Each dwell uses the active set of its first symbol, threshold
+included. Writes to the staging registers take effect only through an
+``APPLY``, so software writes them first and waits for ``APPLY_PENDING`` to
+clear before it writes them again. An AXI reset clears ``APPLY_PENDING`` and
+leaves the active set as it is. A core reset leaves ``APPLY_PENDING`` set,
+and the first pass after it clears the bit.
 
 2.6 Presence check
 ------------------
@@ -276,9 +276,8 @@ The reset values are 0, except ``THRESHOLD`` (0x0800, 8.0) and
 ``PRESENCE_THRESHOLD`` (0x004000). ``STATUS.STATE`` is 0 while ``ENABLE`` is
 clear, 1 while the reader waits for a full pair, 2 while it searches a pair
 in real time and 3 while it replays. Writing 1 to ``CTRL.CLEAR`` clears
-``DROP_COUNT`` and ``STATUS.OVERFLOW``. The clear takes effect in one core
-cycle during the AXI write. A record dropped in that same core cycle counts
-after the clear, so the count then reads 1.
+``DROP_COUNT`` and ``STATUS.OVERFLOW``, and reading them clears nothing.
+``CTRL.GATE_OPEN`` forces every clock gate open, which changes power only.
 
 3.1 AXI4-Lite behaviour
 -----------------------
@@ -288,11 +287,14 @@ either order, and raises ``AWREADY`` and ``WREADY`` together for one cycle.
 It sends ``BVALID`` in the next cycle and takes no new write until ``BREADY``
 is seen. A read is taken with ``ARREADY`` for one cycle, ``RVALID`` follows
 in the next cycle with the data, and no new read is taken until ``RREADY`` is
-seen. ``WSTRB`` enables each byte of a RW register. An address that is not in
-the table or not word-aligned gives SLVERR, read data 0 and no effect. A
-write to a RO register is ignored and gives OKAY. When a write and a read are
-taken in the same cycle, the read returns the value from before the write,
-whatever their addresses.
+seen. The write and read channels are independent. A write is offered while
+``AWVALID`` and ``WVALID`` are both high, and a read while ``ARVALID`` is
+high. Each channel takes a transfer at the second rising edge of
+``s_axi_aclk`` at which it is offered, counted from the edge after its
+previous response was accepted, whatever the other channel does. ``WSTRB``
+enables each byte of a RW register. An address that is not in the table or
+not word-aligned gives SLVERR, read data 0 and no effect. A write to a RO
+register is ignored and gives OKAY.
 
 4. Detection record
 ===================
@@ -363,3 +365,95 @@ stays in reset until the AXI domain has left reset, so that the core sees only
 reset values. The clock has stopped at most 16 ``core_clk`` cycles after the
 later of the two assertions, and it runs again at most 16 ``core_clk`` cycles
 after the earlier of the two releases.
+
+6. Requests that meet
+=====================
+
+A write is taken, and acts, at the rising edge of ``s_axi_aclk`` at which
+its handshake completes, which is also a rising edge of ``core_clk``. The
+core sees the written values from the next ``core_clk`` edge on, so a pass
+that starts at the edge of the write, or earlier, still sees the old ones.
+The outcomes where two requests can meet on one register or resource are
+given in the following table. Where the order is free, either outcome is
+correct and software must not depend on one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A write and a read taken at one edge
+     - The read returns the value from before the write, whatever their
+       addresses.
+   * - A read taken after a write
+     - The read returns the written value.
+   * - A read of ``STATUS`` or ``DROP_COUNT`` at the edge of a core event (a
+       drop, a pass start, a completed check)
+     - The order is free. The read returns the value from before or after the
+       event, and the next read shows it.
+   * - A write offered while a read waits for ``RREADY``, or a read while a
+       write waits for ``BREADY``
+     - Each is taken as section 3.1 gives, and neither waits for the other.
+   * - ``CTRL.APPLY`` at the edge at which a pass starts, with no ``APPLY``
+       pending
+     - That pass does not take it. ``APPLY_PENDING`` stays set, and the next
+       pass takes the staging registers, with a preroll and a new dwell.
+   * - ``CTRL.APPLY`` while ``APPLY_PENDING`` is set, before the pass start
+     - One pass start takes both.
+   * - ``CTRL.APPLY`` at the edge at which a pass starts and takes a
+       pending ``APPLY``
+     - The order is free. That pass takes the staging registers as they were
+       before the edge, and ``APPLY_PENDING`` either clears with it or stays
+       set for the next pass. An ``APPLY`` is never lost, since the staging
+       registers written before it reach a pass that starts at its edge or
+       later.
+   * - ``CTRL.APPLY`` at the first AXI edge after a pass start that takes a
+       pending ``APPLY``
+     - ``APPLY_PENDING`` stays set, and the next pass takes the staging
+       registers, with a preroll and a new dwell.
+   * - Staging writes while ``APPLY_PENDING`` is set, or after a core reset
+       until the first pass has started
+     - The order is free. Each write on its own may or may not be taken, so the
+       active set can mix old and new values.
+   * - Staging writes with no ``APPLY`` pending
+     - No effect on any pass or record until an ``APPLY``.
+   * - ``ENABLE`` or ``REPLAY`` cleared during a pass or at the edge at which
+       it starts
+     - The pass runs to its end (section 2.2). A clear taken at an earlier edge
+       keeps the pass from starting.
+   * - ``GATE_OPEN`` written at any time
+     - No effect on records, registers or port timing.
+   * - ``CTRL.CLEAR`` and a drop in one core cycle
+     - The drop counts after the clear, so ``DROP_COUNT`` and
+       ``OVERFLOW`` read 1. A drop in an earlier cycle is cleared.
+   * - ``CTRL.CLEAR`` while records are held or one is taken
+     - The queue and ``det_data`` are unchanged.
+   * - A new record at a full queue, and a record taken in the same cycle
+     - The new record is stored (section 2.7).
+   * - A new record at a full queue, none taken
+     - The record is dropped and counted (section 2.7). The count stays at
+       65,535 from that many drops after a clear on, and never wraps.
+   * - A presence check that completes at the end of a dwell's last symbol
+     - The check counts as complete for that dwell, and ``IN_DWELL`` is 1 when
+       both of its symbols lie in the dwell.
+   * - A core reset with records in the queue
+     - The records are discarded and not counted as drops, and ``det_valid`` is
+       low from the assertion (section 5).
+   * - A record dropped within a few core cycles of the assertion of
+       ``core_rst_n``
+     - The order is free. It may or may not be counted.
+   * - A pair whose last chip arrives while the AXI domain is in reset, with
+       ``ENABLE`` set
+     - The pair is searched in full, since the core follows ``ENABLE`` only
+       once the AXI domain has left reset (section 5).
+   * - An AXI reset while records are dropped
+     - ``DROP_COUNT`` restarts at 0 and counts only the drops after the AXI
+       domain has left reset.
+   * - An AXI access during a core reset
+     - Taken as usual, since the register file keeps running.
+   * - An AXI transfer offered through the release of ``axi_rst_n``
+     - Taken after the release, at the latency of section 3.1.
+
+Which transfers a port takes or refuses is given in sections 3.1 and 5, and
+the table does not change it.
