@@ -312,7 +312,11 @@ review has worked cases through them.
        and is not kept. The tile's M5 pins are now 56 nm wide, from 12 nm
        west to 44 nm east of the tile's track, so a wire on a top track lies
        inside every pin in each column (``make check-tile-pins``, which
-       fails on a pin narrowed to one wire, ``tile-floorplan-1``).
+       fails on a pin narrowed to one wire, ``tile-floorplan-1``). The top's
+       pin access still finds no access point on them (``top-grt-25``)
+       while the abstract blocks M5 and M6 over the pins, and the tile's
+       own route has an M6 jog at every pin there, so the pins are
+       reachable only after a tile route that keeps M6 off that strip.
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
        ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst),
        ``tile-floorplan-1``

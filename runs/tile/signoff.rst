@@ -199,7 +199,38 @@ from the seventh pass's RTL (``function-top-2`` reads the same), and
 power and wire length moved with the new outline by 3.4% each. The file is
 renewed only by a recording run, which was not made here.
 
-5.3 Not run
+5.3 Pin access at the top
+-------------------------
+
+The top's global route on these views stopped in pin access (DRT-0073 on
+``bc_chip[0]``, ``top-grt-25``). The stop was reproduced in a scratch
+session: one tile instance from ``build/tile/acq_tile.lef`` at
+x = 12 + 100c um with the platform's tracks, nets on the tile's pins and
+OpenROAD's ``pin_access``. The results are given in the following table.
+
+===================================================  ========  ========  ========
+Abstract                                             Column 0  Column 1  Column 2
+===================================================  ========  ========  ========
+24 nm pins (``tile-final-5``), as written            pass      DRT-0073  DRT-0073
+56 nm pins (``tile-final-6``), as written            DRT-0073  DRT-0073  DRT-0073
+56 nm, M5 blockage cut 0.1 um below the pins         DRT-0073  DRT-0073  DRT-0073
+56 nm, M5 and M6 blockage cut 40 nm below the pins   pass      pass      pass
+56 nm, M5 and M6 open 100 nm around each pin         DRT-0073  DRT-0073  DRT-0073
+56 nm, M5 and M6 open 150 nm around each pin         pass      pass      pass
+===================================================  ========  ========  ========
+
+At 150 nm the openings of neighbouring pins join, so the pins are reached
+only when the strip above the pins is free on M5 and M6. The tile's own
+route does not leave it free. A query of the final database finds 143 M6
+shapes in that strip, one for each pin (a V5 via on the pin and a short
+M6 jog), and 4 pin openings that would expose another net's jog. The
+abstract can only be opened over the strip once the tile is routed with M6
+kept off it, so that each pin is joined on M5 from below. That needs a new
+route of the tile and was not run. The 56 nm shape meets the geometric
+condition of ``make check-tile-pins`` but is not yet reachable by the
+top's router.
+
+5.4 Not run
 -----------
 
 ``make clock-report-tile``, the scan shift simulation and flat timing
