@@ -1,6 +1,6 @@
 name,figure,value
 tile,bench_cycles_per_symbol,508
-tile,bench_detect_latency_cycles,35
+tile,bench_detect_latency_cycles,39
 tile,cell_area_um2,6143.88
 tile,core_area_um2,12170.7
 tile,die_area_um2,12672
@@ -8,11 +8,11 @@ tile,excepted_endpoints,0
 tile,exceptions,1
 tile,hold_slack_ns,0.006745
 tile,period_ns,0.8889
-tile,power_mw,17.6947
+tile,power_mw,18.2932
 tile,setup_slack_ns,0.009773
 tile,synth_cells,43709
 tile,timed_endpoints,23232
-tile,wire_length_um,160840
+tile,wire_length_um,166297
 top,bench_cycles_per_symbol,508
 top,bench_detect_latency_cycles,35
 top,cell_area_um2,4240.42
