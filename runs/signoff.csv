@@ -14,7 +14,7 @@ tile,synth_cells,43709
 tile,timed_endpoints,23232
 tile,wire_length_um,166297
 top,bench_cycles_per_symbol,508
-top,bench_detect_latency_cycles,35
+top,bench_detect_latency_cycles,39
 top,cell_area_um2,4240.42
 top,core_area_um2,123577
 top,die_area_um2,123600
