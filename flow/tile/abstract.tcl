@@ -86,6 +86,95 @@ if {$corner ne "SS"} {
 
 set lef $views/acq_tile.lef
 write_abstract_lef -bloat_occupied_layers $lef
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ===========================================================================
+# M6 landings of the pins
+# ===========================================================================
+
+# A top wire of the layer's width that ends on an M5 pin wider than itself
+# forms a notched shape, which the layer's RECTONLY rule forbids, and the M6
+# obstruction covers the tile's own via on the pin, so the router finds no
+# access point (DRT-0073). Each pin therefore also carries the M6 bar of its
+# net that the tile's router placed over it. The top lands on the bar with a
+# via from M7, which it owns over the tile.
+set landing_layer [[ord::get_db_tech] findLayer M6]
+set paths      [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set landings [dict create]
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set wire [[$bterm getNet] getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 975 "Pin $name has no routed net, so it has no M6 landing."
+  }
+
+  # M6 boxes of the net within the pin's height
+  set boxes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set parts {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set via_box [$via getBBox]
+        set dx [expr {[$shape xMin] - [$via_box xMin]}]
+        set dy [expr {[$shape yMin] - [$via_box yMin]}]
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $landing_layer} {
+            lappend parts [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $landing_layer} {
+        lappend parts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach part $parts {
+        lassign $part x0 y0 x1 y1
+        if {$y0 >= [$pin_box yMin] && $y1 <= [$pin_box yMax]} {
+          lappend boxes $part
+        }
+      }
+    }
+  }
+
+  # The bar that starts over the pin, grown along its row
+  set bar {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < [$pin_box xMax] && $x1 > [$pin_box xMin]} {
+      set bar $box
+      break
+    }
+  }
+  if {![llength $bar]} {
+    utl::error FLW 976 "Pin $name has no M6 of its net over it."
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    lassign $bar bx0 by0 bx1 by1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $bx1 && $x1 >= $bx0 && ($x0 < $bx0 || $x1 > $bx1)} {
+        if {$y0 != $by0 || $y1 != $by1} {
+          utl::error FLW 977 "The M6 landing of pin $name is not one bar."
+        }
+        set bar [list [expr {min($x0, $bx0)}] $by0 [expr {max($x1, $bx1)}] $by1]
+        set grown 1
+      }
+    }
+  }
+  dict set landings $name [lmap value $bar {expr {$value / double($units)}}]
+}
+utl::info FLW 978 "[dict size $landings] pins carry their M6 landing."
 
 # ===========================================================================
 # L-shaped obstructions
@@ -94,7 +183,6 @@ write_abstract_lef -bloat_occupied_layers $lef
 # The bloated obstructions fill the bounding box, which would close the notch
 # to the top's bank and cells. Each obstruction is cut to the two rectangles
 # of the L: the full-width part, and the arm beside the notch.
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set xs {}
 set ys {}
 set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
@@ -179,7 +267,17 @@ set kept_layers {M1 M2 M3 M4 M5 M6}
 set output {}
 set in_obs 0
 set kept 1
+set pin ""
 foreach line $lines {
+  # M6 landing ahead of the port's END
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+    set pin $pin_name
+  } elseif {$pin ne "" && [regexp {^\s*END\s*$} $line] && [dict exists $landings $pin]} {
+    lappend output "      LAYER M6 ;" "        RECT  [join [dict get $landings $pin] { }] ;"
+    set pin ""
+  } elseif {[regexp {^\s*END\s+\S+} $line]} {
+    set pin ""
+  }
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
   } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {

@@ -241,9 +241,9 @@ The pin is the westmost of the tile's spine edge, 1 um from the tile's
 corner, now 56 nm wide. Pin access alone (the ``pin_access`` command on the
 tree stage's database, or on a DEF of it read with the abstract) reproduced
 it in a minute, and the following variants were read. None of them clears
-it, so its cause is not found and the pin's access is open
-(``top-grt-25``). The last variant ran on the DEF, without the extra tracks
-that columns 1 and 2 had on the old tile.
+it (``top-grt-25``). The last variant ran on the DEF, without the extra
+tracks that columns 1 and 2 had on the old tile. Sections 5.1 and 5.2 give
+the cause and the fix.
 
 =============================================================  ==============================================
 Variant                                                        Pins without access
@@ -255,6 +255,131 @@ the tile's obstructions from 0.997 um, as in the old tile      the same as built
 ``-min_access_points 1``, or vias in the pin on M5 and M6      the same as built
 bc_chip[0] narrowed to 24 nm in a copy of the abstract         bc_chip[10] of column 0, bc_chip[0] of 1 and 2
 =============================================================  ==============================================
+
+5.1 Cause
+---------
+
+Two rules of the kit's M5 and one obstruction of the abstract leave the
+pin without an access point. M5 carries ``LEF58_RECTONLY``. The router's
+checker (``checkMetalShape_rectOnly`` in its design-rule checker) marks
+every concave corner of a net's merged metal that fixed metal does not
+cover. A top wire of the layer's 24 nm width that ends on the 56 nm pin
+joins it in an L or a T, so every planar access on M5 fails, in every
+column and for every pin. The other access is a via up to M6 inside the
+pin, and the abstract's M6 obstruction covers the pin. That obstruction is
+real, because the tile's own router reaches each pin from M6 with a VIA56
+in the pin and a short M6 bar of the same net (at y 143.872 um for 135
+pins, at y 143.936 um for 8). The old abstract's 24 nm pins passed only
+where a top track ran through their centre (columns 0 and 3), since the
+wire then continues the pin as one rectangle. Off that track the layer's
+``LEF58_RIGHTWAYONGRIDONLY`` allows no planar access from an off-track
+point, which is why columns 1 and 2 needed extra tracks.
+
+Two features of the report hid this. The router stops an instance at its
+first pin without an access point, in the order of the abstract's pins, so
+bc_chip[0] was named although each of the 143 pins fails on its own net
+alone. Pin access is
+also solved once for each class of instances with the same orientation
+and the same offsets to the M5 and M6 tracks. Columns 0 and 3 lie 300 um
+apart, a whole number of M5 tracks, so column 3 was never tried on its
+own. Placed alone, a tile in column 3 fails in the same way. The router's
+debug group (``set_debug_level DRT pin_access 1``) printed only the
+following line, without a reason.
+
+.. code-block:: text
+
+   [DEBUG DRT-pin_access] Access point generation for g_column\[0\].g_row\[0\].u_tile/bc_chip[0] did not meet :
+   [ERROR DRT-0073] No access point for g_column\[0\].g_row\[0\].u_tile/bc_chip[0] (acq_tile).
+
+The cause was isolated with the eight tiles alone at their places, with
+the top's tracks and without any other cell or wire, which reproduces the
+error in under a second. Column 3 was also run alone. The variants for
+bc_chip[0] are given in the following table, with the router's count of
+valid planar and via access points in column 0 where pin access
+completed. The rows marked as copies ran on a copy of the abstract or of
+the kit's technology LEF made for the test only.
+
+===================================================================  =================  ==================
+Variant                                                              Columns failing    Planar / via
+===================================================================  =================  ==================
+abstract as built (56 nm pins, M5 and M6 obstructions)               0 to 3             none
+copy without the M5 obstruction                                      0 to 3             none
+copy without the M6 obstruction                                      none               0 / 4
+copy with the M6 obstruction ending at y 143.6 um                    none               0 / 4
+copy without M6 obstruction, pin 24 nm on the tile's track           none               3 / 2
+copy without M6 obstruction, pin 25 or 120 nm wide                   none               0 / 6
+old abstract (24 nm pins on the tile's tracks)                       1 and 2            3 / 0
+kit's technology without RECTONLY on M5 (copy), abstract as built    none               3 / 0
+===================================================================  =================  ==================
+
+5.2 Fix
+-------
+
+The abstract now gives each pin its M6 bar as a second shape
+(flow/tile/abstract.tcl). The bar is read from the tile's routed database
+as the net's M6 within the pin's height that starts over the pin. It is
+32 nm high and 142 to 526 nm long (0.901 to 1.043 um for bc_chip[0]). The top reaches it with a VIA67 from M7, which it owns over
+the tile, and an M7 track crosses every bar in every column because the
+bar is longer than two M7 pitches. The via's M6 enclosure lies inside the
+bar, so the landing stays one rectangle. The obstructions
+and the M5 pin are unchanged. The step stops with FLW-0976 when a pin has
+no such bar. It did so on a copy of the tile's database with bc_chip[0]
+moved 2 um east.
+
+.. code-block:: text
+
+   [INFO FLW-0978] 143 pins carry their M6 landing.
+   [ERROR FLW-0976] Pin bc_chip[0] has no M6 of its net over it.
+
+The slow view was rebuilt from the routed tile with the new step, and its
+Liberty file is identical to the one in use. The reproduction and the
+tiles-alone runs with the rebuilt abstract are compared in the following
+table.
+
+=================================================================  =========================  ===========================
+Run                                                                Abstract as built          Abstract with M6 landings
+=================================================================  =========================  ===========================
+pin access on the tree stage's DEF, no extra tracks                DRT-0073, columns 0 to 2   complete, 0 pins without access
+each of the 8 tile places alone, all 143 pins on nets              DRT-0073 in all 8          complete in all 8
+detailed route, tiles alone, 100 nets across the spine             not reached                0 violations
+=================================================================  =========================  ===========================
+
+The full reproduction ended as follows, where 298 of the macro access
+points are planar and 4,232 use a via.
+
+.. code-block:: text
+
+   #macroValidPlanarAp    = 298
+   #macroValidViaAp       = 4232
+   #macroNoAp             = 0
+   [INFO DRT-0166] Complete pin access.
+
+Most routed test nets land on the bars with a VIA67 and an M7 stub of
+0.256 um to the spine. Two reach bc_chip[0]'s bar on M6 through the tile's
+empty margin west of its obstruction (x below 0.901 um), and none ends on
+an M5 pin.
+
+5.3 Effects and open items
+--------------------------
+
+The abstract pin now holds metal outside the tile's pin shape. The bar is
+the tile's own metal of the same net, so a flat extraction joins the top's
+via to the port's net, but a check that the top touches the tile only at
+its labelled pin shapes would see the bar as internal metal. The top's
+metal at each pin is a VIA67 inside the bar and an M7 stub above the
+tile. The rest of the tile's M6 stays obstructed, so the top gains no M6
+over the tile. The bar follows the tile's routing, and a re-route or ECO
+that moves a pin's own via off M6 stops the view step instead of writing
+a pin that the top cannot reach. The extra tracks of
+flow/top/tile_pin_tracks.tcl add none for 56 nm pins, and the reproduction
+ran without them.
+
+The eighth pass was not rerun with the new abstract, so its global and
+detailed route, the top's DRC near the pins and LVS with the bars were not
+run. The fast and typical sessions end before the abstract step, so they
+were not rerun. The detailed route above ran on the tiles alone, without
+the top's cells, grid or straps, whereas pin access was also run on the
+full tree-stage DEF with the grid.
 
 6. Not checked
 ==============
