@@ -291,6 +291,12 @@ following line, without a reason.
    [DEBUG DRT-pin_access] Access point generation for g_column\[0\].g_row\[0\].u_tile/bc_chip[0] did not meet :
    [ERROR DRT-0073] No access point for g_column\[0\].g_row\[0\].u_tile/bc_chip[0] (acq_tile).
 
+On a tile alone the same line ends in "At least 3 sparse access points".
+``detailed_route_debug -pa -pa_markers`` printed no marker in batch, since
+the router reports its pin access markers through the GUI only. The
+reasons above therefore come from the router's source and from the
+variants below.
+
 The cause was isolated with the eight tiles alone at their places, with
 the top's tracks and without any other cell or wire, which reproduces the
 error in under a second. Column 3 was also run alone. The variants for
