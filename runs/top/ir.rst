@@ -278,6 +278,19 @@ The straps and stacks take 7% of M3 and M5 and 12% of M7 from the router,
 and the trial route's overflow rises by 1.4%. The stage's own route above
 leaves none.
 
+Detailed routing of that global route started on 4 threads
+(``top-route-9``, the stage's settings). Its violations after each
+iteration are given in the following table, beside the seventh pass's
+(``top-route-8``, 12 threads) and the third pass's strap pairs at the
+channel edges (``top-route-5``).
+
+=========  =============  ============  ===========
+Iteration  seventh pass   strap pairs   new grid
+=========  =============  ============  ===========
+0          11,758         15,856        13,049
+1          1,889          7,498         2,454
+=========  =============  ============  ===========
+
 The tile with the deeper notch was not yet built, so a copy of today's
 abstract was given a notch 18 um deeper (obstructions and the M6 supply
 pins above the new foot cut back to the arm) and floorplanned with the
@@ -297,9 +310,8 @@ edges as in today's floorplan.
 ==========
 
 The sign-off's drop of the new grid comes only with the next full pass, and
-the figures above are estimates. The new grid has not been through detailed
-routing or the DRC deck, so whether six stack columns in the spine's rows
-route in detail, and whether the pairs' V6 and M7 spacing pass the deck, is
-not known. The deeper notch was tried on a
+the figures above are estimates. Detailed routing of the new grid was not run
+to its end, its violations were not located, and the DRC deck was not run,
+so whether the pairs' V6 and M7 spacing pass the deck is not known. The deeper notch was tried on a
 copy of the abstract, through the floorplan alone, and the drop with it was
 not estimated.
