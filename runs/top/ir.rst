@@ -289,7 +289,12 @@ Iteration  seventh pass   strap pairs   new grid
 =========  =============  ============  ===========
 0          11,758         15,856        13,049
 1          1,889          7,498         2,454
+2          1,519          6,727         2,194
 =========  =============  ============  ===========
+
+The new grid follows the passes that converged, not the strap pairs of the
+third pass, though about 40% above the seventh pass after the second
+iteration. The run was stopped there for lack of time.
 
 The tile with the deeper notch was not yet built, so a copy of today's
 abstract was given a notch 18 um deeper (obstructions and the M6 supply
