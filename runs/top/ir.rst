@@ -235,11 +235,11 @@ small change gives. The wire length is 2.7% longer (287,083 against
 passes on both placements (``top-grid-check-3``, ``top-grid-check-6``), on
 the estimate's final top with the new grid (``top-grid-check-2``) and, as
 ``make check-top-grid``, on the tree that the flow's tree step builds on
-the first placement (``top-grid-check-5`` on ``top-cts-44``).
+the first placement (``top-grid-check-5`` on ``top-cts-51``).
 
 The second placement went on through the tree stage as ``make top-cts``
-runs it, on 4 threads (``top-cts-45``), and through the global route stage
-(``top-grt-23``). Its figures are given in the following table beside the
+runs it, on 4 threads (``top-cts-52``), and through the global route stage
+(``top-grt-28``). Its figures are given in the following table beside the
 seventh pass's (``top-cts-43``, ``top-grt-20``).
 
 =====================================  =================  =================
@@ -259,7 +259,7 @@ The grid check on that tree (``top-grid-check-7``) is the one that
 
 The trial global route of ``flow/top/views.tcl`` (adjustment 0.25, three
 congestion iterations) was run on both placements. Its figures are given in
-the following table (``top-grt-21`` on ``top-place-31``, ``top-grt-22`` on
+the following table (``top-grt-26`` on ``top-place-31``, ``top-grt-27`` on
 ``top-place-33``).
 
 ==============================  ==========  ==========
