@@ -160,5 +160,7 @@ input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
 its target check, and the early sign-off of each level. From an empty
-build folder and an empty HOME it passed in 2,118 s on a loaded machine
-(run `ci-3`).
+build folder and an empty HOME it passed in 2,118 s (run `ci-3`) and in
+2,833 s (run `ci-4`), both on a machine shared with other flows; on an idle
+machine, before coverage and the top's floorplan joined it, it took 1,120 s
+(run `ci-1`).
