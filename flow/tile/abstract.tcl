@@ -104,7 +104,9 @@ set path       [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set landings [dict create]
 
-foreach bterm [[ord::get_db_block] getBTerms] {
+# A placed tile (as CI builds it) has no route yet, so its abstract carries
+# the M5 pins alone; only the routed tile's abstract is routed to.
+foreach bterm [expr {$routed ? [[ord::get_db_block] getBTerms] : {}}] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
