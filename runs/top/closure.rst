@@ -387,6 +387,28 @@ were not rerun. The detailed route above ran on the tiles alone, without
 the top's cells, grid or straps, whereas pin access was also run on the
 full tree-stage DEF with the grid.
 
+5.4 The eighth pass with the landings
+-------------------------------------
+
+With the M6 landings in the tile's abstract the eighth pass was run again
+from synthesis. Pin access then passed in every column. The placement
+read -228.3 ps at SS after detailed placement on one path through x1
+cells (``top-place-35``; the resizer's repair had left 0.0 ps), and the
+tree stage, now with the moved tree loads, ended at 0.0 ps at SS with hold
+met in both modes at both corners (``top-cts-53``). Its global route
+stopped at the overflow gate:
+
+.. code-block:: text
+
+   [ERROR FLW-0994] Global route leaves 268 overflow units in 268 gcells, over 0.
+
+All 268 units are horizontal, on M2, on three signal nets (``net4433``,
+``net4458``, ``net4488``) whose long-wire repair buffers the placement's
+repair put low in the taller cavities (y 79 to 98 um), so that their
+routes run straight over the arms of the tiles of columns 1 and 2, where
+the top has no horizontal layer (``top-grt-29``). The tree's own crossings
+are handled (section 2.4); these repair buffers are not. Open.
+
 6. Not checked
 ==============
 
