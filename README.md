@@ -39,18 +39,20 @@ ends in SIGNOFF PASS signs a level off, and every miss stands in
   by the kernel's out-of-memory killer before its DRC, LVS and routing
   checks (runs/top/closure.rst). The own scan shift simulation passes all
   16 chains, and flat timing fails with the same misses.
-* **Next pass.** The flow at this commit holds the fixes of each class: the
-  test clock inputs delayed in mode shift with hold repaired there off the
-  near-critical paths of mode func, the AXI divider clocked from the root
-  and the AXI domain balanced onto the core, balance chains ending on leaf
-  sized buffers, tree loads across a tile fed through the spine, a supply
-  grid placed from each column's geometry (estimate 1.32% and 1.29%,
-  runs/top/ir.rst), tile views characterized at the edges that the top
-  must deliver, and a global route gated on zero overflow and on one-corner
-  floors. They were tried on the seventh pass's placement (runs
-  `top-cts-44` to `top-cts-47`), where the global route still left 193
-  overflow units in and beside the spine (`top-grt-22`). The eighth pass,
-  on the new tile, had not reached its global route at this commit.
+* **Eighth pass.** The flow at this commit holds the fixes of each class:
+  the test clock inputs delayed in mode shift with hold repaired there off
+  the near-critical paths of mode func, the AXI divider clocked from the
+  root and the AXI domain balanced onto the core, balance chains ending on
+  leaf-sized buffers, tree loads across a tile moved to a reachable tree
+  net, a supply grid placed from each column's geometry (estimate 1.32%
+  and 1.29%, runs/top/ir.rst), tile views characterized at the edges the
+  top must deliver and carrying each pin's M6 landing, and a global route
+  gated on zero overflow and on one-corner floors after a one-corner
+  repair. On the new tile the eighth pass builds its tree with setup met at
+  SS and hold met in both modes (`top-cts-53`), and its global route stops
+  at the overflow gate on three signal nets whose long-wire buffers stand
+  low in the taller cavities and route over the tiles' arms (`top-grt-29`,
+  runs/top/closure.rst, section 5).
 
 The figures in the table below come from the runs named in its last
 column, at the commits that runs/runs.csv gives for them.
