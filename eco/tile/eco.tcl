@@ -1,0 +1,634 @@
+# ===========================================================================
+# eco.tcl : tile hot-spot ECO, straps and clock spreading
+# ===========================================================================
+
+foreach name {ECO_STEP ECO_IN ECO_OUT ECO_MAP ECO_HOT_FRACTION ECO_CLUSTER_UM ECO_CORNER_UM TILE_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco.tcl: $name is not set"
+  }
+}
+set here [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $here .. .. flow tile clock_report.tcl]
+source [file join $here .. .. flow tile report.tcl]
+
+proc eco_um {value} {
+  return [format %.3f [expr {$value / 1000.0}]]
+}
+
+# ===========================================================================
+# Drop map
+# ===========================================================================
+
+# Every pin of one rail from the frozen tile's sign-off voltage file, as
+# {drop_nm_volts x y instance}, the drop in microvolts.
+proc eco_read_map {rail supply} {
+  set file_name [file join $::env(ECO_MAP) $rail.voltage.csv]
+  if {![file exists $file_name]} {
+    error "eco.tcl: $file_name does not exist"
+  }
+  set file [open $file_name]
+  gets $file header
+  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    error "eco.tcl: $file_name: header $header"
+  }
+  set points {}
+  while {[gets $file line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      error "eco.tcl: $file_name: $line"
+    }
+    lassign $fields name terminal layer x y volts
+    if {![string is double -strict $x] || ![string is double -strict $y] || ![string is double -strict $volts]} {
+      error "eco.tcl: $file_name: $line"
+    }
+    set drop [expr {$rail eq "VDD" ? $supply - $volts : $volts}]
+    lappend points [list [expr {round($drop * 1e6)}] [expr {round($x * 1000)}] [expr {round($y * 1000)}] \
+      [string map {\\ {}} $name]]
+  }
+  close $file
+  if {![llength $points]} {
+    error "eco.tcl: $file_name holds no pin"
+  }
+  return $points
+}
+
+# ===========================================================================
+# Grid queries
+# ===========================================================================
+
+# Boxes of one net's grid on a layer, by shape type
+proc eco_grid_boxes {net layer type} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getWireShapeType] ne $type} {
+        continue
+      }
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The via stack from the rails up to M5 at one crossing, taken from the grid
+# itself: {via dx dy} and {layer x0 y0 x1 y1 type} relative to the crossing.
+proc eco_stack_template {net strap rail} {
+  set x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
+  set y [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}]
+  set template {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] < [lindex $strap 0] || [$box xMin] > [lindex $strap 2] \
+          || [$box yMax] < [lindex $rail 1] || [$box yMin] > [lindex $rail 3]} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom ni {M2 M3 M4}} {
+          continue
+        }
+        lassign [$box getViaXY] via_x via_y
+        lappend template [list via $via [expr {$via_x - $x}] [expr {$via_y - $y}]]
+      } elseif {[[$box getTechLayer] getName] in {M3 M4}} {
+        lappend template [list shape [$box getTechLayer] [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+          [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}] [$box getWireShapeType]]
+      }
+    }
+  }
+  return $template
+}
+
+# The M5 to M6 via where a strap crosses an M6 strap of its net
+proc eco_top_via {net strap} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+        lassign [$box getViaXY] via_x via_y
+        if {$via_x > [lindex $strap 0] && $via_x < [lindex $strap 2]} {
+          return $via
+        }
+      }
+    }
+  }
+  error "eco.tcl: no M5 to M6 via on the strap at [eco_um [lindex $strap 0]] um of [$net getName]"
+}
+
+# ===========================================================================
+# Hot spots and straps
+# ===========================================================================
+
+# Each hot pin lies in one window of its net's grid, between two M5 straps
+# and two M6 straps. One M5 strap is added in each window that holds a hot
+# pin, through the hottest pin, with a via stack on every rail of the net
+# that it crosses and a via to both M6 straps.
+proc eco_add_straps {block rail hot_pins phase} {
+  set tech   [ord::get_db_tech]
+  set net    [$block findNet $rail]
+  set straps [eco_grid_boxes $net M5 STRIPE]
+  set tops   [eco_grid_boxes $net M6 STRIPE]
+  set rails  [eco_grid_boxes $net M2 FOLLOWPIN]
+  set others [eco_grid_boxes [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]] M5 STRIPE]
+
+  # Windows and their hottest pins
+  set windows [dict create]
+  foreach pin $hot_pins {
+    lassign $pin drop x y name
+    set left  {}
+    set right {}
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$y < $y0 || $y > $y1} continue
+      set centre [expr {($x0 + $x1) / 2}]
+      if {$centre <= $x && ($left eq "" || $centre > [lindex $left 0])} { set left [list $centre $strap] }
+      if {$centre > $x && ($right eq "" || $centre < [lindex $right 0])} { set right [list $centre $strap] }
+    }
+    set below {}
+    set above {}
+    foreach top $tops {
+      lassign $top x0 y0 x1 y1
+      if {$x < $x0 || $x > $x1} continue
+      set centre [expr {($y0 + $y1) / 2}]
+      if {$centre <= $y && ($below eq "" || $centre > [lindex $below 0])} { set below [list $centre $top] }
+      if {$centre > $y && ($above eq "" || $centre < [lindex $above 0])} { set above [list $centre $top] }
+    }
+    if {$left eq "" || $right eq "" || $below eq "" || $above eq ""} {
+      utl::warn FLW 990 "$rail pin of $name at ([eco_um $x], [eco_um $y]) lies outside every grid window."
+      continue
+    }
+    set key [list [lindex $left 0] [lindex $below 0]]
+    if {![dict exists $windows $key] || $drop > [lindex [dict get $windows $key] 0]} {
+      dict set windows $key [list $drop $x $y $name [lindex $left 1] [lindex $right 1] [lindex $below 1] [lindex $above 1]]
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set added {}
+  dict for {key window} $windows {
+    lassign $window drop x y name left right below above
+
+    # The new strap keeps the grid's track phase and stays clear of the
+    # straps of both nets on either side.
+    set left_x [expr {([lindex $left 0] + [lindex $left 2]) / 2}]
+    set right_x [expr {([lindex $right 0] + [lindex $right 2]) / 2}]
+    set strap_x [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
+    set clear [expr {4 * $phase}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      set candidate [expr {$strap_x + $step * $phase}]
+      set ok [expr {$candidate - $left_x >= $clear && $right_x - $candidate >= $clear}]
+      foreach other [concat $others $added] {
+        lassign $other x0 y0 x1 y1
+        if {$y1 < [lindex $below 1] || $y0 > [lindex $above 3]} continue
+        if {abs($candidate - ($x0 + $x1) / 2) < $clear} { set ok 0 }
+      }
+      if {$ok} break
+    }
+    if {!$ok} {
+      utl::warn FLW 991 "No room for a $rail strap near ([eco_um $x], [eco_um $y])."
+      continue
+    }
+    set strap_x $candidate
+    set dx [expr {$strap_x - $left_x}]
+
+    # Strap from M6 to M6, the same width as the grid's
+    set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
+    set y0 [lindex $below 1]
+    set y1 [lindex $above 3]
+    odb::dbSBox_create $swire [$tech findLayer M5] [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1 STRIPE
+    lappend added [list [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1]
+    set top_via [eco_top_via $net $left]
+    foreach top [list $below $above] {
+      odb::dbSBox_create $swire $top_via $strap_x [expr {([lindex $top 1] + [lindex $top 3]) / 2}] STRIPE
+    }
+
+    # Via stacks, copied from the left strap's own stack on each rail
+    set stacks 0
+    foreach rail_box $rails {
+      lassign $rail_box rx0 ry0 rx1 ry1
+      set rail_y [expr {($ry0 + $ry1) / 2}]
+      if {$rail_y < $y0 || $rail_y > $y1 || $strap_x < $rx0 || $strap_x > $rx1} continue
+      set template [eco_stack_template $net $left $rail_box]
+      if {[llength [lsearch -all -index 0 $template via]] != 3} {
+        error "eco.tcl: the $rail stack at ([eco_um $left_x], [eco_um $rail_y]) is not three vias"
+      }
+      foreach part $template {
+        if {[lindex $part 0] eq "via"} {
+          lassign $part kind via via_dx via_dy
+          odb::dbSBox_create $swire $via [expr {$strap_x + $via_dx}] [expr {$rail_y + $via_dy}] STRIPE
+        } else {
+          lassign $part kind layer sx0 sy0 sx1 sy1 type
+          odb::dbSBox_create $swire $layer [expr {$strap_x + $sx0}] [expr {$rail_y + $sy0}] \
+            [expr {$strap_x + $sx1}] [expr {$rail_y + $sy1}] $type
+        }
+      }
+      incr stacks
+    }
+    puts [format "eco: %s strap at x %s um, y %s to %s um, %d stacks, for %.3f mV at (%s, %s) %s" \
+      $rail [eco_um $strap_x] [eco_um $y0] [eco_um $y1] $stacks [expr {$drop / 1000.0}] [eco_um $x] [eco_um $y] $name]
+  }
+  return $swire
+}
+
+# ===========================================================================
+# Clock spreading
+# ===========================================================================
+
+# Clock buffers and inverters that drive a net, from the tree's levels
+proc eco_clock_drivers {block} {
+  set drivers {}
+  foreach entry [tile_clock_levels $block] {
+    set inst [lindex $entry 1]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set driving 1
+      }
+    }
+    if {$driving} {
+      lappend drivers $inst
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clusters of clock drivers closer than ECO_CLUSTER_UM to each other, at a
+# hot pin or near the notch's inner corner, are split between the strap
+# pairs on either side, so no two share one stretch of rail.
+proc eco_spread_clock {block hot_names} {
+  set dbu     [$block getDefUnits]
+  set reach   [expr {round($::env(ECO_CLUSTER_UM) * $dbu)}]
+  set near    [expr {round($::env(ECO_CORNER_UM) * $dbu)}]
+  lassign [tile_inner_corner $block] corner_x corner_y
+  set drivers [eco_clock_drivers $block]
+  set straps  [eco_grid_boxes [$block findNet VDD] M5 STRIPE]
+  set partners [eco_grid_boxes [$block findNet VSS] M5 STRIPE]
+
+  # Single-linkage clusters
+  set count [llength $drivers]
+  for {set i 0} {$i < $count} {incr i} { set group($i) $i }
+  proc eco_root {array_name i} {
+    upvar $array_name group
+    while {$group($i) != $i} { set i $group($i) }
+    return $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [eco_centre [lindex $drivers $i]] xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [eco_centre [lindex $drivers $j]] xj yj
+      if {abs($xi - $xj) < $reach && abs($yi - $yj) < $reach && hypot($xi - $xj, $yi - $yj) < $reach} {
+        set group([eco_root group $i]) [eco_root group $j]
+      }
+    }
+  }
+  set clusters [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend clusters [eco_root group $i] [lindex $drivers $i]
+  }
+
+  set moved {}
+  set spread 0
+  dict for {root members} $clusters {
+    if {[llength $members] < 2} continue
+    set hot 0
+    set at_corner 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [eco_centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      if {[dict exists $hot_names [string map {\\ {}} [$inst getName]]]} { set hot 1 }
+      if {hypot($x - $corner_x, $y - $corner_y) < $near} { set at_corner 1 }
+    }
+    if {!$hot && !$at_corner} continue
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+
+    # Strap pairs left and right of the cluster: the middle of a VDD strap
+    # and the VSS strap beside it
+    set left {}
+    set right {}
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$centre_y < $y0 || $centre_y > $y1} continue
+      set x [expr {($x0 + $x1) / 2}]
+      foreach partner $partners {
+        lassign $partner px0 py0 px1 py1
+        set partner_x [expr {($px0 + $px1) / 2}]
+        if {abs($partner_x - $x) < 500 && $centre_y >= $py0 && $centre_y <= $py1} {
+          set x [expr {($x + $partner_x) / 2}]
+          break
+        }
+      }
+      if {$x <= $centre_x && ($left eq "" || $x > $left)} { set left $x }
+      if {$x > $centre_x && ($right eq "" || $x < $right)} { set right $x }
+    }
+    if {$left eq "" || $right eq ""} continue
+    set targets [expr {$centre_x - $left <= $right - $centre_x ? [list $left $right] : [list $right $left]}]
+
+    incr spread
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {
+        expr {[lindex [eco_centre $a] 1] - [lindex [eco_centre $b] 1]}}}} $members] {
+      set target [lindex $targets [expr {$index % 2}]]
+      incr index
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set new_x [expr {$target - $width / 2}]
+      $inst setLocation $new_x $y
+      lappend moved $inst
+      puts [format "eco: clock %s %s from x %s to %s um at y %s um%s" [$inst getName] \
+        [[$inst getMaster] getName] [eco_um [expr {$x + $width / 2}]] [eco_um $target] [eco_um $y] \
+        [expr {$at_corner ? ", near the inner corner" : ""}]]
+    }
+  }
+  puts "eco: $spread clock clusters spread, [llength $moved] drivers moved"
+  return $moved
+}
+
+# ===========================================================================
+# Signal wires in the way
+# ===========================================================================
+
+# Signal nets with a wire or via on the layers of the new grid shapes, within
+# one spacing of them. Shapes are bucketed on a 2 um grid.
+proc eco_blocked_nets {block swires} {
+  set bin 2000
+  set bloat 100
+  set buckets [dict create]
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      set x0 [expr {[$box xMin] - $bloat}]
+      set y0 [expr {[$box yMin] - $bloat}]
+      set x1 [expr {[$box xMax] + $bloat}]
+      set y1 [expr {[$box yMax] + $bloat}]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          foreach layer $layers {
+            dict lappend buckets [list $bx $by $layer] [list $x0 $y0 $x1 $y1]
+          }
+        }
+      }
+    }
+  }
+
+  set blocked {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $iterator begin $wire
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+            foreach layer $layers {
+              if {![dict exists $buckets [list $bx $by $layer]]} continue
+              foreach box [dict get $buckets [list $bx $by $layer]] {
+                lassign $box x0 y0 x1 y1
+                if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+                  set hit 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend blocked $net
+    }
+  }
+  return $blocked
+}
+
+# ===========================================================================
+# Steps
+# ===========================================================================
+
+proc eco_load {} {
+  read_db $::env(ECO_IN)
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  source $::env(LAYER_PARASITICS_FILE)
+  set ::clock_tree_built 1
+  source $::env(TILE_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_route {block nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_STEP)_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+proc eco_fill {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations != 0} {
+    error "eco.tcl: check_placement found $violations violations"
+  }
+}
+
+# Only the cells listed stay free; the legalizer moves nothing else.
+proc eco_legalize {block free} {
+  set names [dict create]
+  foreach inst $free {
+    dict set names [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations != 0} {
+    error "eco.tcl: check_placement found $violations violations"
+  }
+  global_connect
+}
+
+proc eco_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc eco_routing_setup {} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+
+# ===========================================================================
+# Straps and spreading
+# ===========================================================================
+
+proc eco_edit {} {
+  eco_load
+  set block [ord::get_db_block]
+  set supply $::env(ECO_SUPPLY)
+
+  # Hot pins: above a fraction of the worst drop of either rail
+  set maps [dict create]
+  set worst 0
+  foreach rail {VDD VSS} {
+    dict set maps $rail [lsort -integer -decreasing -index 0 [eco_read_map $rail $supply]]
+    set worst [expr {max($worst, [lindex [dict get $maps $rail] 0 0])}]
+  }
+  set threshold [expr {round($::env(ECO_HOT_FRACTION) * $worst)}]
+  puts [format "eco: worst drop %.3f mV, hot above %.3f mV" [expr {$worst / 1000.0}] [expr {$threshold / 1000.0}]]
+  set hot_names [dict create]
+  set hot_pins [dict create]
+  foreach rail {VDD VSS} {
+    set pins {}
+    foreach point [dict get $maps $rail] {
+      if {[lindex $point 0] <= $threshold} break
+      lappend pins $point
+      dict set hot_names [lindex $point 3] 1
+    }
+    dict set hot_pins $rail $pins
+    puts "eco: $rail [llength $pins] hot pins"
+  }
+
+  remove_fillers
+  eco_routing_setup
+
+  # The M5 straps' track phase: a common multiple of the M3 and M5 pitches,
+  # so that the copied stacks sit on the tracks as the grid's own do.
+  set tech [ord::get_db_tech]
+  set m3 [[$tech findLayer M3] getPitch]
+  set m5 [[$tech findLayer M5] getPitch]
+  set phase [expr {$m3 * $m5 / [eco_gcd $m3 $m5]}]
+  set swires {}
+  foreach rail {VDD VSS} {
+    lappend swires [eco_add_straps $block $rail [dict get $hot_pins $rail] $phase]
+  }
+
+  set moved [eco_spread_clock $block $hot_names]
+  eco_legalize $block $moved
+
+  set blocked [eco_blocked_nets $block $swires]
+  set nets [lsort -unique [concat $blocked [eco_nets_of $moved]]]
+  puts "eco: [llength $blocked] signal nets cross the new grid shapes, [llength $nets] nets routed again"
+  eco_route $block $nets
+  eco_fill
+  write_db $::env(ECO_OUT)
+}
+
+proc eco_gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+proc eco_repair {} {
+  eco_load
+  set block [ord::get_db_block]
+
+  # The timer reads the extraction only through a SPEF file.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(ECO_OUT)].spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  puts [format "eco: before repair, setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  eco_routing_setup
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence buffer -skip_pin_swap -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # New cells take the ECO's prefix, so the frozen comparison can name them.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      $inst rename eco_$name
+      lappend changed $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "eco: [llength $changed] cells added or resized"
+  eco_legalize $block $changed
+  eco_route $block [eco_nets_of $changed]
+  eco_fill
+  write_db $::env(ECO_OUT)
+  write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+}
+
+switch -- $::env(ECO_STEP) {
+  edit    {eco_edit}
+  repair  {eco_repair}
+  default {error "eco.tcl: ECO_STEP $::env(ECO_STEP) is neither edit nor repair"}
+}
