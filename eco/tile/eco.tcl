@@ -21,7 +21,7 @@ proc eco_um {value} {
 # ===========================================================================
 
 # Every pin of one rail from the frozen tile's sign-off voltage file, as
-# {drop_nm_volts x y instance}, the drop in microvolts.
+# {drop x y instance}: the drop in microvolts, the place in database units.
 proc eco_read_map {rail supply} {
   set file_name [file join $::env(ECO_MAP) $rail.voltage.csv]
   if {![file exists $file_name]} {
@@ -122,6 +122,50 @@ proc eco_top_via {net strap} {
   error "eco.tcl: no M5 to M6 via on the strap at [eco_um [lindex $strap 0]] um of [$net getName]"
 }
 
+# The routed tile's own access points of every signal pin, in the block's
+# coordinates and bucketed on a 1 um grid. The ECO's route reuses them.
+proc eco_access_index {block} {
+  set index [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getOrigin] origin_x origin_y
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] x y
+        switch $orient {
+          R0      { set point [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+          MX      { set point [list [expr {$origin_x + $x}] [expr {$origin_y - $y}]] }
+          MY      { set point [list [expr {$origin_x - $x}] [expr {$origin_y + $y}]] }
+          R180    { set point [list [expr {$origin_x - $x}] [expr {$origin_y - $y}]] }
+          default { error "eco.tcl: [$inst getName] has orientation $orient" }
+        }
+        dict lappend index [list [expr {[lindex $point 0] / 1000}] [expr {[lindex $point 1] / 1000}]] $point
+      }
+    }
+  }
+  return $index
+}
+
+# A stack's M2 to M4 shapes reach 50 nm either side of its centre and 17 nm
+# off the rail. An access point on the track next to the rail within one
+# via and one spacing of them would be blocked.
+proc eco_access_near {index x y} {
+  set reach_x 120
+  set reach_y 60
+  for {set bx [expr {($x - $reach_x) / 1000}]} {$bx <= ($x + $reach_x) / 1000} {incr bx} {
+    for {set by [expr {($y - $reach_y) / 1000}]} {$by <= ($y + $reach_y) / 1000} {incr by} {
+      if {![dict exists $index [list $bx $by]]} continue
+      foreach point [dict get $index [list $bx $by]] {
+        lassign $point px py
+        if {abs($px - $x) < $reach_x && abs($py - $y) < $reach_y} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # ===========================================================================
 # Hot spots and straps
 # ===========================================================================
@@ -130,7 +174,7 @@ proc eco_top_via {net strap} {
 # and two M6 straps. One M5 strap is added in each window that holds a hot
 # pin, through the hottest pin, with a via stack on every rail of the net
 # that it crosses and a via to both M6 straps.
-proc eco_add_straps {block rail hot_pins phase} {
+proc eco_add_straps {block rail hot_pins phase pins} {
   set tech   [ord::get_db_tech]
   set net    [$block findNet $rail]
   set straps [eco_grid_boxes $net M5 STRIPE]
@@ -176,32 +220,54 @@ proc eco_add_straps {block rail hot_pins phase} {
     lassign $window drop x y name left right below above
 
     # The new strap keeps the grid's track phase and stays clear of the
-    # straps of both nets on either side.
+    # straps of both nets on either side. Of the places near the hot pin,
+    # the one whose stacks land beside the fewest access points is taken.
     set left_x [expr {([lindex $left 0] + [lindex $left 2]) / 2}]
     set right_x [expr {([lindex $right 0] + [lindex $right 2]) / 2}]
-    set strap_x [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
-    set clear [expr {4 * $phase}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-      set candidate [expr {$strap_x + $step * $phase}]
-      set ok [expr {$candidate - $left_x >= $clear && $right_x - $candidate >= $clear}]
-      foreach other [concat $others $added] {
-        lassign $other x0 y0 x1 y1
-        if {$y1 < [lindex $below 1] || $y0 > [lindex $above 3]} continue
-        if {abs($candidate - ($x0 + $x1) / 2) < $clear} { set ok 0 }
+    set y0 [lindex $below 1]
+    set y1 [lindex $above 3]
+    set window_rails {}
+    foreach rail_box $rails {
+      lassign $rail_box rx0 ry0 rx1 ry1
+      set rail_y [expr {($ry0 + $ry1) / 2}]
+      if {$rail_y >= $y0 && $rail_y <= $y1} {
+        lappend window_rails $rail_box
       }
-      if {$ok} break
     }
-    if {!$ok} {
+    set start [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
+    set clear [expr {4 * $phase}]
+    set best {}
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set candidate [expr {$start + $step * $phase}]
+      if {$candidate - $left_x < $clear || $right_x - $candidate < $clear} continue
+      set ok 1
+      foreach other [concat $others $added] {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$oy1 < $y0 || $oy0 > $y1} continue
+        if {abs($candidate - ($ox0 + $ox1) / 2) < $clear} { set ok 0 }
+      }
+      if {!$ok} continue
+      set free {}
+      foreach rail_box $window_rails {
+        lassign $rail_box rx0 ry0 rx1 ry1
+        set rail_y [expr {($ry0 + $ry1) / 2}]
+        if {$candidate < $rx0 || $candidate > $rx1} continue
+        if {![eco_access_near $pins $candidate $rail_y]} {
+          lappend free $rail_y
+        }
+      }
+      if {$best eq "" || [llength $free] > [llength [lindex $best 1]]} {
+        set best [list $candidate $free]
+      }
+    }
+    if {$best eq "" || [llength [lindex $best 1]] < [llength $window_rails] / 2} {
       utl::warn FLW 991 "No room for a $rail strap near ([eco_um $x], [eco_um $y])."
       continue
     }
-    set strap_x $candidate
-    set dx [expr {$strap_x - $left_x}]
+    lassign $best strap_x free_rails
 
     # Strap from M6 to M6, the same width as the grid's
     set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
-    set y0 [lindex $below 1]
-    set y1 [lindex $above 3]
     odb::dbSBox_create $swire [$tech findLayer M5] [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1 STRIPE
     lappend added [list [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1]
     set top_via [eco_top_via $net $left]
@@ -209,12 +275,14 @@ proc eco_add_straps {block rail hot_pins phase} {
       odb::dbSBox_create $swire $top_via $strap_x [expr {([lindex $top 1] + [lindex $top 3]) / 2}] STRIPE
     }
 
-    # Via stacks, copied from the left strap's own stack on each rail
+    # Via stacks, copied from the left strap's own stack on each rail. A
+    # stack beside an access point is left out, because the route keeps
+    # the routed tile's access points (see eco_route).
     set stacks 0
-    foreach rail_box $rails {
+    foreach rail_box $window_rails {
       lassign $rail_box rx0 ry0 rx1 ry1
       set rail_y [expr {($ry0 + $ry1) / 2}]
-      if {$rail_y < $y0 || $rail_y > $y1 || $strap_x < $rx0 || $strap_x > $rx1} continue
+      if {$rail_y ni $free_rails} continue
       set template [eco_stack_template $net $left $rail_box]
       if {[llength [lsearch -all -index 0 $template via]] != 3} {
         error "eco.tcl: the $rail stack at ([eco_um $left_x], [eco_um $rail_y]) is not three vias"
@@ -231,8 +299,9 @@ proc eco_add_straps {block rail hot_pins phase} {
       }
       incr stacks
     }
-    puts [format "eco: %s strap at x %s um, y %s to %s um, %d stacks, for %.3f mV at (%s, %s) %s" \
-      $rail [eco_um $strap_x] [eco_um $y0] [eco_um $y1] $stacks [expr {$drop / 1000.0}] [eco_um $x] [eco_um $y] $name]
+    puts [format "eco: %s strap at x %s um, y %s to %s um, %d stacks of %d rails, for %.3f mV at (%s, %s) %s" \
+      $rail [eco_um $strap_x] [eco_um $y0] [eco_um $y1] $stacks [llength $window_rails] \
+      [expr {$drop / 1000.0}] [eco_um $x] [eco_um $y] $name]
   }
   return $swire
 }
@@ -265,6 +334,72 @@ proc eco_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Cells by row, as {x0 x1 inst}, for the ECO's own placement of the moved
+# clock drivers
+proc eco_occupancy {block} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}
+
+# The free origin in the cell's own row nearest to centring it on a strap
+# pair, at which none of its signal pins comes within reach of the pair's
+# stacks. Steps are whole multiples of the site and the M1 pitch, so the
+# cell keeps its access points on the tracks.
+proc eco_clear_origin {inst target step rows_name} {
+  upvar $rows_name rows
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [$box getDX]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    lappend pins [list [expr {[$pin xMin] - $x}] [expr {[$pin xMax] - $x}]]
+  }
+  set row_box {}
+  foreach row [[$inst getBlock] getRows] {
+    set candidate [$row getBBox]
+    if {[$candidate yMin] == $y && [$candidate xMin] <= $x && [$candidate xMax] >= $x + $width} {
+      set row_box $candidate
+    }
+  }
+  if {$row_box eq ""} {
+    return $x
+  }
+  set ideal [expr {round(double($target - $width / 2 - $x) / $step)}]
+  set others [dict get $rows $y]
+  for {set distance 0} {$distance <= 40} {incr distance} {
+    foreach k [lsort -unique [list [expr {$ideal + $distance}] [expr {$ideal - $distance}]]] {
+      set origin [expr {$x + $k * $step}]
+      if {$origin < [$row_box xMin] || $origin + $width > [$row_box xMax]} continue
+      set clear 1
+      foreach pin $pins {
+        lassign $pin x0 x1
+        if {$origin + $x1 > $target - 260 && $origin + $x0 < $target + 260} { set clear 0 }
+      }
+      foreach other $others {
+        lassign $other x0 x1 cell
+        if {$cell ne $inst && $origin < $x1 && $origin + $width > $x0} { set clear 0 }
+      }
+      if {$clear} {
+        set kept {}
+        foreach other $others {
+          if {[lindex $other 2] ne $inst} { lappend kept $other }
+        }
+        lappend kept [list $origin [expr {$origin + $width}] $inst]
+        dict set rows $y $kept
+        return $origin
+      }
+    }
+  }
+  return $x
+}
+
 # Clusters of clock drivers closer than ECO_CLUSTER_UM to each other, at a
 # hot pin or near the notch's inner corner, are split between the strap
 # pairs on either side, so no two share one stretch of rail.
@@ -274,6 +409,10 @@ proc eco_spread_clock {block hot_names} {
   set near    [expr {round($::env(ECO_CORNER_UM) * $dbu)}]
   lassign [tile_inner_corner $block] corner_x corner_y
   set drivers [eco_clock_drivers $block]
+  set site    [[[lindex [$block getRows] 0] getSite] getWidth]
+  set pitch   [[[ord::get_db_tech] findLayer M1] getPitch]
+  set step    [expr {$site * $pitch / [eco_gcd $site $pitch]}]
+  set rows    [eco_occupancy $block]
   set straps  [eco_grid_boxes [$block findNet VDD] M5 STRIPE]
   set partners [eco_grid_boxes [$block findNet VSS] M5 STRIPE]
 
@@ -348,11 +487,12 @@ proc eco_spread_clock {block hot_names} {
       incr index
       lassign [$inst getLocation] x y
       set width [[$inst getMaster] getWidth]
-      set new_x [expr {$target - $width / 2}]
+      set new_x [eco_clear_origin $inst $target $step rows]
+      if {$new_x == $x} continue
       $inst setLocation $new_x $y
       lappend moved $inst
       puts [format "eco: clock %s %s from x %s to %s um at y %s um%s" [$inst getName] \
-        [[$inst getMaster] getName] [eco_um [expr {$x + $width / 2}]] [eco_um $target] [eco_um $y] \
+        [[$inst getMaster] getName] [eco_um [expr {$x + $width / 2}]] [eco_um [expr {$new_x + $width / 2}]] [eco_um $y] \
         [expr {$at_corner ? ", near the inner corner" : ""}]]
     }
   }
@@ -453,7 +593,7 @@ proc eco_load {} {
   set_propagated_clock [all_clocks]
 }
 
-proc eco_route {block nets} {
+proc eco_route {block nets access} {
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -461,7 +601,14 @@ proc eco_route {block nets} {
     }
   }
   global_route -end_incremental -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_STEP)_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # With access "kept" the router takes the access points that the routed
+  # tile was routed with. Computed afresh among the routed wires, they left
+  # a flop's pin with none, and the route stopped when it ripped up that
+  # pin's net (DRT-1231). New cells need them computed.
+  set options [expr {$access eq "kept" ? "-no_pin_access" : ""}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_STEP)_drc.rpt -droute_end_iter 64 \
+    {*}$options -verbose 1
 }
 
 proc eco_fill {} {
@@ -471,6 +618,14 @@ proc eco_fill {} {
   if {$violations ne "" && $violations != 0} {
     error "eco.tcl: check_placement found $violations violations"
   }
+}
+
+proc eco_check_placement {} {
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations != 0} {
+    error "eco.tcl: check_placement found $violations violations"
+  }
+  global_connect
 }
 
 # Only the cells listed stay free; the legalizer moves nothing else.
@@ -555,18 +710,22 @@ proc eco_edit {} {
   set m3 [[$tech findLayer M3] getPitch]
   set m5 [[$tech findLayer M5] getPitch]
   set phase [expr {$m3 * $m5 / [eco_gcd $m3 $m5]}]
+
+  # Clock drivers move first, to the grid's own strap pairs, so that the
+  # new stacks also keep clear of their pins.
+  set moved [eco_spread_clock $block $hot_names]
+  eco_check_placement
+
+  set pins [eco_access_index $block]
   set swires {}
   foreach rail {VDD VSS} {
-    lappend swires [eco_add_straps $block $rail [dict get $hot_pins $rail] $phase]
+    lappend swires [eco_add_straps $block $rail [dict get $hot_pins $rail] $phase $pins]
   }
-
-  set moved [eco_spread_clock $block $hot_names]
-  eco_legalize $block $moved
 
   set blocked [eco_blocked_nets $block $swires]
   set nets [lsort -unique [concat $blocked [eco_nets_of $moved]]]
   puts "eco: [llength $blocked] signal nets cross the new grid shapes, [llength $nets] nets routed again"
-  eco_route $block $nets
+  eco_route $block $nets kept
   eco_fill
   write_db $::env(ECO_OUT)
 }
@@ -599,29 +758,38 @@ proc eco_repair {} {
 
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [$inst getMaster]
   }
 
   remove_fillers
   eco_routing_setup
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence buffer -skip_pin_swap -skip_gate_cloning -verbose
+  # Setup is repaired by Vt swaps, which keep every cell's footprint, and by
+  # buffers, so no cell of the frozen tile has to move.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,buffer -skip_pin_swap \
+    -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # New cells take the ECO's prefix, so the frozen comparison can name them.
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
       $inst rename eco_$name
       lappend changed $inst
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+    } elseif {[dict get $before $name] ne [$inst getMaster]} {
+      if {[[dict get $before $name] getWidth] != [[$inst getMaster] getWidth]} {
+        error "eco.tcl: $name changed its width in the repair"
+      }
+      incr swapped
     }
   }
-  puts "eco: [llength $changed] cells added or resized"
-  eco_legalize $block $changed
-  eco_route $block [eco_nets_of $changed]
+  puts "eco: [llength $changed] cells added, $swapped swapped to another Vt"
+  if {[llength $changed]} {
+    eco_legalize $block $changed
+    eco_route $block [eco_nets_of $changed] computed
+  }
   eco_fill
   write_db $::env(ECO_OUT)
   write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
