@@ -103,6 +103,27 @@ proc eco_stack_template {net strap rail} {
   return $template
 }
 
+# The boxes of a stack template on each of its layers, relative to the
+# crossing, as {layer x0 y0 x1 y1}
+proc eco_stack_footprint {template} {
+  set boxes {}
+  foreach part $template {
+    if {[lindex $part 0] eq "via"} {
+      lassign $part kind via dx dy
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M2 M3 M4 M5}} continue
+        lappend boxes [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+      }
+    } else {
+      lassign $part kind layer x0 y0 x1 y1
+      lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+    }
+  }
+  return $boxes
+}
+
 # The M5 to M6 via where a strap crosses an M6 strap of its net
 proc eco_top_via {net strap} {
   foreach swire [$net getSWires] {
@@ -166,6 +187,69 @@ proc eco_access_near {index x y} {
   return 0
 }
 
+# Clearance kept between a new grid shape and a signal wire, by layer (nm)
+proc eco_clearance {layer} {
+  return [dict get {M2 20 M3 40 M4 40 M5 50 M6 50} $layer]
+}
+
+# Every signal wire and via of the routed tile by layer, bucketed on a 1 um
+# grid, as {x0 y0 x1 y1 net}
+proc eco_wire_index {block} {
+  set index [dict create]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net]
+        for {set bx [expr {[$shape xMin] / 1000}]} {$bx <= [$shape xMax] / 1000} {incr bx} {
+          for {set by [expr {[$shape yMin] / 1000}]} {$by <= [$shape yMax] / 1000} {incr by} {
+            foreach layer $layers {
+              dict lappend index [list $bx $by $layer] $box
+            }
+          }
+        }
+      }
+    }
+  }
+  return $index
+}
+
+# Whether a box on a layer comes within the layer's clearance of a signal
+# wire or via
+proc eco_wire_near {index layer x0 y0 x1 y1} {
+  set clear [eco_clearance $layer]
+  set x0 [expr {$x0 - $clear}]
+  set y0 [expr {$y0 - $clear}]
+  set x1 [expr {$x1 + $clear}]
+  set y1 [expr {$y1 + $clear}]
+  for {set bx [expr {$x0 / 1000}]} {$bx <= $x1 / 1000} {incr bx} {
+    for {set by [expr {$y0 / 1000}]} {$by <= $y1 / 1000} {incr by} {
+      if {![dict exists $index [list $bx $by $layer]]} continue
+      foreach box [dict get $index [list $bx $by $layer]] {
+        lassign $box sx0 sy0 sx1 sy1
+        if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # ===========================================================================
 # Hot spots and straps
 # ===========================================================================
@@ -174,7 +258,7 @@ proc eco_access_near {index x y} {
 # and two M6 straps. One M5 strap is added in each window that holds a hot
 # pin, through the hottest pin, with a via stack on every rail of the net
 # that it crosses and a via to both M6 straps.
-proc eco_add_straps {block rail hot_pins phase pins} {
+proc eco_add_straps {block rail hot_pins phase pins wires} {
   set tech   [ord::get_db_tech]
   set net    [$block findNet $rail]
   set straps [eco_grid_boxes $net M5 STRIPE]
@@ -234,6 +318,7 @@ proc eco_add_straps {block rail hot_pins phase pins} {
         lappend window_rails $rail_box
       }
     }
+    set footprint [eco_stack_footprint [eco_stack_template $net $left [lindex $window_rails 0]]]
     set start [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
     set clear [expr {4 * $phase}]
     set best {}
@@ -247,24 +332,49 @@ proc eco_add_straps {block rail hot_pins phase pins} {
         if {abs($candidate - ($ox0 + $ox1) / 2) < $clear} { set ok 0 }
       }
       if {!$ok} continue
+
+      # The strap and its M6 vias must clear every signal wire, so that no
+      # routed net has to move for it.
+      set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
+      if {[eco_wire_near $wires M5 [expr {$candidate - $half}] $y0 [expr {$candidate + $half}] $y1]} continue
+      if {[eco_wire_near $wires M6 [expr {$candidate - $half}] [lindex $below 1] [expr {$candidate + $half}] [lindex $below 3]] \
+          || [eco_wire_near $wires M6 [expr {$candidate - $half}] [lindex $above 1] [expr {$candidate + $half}] [lindex $above 3]]} continue
+
+      # A stack goes on each rail where it clears the signal wires and the
+      # access points.
       set free {}
       foreach rail_box $window_rails {
         lassign $rail_box rx0 ry0 rx1 ry1
         set rail_y [expr {($ry0 + $ry1) / 2}]
         if {$candidate < $rx0 || $candidate > $rx1} continue
-        if {![eco_access_near $pins $candidate $rail_y]} {
+        if {[eco_access_near $pins $candidate $rail_y]} continue
+        set blocked 0
+        foreach part $footprint {
+          lassign $part layer fx0 fy0 fx1 fy1
+          if {[eco_wire_near $wires $layer [expr {$candidate + $fx0}] [expr {$rail_y + $fy0}] \
+                [expr {$candidate + $fx1}] [expr {$rail_y + $fy1}]]} {
+            set blocked 1
+            break
+          }
+        }
+        if {!$blocked} {
           lappend free $rail_y
         }
       }
-      if {$best eq "" || [llength $free] > [llength [lindex $best 1]]} {
-        set best [list $candidate $free]
+      # Stacks on the rails next to the hot pin count double.
+      set score 0
+      foreach rail_y $free {
+        incr score [expr {abs($rail_y - $y) < 1100 ? 2 : 1}]
+      }
+      if {$best eq "" || $score > [lindex $best 2]} {
+        set best [list $candidate $free $score]
       }
     }
-    if {$best eq "" || [llength [lindex $best 1]] < [llength $window_rails] / 2} {
+    if {$best eq "" || [llength [lindex $best 1]] < 3} {
       utl::warn FLW 991 "No room for a $rail strap near ([eco_um $x], [eco_um $y])."
       continue
     }
-    lassign $best strap_x free_rails
+    lassign $best strap_x free_rails score
 
     # Strap from M6 to M6, the same width as the grid's
     set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
@@ -505,10 +615,9 @@ proc eco_spread_clock {block hot_names} {
 # ===========================================================================
 
 # Signal nets with a wire or via on the layers of the new grid shapes, within
-# one spacing of them. Shapes are bucketed on a 2 um grid.
+# the layer's clearance of them. Shapes are bucketed on a 2 um grid.
 proc eco_blocked_nets {block swires} {
   set bin 2000
-  set bloat 100
   set buckets [dict create]
   foreach swire $swires {
     foreach box [$swire getWires] {
@@ -518,13 +627,15 @@ proc eco_blocked_nets {block swires} {
       } else {
         set layers [list [[$box getTechLayer] getName]]
       }
-      set x0 [expr {[$box xMin] - $bloat}]
-      set y0 [expr {[$box yMin] - $bloat}]
-      set x1 [expr {[$box xMax] + $bloat}]
-      set y1 [expr {[$box yMax] + $bloat}]
-      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-          foreach layer $layers {
+      foreach layer $layers {
+        if {$layer ni {M2 M3 M4 M5 M6}} continue
+        set bloat [eco_clearance $layer]
+        set x0 [expr {[$box xMin] - $bloat}]
+        set y0 [expr {[$box yMin] - $bloat}]
+        set x1 [expr {[$box xMax] + $bloat}]
+        set y1 [expr {[$box yMax] + $bloat}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+          for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
             dict lappend buckets [list $bx $by $layer] [list $x0 $y0 $x1 $y1]
           }
         }
@@ -717,9 +828,10 @@ proc eco_edit {} {
   eco_check_placement
 
   set pins [eco_access_index $block]
+  set wires [eco_wire_index $block]
   set swires {}
   foreach rail {VDD VSS} {
-    lappend swires [eco_add_straps $block $rail [dict get $hot_pins $rail] $phase $pins]
+    lappend swires [eco_add_straps $block $rail [dict get $hot_pins $rail] $phase $pins $wires]
   }
 
   set blocked [eco_blocked_nets $block $swires]
