@@ -20,12 +20,16 @@ ECO_HOT_FRACTION ?= 0.75
 ECO_CLUSTER_UM   ?= 2.0
 ECO_CORNER_UM    ?= 15.0
 
+# The moved clock drivers' nets need a detailed route, which stops on this
+# tile (DRT-1231, runs/tile/eco.rst), so the drivers stay where they are.
+ECO_MOVE_CLOCK ?= 0
+
 # Repair margins in ps, against the ECO's own extraction
 ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN  ?= 2
 
 ECO_ORFS = ECO_MAP=$(ECO_MAP) ECO_SUPPLY=$(IR_SUPPLY) ECO_HOT_FRACTION=$(ECO_HOT_FRACTION) \
-           ECO_CLUSTER_UM=$(ECO_CLUSTER_UM) ECO_CORNER_UM=$(ECO_CORNER_UM) \
+           ECO_CLUSTER_UM=$(ECO_CLUSTER_UM) ECO_CORNER_UM=$(ECO_CORNER_UM) ECO_MOVE_CLOCK=$(ECO_MOVE_CLOCK) \
            ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
            $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
@@ -47,7 +51,7 @@ $(BUILD)/tile/eco.hash: FORCE
 	@mkdir -p $(@D)
 	@set -e -o pipefail; \
 	{ sha256sum $(ECO_INPUTS) $(ECO_FROZEN)/6_final.odb $(ECO_MAP)/VDD.voltage.csv $(ECO_MAP)/VSS.voltage.csv; \
-	  echo $(ECO_HOT_FRACTION) $(ECO_CLUSTER_UM) $(ECO_CORNER_UM) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN); \
+	  echo $(ECO_HOT_FRACTION) $(ECO_CLUSTER_UM) $(ECO_CORNER_UM) $(ECO_MOVE_CLOCK) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN); \
 	  openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: ECO inputs changed"; fi
 

@@ -2,7 +2,7 @@
 # eco.tcl : tile hot-spot ECO, straps and clock spreading
 # ===========================================================================
 
-foreach name {ECO_STEP ECO_IN ECO_OUT ECO_MAP ECO_HOT_FRACTION ECO_CLUSTER_UM ECO_CORNER_UM TILE_SDC} {
+foreach name {ECO_STEP ECO_IN ECO_OUT ECO_MAP ECO_HOT_FRACTION ECO_CLUSTER_UM ECO_CORNER_UM ECO_MOVE_CLOCK TILE_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco.tcl: $name is not set"
   }
@@ -298,7 +298,7 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
     }
   }
 
-  set swire [odb::dbSWire_create $net ROUTED]
+  set swires {}
   set added {}
   dict for {key window} $windows {
     lassign $window drop x y name left right below above
@@ -322,7 +322,11 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
     set start [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
     set clear [expr {4 * $phase}]
     set best {}
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set steps {0}
+    for {set step 1} {$step * $phase < $right_x - $left_x} {incr step} {
+      lappend steps $step -$step
+    }
+    foreach step $steps {
       set candidate [expr {$start + $step * $phase}]
       if {$candidate - $left_x < $clear || $right_x - $candidate < $clear} continue
       set ok 1
@@ -370,11 +374,13 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
         set best [list $candidate $free $score]
       }
     }
-    if {$best eq "" || [llength [lindex $best 1]] < 3} {
+    if {$best eq "" || [llength [lindex $best 1]] < 1} {
       utl::warn FLW 991 "No room for a $rail strap near ([eco_um $x], [eco_um $y])."
       continue
     }
     lassign $best strap_x free_rails score
+    set swire [odb::dbSWire_create $net ROUTED]
+    lappend swires $swire
 
     # Strap from M6 to M6, the same width as the grid's
     set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
@@ -413,7 +419,7 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
       $rail [eco_um $strap_x] [eco_um $y0] [eco_um $y1] $stacks [llength $window_rails] \
       [expr {$drop / 1000.0}] [eco_um $x] [eco_um $y] $name]
   }
-  return $swire
+  return $swires
 }
 
 # ===========================================================================
@@ -824,20 +830,38 @@ proc eco_edit {} {
 
   # Clock drivers move first, to the grid's own strap pairs, so that the
   # new stacks also keep clear of their pins.
-  set moved [eco_spread_clock $block $hot_names]
+  set moved {}
+  if {$::env(ECO_MOVE_CLOCK)} {
+    set moved [eco_spread_clock $block $hot_names]
+  }
   eco_check_placement
 
   set pins [eco_access_index $block]
   set wires [eco_wire_index $block]
   set swires {}
   foreach rail {VDD VSS} {
-    lappend swires [eco_add_straps $block $rail [dict get $hot_pins $rail] $phase $pins $wires]
+    lappend swires {*}[eco_add_straps $block $rail [dict get $hot_pins $rail] $phase $pins $wires]
   }
+
+  # A strap that still comes near a routed wire is taken out again, so
+  # that only the moved drivers' nets are routed.
+  set kept {}
+  foreach swire $swires {
+    if {[llength [eco_blocked_nets $block [list $swire]]]} {
+      odb::dbSWire_destroy $swire
+    } else {
+      lappend kept $swire
+    }
+  }
+  puts "eco: [llength $kept] straps added, [expr {[llength $swires] - [llength $kept]}] taken out again"
+  set swires $kept
 
   set blocked [eco_blocked_nets $block $swires]
   set nets [lsort -unique [concat $blocked [eco_nets_of $moved]]]
   puts "eco: [llength $blocked] signal nets cross the new grid shapes, [llength $nets] nets routed again"
-  eco_route $block $nets kept
+  if {[llength $nets]} {
+    eco_route $block $nets kept
+  }
   eco_fill
   write_db $::env(ECO_OUT)
 }
