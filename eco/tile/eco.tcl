@@ -621,11 +621,14 @@ proc eco_spread_clock {block hot_names} {
 # ===========================================================================
 
 # Signal nets with a wire or via on the layers of the new grid shapes, within
-# the layer's clearance of them. Shapes are bucketed on a 2 um grid.
+# the layer's clearance of them, as a dict from each special wire to its
+# nets. Shapes are bucketed on a 2 um grid.
 proc eco_blocked_nets {block swires} {
   set bin 2000
   set buckets [dict create]
+  set blocked [dict create]
   foreach swire $swires {
+    dict set blocked $swire {}
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
@@ -642,14 +645,13 @@ proc eco_blocked_nets {block swires} {
         set y1 [expr {[$box yMax] + $bloat}]
         for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
           for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-            dict lappend buckets [list $bx $by $layer] [list $x0 $y0 $x1 $y1]
+            dict lappend buckets [list $bx $by $layer] [list $x0 $y0 $x1 $y1 $swire]
           }
         }
       }
     }
   }
 
-  set blocked {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -657,10 +659,10 @@ proc eco_blocked_nets {block swires} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set hit 0
+    set hits [dict create]
     $iterator begin $wire
-    while {!$hit && [$iterator getNextPath $path]} {
-      while {!$hit && [$iterator getNextShape $path_shape]} {
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
         if {[$shape isVia]} {
           set via [$shape getTechVia]
@@ -673,15 +675,14 @@ proc eco_blocked_nets {block swires} {
         set sy0 [$shape yMin]
         set sx1 [$shape xMax]
         set sy1 [$shape yMax]
-        for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
-          for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+        for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin} {incr by} {
             foreach layer $layers {
               if {![dict exists $buckets [list $bx $by $layer]]} continue
               foreach box [dict get $buckets [list $bx $by $layer]] {
-                lassign $box x0 y0 x1 y1
+                lassign $box x0 y0 x1 y1 swire
                 if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
-                  set hit 1
-                  break
+                  dict set hits $swire 1
                 }
               }
             }
@@ -689,8 +690,8 @@ proc eco_blocked_nets {block swires} {
         }
       }
     }
-    if {$hit} {
-      lappend blocked $net
+    foreach swire [dict keys $hits] {
+      dict lappend blocked $swire $net
     }
   }
   return $blocked
@@ -846,19 +847,17 @@ proc eco_edit {} {
   # A strap that still comes near a routed wire is taken out again, so
   # that only the moved drivers' nets are routed.
   set kept {}
-  foreach swire $swires {
-    if {[llength [eco_blocked_nets $block [list $swire]]]} {
+  dict for {swire nets} [eco_blocked_nets $block $swires] {
+    if {[llength $nets]} {
       odb::dbSWire_destroy $swire
     } else {
       lappend kept $swire
     }
   }
   puts "eco: [llength $kept] straps added, [expr {[llength $swires] - [llength $kept]}] taken out again"
-  set swires $kept
 
-  set blocked [eco_blocked_nets $block $swires]
-  set nets [lsort -unique [concat $blocked [eco_nets_of $moved]]]
-  puts "eco: [llength $blocked] signal nets cross the new grid shapes, [llength $nets] nets routed again"
+  set nets [eco_nets_of $moved]
+  puts "eco: [llength $nets] nets routed again"
   if {[llength $nets]} {
     eco_route $block $nets kept
   }
