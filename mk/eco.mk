@@ -24,9 +24,10 @@ ECO_CORNER_UM    ?= 15.0
 # tile (DRT-1231, runs/tile/eco.rst), so the drivers stay where they are.
 ECO_MOVE_CLOCK ?= 0
 
-# Repair margins in ps, against the ECO's own extraction
-ECO_SETUP_MARGIN ?= 2
-ECO_HOLD_MARGIN  ?= 2
+# Repair margins in ps, against the ECO's own extraction. The repair mends
+# only what fails, because each new cell needs a detailed route.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0
 
 ECO_ORFS = ECO_MAP=$(ECO_MAP) ECO_SUPPLY=$(IR_SUPPLY) ECO_HOT_FRACTION=$(ECO_HOT_FRACTION) \
            ECO_CLUSTER_UM=$(ECO_CLUSTER_UM) ECO_CORNER_UM=$(ECO_CORNER_UM) ECO_MOVE_CLOCK=$(ECO_MOVE_CLOCK) \
