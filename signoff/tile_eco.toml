@@ -1,0 +1,91 @@
+include = "signoff/tile.limits.toml"
+design  = "designs/tile.json"
+
+# The hot-spot ECO's database (make tile-eco), on the frozen tile's netlist
+[files]
+synth = "build/tile/orfs/results/asap7/tile/base/1_2_yosys.v"
+odb   = "build/tile/orfs/results/asap7/tile/eco/6_final.odb"
+gds   = "build/tile/orfs/results/asap7/tile/eco/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# The ECO adds grid straps and vias only. Every cell but the fill, every
+# port, pin and the outline stay as signed off.
+[frozen]
+start  = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
+keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "the rows are filled again after the straps are added"
+
+# ---------------------------------------------------------------- goals
+# The frozen tile's virus map (tile-signoff-6) peaks at 2.064 mV on VSS.
+# The ECO puts a strap in every grid window whose pins drop more than 0.75
+# of that (1.548 mV) wherever the routed wires leave room. Three windows got
+# none, and the worst pin left in them drops 1.766 mV (VDD, at (67.39,
+# 89.91) um). Added straps only lower the drop elsewhere, and the netlist
+# and workload are unchanged, so the worst drop must not exceed 1.766 mV:
+# 0.253% of 0.70 V, rounded up.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.253
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tile.sdc"]
+
+# ---------------------------------------------------------------- ports
+# The top drives the broadcast inputs from the column's spine registers and
+# takes the results into the column's reduction stage, so the tile keeps 40%
+# of the period on its inputs and 35% on its outputs.
+[[timing.port]]
+name     = ["bc_*", "hyp_active*", "rst_n", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.5333]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["res_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5778]
+load_ff   = 10.0
+
+[[timing.port]]
+name     = ["bc_*", "hyp_active*", "rst_n", "scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 6.0]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["res_*", "scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 6.5]
+load_ff   = 10.0
+
+[[timing.port]]
+name   = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into eight chains after placement"
+
+# ---------------------------------------------------------------- bench
+# The tile is tested where it stands, inside the engine's testbench, whose
+# window banks use their own overwriting model.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# The tile's own bench drives its ports directly, with gaps in bc_valid, the
+# gate override and hyp_active counts that the engine never applies.
+[[extra_bench]]
+top      = "tile_tb"
+files    = ["tb/tile_tb.sv"]
+plusargs = ["+test=tile"]
