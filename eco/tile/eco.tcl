@@ -109,9 +109,11 @@ proc eco_stack_footprint {template} {
   set boxes {}
   foreach part $template {
     if {[lindex $part 0] eq "via"} {
+      # A via counts with its whole outline on both its layers, as the
+      # final check of the new shapes reads it (eco_blocked_nets).
       lassign $part kind via dx dy
-      foreach box [$via getBoxes] {
-        set layer [[$box getTechLayer] getName]
+      set box [$via getBBox]
+      foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
         if {$layer ni {M2 M3 M4 M5}} continue
         lappend boxes [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
           [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
