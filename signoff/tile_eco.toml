@@ -8,13 +8,11 @@ odb   = "build/tile/orfs/results/asap7/tile/eco/6_final.odb"
 gds   = "build/tile/orfs/results/asap7/tile/eco/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
-# The ECO adds grid straps and vias only. Every cell but the fill, every
-# port, pin and the outline stay as signed off.
+# The ECO adds grid straps and vias only. Every cell, port, pin and the
+# outline stay as signed off.
 [frozen]
-start  = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
-keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the rows are filled again after the straps are added"
+start = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
+keep  = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- goals
 # The frozen tile's virus map (tile-signoff-6) peaks at 2.064 mV on VSS.

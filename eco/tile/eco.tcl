@@ -923,13 +923,22 @@ proc eco_repair {} {
     }
   }
   puts "eco: [llength $changed] cells added, $swapped swapped to another Vt"
+  write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+
+  # Extraction rewrites the routed wires in the session's database, and 5
+  # M2 pieces of that rewrite were missing from the GDS (tile-eco-5). A
+  # repair that changed nothing therefore passes the routed database on
+  # as it was read.
+  if {![llength $changed] && !$swapped} {
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    return
+  }
   if {[llength $changed]} {
     eco_legalize $block $changed
     eco_route $block [eco_nets_of $changed] computed
   }
   eco_fill
   write_db $::env(ECO_OUT)
-  write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
 }
 
 switch -- $::env(ECO_STEP) {
