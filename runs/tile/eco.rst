@@ -45,7 +45,9 @@ either rail as hot. Everything below is found by query.
 
 The second session extracts the layout, repairs failing setup paths by Vt
 swaps and buffers and failing hold paths by buffers, names every new cell
-``eco_*``, and places and routes only those. The rows are filled again.
+``eco_*``, and places and routes only those. A repair that changes nothing
+passes the routed database on as it was read, because extraction drops the
+router's patches from the session's database (section 4).
 
 2. The frozen tile's maps
 =========================
@@ -131,7 +133,114 @@ and not run as a separate check.
 4. Result
 =========
 
-RESULTS_AFTER
+The straps-only ECO (``tile-eco-4``, 24 straps) went through the sign-off
+configuration as ``tile-eco-5`` (``signoff run signoff/tile_eco.toml -j 4
+--out build/tile/eco_signoff``). The run was stopped after 45 minutes, once
+every layout and timing check had reported, to leave time for a run on the
+corrected database. Its lines were::
+
+    PASS  placement    4 of 4 items passed, 68 s
+    FAIL  frozen       7 of 8 items passed, 307 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+    FAIL  lvs          6 of 7 items passed, 386 s
+            fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 42.543 um, ...
+    PASS  grid         7 of 7 items passed, 653 s
+    PASS  slack        30 of 30 items passed, 995 s
+    FAIL  routing      4 of 20 items passed, 2504 s
+            fail rules/Corner_Spacing/M3: 2564 in .../routing/violations.txt: active_entries[11] and group[5].correlators/net2176 at 26.271 26.901 um, ...
+    PASS  ir           2 of 2 items passed, 2709 s
+
+The lock, design, size, structure, crossings, equiv, rtl, bench, coverage,
+power, electrical, parasitics, corners, clocks, sdc, constrained and
+exceptions checks passed as well. The drc, gatesim, mutants, goals and
+record checks had not reported. The routing failures (3,400 corner spacing
+markers between signal nets, none at a new strap) and the 5 M2 pieces
+missing from the GDS have one cause: the repair session extracted the
+layout and then wrote its database, and extraction drops the router's
+patches. ``f325111`` passes the routed database on unextracted when the
+repair changes nothing. The fill came back in exactly the same places, so
+the ``FILLER_*`` exception matched nothing and was removed.
+
+The drop maps of that run, drawn by ``make ir-map-tile-eco`` from its
+voltage files, are shown below. The run ended before its report, so the
+figures are the map script's own reading of the files, which matched the
+report exactly on the frozen tile.
+
+.. figure:: eco_after_vdd.png
+   :width: 45%
+
+   VDD drop after the ECO (tile-eco-5, 24 straps).
+
+.. figure:: eco_after_vss.png
+   :width: 45%
+
+   VSS drop after the ECO (tile-eco-5, 24 straps).
+
+The worst drop of each rail before and after is given in the following
+table.
+
+====  =======================  =======================  ======
+Rail  Before (tile-signoff-6)  After (tile-eco-5)       Change
+====  =======================  =======================  ======
+VDD   1.936 mV, 0.277%         1.910 mV, 0.273%         -1.3%
+VSS   2.064 mV, 0.295%         2.047 mV, 0.292%         -0.8%
+====  =======================  =======================  ======
+
+The worst drop of the level is 0.292%, so the goal of 0.253% is not met.
+The spots change as the following table shows (the worst within 3 um of
+each spot, the whole list in ``make eco-hot-spots``).
+
+====  ====  ==============  ====================  ======  =====  =======
+Spot  Rail  Place (um)      Region                Before  After  Change
+====  ====  ==============  ====================  ======  =====  =======
+19    VSS   (19.76, 13.50)  body below the arm    2.064   2.047  -0.8%
+1     VDD   (63.56, 58.59)  body below the notch  1.936   1.084  -44.0%
+20    VSS   (74.74, 89.64)  body below the notch  1.929   1.427  -26.0%
+2     VDD   (19.76, 13.23)  body below the arm    1.910   1.910  0.0%
+3     VDD   (15.17, 37.53)  body below the arm    1.892   1.888  -0.2%
+4     VDD   (9.77, 32.13)   body below the arm    1.882   1.880  -0.1%
+5     VDD   (14.74, 67.77)  body below the arm    1.838   1.231  -33.0%
+7     VDD   (46.87, 88.29)  notch corner          1.769   1.769  0.0%
+9     VDD   (58.75, 89.37)  notch corner          1.765   1.765  0.0%
+23    VSS   (47.01, 88.56)  notch corner          1.719   1.719  0.0%
+10    VDD   (5.24, 140.13)  arm                   1.719   1.343  -21.9%
+22    VSS   (5.24, 139.86)  arm                   1.732   1.415  -18.3%
+====  ====  ==============  ====================  ======  =====  =======
+
+At 10 of the 31 spots the drop fell by 7 to 44%. At the others it hardly
+moved, and that includes the two worst spots, both on the pair of clock
+buffers of group 2 at (19.8, 13.4) um, and the notch corner, whose windows
+got no strap. The drop of a spot is mostly the rail between the hot cell and
+the nearest stack, so a strap helps only with a stack on the hot cell's own
+rail. The routed M3 and M4 wires left the strap of group 2's window free
+stacks on 2 of its 11 rails, and the choice, which counted a stack near the
+hot pin double but did not require one, most likely put them on other
+rails. Clearing the hot spot there needs either a stack on that rail, with
+the wires in its way routed again, or the clock buffers spread, and both
+need a detailed route, which stopped on this tile.
+
+The ECO changes no cell: an own comparison of the two databases found all
+94,081 instances with the same master, place and orientation. Timing is
+that of the frozen tile within 0.1 ps at SS, by the flow's extracted
+report (setup 9.8 ps at SS, hold 1.9 ps at FF against 5.1 ps), and by
+sign-off's slack check, which passed in every mode at both corners.
+
+The corrected database (``tile-eco-8``, ``f325111``, 27 straps) was run
+through the checks that had failed and the timing checks,
+``signoff run signoff/tile_eco.toml --only
+frozen,placement,grid,routing,lvs,parasitics,corners,slack,electrical -j 4
+--out build/tile/eco_signoff_fixed``. FIXED_RESULT
+
+On the rebuilt tile (``tile-final-6``, notch 36 x 65 um, inner corner at
+(52, 79) um) the same scripts ran without change. Its map (``tile-signoff-7``)
+peaks at 3.907 mV on VSS (0.558%, over the 0.5% limit) on the two clock
+buffers of group 3 at (19.5, 52.8) um, and the notch corner holds 9 clock
+drivers within 3 um of (43.4, 89.9) um. With the drivers moved
+(``tile-eco-6``) the hot pair was split and 11 drivers near the inner
+corner were spread, but the route stopped on DRT-1231 in its first pass on
+another pin. Without them (``tile-eco-7``) one strap with 2 stacks was
+added beside the pair, and its drop was not measured.
+
 
 5. Runs
 =======
@@ -194,4 +303,28 @@ now mends only failing paths.
 6. Not run or not met
 =====================
 
-NOT_RUN
+* The goal is not met: the worst drop after the ECO is 0.292% against
+  0.253% (``tile-eco-5``).
+* ``tile-eco-5`` was stopped before its drc, gatesim, mutants, goals and
+  record checks reported, and it has no report. The record check would have
+  failed in any case, because ``runs/signoff.csv`` holds no row for
+  ``tile_eco`` until a run with ``--record``.
+* The drop of the corrected database (``tile-eco-8``, 27 straps) was not
+  measured, and its drc, lvs deck, power, ir and function checks were not
+  run.
+* The drivers of the clock tree were not moved in the signed-off ECO, so
+  the clusters near the notch (section 2) and at the hot spots stay. The
+  script moves them with ``ECO_MOVE_CLOCK=1``, but the detailed route of
+  their nets stopped on DRT-1231 on both tiles (``tile-eco-1`` to
+  ``tile-eco-3``, ``tile-eco-6``).
+* Three hot windows of the frozen tile got no strap in ``tile-eco-4``
+  (section 3). With the fix of ``7b4cc75`` they got one (``tile-eco-8``),
+  but that database has no drop map.
+* The ECO on the rebuilt tile (``tile-eco-7``) was not signed off: the
+  rebuilt tile's own run (``tile-signoff-7``) fails its IR check, so the
+  brief's condition for the rerun was not met, and one sign-off run at a
+  time left no room for a second one. Its drop after the ECO is not known.
+* The goal's check was not run on a bad input. The frozen tile's own
+  figure, 0.295%, lies above its 0.253%.
+* ``make signoff`` does not run this configuration: ``make
+  signoff-tile-eco`` does, after ``make tile-eco``.
