@@ -229,7 +229,31 @@ The corrected database (``tile-eco-8``, ``f325111``, 27 straps) was run
 through the checks that had failed and the timing checks,
 ``signoff run signoff/tile_eco.toml --only
 frozen,placement,grid,routing,lvs,parasitics,corners,slack,electrical -j 4
---out build/tile/eco_signoff_fixed``. FIXED_RESULT
+--out build/tile/eco_signoff_fixed``. Its result was::
+
+    PASS  frozen       7 of 7 items passed, 163 s
+    PASS  lvs          7 of 7 items passed, 177 s
+    PASS  slack        30 of 30 items passed, 305 s
+    PASS  routing      5 of 5 items passed, 406 s
+    SIGNOFF PARTIAL tile_eco (not signed off): 9 passed; not run: lock, design, ...
+
+Every frozen item reads "0 changes". The router finds no violation, and the
+signal wiring is the frozen tile's (438,453 vias and 160,840 um of wire in
+both). Setup is +9.7 ps at SS and hold +6.6 ps at FF in mode func (+9.8
+and +6.7 ps on the frozen tile), and the shift mode's setup is +3,232 ps.
+The following table sets the three databases side by side.
+
+========================  ==============  ===============  ================
+Figure                    tile-signoff-6  tile-eco-5       tile-eco-8
+========================  ==============  ===============  ================
+straps added              0               24               27
+setup, func SS            +9.8 ps         pass             +9.7 ps
+hold, func FF             +6.7 ps         pass             +6.6 ps
+router violations         0               3,400            0
+GDS against database      0 missing       5 M2 missing     0 missing
+worst drop                0.295%          0.292%           IR_FIXED
+========================  ==============  ===============  ================
+
 
 On the rebuilt tile (``tile-final-6``, notch 36 x 65 um, inner corner at
 (52, 79) um) the same scripts ran without change. Its map (``tile-signoff-7``)
