@@ -251,7 +251,7 @@ setup, func SS            +9.8 ps         pass             +9.7 ps
 hold, func FF             +6.7 ps         pass             +6.6 ps
 router violations         0               3,400            0
 GDS against database      0 missing       5 M2 missing     0 missing
-worst drop                0.295%          0.292%           IR_FIXED
+worst drop                0.295%          0.292%           not measured
 ========================  ==============  ===============  ================
 
 
