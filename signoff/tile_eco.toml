@@ -17,14 +17,14 @@ keep  = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outl
 # ---------------------------------------------------------------- goals
 # The frozen tile's virus map (tile-signoff-6) peaks at 2.064 mV on VSS.
 # The ECO puts a strap in every grid window whose pins drop more than 0.75
-# of that (1.548 mV) wherever the routed wires leave room. Three windows got
-# none, and the worst pin left in them drops 1.766 mV (VDD, at (67.39,
-# 89.91) um). Added straps only lower the drop elsewhere, and the netlist
-# and workload are unchanged, so the worst drop must not exceed 1.766 mV:
-# 0.253% of 0.70 V, rounded up.
+# of that (1.548 mV) wherever the routed wires leave room. Four windows got
+# none, and the worst pin left in them drops 1.892 mV (VDD, at (15.17,
+# 37.53) um). Added straps only lower the drop elsewhere, and the netlist
+# and workload are unchanged, so the worst drop must not exceed 1.892 mV:
+# 0.271% of 0.70 V, rounded up.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.253
+max    = 0.271
 
 # ---------------------------------------------------------------- modes
 [[mode]]

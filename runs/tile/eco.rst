@@ -13,8 +13,8 @@ and then the flow's own final report and GDS on the variant, which leave
 ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` under
 ``build/tile/orfs/results/asap7/tile/eco``. The sign-off configuration
 ``signoff/tile_eco.toml`` reads them, with the tile's limits, a
-``[frozen]`` table against the frozen ``6_final.odb`` (only fill may
-change) and its own drop goal (section 3).
+``[frozen]`` table against the frozen ``6_final.odb`` (no cell, port, pin
+or outline may change) and its own drop goal (section 3).
 
 The first session reads the virus drop map of the frozen tile from its
 sign-off run (``build/tile/signoff/ir/VDD.voltage.csv`` and
@@ -116,18 +116,25 @@ tile: the tree was already kept 8 um off the inner corner by the flow.
 3. Target
 =========
 
-The frozen map peaks at 2.064 mV (0.295%, VSS). The ECO puts a strap in
-every window with a pin above 1.548 mV where the routed wires leave a free
-M5 column. On this tile three of 27 such windows got none (the two VDD
-windows at (58.8, 89.4) and (67.4, 89.9) um and the VSS window at (63.6,
-36.2) um), and the worst pin left in them drops 1.766 mV. Added straps can
-only lower the drop of other pins, and the netlist and the workload stay
-the same, so the worst drop after the ECO must not exceed 1.766 mV, 0.253%
-of 0.70 V rounded up. ``signoff/tile_eco.toml`` holds this as its
-``[[goal]]`` on ``ir_drop_pct``, which is 14% below the frozen tile's
-0.295%. The goal was written before the ECO's sign-off run. On the frozen
-tile's own figure (0.295%) it fails, which was read from that run's report
-and not run as a separate check.
+The frozen map peaks at 2.064 mV (0.295%, VSS). Pins above 1.548 mV lie in
+31 windows of the grid, and the ECO puts a strap in each where the routed
+wires leave a free M5 column. Four windows have none: VDD at (15.17, 37.53)
+and (46.87, 88.29) um and VSS at (47.01, 88.56) and (9.77, 32.40) um, and
+the worst pin left in them drops 1.892 mV. Added straps can only lower the
+drop of other pins, and the netlist and the workload stay the same, so the
+worst drop after the ECO must not exceed 1.892 mV, 0.271% of 0.70 V rounded
+up. ``signoff/tile_eco.toml`` holds this as its ``[[goal]]`` on
+``ir_drop_pct``, 8% below the frozen tile's 0.295%. The derivation also
+takes each treated window's worst pin to fall below the bound, which
+section 4 shows to be false where the strap's stacks miss the hot pin's
+rail.
+
+The goal was first written as 0.253% from the three windows whose straps
+``tile-eco-4`` took out again (worst 1.766 mV), which overlooked the four
+windows without a free column. It was corrected after ``tile-eco-5``, and
+the measured 0.292% fails both. On the frozen tile's own figure (0.295%) it
+fails too, which was read from that run's report and not run as a separate
+check.
 
 
 4. Result
@@ -186,7 +193,7 @@ VDD   1.936 mV, 0.277%         1.910 mV, 0.273%         -1.3%
 VSS   2.064 mV, 0.295%         2.047 mV, 0.292%         -0.8%
 ====  =======================  =======================  ======
 
-The worst drop of the level is 0.292%, so the goal of 0.253% is not met.
+The worst drop of the level is 0.292%, so the goal of 0.271% is not met.
 The spots change as the following table shows (the worst within 3 um of
 each spot, the whole list in ``make eco-hot-spots``).
 
@@ -328,7 +335,7 @@ now mends only failing paths.
 =====================
 
 * The goal is not met: the worst drop after the ECO is 0.292% against
-  0.253% (``tile-eco-5``).
+  0.271% (``tile-eco-5``).
 * ``tile-eco-5`` was stopped before its drc, gatesim, mutants, goals and
   record checks reported, and it has no report. The record check would have
   failed in any case, because ``runs/signoff.csv`` holds no row for
@@ -349,6 +356,6 @@ now mends only failing paths.
   brief's condition for the rerun was not met, and one sign-off run at a
   time left no room for a second one. Its drop after the ECO is not known.
 * The goal's check was not run on a bad input. The frozen tile's own
-  figure, 0.295%, lies above its 0.253%.
+  figure, 0.295%, lies above its 0.271%.
 * ``make signoff`` does not run this configuration: ``make
   signoff-tile-eco`` does, after ``make tile-eco``.
