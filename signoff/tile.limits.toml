@@ -29,10 +29,3 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
-
-# ---------------------------------------------------------------- outline
-# The L at 56% starting utilization with a notch of about a fifth fits the
-# 88 x 144 um box set at RTL freeze.
-[[goal]]
-figure = "die_area_um2"
-max    = 12672

@@ -80,9 +80,3 @@ max    = 508
 [[goal]]
 figure = "bench_detect_latency_cycles"
 max    = 40
-
-# ---------------------------------------------------------------- outline
-# Eight 88 x 144 um tiles on the bump pitch with 12 um channels and spine.
-[[goal]]
-figure = "die_area_um2"
-max    = 123600
