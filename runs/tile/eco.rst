@@ -358,4 +358,7 @@ now mends only failing paths.
 * The goal's check was not run on a bad input. The frozen tile's own
   figure, 0.295%, lies above its 0.271%.
 * ``make signoff`` does not run this configuration: ``make
-  signoff-tile-eco`` does, after ``make tile-eco``.
+  signoff-tile-eco`` does, after ``make tile-eco``. The runs above were
+  started by hand with the same command line, with the locked limits
+  (which add the tile's area goal) copied into the working tree, since the
+  branch's own copies predate them.
