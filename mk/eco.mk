@@ -20,8 +20,8 @@ ECO_HOT_FRACTION ?= 0.75
 ECO_CLUSTER_UM   ?= 2.0
 ECO_CORNER_UM    ?= 15.0
 
-# The moved clock drivers' nets need a detailed route, which stops on this
-# tile (DRT-1231, runs/tile/eco.rst), so the drivers stay where they are.
+# The moved clock drivers' nets need a detailed route, which stopped on
+# both tiles (DRT-1231), so the drivers stay where they are.
 ECO_MOVE_CLOCK ?= 0
 
 # Repair margins in ps, against the ECO's own extraction. The repair mends
