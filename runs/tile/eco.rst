@@ -244,6 +244,19 @@ frozen,placement,grid,routing,lvs,parasitics,corners,slack,electrical -j 4
     PASS  routing      5 of 5 items passed, 406 s
     SIGNOFF PARTIAL tile_eco (not signed off): 9 passed; not run: lock, design, ...
 
+A second run on it, ``--only power,ir,goals --out
+build/tile/eco_signoff_ir`` (``tile-eco-9``), measured the drop with the
+same 17.7 mW::
+
+    fail ir_drop_pct: 0.29243 (at most 0.253)
+    drop/VSS: 0.29243 % (at most 0.5), 2.05 mV at clkbuf_0_group[2].correlators/array_clk (19.764, 13.5)
+    drop/VDD: 0.27286 % (at most 0.5), 1.91 mV at clkbuf_0_group[2].correlators/array_clk (19.764, 13.23)
+
+That run had read the goal before its correction, and its goals check also
+reports the area goal as unmeasured, because placement was not in the run.
+The three straps that the fix kept change the worst drop by less than
+0.001%, since the worst pins stay at group 2's clock buffers.
+
 Every frozen item reads "0 changes". The router finds no violation, and the
 signal wiring is the frozen tile's (438,453 vias and 160,840 um of wire in
 both). Setup is +9.7 ps at SS and hold +6.6 ps at FF in mode func (+9.8
@@ -258,7 +271,7 @@ setup, func SS            +9.8 ps         pass             +9.7 ps
 hold, func FF             +6.7 ps         pass             +6.6 ps
 router violations         0               3,400            0
 GDS against database      0 missing       5 M2 missing     0 missing
-worst drop                0.295%          0.292%           not measured
+worst drop                0.295%          0.292%           0.292%
 ========================  ==============  ===============  ================
 
 
@@ -340,17 +353,17 @@ now mends only failing paths.
   record checks reported, and it has no report. The record check would have
   failed in any case, because ``runs/signoff.csv`` holds no row for
   ``tile_eco`` until a run with ``--record``.
-* The drop of the corrected database (``tile-eco-8``, 27 straps) was not
-  measured, and its drc, lvs deck, power, ir and function checks were not
-  run.
+* The corrected database (``tile-eco-8``, 27 straps) has no whole sign-off
+  run: its drc, gatesim, function and remaining timing checks were not run
+  on it, and its maps were not drawn.
 * The drivers of the clock tree were not moved in the signed-off ECO, so
   the clusters near the notch (section 2) and at the hot spots stay. The
   script moves them with ``ECO_MOVE_CLOCK=1``, but the detailed route of
   their nets stopped on DRT-1231 on both tiles (``tile-eco-1`` to
   ``tile-eco-3``, ``tile-eco-6``).
-* Three hot windows of the frozen tile got no strap in ``tile-eco-4``
-  (section 3). With the fix of ``7b4cc75`` they got one (``tile-eco-8``),
-  but that database has no drop map.
+* Three hot windows whose straps ``tile-eco-4`` took out again got one
+  with the fix of ``7b4cc75`` (``tile-eco-8``), and four hot windows had no
+  free M5 column in either (section 3).
 * The ECO on the rebuilt tile (``tile-eco-7``) was not signed off: the
   rebuilt tile's own run (``tile-signoff-7``) fails its IR check, so the
   brief's condition for the rerun was not met, and one sign-off run at a
