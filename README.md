@@ -39,6 +39,12 @@ ends in SIGNOFF PASS signs a level off, and every miss stands in
   by the kernel's out-of-memory killer before its DRC, LVS and routing
   checks (runs/top/closure.rst). The own scan shift simulation passes all
   16 chains, and flat timing fails with the same misses.
+* **Tile ECO.** The hot-spot ECO (`make tile-eco`, `signoff/tile_eco.toml`)
+  adds straps and stacks only where they clear every routed wire on a copy
+  of the routed tile; on the tile of the 36 x 46 um notch it took the worst
+  drop from 0.295% to 0.292% against its own goal of 0.271%, with timing,
+  routing, LVS and the frozen comparison clean, and is not signed off
+  (`tile-eco-9`, runs/tile/eco.rst).
 * **Eighth pass.** The flow at this commit holds the fixes of each class:
   the test clock inputs delayed in mode shift with hold repaired there off
   the near-critical paths of mode func, the AXI divider clocked from the
@@ -156,6 +162,7 @@ the work folder and is not committed.
 | `make clock-report-tile`, `clock-report-top` | insertion delay, skew and clock slew per corner and mode |
 | `make final-checks-tile`, `final-checks-top` | SLVT share and utilization of the L on the final netlist |
 | `make ir-map-tile`, `ir-map-top` | drop maps under the virus and the IR split between the levels |
+| `make tile-eco`, `signoff-tile-eco`, `ir-map-tile-eco` | the tile's hot-spot ECO on a copy of the routed tile, its sign-off run and its drop maps |
 
 Each own check has a `-negative` target (or option) that must fail on a bad
 input. `make test` is the test command of the project. `.ci/run` runs it on
