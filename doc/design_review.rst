@@ -358,10 +358,17 @@ review has worked cases through them.
        round's route the merge from column 1 into column 2 read -259.6 ps
        where the round's sessions had read +9.5 ps (``top-signoff-5``).
        On the seventh pass the rounds' sessions read -38.4 ps and the
-       sign-off -36.7 ps at SS (``top-eco-17``, ``top-signoff-8``). The
-       incremental route of the touched nets is not yet written.
+       sign-off -36.7 ps at SS (``top-eco-17``, ``top-signoff-8``). At FF
+       the full route took hold from the sessions' +15.0 ps to -1.4 ps
+       (``top-eco-route-2``). An incremental route of the touched nets
+       alone, with every other net's wires and guides kept, was tried on
+       the seventh pass and not kept: the global router rerouted none of
+       them incrementally (GRT-0009), and the detailed router counted
+       251,618 violations at 20% of its first iteration, as on the second
+       pass (``top-eco-route-1``).
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
-       ``top-eco-17``, ``top-signoff-8`` (runs/top/route.rst)
+       ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1``,
+       ``top-eco-route-2`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
