@@ -73,19 +73,6 @@ proc eco_timing_session {corner repairs} {
 
   set ::clock_tree_built 1
   source $::env(TOP_SDC)
-
-  # The extraction rewrites every wire it reads, and the router's checker
-  # then finds 27,257 violations in a 30 um square of the routed top where
-  # the detailed route has 9. Each wire is kept as the net's global wire
-  # while the extraction runs and put back before the database is written.
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      [odb::dbWire_create $net 1] append $wire
-    }
-  }
-
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   # The timer reads the extraction only through a SPEF file.
@@ -93,6 +80,7 @@ proc eco_timing_session {corner repairs} {
   write_spef $spef
   read_spef $spef
 
+  set block [ord::get_db_block]
   puts "eco: $corner before, setup [format %.1f [sta::worst_slack -max]] ps,\
     hold [format %.1f [sta::worst_slack -min]] ps"
 
@@ -169,19 +157,6 @@ proc eco_timing_session {corner repairs} {
 
   puts "eco: $corner after, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps,\
     [llength $changed] cells added or resized, [dict size $nets] nets to route again"
-
-  foreach net [$block getNets] {
-    set kept [$net getGlobalWire]
-    if {$kept eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    [odb::dbWire_create $net] append $kept
-    odb::dbWire_destroy $kept
-  }
   write_db $::env(TOP_ECO_OUT)
 }
 
