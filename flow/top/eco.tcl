@@ -229,8 +229,11 @@ proc eco_route_session {} {
   # the other nets' wires and guides kept, and 254,467 at 20% with their
   # wires kept and their guides cleared. On the seventh pass, with only the
   # touched nets' wires removed and every other net's guides kept, it
-  # counted 251,618 at 20% (top-eco-route-1). Every signal net's wires are
-  # therefore removed, and the top is routed again from a new global route.
+  # counted 251,618 at 20% (top-eco-route-1). The timing sessions' extraction
+  # rewrites every wire that it reads, and the sessions write the rewritten
+  # wires, which the router's checker finds full of shorts and spacing
+  # errors (top-eco-route-3). Every signal net's wires are therefore
+  # removed, and the top is routed again from a new global route.
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
