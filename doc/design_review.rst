@@ -365,10 +365,16 @@ review has worked cases through them.
        the seventh pass and not kept: the global router rerouted none of
        them incrementally (GRT-0009), and the detailed router counted
        251,618 violations at 20% of its first iteration, as on the second
-       pass (``top-eco-route-1``).
+       pass (``top-eco-route-1``). The cause is the timing sessions'
+       extraction, which rewrites every wire before the sessions write
+       their database: the router's checker finds 27,257 violations in a
+       30 um square there against 9 on the detailed route
+       (``top-eco-route-3``). Wires held aside during the extraction and
+       put back broke the next session's SPEF (``top-eco-route-4``), so
+       the kept nets need the detailed route's own wires.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
-       ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1``,
-       ``top-eco-route-2`` (runs/top/route.rst)
+       ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
+       ``top-eco-route-4`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
