@@ -370,11 +370,14 @@ review has worked cases through them.
        their database: the router's checker finds 27,257 violations in a
        30 um square there against 9 on the detailed route
        (``top-eco-route-3``). Wires held aside during the extraction and
-       put back broke the next session's SPEF (``top-eco-route-4``), so
-       the kept nets need the detailed route's own wires.
+       put back broke the next session's SPEF (``top-eco-route-4``). With
+       the kept nets' wires taken from the detailed route's database, the
+       first iteration counted 6,860 violations against the full route's
+       11,453 (``top-eco-route-5``); that route was not finished, so the
+       flow keeps the full route.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
        ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
-       ``top-eco-route-4`` (runs/top/route.rst)
+       ``top-eco-route-5`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose

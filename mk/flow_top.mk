@@ -218,10 +218,10 @@ $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
 # The timing ECO on the routed wires (flow/top/eco.tcl): four timing
-# sessions of one corner each (SS, FF, SS, FF), then the nets that they
-# changed are routed again on 12 threads, and every other net takes its
-# wires from the routed database that the sessions started from. Its
-# database replaces the detailed route's before fill.
+# sessions of one corner each (SS, FF, SS, FF), then the whole top routed
+# again on 12 threads (the detailed router did not route the touched nets
+# alone on the routed database). Its database replaces the detailed
+# route's before fill.
 TOP_ECO = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco_nets.txt \
           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco_drc.rpt
@@ -237,7 +237,6 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash $(TOP_BUILD)/droute.odb
 	  input=$(abspath $(TOP_BUILD))/eco_$$step.odb; \
 	done; \
 	$(TOP_ECO) TOP_ECO_STEP=ROUTE TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $@) \
-	  TOP_ECO_ROUTED=$(abspath $(TOP_BUILD))/droute.odb \
 	  openroad -no_init -threads 12 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_route.log; exit 1; }
 	@grep -h '^eco:' $(addprefix $(TOP_BUILD)/eco_,$(addsuffix .log,$(TOP_ECO_STEPS) route))
@@ -270,7 +269,6 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.hash $(TOP_BUILD)/eco.odb
 	  input=$(abspath $(TOP_BUILD))/eco2_$$step.odb; \
 	done; \
 	$(TOP_ECO2) TOP_ECO_STEP=ROUTE TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $@) \
-	  TOP_ECO_ROUTED=$(abspath $(TOP_BUILD))/eco.odb \
 	  openroad -no_init -threads 12 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco2_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco2_route.log; exit 1; }
 	@grep -h '^eco' $(addprefix $(TOP_BUILD)/eco2_,$(addsuffix .log,LIST UNBUF $(TOP_ECO_STEPS) route)) | grep -v ': kept '

@@ -11,8 +11,7 @@
 #   SS2    slow corner alone: slew and load, then setup by sizing only, so
 #          that the hold buffers of FF1 stay
 #   FF2    fast corner alone: hold, for what SS2 sped up
-#   ROUTE  the nets that the sessions changed are routed again, global and
-#          detailed, and every other net keeps its wires and guides
+#   ROUTE  the top is routed again, global and detailed, with the new cells
 #
 # On the routed wires of the second pass, 1,103 pins were over the slew
 # limit at SS (top-signoff-2), most of them on hold buffers and long nets
@@ -32,7 +31,6 @@
 #
 # Environment: TOP_ECO_STEP, TOP_ECO_IN, TOP_ECO_OUT, TOP_ECO_NETS,
 # TOP_TILE_VIEWS, TOP_SDC, TOP_DONT_USE, TOP_HOLD_MARGIN (ps),
-# TOP_ECO_ROUTED (the routed database that the sessions started from),
 # TOP_ECO_ROUTE_ITERATIONS, TOP_ECO_DRC (report), PLATFORM_DIR.
 
 foreach name {TOP_ECO_STEP TOP_ECO_IN TOP_ECO_OUT TOP_ECO_NETS PLATFORM_DIR} {
@@ -212,223 +210,56 @@ proc space_grid_cuts {block} {
   puts "eco: $count grid V6 arrays respaced to a $pitch nm cut pitch"
 }
 
-# A pin counts as reached when the net's wire has a point or a via on the
-# pin's layer inside one of the pin's shapes.
-proc open_pins {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set points [dict create]
-  set layer ""
-  set point {}
-  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                       $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set layer [[$decoder getLayer] getName]
-    } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      dict lappend points $layer $point
-    } elseif {$code == $::odb::dbWireDecoder_VIA || $code == $::odb::dbWireDecoder_TECH_VIA} {
-      if {$code == $::odb::dbWireDecoder_VIA} {
-        set via [$decoder getVia]
-      } else {
-        set via [$decoder getTechVia]
-      }
-      set bottom [[$via getBottomLayer] getName]
-      set top [[$via getTopLayer] getName]
-      dict lappend points $bottom $point
-      dict lappend points $top $point
-      set layer [expr {$layer eq $bottom ? $top : $bottom}]
-    }
-  }
-  $decoder -delete
-
-  set open {}
-  foreach iterm [$net getITerms] {
-    set reached 0
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry tech_layer rect
-      set name [$tech_layer getName]
-      if {![dict exists $points $name]} {
-        continue
-      }
-      foreach xy [dict get $points $name] {
-        lassign $xy x y
-        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-          set reached 1
-          break
-        }
-      }
-      if {$reached} {
-        break
-      }
-    }
-    if {!$reached} {
-      lappend open $iterm
-    }
-  }
-  return $open
-}
-
 proc eco_route_session {} {
   global here
-  if {![info exists ::env(TOP_ECO_ROUTED)] || $::env(TOP_ECO_ROUTED) eq ""} {
-    error "eco.tcl: TOP_ECO_ROUTED is not set"
-  }
   read_db $::env(TOP_ECO_IN)
   set block [ord::get_db_block]
 
-  # Nets that the sessions changed
   set file [open $::env(TOP_ECO_NETS)]
   set names [lsort -unique [split [string trim [read $file]] \n]]
   close $file
-  set nets [dict create]
   foreach name $names {
-    if {$name eq ""} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$name ne "" && [$block findNet $name] eq "NULL"} {
       error "eco.tcl: no net $name"
     }
-    dict set nets $name $net
   }
-  set listed [dict size $nets]
 
-  # The sessions' extraction rewrote every wire in their database, and the
-  # router's checker finds those wires full of shorts and spacing errors
-  # (top-eco-route-3). Every net that the sessions did not list takes its
-  # wire from the detailed route's database instead.
-  set routed [odb::dbDatabase_create]
-  odb::read_db $routed $::env(TOP_ECO_ROUTED)
-  set routed_block [[$routed getChip] getBlock]
-  set copied 0
+  # The detailed router did not route the touched nets alone on this
+  # database: its first iteration counted 440,736 violations at 30% with
+  # the other nets' wires and guides kept, and 254,467 at 20% with their
+  # wires kept and their guides cleared. On the seventh pass, with only the
+  # touched nets' wires removed and every other net's guides kept, it
+  # counted 251,618 at 20% (top-eco-route-1). The timing sessions' extraction
+  # rewrites every wire that it reads, and the sessions write the rewritten
+  # wires, which the router's checker finds full of shorts and spacing
+  # errors (top-eco-route-3). Every signal net's wires are therefore
+  # removed, and the top is routed again from a new global route. A route
+  # of the touched nets alone, with the other nets' wires taken from the
+  # detailed route's database, was not finished (top-eco-route-5).
+  set removed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    set source [$routed_block findNet [$net getName]]
-    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr removed
     }
-    [odb::dbWire_create $net] append [$source getWire]
-    incr copied
+    $net clearGuides
   }
-  odb::dbDatabase_destroy $routed
-  puts "eco: $copied wires taken from the detailed route"
-
-  # A pin swap keeps the cell, its master and its place, so the sessions do
-  # not list its nets. Every other net's wire is checked against its pins.
-  set checked 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set nets [$net getName] $net
-        puts "eco: [$net getName] has no wire"
-      }
-      continue
-    }
-    incr checked
-    set open [open_pins $net]
-    if {$open ne ""} {
-      dict set nets [$net getName] $net
-      puts "eco: [$net getName] does not reach [lmap iterm $open {$iterm getName}]"
-    }
-  }
-  puts "eco: $listed nets listed by the sessions, $checked other wires checked,\
-    [expr {[dict size $nets] - $listed}] more nets to route again"
+  puts "eco: [llength $names] nets touched by the repair, $removed wires removed"
 
   space_grid_cuts $block
-
-  # Guides of the nets that keep their wires
-  set guides [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      dict lappend guides [$net getName] [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
 
   # The route stage's layers, capacity and tracks (global_route_prepare.tcl;
   # the tile pin tracks are in the database)
   source [file join $here tile_cover.tcl]
   set_routing_layers -signal M2-M7
   set_global_routing_layer_adjustment M2-M7 0.0
-
-  # This build's global router reroutes no net incrementally in a session
-  # that has not routed first (GRT-0009, rerouting 0 nets, top-eco-route-1).
-  # A plain global route takes only the nets without wires, and the kept
-  # nets' guides are put back after it, so that they stay the ones their
-  # wires follow.
   global_route -congestion_iterations 10 -allow_congestion -verbose
-  set restored 0
-  dict for {name entries} $guides {
-    set net [$block findNet $name]
-    $net clearGuides
-    foreach entry $entries {
-      lassign $entry layer via_layer box congested jumper term
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-    }
-    incr restored
-  }
-  puts "eco: [dict size $nets] wires removed, guides of $restored kept nets restored"
-
-  # A pin without an access point (DRT-1231) can stop the router on a net
-  # that was not changed. Its wire is then removed as well and the route
-  # runs again, up to three times.
-  set route [list detailed_route -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) \
-               -output_drc $::env(TOP_ECO_DRC) -verbose 1]
-  set attempt 1
-  while {[catch {tee -variable log $route} result options]} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$pins eq "" || $attempt == 3} {
-      return -options $options $result
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco.tcl: no net on pin $pin"
-      }
-      set net [$iterm getNet]
-      dict set nets [$net getName] $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
-    }
-    incr attempt
-  }
+  detailed_route -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -output_drc $::env(TOP_ECO_DRC) -verbose 1
   write_db $::env(TOP_ECO_OUT)
-
-  set open 0
-  dict for {name net} $nets {
-    if {[$net getWire] eq "NULL" || [open_pins $net] ne ""} {
-      puts "eco: $name left open"
-      incr open
-    }
-  }
-  puts "eco: [dict size $nets] nets routed again in $attempt detailed routes, $open left open"
-  if {$open > 0} {
-    error "eco.tcl: $open nets left open"
-  }
 }
 
 switch -- $step {
