@@ -365,10 +365,26 @@ review has worked cases through them.
        round's route the merge from column 1 into column 2 read -259.6 ps
        where the round's sessions had read +9.5 ps (``top-signoff-5``).
        On the seventh pass the rounds' sessions read -38.4 ps and the
-       sign-off -36.7 ps at SS (``top-eco-17``, ``top-signoff-8``). The
-       incremental route of the touched nets is not yet written.
+       sign-off -36.7 ps at SS (``top-eco-17``, ``top-signoff-8``). At FF
+       the full route took hold from the sessions' +15.0 ps to -1.4 ps
+       (``top-eco-route-2``). An incremental route of the touched nets
+       alone, with every other net's wires and guides kept, was tried on
+       the seventh pass and not kept: the global router rerouted none of
+       them incrementally (GRT-0009), and the detailed router counted
+       251,618 violations at 20% of its first iteration, as on the second
+       pass (``top-eco-route-1``). The cause is the timing sessions'
+       extraction, which rewrites every wire before the sessions write
+       their database: the router's checker finds 27,257 violations in a
+       30 um square there against 9 on the detailed route
+       (``top-eco-route-3``). Wires held aside during the extraction and
+       put back broke the next session's SPEF (``top-eco-route-4``). With
+       the kept nets' wires taken from the detailed route's database, the
+       first iteration counted 6,860 violations against the full route's
+       11,453 (``top-eco-route-5``); that route was not finished, so the
+       flow keeps the full route.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
-       ``top-eco-17``, ``top-signoff-8`` (runs/top/route.rst)
+       ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
+       ``top-eco-route-5`` (runs/top/route.rst)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose

@@ -227,8 +227,15 @@ proc eco_route_session {} {
   # The detailed router did not route the touched nets alone on this
   # database: its first iteration counted 440,736 violations at 30% with
   # the other nets' wires and guides kept, and 254,467 at 20% with their
-  # wires kept and their guides cleared. Every signal net's wires are
-  # therefore removed, and the top is routed again from a new global route.
+  # wires kept and their guides cleared. On the seventh pass, with only the
+  # touched nets' wires removed and every other net's guides kept, it
+  # counted 251,618 at 20% (top-eco-route-1). The timing sessions' extraction
+  # rewrites every wire that it reads, and the sessions write the rewritten
+  # wires, which the router's checker finds full of shorts and spacing
+  # errors (top-eco-route-3). Every signal net's wires are therefore
+  # removed, and the top is routed again from a new global route. A route
+  # of the touched nets alone, with the other nets' wires taken from the
+  # detailed route's database, was not finished (top-eco-route-5).
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
