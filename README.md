@@ -94,7 +94,11 @@ Open items stand in `signoff/pending`, in the review table
 * The spine carries both the top's signal nets across the tile arms and
   the clock tree's horizontal runs, and the trials' global routes overflow
   there (review rows C2 and C4).
-* Each ECO round routes the whole top again (review row C9).
+* Each ECO round routes the whole top again (review row C9). The route of
+  the changed nets alone failed because the timing sessions' extraction
+  rewrites the wires that they save; taking the other nets' wires from the
+  routed database cleared that, but that route had not finished at this
+  commit (runs/top/route.rst, section 20).
 * The scan ports are timed in mode func with the result link's budget,
   which keeps them usable by core-speed logic at the chip's level; nothing
   samples them at speed.
