@@ -97,8 +97,9 @@ Open items stand in `signoff/pending`, in the review table
 * Each ECO round routes the whole top again (review row C9). The route of
   the changed nets alone failed because the timing sessions' extraction
   rewrites the wires that they save; taking the other nets' wires from the
-  routed database cleared that, but that route had not finished at this
-  commit (runs/top/route.rst, section 20).
+  routed database cleared that, and the route then ends with 20
+  violations, but it reads setup at SS 19 ps worse than the full reroute
+  (`top-eco-route-6`, runs/top/route.rst, section 20).
 * The scan ports are timed in mode func with the result link's budget,
   which keeps them usable by core-speed logic at the chip's level; nothing
   samples them at speed.
