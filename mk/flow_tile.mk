@@ -36,7 +36,7 @@ TILE_PLACE_INPUTS     = flow/tile/scan_stitch.tcl flow/tile/scan_enable_tree.tcl
                         flow/tile/checks.tcl flow/tile/report.tcl
 TILE_CTS_INPUTS       = constraints/tile.sdc /opt/signoff/sdc.tcl flow/tile/wire_rc.tcl flow/tile/clock_keepout.tcl \
                         flow/tile/clock_tree.tcl flow/tile/clock_report.tcl flow/tile/report.tcl
-TILE_GRT_INPUTS       = flow/tile/global_route_prepare.tcl flow/tile/global_route.tcl flow/tile/clock_report.tcl flow/tile/report.tcl
+TILE_GRT_INPUTS       = flow/tile/global_route_prepare.tcl flow/tile/pin_strip.tcl flow/tile/global_route.tcl flow/tile/clock_report.tcl flow/tile/report.tcl
 TILE_ROUTE_INPUTS     = flow/tile/global_route.tcl
 TILE_FINAL_INPUTS     = flow/tile/final_prepare.tcl flow/tile/final_report.tcl flow/tile/clock_report.tcl flow/tile/report.tcl \
                         flow/tile/image.tcl

@@ -1,5 +1,5 @@
 # ===========================================================================
-# global_route_prepare.tcl : repair margins for the repair at global route
+# global_route_prepare.tcl : repair margins and pin strip at global route
 # ===========================================================================
 
 # Extraction reads slews up to 5% over the global-route estimate on the
@@ -11,3 +11,9 @@
 set ::env(SLEW_MARGIN)        $::env(TILE_GRT_SLEW_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(TILE_GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(TILE_GRT_HOLD_MARGIN)
+
+# ===========================================================================
+# Pin strip
+# ===========================================================================
+
+source [file join [file dirname [info script]] pin_strip.tcl]
