@@ -155,6 +155,104 @@ if {$corner_x == $right} {
   set arm [list $notch_x [lindex $arm_y 0] $right [lindex $arm_y 1]]
 }
 
+# ===========================================================================
+# Pin strip
+# ===========================================================================
+
+# The top's router reaches the M5 pins only with M5 and M6 open above them,
+# so over the arm these two layers stop 40 nm (their corner spacing) below
+# the pins. Global routing of the tile blocked both layers in that strip,
+# M5 only between the pins, so the tile's own metal there is its pins and
+# the M5 wire that joins each pin from below. The routed database is held
+# to that before the strip is opened.
+set opened_layers {M5 M6}
+set block [ord::get_db_block]
+set m5    [[ord::get_db_tech] findLayer M5]
+
+set pin_spans {}
+set pin_low   {}
+set pin_high  {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m5} continue
+      lappend pin_spans [list [[$bterm getNet] getName] [$box xMin] [$box xMax]]
+      lappend pin_low  [$box yMin]
+      lappend pin_high [$box yMax]
+    }
+  }
+}
+if {![llength $pin_spans]} {
+  utl::error FLW 975 "No M5 pin found."
+}
+set strip_top    [tcl::mathfunc::max {*}$pin_high]
+set strip_bottom [expr {[tcl::mathfunc::min {*}$pin_low] - round(0.040 * $units)}]
+if {$strip_top != round([lindex $arm 3] * $units)} {
+  utl::error FLW 976 "The pins do not lie on the end of the arm."
+}
+set arm_open [lreplace $arm 3 3 [expr {$strip_bottom / double($units)}]]
+
+# Metal of an opened layer in the strip, other than M5 on a pin of its net
+proc strip_stray {layer net x0 y0 x1 y1} {
+  global opened_layers strip_top strip_bottom pin_spans
+  if {$layer ni $opened_layers || $y1 <= $strip_bottom || $y0 >= $strip_top} {
+    return 0
+  }
+  if {$layer eq "M5"} {
+    foreach span $pin_spans {
+      lassign $span pin_net pin_x0 pin_x1
+      if {$pin_net eq $net && $x1 > $pin_x0 && $x0 < $pin_x1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set strays {}
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set name  [$net getName]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set item [$shape cget -shape]
+      if {![$item isVia]} {
+        set layer [[$item getTechLayer] getName]
+        if {[strip_stray $layer $name [$item xMin] [$item yMin] [$item xMax] [$item yMax]]} {
+          lappend strays "$name $layer ([expr {[$item xMin] / double($units)}], [expr {[$item yMin] / double($units)}])"
+        }
+        continue
+      }
+      set via [$item getTechVia]
+      if {$via eq "NULL"} {
+        set via [$item getVia]
+      }
+      set point [$shape cget -point]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set x0 [expr {[$point getX] + [$box xMin]}]
+        set y0 [expr {[$point getY] + [$box yMin]}]
+        if {[strip_stray [$layer getName] $name $x0 $y0 [expr {[$point getX] + [$box xMax]}] \
+               [expr {[$point getY] + [$box yMax]}]]} {
+          lappend strays "$name [$layer getName] ([expr {$x0 / double($units)}], [expr {$y0 / double($units)}])"
+        }
+      }
+    }
+  }
+}
+if {[llength $strays]} {
+  utl::error FLW 977 "[llength $strays] shapes of M5 or M6 in the pin strip, first\
+    [join [lrange $strays 0 4] {, }]."
+}
+utl::info FLW 978 "Pin strip y [expr {$strip_bottom / double($units)}] to [expr {$strip_top / double($units)}] um\
+  holds no M5 or M6 but the pins' own."
+
 proc clip_rect {rect box} {
   lassign $rect x0 y0 x1 y1
   lassign $box bx0 by0 bx1 by1
@@ -193,7 +291,8 @@ foreach line $lines {
     continue
   }
   if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-    foreach box [list $full $arm] {
+    set arm_box [expr {$layer in $opened_layers ? $arm_open : $arm}]
+    foreach box [list $full $arm_box] {
       set piece [clip_rect [list $x0 $y0 $x1 $y1] $box]
       if {[llength $piece]} {
         lappend output "${indent}RECT [join $piece { }] ;"
