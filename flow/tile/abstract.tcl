@@ -84,6 +84,16 @@ if {$corner ne "SS"} {
   exit 0
 }
 
+# The route's M5 and M6 keep-outs over the pin strip stay in the final
+# database. They hold no metal, but the bloated obstructions would reach
+# the die's west edge with them and close the 1 um slot there, so they are
+# removed first. The implant keep-outs of the notch stay.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in {M5 M6}} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 set lef $views/acq_tile.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
