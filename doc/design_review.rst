@@ -313,13 +313,17 @@ review has worked cases through them.
        west to 44 nm east of the tile's track, so a wire on a top track lies
        inside every pin in each column (``make check-tile-pins``, which
        fails on a pin narrowed to one wire, ``tile-floorplan-1``). The top's
-       pin access still finds no access point on them (``top-grt-25``)
-       while the abstract blocks M5 and M6 over the pins, and the tile's
-       own route has an M6 jog at every pin there, so the pins are
-       reachable only after a tile route that keeps M6 off that strip.
+       pin access found no access point on them (``top-grt-25``) while
+       the abstract blocked M5 and M6 over the pins. The tile is now
+       routed with M6, and M5 between the pins, kept out of a strip from
+       the spine edge to 40 nm below the pins, and its abstract opens M5
+       and M6 there, after a query finds no metal of its own in the strip
+       but the pins'. Pin access on the eighth pass's tree-stage DEF then
+       reaches every pin (``tile-pa-3``). The top has not been routed on
+       these views.
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
        ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst),
-       ``tile-floorplan-1``
+       ``tile-floorplan-1``, ``tile-final-7``, ``tile-pa-1`` to ``tile-pa-3``
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the

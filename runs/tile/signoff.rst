@@ -237,3 +237,105 @@ top's router.
 across the levels were not run on the rebuilt tile. The IR maps of
 ``make ir-map-tile`` were drawn but not committed, and runs/tile/ir.rst
 still describes the old tile. The top was not rebuilt on the new views.
+
+6. Gated roots apart and an open pin strip
+==========================================
+
+The rebuilt tile of section 5 left two faults. Its VSS drop read 0.558%
+against the specification's 0.5% for the tile, and the top's pin access
+found no access point on the 56 nm pins. Both were fixed in the tile's own
+flow from the tree stage on (flow ``c17fda4``, run ``tile-final-7``), and
+the abstract was then opened over the pins (``ea2ca92``, ``60dfa61``).
+``make tile-final tile-abstract`` reran only the tree, global route,
+detailed route and finish stages, on 8 threads.
+
+6.1 Gated tree roots
+--------------------
+
+Each of the tile's 26 clock gates drives one BUFx8 root, and the tree
+builder placed the roots of a group's array and shadow trees side by side.
+The M1 and M2 rails are fed from the M5 straps every 5.4 um
+(``flow/tile/pdn.tcl``), so two roots in the rows on either side of one
+rail draw their current through the same rail segment. Group 3's pair did
+so at x = 19.0 and 19.3 um, between the VSS straps at 17.6 and 23.0 um.
+
+The hook after the tree (``flow/tile/clock_tree.tcl``) now finds the roots
+as the buffers on the clock gates' outputs, reads the strap pitch from the
+VSS straps on M5, and pushes any two roots that stand less than one pitch
+apart along the rails, half each way, to 1 um past the pitch. The roots
+stay in their rows, and each moves about 3.2 um. The hook stops the flow
+if two roots stand closer than the pitch after legalization. The run
+read::
+
+    [INFO FLW-0965] 26 gated tree roots, 8 pushes apart to the M5 strap pitch  of 5.4 um.
+    [INFO FLW-0967] Closest gated roots after placement: clkbuf_0_group\[2\].correlators\/array_clk and clkbuf_0_group\[2\].correlators\/shadow_clk, 6.29 um apart.
+
+A query of the final database finds the same places. Group 3's roots now
+stand at x = 16.3 and 22.7 um, on either side of the strap at 17.6 um. The
+tree stage read +21.5 ps setup at SS and +9.9 ps hold at FF (+21.5 and
++9.8 ps before), and global route +25.4 and +15.7 ps (+25.9 and +15.5 ps).
+
+6.2 Pin strip
+-------------
+
+The top's router reaches the 56 nm pins only when M5 and M6 are open above
+them across the arm (section 5.3). The tile's last route joined every pin
+by a V5 via and an M6 jog inside that strip, and an abstract shows none of
+the tile's own wires, so the strip could not be opened on that route.
+
+The hook before global routing (``flow/tile/pin_strip.tcl``) now finds the
+tile's M5 pins and blocks the strip from the spine edge to 40 nm below
+them, which is the corner spacing of both layers: M6 across the spine
+edge, and M5 between the pins, one M5 pitch clear of each pin. The router
+then joins each pin from below on M5. The flow's log read::
+
+    [INFO FLW-0982] Spine-edge strip y 143.76 to 144.0 um, x 0.0 to 52.0 um: M6 blocked, M5 blocked in 144 pieces between 143 pins.
+
+The abstract (``flow/tile/abstract.tcl``) stops the M5 and M6 obstructions
+at y = 143.76 um over the arm, and nowhere else. This is safe because the
+tile has no metal of those layers in the strip but its pins and the M5
+wire of each pin's own net beneath it. The script reads every wire and via
+of the routed database and stops with an error on any other M5 or M6 shape
+in the strip. On ``tile-final-7`` it read::
+
+    [INFO FLW-0978] Pin strip y 143.76 to 144.0 um holds no M5 or M6 but the pins' own.
+
+Run on the database of ``tile-final-6``, the same script fails as it must::
+
+    [ERROR FLW-0977] 719 shapes of M5 or M6 in the pin strip, first core_clk M5 (50.928, 140.784), core_clk M6 (50.732, 143.872), ...
+
+The route's keep-outs stay in the final database, and the bloated
+obstructions would have reached the die's west edge with them, so the
+abstract drops them before it is written. The obstructions then start at
+the tile's own metal, x = 0.997 um (0.901 um on ``tile-final-6``).
+
+Pin access was proven on the top's tree-stage DEF of the eighth pass with
+``TILE_LEF=<abstract> openroad -no_init -threads 4 -exit pa_def.tcl``,
+which runs the router's pin access alone. The results are given in the
+following table.
+
+==========  =============================================  ==================================================
+Run         Abstract                                       Result
+==========  =============================================  ==================================================
+tile-pa-1   ``tile-final-6``, as written                   DRT-0073 on ``bc_chip[0]`` of the six tiles of
+                                                           columns 0 to 2
+tile-pa-2   ``tile-final-6``, strip opened, strip check    no DRT-0073, ``#macroNoAp = 0``
+            turned to a warning
+tile-pa-3   ``tile-final-7``, as written by the make       no DRT-0073, ``#macroNoAp = 0``
+==========  =============================================  ==================================================
+
+The run ``tile-pa-2`` tried the abstract's geometry alone, while the new
+route was still running. The run ``tile-pa-3`` ended::
+
+    #macroGenAp            = 10574
+    #macroValidPlanarAp    = 278
+    #macroValidViaAp       = 5720
+    #macroNoAp             = 0
+    [INFO DRT-0166] Complete pin access.
+
+``make check-tile-pins`` on the final database reaches 143 of 143 pins in
+each of the four columns.
+
+Detailed routing went from 12,521 violations after the first pass to 0
+after the eighth, in 51 minutes (14.7 GB peak, 166,270 um of wire, 315 um
+of it on M6 against 359 um before, and 442,534 vias).
