@@ -84,99 +84,20 @@ if {$corner ne "SS"} {
   exit 0
 }
 
+# The route's M5 and M6 keep-outs over the pin strip stay in the final
+# database. They hold no metal, but the bloated obstructions would reach
+# the die's west edge with them and close the 1 um slot there, so they are
+# removed first. The implant keep-outs of the notch stay.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {![$obstruction isSystemReserved]
+      && [[[$obstruction getBBox] getTechLayer] getName] in {M5 M6}} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 set lef $views/acq_tile.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# ===========================================================================
-# M6 landings of the pins
-# ===========================================================================
-
-# A top wire of the layer's width that ends on an M5 pin wider than itself
-# forms a notched shape, which the layer's RECTONLY rule forbids, and the M6
-# obstruction covers the tile's own via on the pin, so the router finds no
-# access point (DRT-0073). Each pin therefore also carries the M6 bar of its
-# net that the tile's router placed over it. The top lands on the bar with a
-# via from M7, which it owns over the tile.
-set landing_layer [[ord::get_db_tech] findLayer M6]
-set paths      [odb::dbWirePathItr]
-set path       [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set landings [dict create]
-
-# A placed tile (as CI builds it) has no route yet, so its abstract carries
-# the M5 pins alone; only the routed tile's abstract is routed to.
-foreach bterm [expr {$routed ? [[ord::get_db_block] getBTerms] : {}}] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set wire [[$bterm getNet] getWire]
-  if {$wire eq "NULL"} {
-    utl::error FLW 975 "Pin $name has no routed net, so it has no M6 landing."
-  }
-
-  # M6 boxes of the net within the pin's height
-  set boxes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set parts {}
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set via_box [$via getBBox]
-        set dx [expr {[$shape xMin] - [$via_box xMin]}]
-        set dy [expr {[$shape yMin] - [$via_box yMin]}]
-        foreach box [$via getBoxes] {
-          if {[$box getTechLayer] eq $landing_layer} {
-            lappend parts [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-          }
-        }
-      } elseif {[$shape getTechLayer] eq $landing_layer} {
-        lappend parts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      foreach part $parts {
-        lassign $part x0 y0 x1 y1
-        if {$y0 >= [$pin_box yMin] && $y1 <= [$pin_box yMax]} {
-          lappend boxes $part
-        }
-      }
-    }
-  }
-
-  # The bar that starts over the pin, grown along its row
-  set bar {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x0 < [$pin_box xMax] && $x1 > [$pin_box xMin]} {
-      set bar $box
-      break
-    }
-  }
-  if {![llength $bar]} {
-    utl::error FLW 976 "Pin $name has no M6 of its net over it."
-  }
-  set grown 1
-  while {$grown} {
-    set grown 0
-    lassign $bar bx0 by0 bx1 by1
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x0 <= $bx1 && $x1 >= $bx0 && ($x0 < $bx0 || $x1 > $bx1)} {
-        if {$y0 != $by0 || $y1 != $by1} {
-          utl::error FLW 977 "The M6 landing of pin $name is not one bar."
-        }
-        set bar [list [expr {min($x0, $bx0)}] $by0 [expr {max($x1, $bx1)}] $by1]
-        set grown 1
-      }
-    }
-  }
-  dict set landings $name [lmap value $bar {expr {$value / double($units)}}]
-}
-utl::info FLW 978 "[dict size $landings] pins carry their M6 landing."
 
 # ===========================================================================
 # L-shaped obstructions
@@ -245,6 +166,104 @@ if {$corner_x == $right} {
   set arm [list $notch_x [lindex $arm_y 0] $right [lindex $arm_y 1]]
 }
 
+# ===========================================================================
+# Pin strip
+# ===========================================================================
+
+# The top's router reaches the M5 pins only with M5 and M6 open above them,
+# so over the arm these two layers stop 40 nm (their corner spacing) below
+# the pins. Global routing of the tile blocked both layers in that strip,
+# M5 only between the pins, so the tile's own metal there is its pins and
+# the M5 wire that joins each pin from below. The routed database is held
+# to that before the strip is opened.
+set opened_layers {M5 M6}
+set block [ord::get_db_block]
+set m5    [[ord::get_db_tech] findLayer M5]
+
+set pin_spans {}
+set pin_low   {}
+set pin_high  {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m5} continue
+      lappend pin_spans [list [[$bterm getNet] getName] [$box xMin] [$box xMax]]
+      lappend pin_low  [$box yMin]
+      lappend pin_high [$box yMax]
+    }
+  }
+}
+if {![llength $pin_spans]} {
+  utl::error FLW 975 "No M5 pin found."
+}
+set strip_top    [tcl::mathfunc::max {*}$pin_high]
+set strip_bottom [expr {[tcl::mathfunc::min {*}$pin_low] - round(0.040 * $units)}]
+if {$strip_top != round([lindex $arm 3] * $units)} {
+  utl::error FLW 976 "The pins do not lie on the end of the arm."
+}
+set arm_open [lreplace $arm 3 3 [expr {$strip_bottom / double($units)}]]
+
+# Metal of an opened layer in the strip, other than M5 on a pin of its net
+proc strip_stray {layer net x0 y0 x1 y1} {
+  global opened_layers strip_top strip_bottom pin_spans
+  if {$layer ni $opened_layers || $y1 <= $strip_bottom || $y0 >= $strip_top} {
+    return 0
+  }
+  if {$layer eq "M5"} {
+    foreach span $pin_spans {
+      lassign $span pin_net pin_x0 pin_x1
+      if {$pin_net eq $net && $x1 > $pin_x0 && $x0 < $pin_x1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set strays {}
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set name  [$net getName]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set item [$shape cget -shape]
+      if {![$item isVia]} {
+        set layer [[$item getTechLayer] getName]
+        if {[strip_stray $layer $name [$item xMin] [$item yMin] [$item xMax] [$item yMax]]} {
+          lappend strays "$name $layer ([expr {[$item xMin] / double($units)}], [expr {[$item yMin] / double($units)}])"
+        }
+        continue
+      }
+      set via [$item getTechVia]
+      if {$via eq "NULL"} {
+        set via [$item getVia]
+      }
+      set point [$shape cget -point]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set x0 [expr {[$point getX] + [$box xMin]}]
+        set y0 [expr {[$point getY] + [$box yMin]}]
+        if {[strip_stray [$layer getName] $name $x0 $y0 [expr {[$point getX] + [$box xMax]}] \
+               [expr {[$point getY] + [$box yMax]}]]} {
+          lappend strays "$name [$layer getName] ([expr {$x0 / double($units)}], [expr {$y0 / double($units)}])"
+        }
+      }
+    }
+  }
+}
+if {[llength $strays]} {
+  utl::error FLW 977 "[llength $strays] shapes of M5 or M6 in the pin strip, first\
+    [join [lrange $strays 0 4] {, }]."
+}
+utl::info FLW 978 "Pin strip y [expr {$strip_bottom / double($units)}] to [expr {$strip_top / double($units)}] um\
+  holds no M5 or M6 but the pins' own."
+
 proc clip_rect {rect box} {
   lassign $rect x0 y0 x1 y1
   lassign $box bx0 by0 bx1 by1
@@ -269,17 +288,7 @@ set kept_layers {M1 M2 M3 M4 M5 M6}
 set output {}
 set in_obs 0
 set kept 1
-set pin ""
 foreach line $lines {
-  # M6 landing ahead of the port's END
-  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
-    set pin $pin_name
-  } elseif {$pin ne "" && [regexp {^\s*END\s*$} $line] && [dict exists $landings $pin]} {
-    lappend output "      LAYER M6 ;" "        RECT  [join [dict get $landings $pin] { }] ;"
-    set pin ""
-  } elseif {[regexp {^\s*END\s+\S+} $line]} {
-    set pin ""
-  }
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
   } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
@@ -293,7 +302,8 @@ foreach line $lines {
     continue
   }
   if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-    foreach box [list $full $arm] {
+    set arm_box [expr {$layer in $opened_layers ? $arm_open : $arm}]
+    foreach box [list $full $arm_box] {
       set piece [clip_rect [list $x0 $y0 $x1 $y1] $box]
       if {[llength $piece]} {
         lappend output "${indent}RECT [join $piece { }] ;"
