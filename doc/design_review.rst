@@ -185,11 +185,12 @@ review has worked cases through them.
        floorplan check reads 56% within one percent. The check reads 56.8%
        (5,867 of 10,332 um2), and the notch is 18.5% of the box. A notch
        of a fifth (36 x 70 um) would give 57.8%. The rebuilt tile routes
-       clean and meets timing at both corners, but its VSS drop reads
-       0.558% against 0.5% at two abutting roots of group 3's gated trees
-       in the body, so it is not signed off yet.
+       clean and meets timing at both corners. Its VSS drop read 0.558%
+       against 0.5% while two gated-tree roots shared one rail segment,
+       and reads 0.342% with the roots kept one strap pitch apart.
      - runs ``tile-synth-1``, ``tile-place-3``, ``tile-floorplan-1``,
-       ``tile-final-6``, ``tile-signoff-7``, own floorplan check
+       ``tile-final-6``, ``tile-signoff-7``, ``tile-final-7``,
+       ``tile-signoff-8``, own floorplan check
    * - C2
      - The spine over arms 1 and 2 carries about 430 nets against the 275
        of the plan, because the totals travel in carry-save form, the

@@ -339,3 +339,53 @@ each of the four columns.
 Detailed routing went from 12,521 violations after the first pass to 0
 after the eighth, in 51 minutes (14.7 GB peak, 166,270 um of wire, 315 um
 of it on M6 against 359 um before, and 442,534 vias).
+
+6.3 Sign-off
+------------
+
+``signoff run signoff/tile.toml -j 4 --out build/tile/signoff`` on
+``tile-final-7`` (run ``tile-signoff-8``, 39 minutes) ended::
+
+    FAIL  ir           2 of 3 items passed, 1476 s
+            fail pending/*: nothing fails under the pending row tile:ir:*: remove the row
+    FAIL  record       13 of 16 items passed, 0 s
+            fail bench_detect_latency_cycles: 39, recorded as 35 (within 0.7)
+            fail power_mw: 18.29, recorded as 17.695 (within 0.354)
+            fail wire_length_um: 1.6627e+05, recorded as 1.6084e+05 (within 3.22e+03)
+    SIGNOFF FAIL tile (not signed off): 26 passed; failed: ir, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Both drop items of the ir check passed, and the check failed only on the
+pending row that listed the old drop. The row was removed after the run.
+The record check failed as in section 5.2, since ``runs/signoff.csv`` is
+renewed only by a recording run. Every other check passed. The figures
+before and after are given in the following table.
+
+=============================  ====================  ====================
+Figure                         tile-signoff-7        tile-signoff-8
+=============================  ====================  ====================
+static IR drop, VSS            0.558% (3.91 mV)      0.342% (2.39 mV)
+static IR drop, VDD            0.343% (2.40 mV)      0.319% (2.24 mV)
+pin access at the top          DRT-0073, 6 tiles     every pin reached
+M6 shapes in the pin strip     143                   0
+setup slack, func SS           +11.6 ps              +10.1 ps
+hold slack, func FF            +10.0 ps              +9.5 ps
+power, virus workload          18.3 mW               18.3 mW
+wire length                    166,297 um            166,270 um
+placed cell area               6,176 um^2            6,174 um^2
+=============================  ====================  ====================
+
+The worst VSS point is now a leaf buffer of lane 7 on the east edge
+(86.5, 75.6) um, and the worst VDD point is group 3's array root at
+(16.3, 52.7) um. ``make ir-map-tile`` reads the same figures, 68% of the
+tile's share. ``make final-checks-tile`` passes (SLVT 19.0% of cells,
+starting utilization 56.8% of the L).
+
+6.4 Not run
+-----------
+
+The ir check was not run again after the pending row was removed, so no
+run of this tile has given SIGNOFF PASS. The recording run is left to
+the next ``--record``. The maps of ``make ir-map-tile`` were drawn but not
+committed, and runs/tile/ir.rst still describes the old tile. The scan
+shift simulation, ``make clock-report-tile`` and flat timing were not run
+on this tile, and the top was not rebuilt or routed on the new views.
