@@ -409,6 +409,20 @@ routes run straight over the arms of the tiles of columns 1 and 2, where
 the top has no horizontal layer (``top-grt-29``). The tree's own crossings
 are handled (section 2.4); these repair buffers are not. Open.
 
+5.5 The tile's pin strip
+------------------------
+
+The landings of section 5.2 put metal of the tile outside its pins into
+the abstract's pins. The tile is now routed with M6, and M5 between its
+pins, kept out of a strip along the spine edge, and its abstract opens M5
+and M6 over that strip down to 40 nm below the pins, after a query of the
+routed wires finds no metal of those layers there but the pins' own
+(``tile-final-7``, runs/tile/signoff.rst, section 6). Pin access at the top
+then passes in every column with the pins alone (``tile-pa-3``), and the
+landings are taken out of the abstract step. The eighth pass's runs above
+used the landings; the top has not yet been placed or routed on the new
+abstract.
+
 6. Not checked
 ==============
 

@@ -14,7 +14,8 @@ power virus.
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
 notches (run `top-final-8`, the seventh pass, with the tile of the
-36 x 46 um notch; the rebuilt tile is in runs/tile/final.png).
+36 x 46 um notch; the rebuilt tile, `tile-final-7`, is in
+runs/tile/final.png).
 
 ## Status
 
@@ -24,21 +25,16 @@ ends in SIGNOFF PASS signs a level off, and every miss stands in
 
 * **Tile.** The tile was rebuilt with a 36 x 65 um notch, which meets the
   56% starting utilization (56.8% at the floorplan, `tile-floorplan-1`),
-  and with M5 pins wide enough to hold a top track in every column. Its
-  flow closes setup (+11.6 ps at SS) and hold (+10.0 ps at FF) with no
-  router violation, but its sign-off run fails on the VSS drop, 0.558%
-  against 0.5%, where two clock tree roots share one rail segment
-  (`tile-signoff-7`), so the tile is **not signed off** at this commit.
-  The tile of the 36 x 46 um notch, which this one replaces, was signed
-  off (`tile-signoff-6`). At the top the router finds no access point for
-  the new tile's first pin in three columns (`top-grt-25`).
-* **Top.** The seventh pass is routed to GDS on the old tile. Its sign-off
-  run (`top-signoff-8`) reads setup -36.7 ps at SS on 5 ends, hold in mode
-  shift -383.2 ps, AXI port skew 118.8 ps, clock slew at TT over 60 ps on
-  539 pins and IR drop of 4.99% on VDD and 9.06% on VSS; the run was ended
-  by the kernel's out-of-memory killer before its DRC, LVS and routing
-  checks (runs/top/closure.rst). The own scan shift simulation passes all
-  16 chains, and flat timing fails with the same misses.
+  with M5 pins wide enough to hold a top track in every column, gated
+  clock roots a strap pitch apart, and a pin strip kept free of M6 that
+  its abstract opens to the top's router. Its last sign-off run
+  (`tile-signoff-8`) passed 26 checks, timing (+10.1 ps at SS, +9.5 ps at
+  FF), routing, DRC, LVS and IR on both rails (VSS 0.342% against 0.5%)
+  among them, and failed only on a stale pending row and the recorded
+  figures, both renewed at this commit (`tile-record-1`). No run of the
+  rebuilt tile has yet given SIGNOFF PASS, so the tile is **not signed
+  off** at this commit; the tile of the 36 x 46 um notch, which it
+  replaces, was (`tile-signoff-6`).
 * **Tile ECO.** The hot-spot ECO (`make tile-eco`, `signoff/tile_eco.toml`)
   adds straps and stacks only where they clear every routed wire on a copy
   of the routed tile; on the tile of the 36 x 46 um notch it took the worst
@@ -65,8 +61,8 @@ column, at the commits that runs/runs.csv gives for them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +11.6 ps; top -36.7 ps on 5 ends, scan outputs -57.7 ps | tile-signoff-7, top-signoff-8 |
-| Hold at FF | met | tile +10.0 ps; top -2.2 ps on 2 ends in mode func, -383.2 ps at SS in mode shift | tile-signoff-7, top-signoff-8 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -36.7 ps on 5 ends, scan outputs -57.7 ps | tile-signoff-8, top-signoff-8 |
+| Hold at FF | met | tile +9.5 ps; top -2.2 ps on 2 ends in mode func, -383.2 ps at SS in mode shift | tile-signoff-8, top-signoff-8 |
 | AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew 118.8 ps against 88.9 ps | top-signoff-8 |
 | ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-8 |
 | Scan shift | 100 MHz, full scan | tile 8 chains; top 16 chains through 221 clock gates, passing | scan-shift-tile-2, scan-shift-top-final-5 |
@@ -75,7 +71,7 @@ column, at the commits that runs/runs.csv gives for them.
 | SLVT share | at most 35% per level | tile 19.0% of cells; top 20.0% | tile-final-6, top-final-checks-6 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box with a 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan; routed on M1 to M6 | tile-floorplan-1 |
 | Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7; router leaves 53 violations, DRC and LVS not judged on the seventh pass | top-eco-17, top-floorplan-check-3 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.558% on VSS; top 4.99% on VDD and 9.06% on VSS | tile-signoff-7, top-signoff-8 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS; top 4.99% on VDD and 9.06% on VSS | tile-signoff-8, top-signoff-8 |
 | Clock tree | sharp edges, port registers within 5% of the period | core_clk port registers met; clock slew 106.7 ps at TT on 539 pins | top-signoff-8 |
 | Latency | detection at most 40 core cycles | 31 cycles by design, 39 at most from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
