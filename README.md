@@ -48,13 +48,15 @@ ends in SIGNOFF PASS signs a level off, and every miss stands in
   leaf-sized buffers, tree loads across a tile moved to a reachable tree
   net, a supply grid placed from each column's geometry (estimate 1.32%
   and 1.29%, runs/top/ir.rst), tile views characterized at the edges the
-  top must deliver and carrying each pin's M6 landing, and a global route
+  top must deliver, and a global route
   gated on zero overflow and on one-corner floors after a one-corner
   repair. On the new tile the eighth pass builds its tree with setup met at
   SS and hold met in both modes (`top-cts-53`), and its global route stops
   at the overflow gate on three signal nets whose long-wire buffers stand
   low in the taller cavities and route over the tiles' arms (`top-grt-29`,
-  runs/top/closure.rst, section 5).
+  runs/top/closure.rst, section 5). That pass ran on the previous rebuild
+  of the tile, whose abstract carried each pin's M6 landing; the top has
+  not yet run on the tile of `tile-final-7`.
 
 The figures in the table below come from the runs named in its last
 column, at the commits that runs/runs.csv gives for them.
