@@ -120,8 +120,20 @@ set_output_delay {*}$core_outside -min 0   [top_ports det_* output]
 # Scan ports
 # ===========================================================================
 
-# The chains carry no functional data, but their ends are timed in func
-# too. They get the result link's budget.
+# The chains carry no functional data, but in mode func each scan_out is
+# the output of a functional register that changes every core cycle, and
+# each scan_in reaches the scan input of a register clocked by core_clk.
+# The chip may join these ports to another block's chain or to its test
+# controller on core_clk, and it times that link in func as it times every
+# other core_clk net. The ports are therefore held to a budget of one core
+# cycle, and the specification states one budget for a port on core_clk:
+# the result link's 355 ps outside the block of 888.9 ps ("Acquisition
+# engine: design and plan", section 2.2), which leaves 533.9 ps inside,
+# less the 27 ps of uncertainty. The scan ports take that budget. Any
+# smaller outside budget would give the chains' ends more time than the
+# result link gets; a larger one, such as mode shift's 2,500 ps, would
+# exceed the cycle and leave the chip a path of more than one cycle at the
+# block's edge in func.
 set_input_delay  {*}$core_outside -max 355 [top_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0   [top_ports scan_in*]
 set_output_delay {*}$core_outside -max 355 [top_ports scan_out*]

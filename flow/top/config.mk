@@ -141,7 +141,13 @@ export TOP_PROTECT_SLACK = 120
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
 
 # The route hook stops the flow above TOP_GRT_OVERFLOW_MAX overflow units.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 \
+# A net whose pins stand low in two cavities or channels of one tile row
+# can only go round through the spine, 140 um longer than across the arm
+# between them; the router's maze search reaches that detour only after
+# several rounds of widening. On the tree stage of top-cts-53, ten rounds
+# left 268 units on three such nets (top-grt-29) and twelve left none
+# (top-grt-30), so the stage allows the platform's thirty.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                -allow_congestion -verbose
 
 # The stage's own repair is left out. It runs in a session of both corners,
