@@ -223,6 +223,7 @@ $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
 # alone on the routed database). Its database replaces the detailed
 # route's before fill.
 TOP_ECO = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco_nets.txt \
+          TOP_ECO_GRT_ITERATIONS=$$(awk '$$2 == "TOP_ECO_GRT_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco_drc.rpt
 TOP_ECO_STEPS = SS1 FF1 SS2 FF2
@@ -246,6 +247,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash $(TOP_BUILD)/droute.odb
 # hold buffers that hold at FF no longer needs come out of setup paths at
 # SS, and the top is routed again.
 TOP_ECO2 = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco2_nets.txt \
+          TOP_ECO_GRT_ITERATIONS=$$(awk '$$2 == "TOP_ECO_GRT_ITERATIONS" {print $$4}' flow/top/config.mk) \
            TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
            TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco2_drc.rpt \
            TOP_UNBUFFER_LIST=$(abspath $(TOP_BUILD))/eco2_unbuffer.txt \

@@ -197,6 +197,16 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # iterations.
 export TOP_ECO_ROUTE_ITERATIONS = 10
 
+# The ECO's global route takes the route stage's thirty congestion rounds
+# and stops, as that stage's gate does, on any overflow left. With ten
+# rounds and the overflow allowed, the second round's route of the eighth
+# pass left 540 units (eco2_route.log, GRT-0096), and the detailed router
+# then took five cavity-to-channel nets straight across the tiles of
+# columns 1 and 2 on M6, over the tiles' obstructions and supply pins:
+# 97 of its 115 violations, and the sign-off LVS short between VDD, VSS,
+# net4472 and net4488 (top-signoff-9).
+export TOP_ECO_GRT_ITERATIONS = 30
+
 # ========================================================== Eco2
 
 # Second ECO round on the first round's route (flow/top/eco_unbuffer.tcl).

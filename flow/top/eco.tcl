@@ -31,7 +31,8 @@
 #
 # Environment: TOP_ECO_STEP, TOP_ECO_IN, TOP_ECO_OUT, TOP_ECO_NETS,
 # TOP_TILE_VIEWS, TOP_SDC, TOP_DONT_USE, TOP_HOLD_MARGIN (ps),
-# TOP_ECO_ROUTE_ITERATIONS, TOP_ECO_DRC (report), PLATFORM_DIR.
+# TOP_ECO_ROUTE_ITERATIONS, TOP_ECO_GRT_ITERATIONS, TOP_ECO_DRC (report),
+# PLATFORM_DIR.
 
 foreach name {TOP_ECO_STEP TOP_ECO_IN TOP_ECO_OUT TOP_ECO_NETS PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -212,6 +213,11 @@ proc space_grid_cuts {block} {
 
 proc eco_route_session {} {
   global here
+  foreach name {TOP_ECO_GRT_ITERATIONS TOP_ECO_ROUTE_ITERATIONS} {
+    if {![info exists ::env($name)] || ![string is integer -strict $::env($name)]} {
+      error "eco.tcl: $name is not set or not a number"
+    }
+  }
   read_db $::env(TOP_ECO_IN)
   set block [ord::get_db_block]
 
@@ -257,7 +263,10 @@ proc eco_route_session {} {
   source [file join $here tile_cover.tcl]
   set_routing_layers -signal M2-M7
   set_global_routing_layer_adjustment M2-M7 0.0
-  global_route -congestion_iterations 10 -allow_congestion -verbose
+  # Without -allow_congestion the router stops the session on any overflow
+  # that its rounds leave, so detailed routing starts only from a route
+  # without overflow, as after the route stage's gate.
+  global_route -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS) -verbose
   detailed_route -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -output_drc $::env(TOP_ECO_DRC) -verbose 1
   write_db $::env(TOP_ECO_OUT)
 }
