@@ -423,6 +423,104 @@ landings are taken out of the abstract step. The eighth pass's runs above
 used the landings; the top has not yet been placed or routed on the new
 abstract.
 
+5.6 The eighth pass on the rebuilt tile
+---------------------------------------
+
+The eighth pass ran again from synthesis on the tile of ``tile-final-7``
+(runs/tile/signoff.rst, section 6), whose pin strip the abstract opens to
+the top's router. Its global route at first stopped at the overflow gate
+with 268 units on three nets whose repair buffers stand low in the
+cavities (section 5.4). Such a net has no path across the tile's arm,
+since the top has no horizontal layer over a tile, and the router reaches
+the detour through the spine only after several rounds of widening: ten
+rounds left 268 units (``top-grt-29``), twelve left none (``top-grt-30``),
+and the stage now allows the platform's thirty (commit d29dead). With
+them the route ended without overflow after 16 extra rounds, and the gate
+read setup at SS -36.9 ps (TNS -2,014.8 ps) and hold at FF +5.0 ps after
+the one-corner route repair (``top-grt-31``).
+
+The detailed route ended at 332 violations after its six iterations
+(``top-route-10``), about 150 of them where channel 2 meets the spine at
+the spine's centre, the place where the detector, the AXI block, the
+window reader and column 2's result nets meet. The two ECO rounds then
+read as follows.
+
+=====================================  ==============  ==============
+Figure                                 top-eco-18      top-eco-19
+=====================================  ==============  ==============
+setup at SS before the round (ps)      -106.1          -62.8
+setup at SS after the round (ps)       -58.7           -0.2
+hold at FF after the round (ps)        +15.0           +15.0
+global route overflow of the reroute   527             540
+router violations after the reroute    109             115
+=====================================  ==============  ==============
+
+The sign-off run of that layout (``top-signoff-9``,
+``signoff run signoff/top.toml -j 4``) reads the classes of section 1 as
+follows.
+
+==========================  ==================================  ==================================
+Class                       Seventh pass (top-signoff-8)        Eighth pass (top-signoff-9)
+==========================  ==================================  ==================================
+setup, func, SS             -36.7 ps, 5 ends                    -33.6 ps, 47 ends (column 2's reduction)
+scan_out setup, func, SS    -57.7 ps, 3 ends                    -53.4 ps, 3 ends
+hold, func, FF              -2.2 ps, 2 ends                     -14.3 ps, 4 ends
+hold, shift                 -383.2 ps at SS, 893 ends           +8.3 ps at SS; -29.6 ps at FF, 33 ends
+port skew, axi_clk, SS      118.8 ps (limit 88.9)               met (62.1 ps, the worse of both clocks)
+clock slew, TT              106.7 ps, 539 pins (limit 60)       126.3 ps, one pin (the AXI divider)
+slew, SS                    53 pins, worst 443.4 ps             78 pins, worst 382.5 ps
+IR drop VDD / VSS           4.99% / 9.06% (limit 1.9%)          1.73% / 1.57%: passes
+router markers              not reached                         157
+LVS                         not reached                         1 short
+DRC (beyond stock blocks)   not reached                         12 markers
+==========================  ==================================  ==================================
+
+Clock structure (section 2), hold in mode shift at SS and the grid
+(runs/top/ir.rst) now pass. The drop check reads:
+
+.. code-block:: text
+
+   Net              : VDD
+   Worstcase IR drop: 1.21e-02 V
+   Percentage drop  : 1.73 %
+   Net              : VSS
+   Worstcase IR drop: 1.10e-02 V
+   Percentage drop  : 1.57 %
+
+The routing class has one cause. Both ECO rounds route the whole top again
+(section 3), and their global route kept ten congestion rounds with the
+overflow allowed, the route stage's settings before commit d29dead:
+
+.. code-block:: text
+
+   Total          7987530        647719            8.11%             3 /  1 / 540
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The detailed router then took five nets from the channels into the
+cavities straight across the tiles of columns 1 and 2 on M6, over the
+tiles' obstructions and supply pins: 97 of its 115 violations, 128 of the
+sign-off's M6 shorts, the LVS short and all 12 DRC markers (10 of
+M6.AUX.3, 2 of V6.S.1-2-3). An example is ``net4472``, from a long-wire
+buffer at (200.0, 79.4) um in channel 2 to one at (265.4, 89.4) um in
+column 2's south cavity, routed at y 34 um across the tile's arm. The
+ECO's global route now takes the stage's thirty rounds and stops on any
+overflow (commit 41b7d79); section 5.7 gives its run.
+
+The sign-off's ``rtl`` check, which the sixth pass's runs passed, reports
+one difference in its 64 random runs:
+
+.. code-block:: text
+
+   fail random: 1 differences from the RTL in 64 random runs of 20000 cycles: u_clocks.axi_reset_n in cycle 0
+
+Its registers, clocks, resets and outputs items pass, and the gate-level
+bench passes all 24 items on the same netlist. The AXI reset registers'
+clock pins were traced in the database through their balance chains to
+the AXI clock mux, as in the RTL. Since the sixth pass the tree stage
+joins the AXI divider's clock pin to the core_clk port net and puts a
+buffer chain at the AXI clock's root (section 2). The cause was not found,
+and the item stands in ``signoff/pending``.
+
 6. Not checked
 ==============
 
