@@ -421,16 +421,21 @@ review has worked cases through them.
        2's north notch 63.4 mV (9.06%) on VSS (``top-signoff-8``), against
        1.9%.
      - high
-     - Open until a sign-off run of the new grid. The M7 straps stand in
+     - Closed by the sign-off run of the new grid: the drop reads
+       12.1 mV (1.73%) on VDD and 11.0 mV (1.57%) on VSS under the virus
+       against 1.9% (``top-signoff-9``). The M7 straps stand in
        VDD-VSS pairs at set distances from each column's edges, found in
        the database, with the column pitch, so every row end lies within
        0.3 um of a pair. The spine's rows stop 5 um short of the next
        tile, away from the stacks that stalled ``top-route-5``, and the
        foot rows go (``flow/top/pdn.tcl``, ``flow/top/tapcell.tcl``). The
        drop estimate, within 10% of sign-off on the old grid, falls from
-       33.2 to 9.3 mV on VDD and from 63.3 to 9.0 mV on VSS.
+       33.2 to 9.3 mV on VDD and from 63.3 to 9.0 mV on VSS; sign-off
+       reads the routed top's drop higher than the estimate, 12.1 and
+       11.0 mV.
      - runs ``top-signoff-8``, ``top-ir-estimate-2``,
-       ``top-ir-estimate-10``, ``top-place-33`` (runs/top/ir.rst)
+       ``top-ir-estimate-10``, ``top-place-33``, ``top-signoff-9``
+       (runs/top/ir.rst)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

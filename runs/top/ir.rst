@@ -311,12 +311,34 @@ tile's obstructions, takes the via stacks of the four pairs over it
 (``top-notch-2``). The pairs stand at the same distances from the queried
 edges as in today's floorplan.
 
-7. Not run
+7. Sign-off
+===========
+
+The eighth pass, on the rebuilt tile with the 36 x 65 um notch, was routed
+and signed off with this grid (``top-signoff-9``,
+``signoff run signoff/top.toml -j 4``). Its drop check passes on both
+rails under the virus, with the grid's connections whole:
+
+.. code-block:: text
+
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   Worstcase IR drop: 1.21e-02 V
+   Percentage drop  : 1.73 %
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   Worstcase IR drop: 1.10e-02 V
+   Percentage drop  : 1.57 %
+
+against 1.9% at the top. The seventh pass's grid read 4.99% and 9.06%
+(``top-signoff-8``). The estimate of section 4 (9.3 and 9.0 mV, read 10%
+higher for its calibration) stays below the routed figures of 12.1 and
+11.0 mV; the cause of that gap was not looked into. The sign-off's DRC run finds no marker of the grid's own
+V6 and M7 spacing; its two V6 markers lie on signal nets routed across
+the tiles (runs/top/closure.rst, section 5.6).
+
+8. Not run
 ==========
 
-The sign-off's drop of the new grid comes only with the next full pass, and
-the figures above are estimates. Detailed routing of the new grid was not run
-to its end, its violations were not located, and the DRC deck was not run,
-so whether the pairs' V6 and M7 spacing pass the deck is not known. The deeper notch was tried on a
-copy of the abstract, through the floorplan alone, and the drop with it was
-not estimated.
+The deeper notch was tried first on a copy of the abstract, through the
+floorplan alone (section 6); the figures of section 7 are those of the
+rebuilt tile. The gap between the estimate and the sign-off's figure was
+not analysed.
