@@ -12,3 +12,4 @@ The acquisition engine searches the preamble of IEEE 802.15.4z HRP frames at
    design
    design_review
    integration
+   release_notes

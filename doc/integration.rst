@@ -23,8 +23,9 @@ builds them with ``make views`` into ``build/views/tile/`` and
 ==============  ==========================  ====================================
 View            Files                       Notes
 ==============  ==========================  ====================================
-layout          ``LEVEL.gds``               final routed layout, after the ECO
-                                            for the tile
+layout          ``LEVEL.gds``               final routed layout; for the tile
+                                            the signed-off frozen layout, since
+                                            the hot-spot ECO is not signed off
 abstract        ``LEVEL.lef``               pins, obstructions and supply pins
 timing model    ``LEVEL_CORNER.lib``        one per corner (SS, TT and FF)
 netlist         ``LEVEL.v``                 final netlist with scan

@@ -13,98 +13,77 @@ power virus.
 
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
-notches (run `top-final-8`, the seventh pass, with the tile of the
-36 x 46 um notch; the rebuilt tile, `tile-final-7`, is in
-runs/tile/final.png).
+notches (run `top-final-9`; the tile alone is in runs/tile/final.png).
 
 ## Status
 
-The design is **not signed off**. Only a run of the `signoff` command that
-ends in SIGNOFF PASS signs a level off, and every miss stands in
-`signoff/pending` with its figure.
+Only a run of the `signoff` command that ends in SIGNOFF PASS signs a level
+off. Every miss stands in `signoff/pending` with its figure and cause.
 
-* **Tile.** The tile was rebuilt with a 36 x 65 um notch, which meets the
-  56% starting utilization (56.8% at the floorplan, `tile-floorplan-1`),
-  with M5 pins wide enough to hold a top track in every column, gated
-  clock roots a strap pitch apart, and a pin strip kept free of M6 that
-  its abstract opens to the top's router. Its last sign-off run
-  (`tile-signoff-8`) passed 26 checks, timing (+10.1 ps at SS, +9.5 ps at
-  FF), routing, DRC, LVS and IR on both rails (VSS 0.342% against 0.5%)
-  among them, and failed only on a stale pending row and the recorded
-  figures, both renewed at this commit (`tile-record-1`). No run of the
-  rebuilt tile has yet given SIGNOFF PASS, so the tile is **not signed
-  off** at this commit; the tile of the 36 x 46 um notch, which it
-  replaces, was (`tile-signoff-6`).
-* **Tile ECO.** The hot-spot ECO (`make tile-eco`, `signoff/tile_eco.toml`)
-  adds straps and stacks only where they clear every routed wire on a copy
-  of the routed tile; on the tile of the 36 x 46 um notch it took the worst
-  drop from 0.295% to 0.292% against its own goal of 0.271%, with timing,
-  routing, LVS and the frozen comparison clean, and is not signed off
-  (`tile-eco-9`, runs/tile/eco.rst).
-* **Eighth pass.** The flow at this commit holds the fixes of each class:
-  the test clock inputs delayed in mode shift with hold repaired there off
-  the near-critical paths of mode func, the AXI divider clocked from the
-  root and the AXI domain balanced onto the core, balance chains ending on
-  leaf-sized buffers, tree loads across a tile moved to a reachable tree
-  net, a supply grid placed from each column's geometry (estimate 1.32%
-  and 1.29%, runs/top/ir.rst), tile views characterized at the edges the
-  top must deliver, and a global route
-  gated on zero overflow and on one-corner floors after a one-corner
-  repair. On the new tile the eighth pass builds its tree with setup met at
-  SS and hold met in both modes (`top-cts-53`), and its global route stops
-  at the overflow gate on three signal nets whose long-wire buffers stand
-  low in the taller cavities and route over the tiles' arms (`top-grt-29`,
-  runs/top/closure.rst, section 5). That pass ran on the previous rebuild
-  of the tile, whose abstract carried each pin's M6 landing; the top has
-  not yet run on the tile of `tile-final-7`.
+* **Tile: signed off.** `signoff run signoff/tile.toml` gives SIGNOFF PASS
+  on the tile of run `tile-final-7` (run `tile-signoff-9`, commit d29dead).
+* **Top: not signed off.** Its last sign-off run, on the eighth pass (run `top-signoff-9`,
+  commit 47c8211), passed 19 checks, IR drop among them (1.73% on VDD and
+  1.57% on VSS against 1.9%), and misses setup at SS by 33.6 ps, the
+  scan outputs by 53.4 ps, hold at FF by 14.3 ps in mode func and 29.6 ps
+  in mode shift, slew on 78 pins, clock slew on one pin, and routing, LVS
+  and DRC on five nets that the ECO's route took across two tiles. The
+  ECO's route has been corrected at this commit (runs/top/closure.rst,
+  section 5.6) and the top is being rebuilt with it.
+* **Tile hot-spot ECO: not signed off.** The ECO (`make tile-eco`, `signoff/tile_eco.toml`) adds straps and
+  via stacks at the frozen tile's hot spots and spreads the clock drivers
+  clustered there; its last whole run passed every check but its own goal
+  for the worst drop (runs/tile/eco.rst).
+* **Release 1.0: not made.** The release run, `make signoff` from a clean
+  checkout and an empty build folder with every own check, has not been run
+  on this flow; doc/release_notes.rst says what a release would contain and
+  what is open.
 
 The figures in the table below come from the runs named in its last
-column, at the commits that runs/runs.csv gives for them.
+column; runs/runs.csv gives each run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -36.7 ps on 5 ends, scan outputs -57.7 ps | tile-signoff-8, top-signoff-8 |
-| Hold at FF | met | tile +9.5 ps; top -2.2 ps on 2 ends in mode func, -383.2 ps at SS in mode shift | tile-signoff-8, top-signoff-8 |
-| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew 118.8 ps against 88.9 ps | top-signoff-8 |
-| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-8 |
-| Scan shift | 100 MHz, full scan | tile 8 chains; top 16 chains through 221 clock gates, passing | scan-shift-tile-2, scan-shift-top-final-5 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-8 |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | against the mean register arrival; `sdc` and `constrained` pass | top-signoff-8 |
-| SLVT share | at most 35% per level | tile 19.0% of cells; top 20.0% | tile-final-6, top-final-checks-6 |
-| Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box with a 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan; routed on M1 to M6 | tile-floorplan-1 |
-| Top | channels at most 12 um, signals to M7, M8 and M9 power | 12 um channels and spine, signals on M2 to M7; router leaves 53 violations, DRC and LVS not judged on the seventh pass | top-eco-17, top-floorplan-check-3 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS; top 4.99% on VDD and 9.06% on VSS | tile-signoff-8, top-signoff-8 |
-| Clock tree | sharp edges, port registers within 5% of the period | core_clk port registers met; clock slew 106.7 ps at TT on 539 pins | top-signoff-8 |
-| Latency | detection at most 40 core cycles | 31 cycles by design, 39 at most from the ports | bench, test=virus |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -33.6 ps on 47 ends, scan outputs -53.4 ps on 3 | tile-signoff-9, top-signoff-9 |
+| Hold at FF | met | tile +9.5 ps; top -14.3 ps on 4 ends in mode func, -29.6 ps on 33 ends in mode shift | tile-signoff-9, top-signoff-9 |
+| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-9 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-9 |
+| Scan shift | 100 MHz, full scan | tile 8 chains; top 16 chains; both levels' `shift` timing met at SS | tile-signoff-9, top-signoff-9 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-9 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-9 |
+| Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box, 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan | tile-floorplan-1 |
+| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; router 157 markers, LVS 1 short, DRC 12 markers | top-signoff-9 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS; top 1.73% on VDD, 1.57% on VSS | tile-signoff-9, top-signoff-9 |
+| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew met, one clock pin at 126.3 ps of slew at TT (limit 60 ps) | tile-signoff-9, top-signoff-9 |
+| Electrical | slew at most 320 ps | tile met; top 78 pins over at SS, worst 382.5 ps | tile-signoff-9, top-signoff-9 |
+| Latency | detection at most 40 core cycles | 39 cycles at most from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
+| Power under the virus | reported | tile 18.3 mW; top 187.5 mW, each tile counted at its own run's figure | tile-signoff-9, top-signoff-9 |
 
 ### Open items and known weaknesses
 
-Open items stand in `signoff/pending`, in the review table
-(doc/design_review.rst) and in the run records.
+Every open item stands in `signoff/pending`, with its figure and cause,
+and in the review table (doc/design_review.rst).
 
 * Two pending rows are tool items. The `signoff` command reads a tile as
   its LEF box, and the kit's technology LEF has no layer for an L-shaped
   abstract, so the banks and the cells in the cavities count as overlaps
   in its `macros` and `placement` checks. `make check-top-cavities` reads
   each tile as its L, runs the same placement check and stands in for
-  both; it passes on the seventh pass's final top.
-* The spine carries both the top's signal nets across the tile arms and
-  the clock tree's horizontal runs, and the trials' global routes overflow
-  there (review rows C2 and C4).
-* Each ECO round routes the whole top again (review row C9). The route of
-  the changed nets alone failed because the timing sessions' extraction
-  rewrites the wires that they save; taking the other nets' wires from the
-  routed database cleared that, and the route then ends with 20
-  violations, but it reads setup at SS 19 ps worse than the full reroute
-  (`top-eco-route-6`, runs/top/route.rst, section 20).
+  both.
+* The top's `rtl` check finds one difference from the RTL in its random
+  runs (the AXI reset's last register in cycle 0). Its other items and the
+  gate-level bench pass; the cause is not found.
+* The ECO rounds' own timing sessions read setup kinder than sign-off,
+  since each round routes the whole top again (review row C9).
 * The scan ports are timed in mode func with the result link's budget,
-  which keeps them usable by core-speed logic at the chip's level; nothing
-  samples them at speed.
+  derived in the constraints; nothing samples them at speed.
 * Four mutants survive the engine's testbench and are caught by unit
   benches at their own ports (`make test-survivors`, runs/survivors.rst).
 * The window banks have only a typical view and a 3 mW estimate of power,
   so paths through them and the top's drop figures are estimates.
+* The top has not been rebuilt on the tile of the hot-spot ECO, and the
+  hand-off views are built from the frozen tile.
 
 ### RTL freeze
 
@@ -171,8 +150,5 @@ Each own check has a `-negative` target (or option) that must fail on a bad
 input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
-its target check, and the early sign-off of each level. From an empty
-build folder and an empty HOME it passed in 2,118 s (run `ci-3`) and in
-2,833 s (run `ci-4`), both on a machine shared with other flows; on an idle
-machine, before coverage and the top's floorplan joined it, it took 1,120 s
-(run `ci-1`).
+its target check, and the early sign-off of each level. From an empty build folder and an empty HOME it passed in 1,432 s
+(run `ci-6`).
