@@ -58,10 +58,26 @@ $(BUILD)/tile/eco.hash: FORCE
 
 # One OpenROAD session for each step. The flow's run target hides the
 # session's exit status, so each step is judged by the file it writes.
-eco_step = rm -f $(ECO_RESULTS)/$(3); \
-           ECO_STEP=$(1) ECO_IN=$(ECO_RESULTS)/$(2) ECO_OUT=$(ECO_RESULTS)/$(3) TILE_SDC=$(abspath constraints/tile.sdc) \
-           $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/tile/eco.tcl) RUN_LOG_NAME_STEM=eco_$(1) > /dev/null; \
-           grep '^eco:' $(ECO_WORK)/logs/asap7/tile/eco/eco_$(1).log; \
+# The router can stop on DRT-1231 at a pin whose net the ECO never touched.
+# The step is then run again with that net's wires destroyed as well, up to
+# ECO_ROUTE_ROUNDS sessions, and each stopped session's log is kept.
+ECO_ROUTE_ROUNDS ?= 4
+
+eco_step = : > $(ECO_RESULTS)/eco_$(1)_reroute.txt; \
+           for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+             rm -f $(ECO_RESULTS)/$(3); \
+             ECO_STEP=$(1) ECO_IN=$(ECO_RESULTS)/$(2) ECO_OUT=$(ECO_RESULTS)/$(3) TILE_SDC=$(abspath constraints/tile.sdc) \
+             ECO_REROUTE=$(ECO_RESULTS)/eco_$(1)_reroute.txt \
+             $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/tile/eco.tcl) RUN_LOG_NAME_STEM=eco_$(1) > /dev/null; \
+             log=$(ECO_WORK)/logs/asap7/tile/eco/eco_$(1).log; \
+             grep '^eco:' $$log; \
+             test -s $(ECO_RESULTS)/$(3) && break; \
+             cp $$log $(ECO_WORK)/logs/asap7/tile/eco/eco_$(1)_$$round.log; \
+             pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+             if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_RESULTS)/eco_$(1)_reroute.txt; then break; fi; \
+             echo "eco: round $$round stopped on DRT-1231 at $$pin, whose net is routed again"; \
+             echo "$$pin" >> $(ECO_RESULTS)/eco_$(1)_reroute.txt; \
+           done; \
            test -s $(ECO_RESULTS)/$(3) || { tail -20 $(ECO_WORK)/logs/asap7/tile/eco/eco_$(1).log; exit 1; }
 
 $(BUILD)/tile/eco_edit.odb: $(BUILD)/tile/eco.hash

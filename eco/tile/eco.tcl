@@ -267,6 +267,8 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
   set tops   [eco_grid_boxes $net M6 STRIPE]
   set rails  [eco_grid_boxes $net M2 FOLLOWPIN]
   set others [eco_grid_boxes [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]] M5 STRIPE]
+  set core_x0 [[$block getCoreArea] xMin]
+  set core_x1 [[$block getCoreArea] xMax]
 
   # Windows and their hottest pins
   set windows [dict create]
@@ -280,6 +282,16 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
       set centre [expr {($x0 + $x1) / 2}]
       if {$centre <= $x && ($left eq "" || $centre > [lindex $left 0])} { set left [list $centre $strap] }
       if {$centre > $x && ($right eq "" || $centre < [lindex $right 0])} { set right [list $centre $strap] }
+    }
+    # Beyond the last strap of a row the core's edge bounds the window, and
+    # the strap on the other side serves as the model for the new one.
+    set model [lindex [expr {$left ne "" ? $left : $right}] 1]
+    if {$left eq "" && $right ne ""} {
+      lassign $model x0 y0 x1 y1
+      set left [list $core_x0 [list $core_x0 $y0 $core_x0 $y1]]
+    } elseif {$right eq "" && $left ne ""} {
+      lassign $model x0 y0 x1 y1
+      set right [list $core_x1 [list $core_x1 $y0 $core_x1 $y1]]
     }
     set below {}
     set above {}
@@ -296,14 +308,15 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
     }
     set key [list [lindex $left 0] [lindex $below 0]]
     if {![dict exists $windows $key] || $drop > [lindex [dict get $windows $key] 0]} {
-      dict set windows $key [list $drop $x $y $name [lindex $left 1] [lindex $right 1] [lindex $below 1] [lindex $above 1]]
+      dict set windows $key [list $drop $x $y $name [lindex $left 1] [lindex $right 1] [lindex $below 1] [lindex $above 1] \
+        $model]
     }
   }
 
   set swires {}
   set added {}
   dict for {key window} $windows {
-    lassign $window drop x y name left right below above
+    lassign $window drop x y name left right below above model
 
     # The new strap keeps the grid's track phase and stays clear of the
     # straps of both nets on either side. Of the places near the hot pin,
@@ -320,8 +333,9 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
         lappend window_rails $rail_box
       }
     }
-    set footprint [eco_stack_footprint [eco_stack_template $net $left [lindex $window_rails 0]]]
-    set start [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
+    set footprint [eco_stack_footprint [eco_stack_template $net $model [lindex $window_rails 0]]]
+    set model_x [expr {([lindex $model 0] + [lindex $model 2]) / 2}]
+    set start [expr {$model_x + round(double($x - $model_x) / $phase) * $phase}]
     set clear [expr {4 * $phase}]
     set best {}
     set steps {0}
@@ -341,7 +355,7 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
 
       # The strap and its M6 vias must clear every signal wire, so that no
       # routed net has to move for it.
-      set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
+      set half [expr {([lindex $model 2] - [lindex $model 0]) / 2}]
       if {[eco_wire_near $wires M5 [expr {$candidate - $half}] $y0 [expr {$candidate + $half}] $y1]} continue
       if {[eco_wire_near $wires M6 [expr {$candidate - $half}] [lindex $below 1] [expr {$candidate + $half}] [lindex $below 3]] \
           || [eco_wire_near $wires M6 [expr {$candidate - $half}] [lindex $above 1] [expr {$candidate + $half}] [lindex $above 3]]} continue
@@ -385,15 +399,15 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
     lappend swires $swire
 
     # Strap from M6 to M6, the same width as the grid's
-    set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
+    set half [expr {([lindex $model 2] - [lindex $model 0]) / 2}]
     odb::dbSBox_create $swire [$tech findLayer M5] [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1 STRIPE
     lappend added [list [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1]
-    set top_via [eco_top_via $net $left]
+    set top_via [eco_top_via $net $model]
     foreach top [list $below $above] {
       odb::dbSBox_create $swire $top_via $strap_x [expr {([lindex $top 1] + [lindex $top 3]) / 2}] STRIPE
     }
 
-    # Via stacks, copied from the left strap's own stack on each rail. A
+    # Via stacks, copied from the model strap's own stack on each rail. A
     # stack beside an access point is left out, because the route keeps
     # the routed tile's access points (see eco_route).
     set stacks 0
@@ -401,9 +415,9 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
       lassign $rail_box rx0 ry0 rx1 ry1
       set rail_y [expr {($ry0 + $ry1) / 2}]
       if {$rail_y ni $free_rails} continue
-      set template [eco_stack_template $net $left $rail_box]
+      set template [eco_stack_template $net $model $rail_box]
       if {[llength [lsearch -all -index 0 $template via]] != 3} {
-        error "eco.tcl: the $rail stack at ([eco_um $left_x], [eco_um $rail_y]) is not three vias"
+        error "eco.tcl: the $rail stack at ([eco_um $model_x], [eco_um $rail_y]) is not three vias"
       }
       foreach part $template {
         if {[lindex $part 0] eq "via"} {
@@ -785,6 +799,34 @@ proc eco_nets_of {insts} {
   return [dict values $nets]
 }
 
+# Nets of the pins on which an earlier session of this step stopped with
+# DRT-1231, one pin a line as the router printed it
+proc eco_listed_nets {block} {
+  set nets {}
+  if {![info exists ::env(ECO_REROUTE)] || ![file exists $::env(ECO_REROUTE)]} {
+    return $nets
+  }
+  set file [open $::env(ECO_REROUTE)]
+  foreach pin [split [string trim [read $file]] \n] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set term [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+      close $file
+      error "eco.tcl: $::env(ECO_REROUTE): no net on the pin $pin"
+    }
+    set net [[$inst findITerm $term] getNet]
+    puts "eco: [$net getName] routed again for DRT-1231 at $pin"
+    lappend nets $net
+  }
+  close $file
+  return $nets
+}
+
 proc eco_routing_setup {} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -858,7 +900,7 @@ proc eco_edit {} {
   }
   puts "eco: [llength $kept] straps added, [expr {[llength $swires] - [llength $kept]}] taken out again"
 
-  set nets [eco_nets_of $moved]
+  set nets [lsort -unique [concat [eco_nets_of $moved] [eco_listed_nets $block]]]
   puts "eco: [llength $nets] nets routed again"
   if {[llength $nets]} {
     eco_route $block $nets kept
@@ -935,7 +977,7 @@ proc eco_repair {} {
   }
   if {[llength $changed]} {
     eco_legalize $block $changed
-    eco_route $block [eco_nets_of $changed] computed
+    eco_route $block [lsort -unique [concat [eco_nets_of $changed] [eco_listed_nets $block]]] computed
   }
   eco_fill
   write_db $::env(ECO_OUT)
