@@ -15,16 +15,17 @@ start = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
 keep  = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- goals
-# The frozen tile's virus map (tile-signoff-6) peaks at 2.064 mV on VSS.
+# The frozen tile's virus map (tile-signoff-9) peaks at 2.391 mV on VSS.
 # The ECO puts a strap in every grid window whose pins drop more than 0.75
-# of that (1.548 mV) wherever the routed wires leave room. Four windows got
-# none, and the worst pin left in them drops 1.892 mV (VDD, at (15.17,
-# 37.53) um). Added straps only lower the drop elsewhere, and the netlist
-# and workload are unchanged, so the worst drop must not exceed 1.892 mV:
-# 0.271% of 0.70 V, rounded up.
+# of that (1.793 mV) wherever the routed wires leave room, the windows
+# between the last M5 strap and the core's east edge included. Three
+# windows got none, and the worst pin left in them drops 2.168 mV (VDD, at
+# (43.42, 89.91) um, beside the notch's inner corner). Added straps only
+# lower the drop elsewhere, and the netlist and workload are unchanged, so
+# the worst drop must not exceed 2.168 mV: 0.310% of 0.70 V, rounded up.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.271
+max    = 0.310
 
 # ---------------------------------------------------------------- modes
 [[mode]]
