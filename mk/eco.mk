@@ -20,9 +20,9 @@ ECO_HOT_FRACTION ?= 0.75
 ECO_CLUSTER_UM   ?= 2.0
 ECO_CORNER_UM    ?= 15.0
 
-# The moved clock drivers' nets need a detailed route, which stopped on
-# both tiles (DRT-1231), so the drivers stay where they are.
-ECO_MOVE_CLOCK ?= 0
+# Clock drivers of the hot clusters are spread, and their nets routed
+# again. ECO_MOVE_CLOCK=0 leaves them in place and needs no route.
+ECO_MOVE_CLOCK ?= 1
 
 # Repair margins in ps, against the ECO's own extraction. The repair mends
 # only what fails, because each new cell needs a detailed route.

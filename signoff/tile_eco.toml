@@ -8,11 +8,45 @@ odb   = "build/tile/orfs/results/asap7/tile/eco/6_final.odb"
 gds   = "build/tile/orfs/results/asap7/tile/eco/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
-# The ECO adds grid straps and vias only. Every cell, port, pin and the
-# outline stay as signed off.
+# The ECO adds grid straps and vias, and moves the clock drivers of the
+# clusters at the hot spots and near the notch's inner corner along their
+# own rows (make tile-eco prints each move). Every other cell, every port,
+# pin and the outline stay as signed off.
 [frozen]
-start = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
-keep  = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+start  = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
+keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the hot-spot ECO spreads these 29 clock buffers between the strap pairs on either side of their clusters; each keeps its master, row, orientation and sinks"
+except = [
+  "clkbuf_0_group[6].correlators.shadow_clk",
+  "clkbuf_0_group[6].lane.bank_clk",
+  "clkbuf_1_0__f_group[6].lane.bank_clk",
+  "clkbuf_3_4_0_core_clk_regs",
+  "clkbuf_3_6_0_code_stage.shift_clk",
+  "clkbuf_4_0_0_group[4].correlators.array_clk",
+  "clkbuf_4_0_0_group[4].correlators.shadow_clk",
+  "clkbuf_4_12_0_group[3].correlators.array_clk",
+  "clkbuf_4_12_0_group[3].correlators.shadow_clk",
+  "clkbuf_4_1_0_group[4].correlators.array_clk",
+  "clkbuf_4_6__f_group[6].correlators.array_clk",
+  "clkbuf_4_8__f_group[2].correlators.array_clk",
+  "clkbuf_4_8__f_group[2].correlators.shadow_clk",
+  "clkbuf_4_9_0_group[3].correlators.array_clk",
+  "clkbuf_4_9_0_group[3].correlators.shadow_clk",
+  "clkbuf_4_9__f_group[2].correlators.shadow_clk",
+  "clkbuf_leaf_0_group[6].lane.bank_clk",
+  "clkbuf_leaf_12_group[0].lane.bank_clk",
+  "clkbuf_leaf_13_group[0].lane.bank_clk",
+  "clkbuf_leaf_14_group[0].lane.bank_clk",
+  "clkbuf_leaf_1_group[6].lane.bank_clk",
+  "clkbuf_leaf_27_core_clk_regs",
+  "clkbuf_leaf_2_group[6].lane.bank_clk",
+  "clkbuf_leaf_3_core_clk",
+  "clkbuf_leaf_41_core_clk_regs",
+  "clkbuf_leaf_65_core_clk_regs",
+  "clkbuf_leaf_6_group[4].lane.bank_clk",
+  "delaybuf_4_core_clk",
+  "delaybuf_9_core_clk",
+]
 
 # ---------------------------------------------------------------- goals
 # The frozen tile's virus map (tile-signoff-9) peaks at 2.391 mV on VSS.
