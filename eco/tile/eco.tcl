@@ -150,23 +150,31 @@ proc eco_top_via {net strap} {
 proc eco_access_index {block} {
   set index [dict create]
   foreach inst [$block getInsts] {
-    lassign [$inst getOrigin] origin_x origin_y
-    set orient [$inst getOrient]
-    foreach iterm [$inst getITerms] {
-      foreach access [$iterm getPrefAccessPoints] {
-        lassign [$access getPoint] x y
-        switch $orient {
-          R0      { set point [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
-          MX      { set point [list [expr {$origin_x + $x}] [expr {$origin_y - $y}]] }
-          MY      { set point [list [expr {$origin_x - $x}] [expr {$origin_y + $y}]] }
-          R180    { set point [list [expr {$origin_x - $x}] [expr {$origin_y - $y}]] }
-          default { error "eco.tcl: [$inst getName] has orientation $orient" }
-        }
-        dict lappend index [list [expr {[lindex $point 0] / 1000}] [expr {[lindex $point 1] / 1000}]] $point
-      }
+    foreach point [eco_access_points $inst] {
+      dict lappend index [list [expr {[lindex $point 0] / 1000}] [expr {[lindex $point 1] / 1000}]] $point
     }
   }
   return $index
+}
+
+# One cell's access points of its signal pins, in the block's coordinates
+proc eco_access_points {inst} {
+  lassign [$inst getOrigin] origin_x origin_y
+  set orient [$inst getOrient]
+  set points {}
+  foreach iterm [$inst getITerms] {
+    foreach access [$iterm getPrefAccessPoints] {
+      lassign [$access getPoint] x y
+      switch $orient {
+        R0      { lappend points [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+        MX      { lappend points [list [expr {$origin_x + $x}] [expr {$origin_y - $y}]] }
+        MY      { lappend points [list [expr {$origin_x - $x}] [expr {$origin_y + $y}]] }
+        R180    { lappend points [list [expr {$origin_x - $x}] [expr {$origin_y - $y}]] }
+        default { error "eco.tcl: [$inst getName] has orientation $orient" }
+      }
+    }
+  }
+  return $points
 }
 
 # A stack's M2 to M4 shapes reach 50 nm either side of its centre and 17 nm
@@ -381,10 +389,13 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
           lappend free $rail_y
         }
       }
-      # Stacks on the rails next to the hot pin count double.
+      # A stack on the hot pin's own rail outweighs all others, because the
+      # rails of one net meet only at the straps, so a stack on another rail
+      # leaves the hot pin's drop as it was. Stacks on the rails next to it
+      # count double.
       set score 0
       foreach rail_y $free {
-        incr score [expr {abs($rail_y - $y) < 1100 ? 2 : 1}]
+        incr score [expr {abs($rail_y - $y) < 135 ? 1000 : abs($rail_y - $y) < 1100 ? 2 : 1}]
       }
       if {$best eq "" || $score > [lindex $best 2]} {
         set best [list $candidate $free $score]
@@ -478,20 +489,24 @@ proc eco_occupancy {block} {
 }
 
 # The free origin in the cell's own row nearest to centring it on a strap
-# pair, at which none of its signal pins comes within reach of the pair's
-# stacks. Steps are whole multiples of the site and the M1 pitch, so the
-# cell keeps its access points on the tracks.
-proc eco_clear_origin {inst target step rows_name} {
-  upvar $rows_name rows
+# pair, at which none of its access points comes within reach of the pair's
+# stacks (as eco_access_near reads it, from straps 96 nm either side of the
+# pair's middle). The route keeps the routed tile's access points, so a cell
+# may stand under the pair as long as these stay clear. Steps are whole
+# multiples of the site and the M1 pitch, so the cell keeps its access
+# points on the tracks. The fillers and decaps are out of the rows by then,
+# so their sites count as free.
+proc eco_clear_origin {inst target step rows} {
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
   set width [$box getDX]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    lappend pins [list [expr {[$pin xMin] - $x}] [expr {[$pin xMax] - $x}]]
+  set points {}
+  foreach point [eco_access_points $inst] {
+    lassign $point px py
+    if {abs($py - $y) < 60 || abs($py - [$box yMax]) < 60} {
+      lappend points [expr {$px - $x}]
+    }
   }
   set row_box {}
   foreach row [[$inst getBlock] getRows] {
@@ -510,21 +525,14 @@ proc eco_clear_origin {inst target step rows_name} {
       set origin [expr {$x + $k * $step}]
       if {$origin < [$row_box xMin] || $origin + $width > [$row_box xMax]} continue
       set clear 1
-      foreach pin $pins {
-        lassign $pin x0 x1
-        if {$origin + $x1 > $target - 260 && $origin + $x0 < $target + 260} { set clear 0 }
+      foreach point $points {
+        if {abs($origin + $point - $target) < 96 + 120} { set clear 0 }
       }
       foreach other $others {
         lassign $other x0 x1 cell
         if {$cell ne $inst && $origin < $x1 && $origin + $width > $x0} { set clear 0 }
       }
       if {$clear} {
-        set kept {}
-        foreach other $others {
-          if {[lindex $other 2] ne $inst} { lappend kept $other }
-        }
-        lappend kept [list $origin [expr {$origin + $width}] $inst]
-        dict set rows $y $kept
         return $origin
       }
     }
@@ -572,8 +580,11 @@ proc eco_spread_clock {block hot_names} {
 
   set moved {}
   set spread 0
+  set lone 0
   dict for {root members} $clusters {
-    if {[llength $members] < 2} continue
+    # A lone driver moves only if its own pin is hot.
+    if {[llength $members] < 2
+        && ![dict exists $hot_names [string map {\\ {}} [[lindex $members 0] getName]]]} continue
     set hot 0
     set at_corner 0
     set sum_x 0
@@ -611,24 +622,52 @@ proc eco_spread_clock {block hot_names} {
     if {$left eq "" || $right eq ""} continue
     set targets [expr {$centre_x - $left <= $right - $centre_x ? [list $left $right] : [list $right $left]}]
 
-    incr spread
+    if {[llength $members] > 1} {
+      incr spread
+    } else {
+      incr lone
+    }
     set index 0
     foreach inst [lsort -command {apply {{a b} {
         expr {[lindex [eco_centre $a] 1] - [lindex [eco_centre $b] 1]}}}} $members] {
-      set target [lindex $targets [expr {$index % 2}]]
+      set first [lindex $targets [expr {$index % 2}]]
+      set second [lindex $targets [expr {($index + 1) % 2}]]
       incr index
       lassign [$inst getLocation] x y
       set width [[$inst getMaster] getWidth]
-      set new_x [eco_clear_origin $inst $target $step rows]
-      if {$new_x == $x} continue
+
+      # A driver moves only to a place at least 0.5 um nearer to a strap
+      # pair than its own, because one left midway between two pairs draws
+      # its current through 2 to 3 um of rail, and a shorter move can take
+      # it away from a stack that the ECO adds on its rail.
+      set gap [expr {min(abs($x + $width / 2 - $left), abs($x + $width / 2 - $right))}]
+      set new_x $x
+      foreach target [list $first $second] {
+        set origin [eco_clear_origin $inst $target $step $rows]
+        set centre [expr {$origin + $width / 2}]
+        if {min(abs($centre - $left), abs($centre - $right)) <= $gap - 500} {
+          set new_x $origin
+          break
+        }
+      }
+      if {$new_x == $x} {
+        puts [format "eco: clock %s stays at x %s um, no free place nearer to a strap pair" [$inst getName] \
+          [eco_um [expr {$x + $width / 2}]]]
+        continue
+      }
       $inst setLocation $new_x $y
+      set kept {}
+      foreach other [dict get $rows $y] {
+        if {[lindex $other 2] ne $inst} { lappend kept $other }
+      }
+      dict set rows $y [lappend kept [list $new_x [expr {$new_x + $width}] $inst]]
       lappend moved $inst
       puts [format "eco: clock %s %s from x %s to %s um at y %s um%s" [$inst getName] \
         [[$inst getMaster] getName] [eco_um [expr {$x + $width / 2}]] [eco_um [expr {$new_x + $width / 2}]] [eco_um $y] \
         [expr {$at_corner ? ", near the inner corner" : ""}]]
     }
   }
-  puts "eco: $spread clock clusters spread, [llength $moved] drivers moved"
+  puts "eco: $spread clock clusters spread, $lone lone hot drivers, [llength $moved] drivers moved"
   return $moved
 }
 
