@@ -8,58 +8,61 @@ odb   = "build/tile/orfs/results/asap7/tile/eco/6_final.odb"
 gds   = "build/tile/orfs/results/asap7/tile/eco/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
-# The ECO adds grid straps and vias, and moves the clock drivers of the
-# clusters at the hot spots and near the notch's inner corner along their
-# own rows (make tile-eco prints each move). Every other cell, every port,
-# pin and the outline stay as signed off.
+# The ECO adds grid straps and vias, and moves clock drivers along their
+# own rows: those of the clusters at the hot spots and near the notch's
+# inner corner, and lone drivers whose own pin is hot (make tile-eco prints
+# each move). Every other cell, every port, pin and the outline stay as
+# signed off.
 [frozen]
 start  = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the hot-spot ECO spreads these 29 clock buffers between the strap pairs on either side of their clusters; each keeps its master, row, orientation and sinks"
+reason = "the hot-spot ECO moves these 26 clock buffers nearer to the strap pairs either side of them, so their current reaches a via stack over less rail; each keeps its master, row, orientation and sinks"
 except = [
-  "clkbuf_0_group[6].correlators.shadow_clk",
-  "clkbuf_0_group[6].lane.bank_clk",
-  "clkbuf_1_0__f_group[6].lane.bank_clk",
-  "clkbuf_3_4_0_core_clk_regs",
-  "clkbuf_3_6_0_code_stage.shift_clk",
-  "clkbuf_4_0_0_group[4].correlators.array_clk",
-  "clkbuf_4_0_0_group[4].correlators.shadow_clk",
-  "clkbuf_4_12_0_group[3].correlators.array_clk",
-  "clkbuf_4_12_0_group[3].correlators.shadow_clk",
-  "clkbuf_4_1_0_group[4].correlators.array_clk",
-  "clkbuf_4_6__f_group[6].correlators.array_clk",
-  "clkbuf_4_8__f_group[2].correlators.array_clk",
-  "clkbuf_4_8__f_group[2].correlators.shadow_clk",
-  "clkbuf_4_9_0_group[3].correlators.array_clk",
-  "clkbuf_4_9_0_group[3].correlators.shadow_clk",
-  "clkbuf_4_9__f_group[2].correlators.shadow_clk",
-  "clkbuf_leaf_0_group[6].lane.bank_clk",
-  "clkbuf_leaf_12_group[0].lane.bank_clk",
-  "clkbuf_leaf_13_group[0].lane.bank_clk",
-  "clkbuf_leaf_14_group[0].lane.bank_clk",
-  "clkbuf_leaf_1_group[6].lane.bank_clk",
-  "clkbuf_leaf_27_core_clk_regs",
-  "clkbuf_leaf_2_group[6].lane.bank_clk",
-  "clkbuf_leaf_3_core_clk",
-  "clkbuf_leaf_41_core_clk_regs",
-  "clkbuf_leaf_65_core_clk_regs",
-  "clkbuf_leaf_6_group[4].lane.bank_clk",
-  "delaybuf_4_core_clk",
-  "delaybuf_9_core_clk",
+  "clkbuf_0_core_clk",
+  "clkbuf_0_core_clk_regs",
+  "clkbuf_0_group[0].correlators/shadow_clk",
+  "clkbuf_0_group[3].correlators/array_clk",
+  "clkbuf_0_group[4].correlators/shadow_clk",
+  "clkbuf_0_group[5].correlators/array_clk",
+  "clkbuf_0_group[6].correlators/shadow_clk",
+  "clkbuf_0_group[6].lane/bank_clk",
+  "clkbuf_1_0_0_group[0].lane/bank_clk",
+  "clkbuf_1_1__f_group[6].lane/bank_clk",
+  "clkbuf_3_4_0_group[2].correlators/array_clk",
+  "clkbuf_3_6_0_code_stage/shift_clk",
+  "clkbuf_4_0_0_group[4].correlators/array_clk",
+  "clkbuf_4_12_0_group[3].correlators/array_clk",
+  "clkbuf_4_12_0_group[3].correlators/shadow_clk",
+  "clkbuf_4_6__f_group[6].correlators/array_clk",
+  "clkbuf_4_8__f_group[2].correlators/array_clk",
+  "clkbuf_4_9_0_group[3].correlators/array_clk",
+  "clkbuf_4_9__f_group[2].correlators/array_clk",
+  "clkbuf_4_9__f_group[2].correlators/shadow_clk",
+  "clkbuf_leaf_0_group[6].lane/bank_clk",
+  "clkbuf_leaf_13_group[0].lane/bank_clk",
+  "clkbuf_leaf_14_group[0].lane/bank_clk",
+  "clkbuf_leaf_1_group[6].lane/bank_clk",
+  "clkbuf_leaf_6_group[6].lane/bank_clk",
+  "clkbuf_leaf_9_group[0].lane/bank_clk",
 ]
 
 # ---------------------------------------------------------------- goals
 # The frozen tile's virus map (tile-signoff-9) peaks at 2.391 mV on VSS.
-# The ECO puts a strap in every grid window whose pins drop more than 0.75
-# of that (1.793 mV) wherever the routed wires leave room, the windows
-# between the last M5 strap and the core's east edge included. Three
-# windows got none, and the worst pin left in them drops 2.168 mV (VDD, at
-# (43.42, 89.91) um, beside the notch's inner corner). Added straps only
-# lower the drop elsewhere, and the netlist and workload are unchanged, so
-# the worst drop must not exceed 2.168 mV: 0.310% of 0.70 V, rounded up.
+# The rails of one net meet only at the M5 straps, so a hot pin is relieved
+# only by a stack on its own rail or by moving the clock driver whose
+# current makes it hot nearer to a strap pair. Of the pins above 0.75 of
+# the peak (1.793 mV), the worst that gets neither is VDD of
+# clkbuf_0_group[4].correlators/array_clk at (20.52, 22.41) um, 2.208 mV.
+# Routed M3 and M4 wires cover every free column of its rail between the
+# straps at 17.77 and 23.17 um, and its row has no free site nearer to
+# either pair. The netlist and workload are unchanged, so the worst drop
+# must not exceed 2.208 mV: 0.316% of 0.70 V, rounded up. The earlier goal
+# (0.310%) counted every window with a new strap as relieved, and the
+# strap beside clkbuf_0_group[0].correlators/shadow_clk had its one stack
+# six rails from the pin's own (tile-eco-13).
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.310
+max    = 0.316
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -455,7 +455,7 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
 
 # Clock buffers and inverters that drive a net, from the tree's levels
 proc eco_clock_drivers {block} {
-  set drivers {}
+  set drivers [dict create]
   foreach entry [tile_clock_levels $block] {
     set inst [lindex $entry 1]
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
@@ -466,10 +466,12 @@ proc eco_clock_drivers {block} {
       }
     }
     if {$driving} {
-      lappend drivers $inst
+      dict set drivers [$inst getName] $inst
     }
   }
-  return [lsort -unique $drivers]
+  # By name, so that the clusters and their moves come out the same in
+  # every session
+  return [lmap name [lsort [dict keys $drivers]] {dict get $drivers $name}]
 }
 
 proc eco_centre {inst} {
