@@ -20,30 +20,30 @@ reason = "the hot-spot ECO moves these 26 clock buffers nearer to the strap pair
 except = [
   "clkbuf_0_core_clk",
   "clkbuf_0_core_clk_regs",
-  "clkbuf_0_group[0].correlators/shadow_clk",
-  "clkbuf_0_group[3].correlators/array_clk",
-  "clkbuf_0_group[4].correlators/shadow_clk",
-  "clkbuf_0_group[5].correlators/array_clk",
-  "clkbuf_0_group[6].correlators/shadow_clk",
-  "clkbuf_0_group[6].lane/bank_clk",
-  "clkbuf_1_0_0_group[0].lane/bank_clk",
-  "clkbuf_1_1__f_group[6].lane/bank_clk",
-  "clkbuf_3_4_0_group[2].correlators/array_clk",
-  "clkbuf_3_6_0_code_stage/shift_clk",
-  "clkbuf_4_0_0_group[4].correlators/array_clk",
-  "clkbuf_4_12_0_group[3].correlators/array_clk",
-  "clkbuf_4_12_0_group[3].correlators/shadow_clk",
-  "clkbuf_4_6__f_group[6].correlators/array_clk",
-  "clkbuf_4_8__f_group[2].correlators/array_clk",
-  "clkbuf_4_9_0_group[3].correlators/array_clk",
-  "clkbuf_4_9__f_group[2].correlators/array_clk",
-  "clkbuf_4_9__f_group[2].correlators/shadow_clk",
-  "clkbuf_leaf_0_group[6].lane/bank_clk",
-  "clkbuf_leaf_13_group[0].lane/bank_clk",
-  "clkbuf_leaf_14_group[0].lane/bank_clk",
-  "clkbuf_leaf_1_group[6].lane/bank_clk",
-  "clkbuf_leaf_6_group[6].lane/bank_clk",
-  "clkbuf_leaf_9_group[0].lane/bank_clk",
+  "clkbuf_0_group[0].correlators.shadow_clk",
+  "clkbuf_0_group[3].correlators.array_clk",
+  "clkbuf_0_group[4].correlators.shadow_clk",
+  "clkbuf_0_group[5].correlators.array_clk",
+  "clkbuf_0_group[6].correlators.shadow_clk",
+  "clkbuf_0_group[6].lane.bank_clk",
+  "clkbuf_1_0_0_group[0].lane.bank_clk",
+  "clkbuf_1_1__f_group[6].lane.bank_clk",
+  "clkbuf_3_4_0_group[2].correlators.array_clk",
+  "clkbuf_3_6_0_code_stage.shift_clk",
+  "clkbuf_4_0_0_group[4].correlators.array_clk",
+  "clkbuf_4_12_0_group[3].correlators.array_clk",
+  "clkbuf_4_12_0_group[3].correlators.shadow_clk",
+  "clkbuf_4_6__f_group[6].correlators.array_clk",
+  "clkbuf_4_8__f_group[2].correlators.array_clk",
+  "clkbuf_4_9_0_group[3].correlators.array_clk",
+  "clkbuf_4_9__f_group[2].correlators.array_clk",
+  "clkbuf_4_9__f_group[2].correlators.shadow_clk",
+  "clkbuf_leaf_0_group[6].lane.bank_clk",
+  "clkbuf_leaf_13_group[0].lane.bank_clk",
+  "clkbuf_leaf_14_group[0].lane.bank_clk",
+  "clkbuf_leaf_1_group[6].lane.bank_clk",
+  "clkbuf_leaf_6_group[6].lane.bank_clk",
+  "clkbuf_leaf_9_group[0].lane.bank_clk",
 ]
 
 # ---------------------------------------------------------------- goals
