@@ -150,23 +150,31 @@ proc eco_top_via {net strap} {
 proc eco_access_index {block} {
   set index [dict create]
   foreach inst [$block getInsts] {
-    lassign [$inst getOrigin] origin_x origin_y
-    set orient [$inst getOrient]
-    foreach iterm [$inst getITerms] {
-      foreach access [$iterm getPrefAccessPoints] {
-        lassign [$access getPoint] x y
-        switch $orient {
-          R0      { set point [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
-          MX      { set point [list [expr {$origin_x + $x}] [expr {$origin_y - $y}]] }
-          MY      { set point [list [expr {$origin_x - $x}] [expr {$origin_y + $y}]] }
-          R180    { set point [list [expr {$origin_x - $x}] [expr {$origin_y - $y}]] }
-          default { error "eco.tcl: [$inst getName] has orientation $orient" }
-        }
-        dict lappend index [list [expr {[lindex $point 0] / 1000}] [expr {[lindex $point 1] / 1000}]] $point
-      }
+    foreach point [eco_access_points $inst] {
+      dict lappend index [list [expr {[lindex $point 0] / 1000}] [expr {[lindex $point 1] / 1000}]] $point
     }
   }
   return $index
+}
+
+# One cell's access points of its signal pins, in the block's coordinates
+proc eco_access_points {inst} {
+  lassign [$inst getOrigin] origin_x origin_y
+  set orient [$inst getOrient]
+  set points {}
+  foreach iterm [$inst getITerms] {
+    foreach access [$iterm getPrefAccessPoints] {
+      lassign [$access getPoint] x y
+      switch $orient {
+        R0      { lappend points [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+        MX      { lappend points [list [expr {$origin_x + $x}] [expr {$origin_y - $y}]] }
+        MY      { lappend points [list [expr {$origin_x - $x}] [expr {$origin_y + $y}]] }
+        R180    { lappend points [list [expr {$origin_x - $x}] [expr {$origin_y - $y}]] }
+        default { error "eco.tcl: [$inst getName] has orientation $orient" }
+      }
+    }
+  }
+  return $points
 }
 
 # A stack's M2 to M4 shapes reach 50 nm either side of its centre and 17 nm
@@ -267,6 +275,8 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
   set tops   [eco_grid_boxes $net M6 STRIPE]
   set rails  [eco_grid_boxes $net M2 FOLLOWPIN]
   set others [eco_grid_boxes [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]] M5 STRIPE]
+  set core_x0 [[$block getCoreArea] xMin]
+  set core_x1 [[$block getCoreArea] xMax]
 
   # Windows and their hottest pins
   set windows [dict create]
@@ -280,6 +290,16 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
       set centre [expr {($x0 + $x1) / 2}]
       if {$centre <= $x && ($left eq "" || $centre > [lindex $left 0])} { set left [list $centre $strap] }
       if {$centre > $x && ($right eq "" || $centre < [lindex $right 0])} { set right [list $centre $strap] }
+    }
+    # Beyond the last strap of a row the core's edge bounds the window, and
+    # the strap on the other side serves as the model for the new one.
+    set model [lindex [expr {$left ne "" ? $left : $right}] 1]
+    if {$left eq "" && $right ne ""} {
+      lassign $model x0 y0 x1 y1
+      set left [list $core_x0 [list $core_x0 $y0 $core_x0 $y1]]
+    } elseif {$right eq "" && $left ne ""} {
+      lassign $model x0 y0 x1 y1
+      set right [list $core_x1 [list $core_x1 $y0 $core_x1 $y1]]
     }
     set below {}
     set above {}
@@ -296,14 +316,15 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
     }
     set key [list [lindex $left 0] [lindex $below 0]]
     if {![dict exists $windows $key] || $drop > [lindex [dict get $windows $key] 0]} {
-      dict set windows $key [list $drop $x $y $name [lindex $left 1] [lindex $right 1] [lindex $below 1] [lindex $above 1]]
+      dict set windows $key [list $drop $x $y $name [lindex $left 1] [lindex $right 1] [lindex $below 1] [lindex $above 1] \
+        $model]
     }
   }
 
   set swires {}
   set added {}
   dict for {key window} $windows {
-    lassign $window drop x y name left right below above
+    lassign $window drop x y name left right below above model
 
     # The new strap keeps the grid's track phase and stays clear of the
     # straps of both nets on either side. Of the places near the hot pin,
@@ -320,8 +341,9 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
         lappend window_rails $rail_box
       }
     }
-    set footprint [eco_stack_footprint [eco_stack_template $net $left [lindex $window_rails 0]]]
-    set start [expr {$left_x + round(double($x - $left_x) / $phase) * $phase}]
+    set footprint [eco_stack_footprint [eco_stack_template $net $model [lindex $window_rails 0]]]
+    set model_x [expr {([lindex $model 0] + [lindex $model 2]) / 2}]
+    set start [expr {$model_x + round(double($x - $model_x) / $phase) * $phase}]
     set clear [expr {4 * $phase}]
     set best {}
     set steps {0}
@@ -341,7 +363,7 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
 
       # The strap and its M6 vias must clear every signal wire, so that no
       # routed net has to move for it.
-      set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
+      set half [expr {([lindex $model 2] - [lindex $model 0]) / 2}]
       if {[eco_wire_near $wires M5 [expr {$candidate - $half}] $y0 [expr {$candidate + $half}] $y1]} continue
       if {[eco_wire_near $wires M6 [expr {$candidate - $half}] [lindex $below 1] [expr {$candidate + $half}] [lindex $below 3]] \
           || [eco_wire_near $wires M6 [expr {$candidate - $half}] [lindex $above 1] [expr {$candidate + $half}] [lindex $above 3]]} continue
@@ -367,10 +389,13 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
           lappend free $rail_y
         }
       }
-      # Stacks on the rails next to the hot pin count double.
+      # A stack on the hot pin's own rail outweighs all others, because the
+      # rails of one net meet only at the straps, so a stack on another rail
+      # leaves the hot pin's drop as it was. Stacks on the rails next to it
+      # count double.
       set score 0
       foreach rail_y $free {
-        incr score [expr {abs($rail_y - $y) < 1100 ? 2 : 1}]
+        incr score [expr {abs($rail_y - $y) < 135 ? 1000 : abs($rail_y - $y) < 1100 ? 2 : 1}]
       }
       if {$best eq "" || $score > [lindex $best 2]} {
         set best [list $candidate $free $score]
@@ -385,15 +410,15 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
     lappend swires $swire
 
     # Strap from M6 to M6, the same width as the grid's
-    set half [expr {([lindex $left 2] - [lindex $left 0]) / 2}]
+    set half [expr {([lindex $model 2] - [lindex $model 0]) / 2}]
     odb::dbSBox_create $swire [$tech findLayer M5] [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1 STRIPE
     lappend added [list [expr {$strap_x - $half}] $y0 [expr {$strap_x + $half}] $y1]
-    set top_via [eco_top_via $net $left]
+    set top_via [eco_top_via $net $model]
     foreach top [list $below $above] {
       odb::dbSBox_create $swire $top_via $strap_x [expr {([lindex $top 1] + [lindex $top 3]) / 2}] STRIPE
     }
 
-    # Via stacks, copied from the left strap's own stack on each rail. A
+    # Via stacks, copied from the model strap's own stack on each rail. A
     # stack beside an access point is left out, because the route keeps
     # the routed tile's access points (see eco_route).
     set stacks 0
@@ -401,9 +426,9 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
       lassign $rail_box rx0 ry0 rx1 ry1
       set rail_y [expr {($ry0 + $ry1) / 2}]
       if {$rail_y ni $free_rails} continue
-      set template [eco_stack_template $net $left $rail_box]
+      set template [eco_stack_template $net $model $rail_box]
       if {[llength [lsearch -all -index 0 $template via]] != 3} {
-        error "eco.tcl: the $rail stack at ([eco_um $left_x], [eco_um $rail_y]) is not three vias"
+        error "eco.tcl: the $rail stack at ([eco_um $model_x], [eco_um $rail_y]) is not three vias"
       }
       foreach part $template {
         if {[lindex $part 0] eq "via"} {
@@ -430,7 +455,7 @@ proc eco_add_straps {block rail hot_pins phase pins wires} {
 
 # Clock buffers and inverters that drive a net, from the tree's levels
 proc eco_clock_drivers {block} {
-  set drivers {}
+  set drivers [dict create]
   foreach entry [tile_clock_levels $block] {
     set inst [lindex $entry 1]
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
@@ -441,10 +466,12 @@ proc eco_clock_drivers {block} {
       }
     }
     if {$driving} {
-      lappend drivers $inst
+      dict set drivers [$inst getName] $inst
     }
   }
-  return [lsort -unique $drivers]
+  # By name, so that the clusters and their moves come out the same in
+  # every session
+  return [lmap name [lsort [dict keys $drivers]] {dict get $drivers $name}]
 }
 
 proc eco_centre {inst} {
@@ -464,20 +491,24 @@ proc eco_occupancy {block} {
 }
 
 # The free origin in the cell's own row nearest to centring it on a strap
-# pair, at which none of its signal pins comes within reach of the pair's
-# stacks. Steps are whole multiples of the site and the M1 pitch, so the
-# cell keeps its access points on the tracks.
-proc eco_clear_origin {inst target step rows_name} {
-  upvar $rows_name rows
+# pair, at which none of its access points comes within reach of the pair's
+# stacks (as eco_access_near reads it, from straps 96 nm either side of the
+# pair's middle). The route keeps the routed tile's access points, so a cell
+# may stand under the pair as long as these stay clear. Steps are whole
+# multiples of the site and the M1 pitch, so the cell keeps its access
+# points on the tracks. The fillers and decaps are out of the rows by then,
+# so their sites count as free.
+proc eco_clear_origin {inst target step rows} {
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
   set width [$box getDX]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    lappend pins [list [expr {[$pin xMin] - $x}] [expr {[$pin xMax] - $x}]]
+  set points {}
+  foreach point [eco_access_points $inst] {
+    lassign $point px py
+    if {abs($py - $y) < 60 || abs($py - [$box yMax]) < 60} {
+      lappend points [expr {$px - $x}]
+    }
   }
   set row_box {}
   foreach row [[$inst getBlock] getRows] {
@@ -496,21 +527,14 @@ proc eco_clear_origin {inst target step rows_name} {
       set origin [expr {$x + $k * $step}]
       if {$origin < [$row_box xMin] || $origin + $width > [$row_box xMax]} continue
       set clear 1
-      foreach pin $pins {
-        lassign $pin x0 x1
-        if {$origin + $x1 > $target - 260 && $origin + $x0 < $target + 260} { set clear 0 }
+      foreach point $points {
+        if {abs($origin + $point - $target) < 96 + 120} { set clear 0 }
       }
       foreach other $others {
         lassign $other x0 x1 cell
         if {$cell ne $inst && $origin < $x1 && $origin + $width > $x0} { set clear 0 }
       }
       if {$clear} {
-        set kept {}
-        foreach other $others {
-          if {[lindex $other 2] ne $inst} { lappend kept $other }
-        }
-        lappend kept [list $origin [expr {$origin + $width}] $inst]
-        dict set rows $y $kept
         return $origin
       }
     }
@@ -558,8 +582,11 @@ proc eco_spread_clock {block hot_names} {
 
   set moved {}
   set spread 0
+  set lone 0
   dict for {root members} $clusters {
-    if {[llength $members] < 2} continue
+    # A lone driver moves only if its own pin is hot.
+    if {[llength $members] < 2
+        && ![dict exists $hot_names [string map {\\ {}} [[lindex $members 0] getName]]]} continue
     set hot 0
     set at_corner 0
     set sum_x 0
@@ -597,24 +624,52 @@ proc eco_spread_clock {block hot_names} {
     if {$left eq "" || $right eq ""} continue
     set targets [expr {$centre_x - $left <= $right - $centre_x ? [list $left $right] : [list $right $left]}]
 
-    incr spread
+    if {[llength $members] > 1} {
+      incr spread
+    } else {
+      incr lone
+    }
     set index 0
     foreach inst [lsort -command {apply {{a b} {
         expr {[lindex [eco_centre $a] 1] - [lindex [eco_centre $b] 1]}}}} $members] {
-      set target [lindex $targets [expr {$index % 2}]]
+      set first [lindex $targets [expr {$index % 2}]]
+      set second [lindex $targets [expr {($index + 1) % 2}]]
       incr index
       lassign [$inst getLocation] x y
       set width [[$inst getMaster] getWidth]
-      set new_x [eco_clear_origin $inst $target $step rows]
-      if {$new_x == $x} continue
+
+      # A driver moves only to a place at least 0.5 um nearer to a strap
+      # pair than its own, because one left midway between two pairs draws
+      # its current through 2 to 3 um of rail, and a shorter move can take
+      # it away from a stack that the ECO adds on its rail.
+      set gap [expr {min(abs($x + $width / 2 - $left), abs($x + $width / 2 - $right))}]
+      set new_x $x
+      foreach target [list $first $second] {
+        set origin [eco_clear_origin $inst $target $step $rows]
+        set centre [expr {$origin + $width / 2}]
+        if {min(abs($centre - $left), abs($centre - $right)) <= $gap - 500} {
+          set new_x $origin
+          break
+        }
+      }
+      if {$new_x == $x} {
+        puts [format "eco: clock %s stays at x %s um, no free place nearer to a strap pair" [$inst getName] \
+          [eco_um [expr {$x + $width / 2}]]]
+        continue
+      }
       $inst setLocation $new_x $y
+      set kept {}
+      foreach other [dict get $rows $y] {
+        if {[lindex $other 2] ne $inst} { lappend kept $other }
+      }
+      dict set rows $y [lappend kept [list $new_x [expr {$new_x + $width}] $inst]]
       lappend moved $inst
       puts [format "eco: clock %s %s from x %s to %s um at y %s um%s" [$inst getName] \
         [[$inst getMaster] getName] [eco_um [expr {$x + $width / 2}]] [eco_um [expr {$new_x + $width / 2}]] [eco_um $y] \
         [expr {$at_corner ? ", near the inner corner" : ""}]]
     }
   }
-  puts "eco: $spread clock clusters spread, [llength $moved] drivers moved"
+  puts "eco: $spread clock clusters spread, $lone lone hot drivers, [llength $moved] drivers moved"
   return $moved
 }
 
@@ -785,6 +840,34 @@ proc eco_nets_of {insts} {
   return [dict values $nets]
 }
 
+# Nets of the pins on which an earlier session of this step stopped with
+# DRT-1231, one pin a line as the router printed it
+proc eco_listed_nets {block} {
+  set nets {}
+  if {![info exists ::env(ECO_REROUTE)] || ![file exists $::env(ECO_REROUTE)]} {
+    return $nets
+  }
+  set file [open $::env(ECO_REROUTE)]
+  foreach pin [split [string trim [read $file]] \n] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set term [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+      close $file
+      error "eco.tcl: $::env(ECO_REROUTE): no net on the pin $pin"
+    }
+    set net [[$inst findITerm $term] getNet]
+    puts "eco: [$net getName] routed again for DRT-1231 at $pin"
+    lappend nets $net
+  }
+  close $file
+  return $nets
+}
+
 proc eco_routing_setup {} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -858,7 +941,7 @@ proc eco_edit {} {
   }
   puts "eco: [llength $kept] straps added, [expr {[llength $swires] - [llength $kept]}] taken out again"
 
-  set nets [eco_nets_of $moved]
+  set nets [lsort -unique [concat [eco_nets_of $moved] [eco_listed_nets $block]]]
   puts "eco: [llength $nets] nets routed again"
   if {[llength $nets]} {
     eco_route $block $nets kept
@@ -935,7 +1018,7 @@ proc eco_repair {} {
   }
   if {[llength $changed]} {
     eco_legalize $block $changed
-    eco_route $block [eco_nets_of $changed] computed
+    eco_route $block [lsort -unique [concat [eco_nets_of $changed] [eco_listed_nets $block]]] computed
   }
   eco_fill
   write_db $::env(ECO_OUT)
