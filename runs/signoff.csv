@@ -13,6 +13,20 @@ tile,setup_slack_ns,0.009773
 tile,synth_cells,43709
 tile,timed_endpoints,23232
 tile,wire_length_um,166297
+tile_eco,bench_cycles_per_symbol,508
+tile_eco,bench_detect_latency_cycles,39
+tile_eco,cell_area_um2,6174.29
+tile_eco,core_area_um2,12170.7
+tile_eco,die_area_um2,12672
+tile_eco,excepted_endpoints,0
+tile_eco,exceptions,1
+tile_eco,hold_slack_ns,0.004587
+tile_eco,period_ns,0.8889
+tile_eco,power_mw,18.3019
+tile_eco,setup_slack_ns,0.010428
+tile_eco,synth_cells,43709
+tile_eco,timed_endpoints,23232
+tile_eco,wire_length_um,166339
 top,bench_cycles_per_symbol,508
 top,bench_detect_latency_cycles,39
 top,cell_area_um2,4240.42
