@@ -12,7 +12,7 @@ TOP_SIGNOFF_OUT  := $(BUILD)/top/signoff
 SIGNOFF_JOBS ?= 4
 
 # The own checks follow the top's run, whose netlist copy they read.
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top signoff-tile-eco
 	$(MAKE) --no-print-directory signoff-checks
 
 # ===========================================================================

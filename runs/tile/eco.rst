@@ -262,6 +262,25 @@ goal                      none            0.310%, fail     0.316%, pass
 The frozen check counts 26 moved cells and 126 rerouted nets, all within
 ``frozen.except``. Clock skew is 47.2 ps and clock slew 34.0 ps.
 
+2.6 Sign-off (tile-eco-18, tile-eco-19)
+---------------------------------------
+
+A whole run with ``--record`` (``tile-eco-18``) passed 28 checks, goals
+among them, and failed only ``record``, whose pending row the recorded
+figures made stale. With that row removed, a second whole run on the same
+database gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Its figures are those of ``tile-eco-17``: drop 2.206 mV (0.3151%) against
+the goal of 0.316% and the frozen tile's 0.342%, setup +10.4 ps at SS,
+hold +4.6 ps at FF, no router violation, no DRC marker beyond the stock
+block's, and mutants, gate-level simulation, equivalence and the RTL
+comparison passing on the ECO's netlist.
+
 
 3. First frozen tile (history)
 ==============================
@@ -293,21 +312,14 @@ in all three attempts, and the rebuilt tile (section 2) replaced this one.
 4. Not run or not met
 =====================
 
-* ``tile-eco-17`` is no whole run. The lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, structure, crossings, constrained and
-  exceptions checks were left out, because a whole run takes about 80
-  minutes at ``-j 4``. The netlist and the workload are those of
-  ``tile-eco-13``, where they passed. The pending row ``tile_eco:goals:*``
-  stays until a whole run passes goals, so that run will fail goals on the
-  stale row and must remove it.
-* ``record`` was not run. Only a run with ``--record`` adds the ECO's row
-  to ``runs/signoff.csv``.
 * The route of this ECO holds 13.8 GB, independent of its thread count (a
   one-thread trial had reached 8.1 GB at about 15% of the first pass).
   ``tile-eco-14`` was stopped by an own guard when the machine's free
   memory fell to 3 GB, and ``tile-eco-16`` ran once memory was free.
 * The group 4 array root keeps 2.206 mV. A stack on its rail needs the M3
   and M4 wires over the rail routed again, which the ECO does not do.
+* The top has not been rebuilt on the ECO's tile; the top's flow reads the
+  frozen tile's views and GDS.
 * The drop is static, at typical power, with the window banks' 3 mW an
   estimate that enters only at the top. The estimates of section 2.4 are
   not sign-off figures.
