@@ -272,8 +272,34 @@ clock-to-output arc serves both checks. The views are therefore left as
 they are, and boundary paths are judged by this run. The clock reaches
 the tile pins 313.7 to 459.2 ps late at SS, 55.4 ps apart at most.
 
-9. Not run
-==========
+9. Run on the eighth pass
+=========================
+
+``make flat-timing`` on the eighth pass's final top (``top-checks-10``,
+after the ECO rounds ``top-eco-20`` and ``top-eco-21``), with every tile by
+instance and the sign-off's SPEF of the top, reads as follows (slack in ps).
+
+.. code-block:: text
+
+   mode  corner setup_wns   setup_tns  hold_wns    hold_tns tile_setup tile_hold port_setup port_hold
+   func  SS         -73.4      -691.8      10.0         0.0       10.1      25.2      -22.4      53.1
+   func  FF          30.7         0.0      -4.5      -126.1      384.2       8.1       30.7      -2.9
+   shift SS         373.0         0.0      10.0         0.0     9121.2      25.2     4440.4      52.7
+   shift FF         594.2         0.0     -33.8      -566.4     9495.3       8.1     4586.3      -1.9
+
+   func  SS  clock at the tile pins: late arrival 401.2 to 485.2 ps, late less early at most 60.7 ps
+   func  FF  clock at the tile pins: late arrival 248.6 to 320.4 ps, late less early at most 40.2 ps
+
+The check fails. Paths inside the tiles meet. Through a tile port, setup
+at SS misses by 22.4 ps and hold at FF by 2.9 ps in mode func and 1.9 ps
+in mode shift, so the boundary is not closed against flat timing on this
+pass. The worst setup path at SS runs from the top into an output port,
+and the worst hold paths lie inside the top. The sign-off run of the same
+layout was ended before its verdict (``top-signoff-10``), so how its view
+figures compare at the boundary was not read.
+
+10. Not run
+===========
 
 The corners SS and FF
 read the same tile SPEF, because the kit has one RC set. The typical corner
