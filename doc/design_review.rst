@@ -278,11 +278,18 @@ review has worked cases through them.
        result link's port registers to their mean. On the seventh pass's
        placement the AXI port registers then lie within 10.7 ps and setup
        at SS reads -22.0 ps (``top-cts-47``), but the global route left
-       193 overflow units in and beside the spine (``top-grt-22``). Open.
+       193 overflow units in and beside the spine (``top-grt-22``). On
+       the eighth pass, routed, sign-off finds the port skew within its
+       limits in both clocks and one clock pin over the 60 ps clock slew
+       limit at TT in ``top-signoff-9`` (the AXI divider's, on the
+       core_clk port net), and 125.8 ps on the same pin in ``top-signoff-11``; setup at SS reads -62.5 ps on
+       29 ends and hold at FF -5.7 ps on 73 ends in mode func
+       (``top-signoff-10``). Open.
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
        ``top-signoff-6``, ``top-place-25`` to ``top-place-31``,
        ``top-cts-29`` to ``top-cts-47``, ``top-grt-20`` to ``top-grt-22``,
-       ``top-final-8``, ``top-signoff-8`` (runs/top/clock.rst,
+       ``top-final-8``, ``top-signoff-8``, ``top-signoff-9``,
+       ``top-signoff-10`` (runs/top/clock.rst,
        runs/top/route.rst, runs/top/closure.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
@@ -320,11 +327,16 @@ review has worked cases through them.
        the spine edge to 40 nm below the pins, and its abstract opens M5
        and M6 there, after a query finds no metal of its own in the strip
        but the pins'. Pin access on the eighth pass's tree-stage DEF then
-       reaches every pin (``tile-pa-3``). The top has not been routed on
-       these views.
+       reaches every pin (``tile-pa-3``). The eighth pass is routed on
+       these views: once the ECO's global route stops on overflow, its
+       second round's route ends with 11 violations, none at a tile pin
+       and none across a tile, 6 of them where spine wires end at a south
+       tile's top edge (``top-eco-21``). Sign-off reads the same 11 markers and no short, and LVS passes
+       (``top-signoff-11``). Open.
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
        ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst),
-       ``tile-floorplan-1``, ``tile-final-7``, ``tile-pa-1`` to ``tile-pa-3``
+       ``tile-floorplan-1``, ``tile-final-7``, ``tile-pa-1`` to ``tile-pa-3``,
+       ``top-signoff-9``, ``top-eco-21``, ``top-signoff-11``
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the
@@ -386,10 +398,21 @@ review has worked cases through them.
        the kept nets' wires taken from the detailed route's database, the
        first iteration counted 6,860 violations against the full route's
        11,453 (``top-eco-route-5``); that route was not finished, so the
-       flow keeps the full route.
+       flow keeps the full route. That full route's global route had kept
+       ten congestion rounds with the overflow allowed; on the eighth pass
+       it left 527 and 540 units, and the detailed router took five nets
+       across two tiles on M6 (109 and 115 violations, the LVS short of
+       ``top-signoff-9``). With the route stage's thirty rounds and a stop
+       on overflow it ends without overflow and with 14 and 11 violations,
+       none across a tile (``top-eco-20``, ``top-eco-21``). The second
+       round's sessions then read -30.6 ps at SS and sign-off
+       -62.5 ps (``top-signoff-10``): the gap between the ECO's figures
+       and sign-off is not closed.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
        ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
-       ``top-eco-route-5`` (runs/top/route.rst)
+       ``top-eco-route-5`` (runs/top/route.rst), ``top-eco-18`` to
+       ``top-eco-21``, ``top-signoff-9``, ``top-signoff-10``
+       (runs/top/closure.rst, sections 5.6 and 5.7)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
@@ -408,10 +431,16 @@ review has worked cases through them.
        mode func with under 120 ps of setup slack. On the seventh pass's
        placement hold in mode shift then reads +16.3 ps at SS and +5.4 ps
        at FF with setup at SS unchanged by the shift sessions
-       (``top-cts-45``, ``top-cts-47``). Open until a routed sign-off.
+       (``top-cts-45``, ``top-cts-47``). Routed, the eighth pass's
+       sign-off reads hold in mode shift +8.3 ps at SS, against -383.2 ps
+       on the seventh pass, and -33.8 ps at FF on 48 ends, all from the
+       sample FIFO's memory words to its read register, which mode shift
+       clocks from core_clk on both sides (``top-signoff-10``; -29.6 ps
+       in ``top-signoff-9``). Open at FF.
      - runs ``top-signoff-2``, ``top-eco-3``, ``top-signoff-3``,
        ``top-shift-1``, ``top-mm-1``, ``top-signoff-8``, ``top-cts-44``
-       to ``top-cts-47`` (runs/top/route.rst, runs/top/closure.rst)
+       to ``top-cts-47``, ``top-signoff-9``, ``top-signoff-10``
+       (runs/top/route.rst, runs/top/closure.rst)
    * - C11
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
        the rails at a cavity's east end can lie 10 um from their VDD

@@ -16,9 +16,9 @@ README names, and its state is the following.
 Part                       State                                          Run
 =========================  =============================================  ==================
 tile (``acq_tile``)        SIGNOFF PASS, 28 checks                        ``tile-signoff-9``
-top (``acq_top``)          not signed off; the misses are listed in       ``top-signoff-9``
-                           ``signoff/pending`` and below
-tile hot-spot ECO          not signed off; see the README                 runs/tile/eco.rst
+top (``acq_top``)          not signed off; the misses are listed in       ``top-signoff-10``,
+                           ``signoff/pending`` and below                  ``top-signoff-11``
+tile hot-spot ECO          SIGNOFF PASS, 29 checks, own configuration     ``tile-eco-19``
 release run                not run                                        none
 =========================  =============================================  ==================
 
@@ -54,15 +54,16 @@ view serves which check and the limits of each.
 Each open item stands in ``signoff/pending`` with its figure and cause,
 and in the review table (doc/design_review.rst). At the top they are
 setup at SS and on the scan outputs, hold at FF in both modes, slew on
-some pins, one clock pin's slew, routing, LVS and DRC markers, and one
-difference from the RTL in the ``rtl`` check's random runs; two rows are
-items of the ``signoff`` command, which reads each tile as its box. For
-the tile ECO it is the ECO's own goal for the worst drop. The README's
-table gives each figure with its run.
+some pins, one clock pin's slew, 11 routing markers, one difference from
+the RTL in the ``rtl`` check's random runs, flat timing, and the DRC deck,
+which was not run on the last layout; two rows are items of the
+``signoff`` command, which reads each tile as its box. The README's table
+gives each figure with its run.
 
 4. Not run
 ==========
 
-The release run was not run. The top was last signed off as listed above,
-not on the tile of the hot-spot ECO, which is not signed off; the top's
-flow reads the frozen tile's views.
+The release run was not run. The top was last judged as listed above on
+the frozen tile's views, not on the tile of the hot-spot ECO; the top was
+not rebuilt on the ECO's tile. ``make views`` was not run on these
+databases.

@@ -521,12 +521,77 @@ joins the AXI divider's clock pin to the core_clk port net and puts a
 buffer chain at the AXI clock's root (section 2). The cause was not found,
 and the item stands in ``signoff/pending``.
 
+5.7 The ECO's route without overflow
+------------------------------------
+
+Both ECO rounds were run again on the same detailed route
+(``top-route-10``) with the ECO's global route at thirty congestion rounds
+and stopping on any overflow (commit 41b7d79). The timing sessions of the
+first round made the same changes as before; the second round's sessions
+read the new route.
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  top-eco-18      top-eco-20      top-eco-19      top-eco-21
+======================================  ==============  ==============  ==============  ==============
+round                                   first           first           second          second
+setup at SS after the round (ps)        -58.7           -58.7           -0.2            -30.6
+hold at FF after the round (ps)         +15.0           +15.0           +15.0           +15.0
+global route overflow                   527             0               540             0
+router violations after ten iterations  109             14              115             11
+M6 shorts (over the tiles)              86              none            97              none
+======================================  ==============  ==============  ==============  ==============
+
+The second round's route of ``top-eco-21`` leaves 11 markers, none across
+a tile: 6 of M3 spacing where spine wires end at the top edge of a south
+tile (y 144.0 um) in columns 0, 1 and 3, 2 of M2 spacing beside column 3's
+bank, 1 of M4 spacing at column 0's tile edge and 2 of M3 spacing against
+VSS in the channels. The router's count fell from 42 to 16 to 11 in its
+last three iterations:
+
+.. code-block:: text
+
+   Metal Spacing  net:g_column[1].result_total[7]  inst:g_column[1].g_row[0].u_tile  (160.272, 144.000) M3
+   Metal Spacing  inst:g_column[3].u_bank/u_sram   net:u_detector/_00408_            (386.728, 136.998) M2
+   Metal Spacing  net:net4653  net:VSS                                               (201.636, 157.157) M3
+
+The sign-off run of this layout (``top-signoff-10``) was ended by the
+kernel's out-of-memory killer after 14 minutes, while the tile ECO's
+sign-off and the own checks' flat timing ran beside it; the checks that
+it had reported stand, and the checks that read the new route were run
+again alone (``top-signoff-11``, ``--only clocks,lvs,routing,ir,rtl,gatesim``).
+
+==========================  ==================================  ==================================
+Class                       top-signoff-9 (top-eco-19)          top-signoff-10 and -11 (top-eco-21)
+==========================  ==================================  ==================================
+setup, func, SS             -33.6 ps, 47 ends                   -62.5 ps, 29 ends (drop_q to drop_count_q)
+scan_out setup, func, SS    -53.4 ps, 3 ends                    -84.6 ps, 5 ends
+hold, func, FF              -14.3 ps, 4 ends                    -5.7 ps, 73 ends (det_ready to used_q)
+hold, shift, FF             -29.6 ps, 33 ends                   -33.8 ps, 48 ends (sample FIFO)
+slew, SS                    78 pins, worst 382.5 ps             89 pins, worst 507.8 ps (wire4474/A)
+clock slew, TT              126.3 ps, one pin                   125.8 ps, the same pin
+router markers              157                                 11, no short
+LVS                         1 short                             passes
+DRC (beyond stock blocks)   12 markers                          not run
+IR drop VDD / VSS           1.73% / 1.57%                       1.73% / 1.56%
+rtl, random runs            1 difference                        the same difference
+==========================  ==================================  ==================================
+
+The corrected route clears LVS and all shorts, and leaves the 11 spacing
+markers above. Timing moved with the new route: the second round's
+sessions read -30.6 ps at SS before the route, sign-off -62.5 ps after it
+(review row C9). The worst setup path is the result queue's drop flag into
+the AXI block's drop counter, the class of the long BUFx3 chain named at
+the global route (``top-grt-31``); the scan outputs' worst start is in the
+code generator. Neither was worked on in this pass.
+
 6. Not checked
 ==============
 
 The trials of section 2 were not routed in detail; their figures rest on
-placement or global route parasitics. The hold cell count of the trees with
-the AXI domain on the core's target, and the AXI interface's port skew on
-a routed top, were not judged. The eighth pass has no global route, so the
-new grid, the new views and the route repair have not been read on it by
-sign-off.
+placement or global route parasitics. On the corrected route of the eighth
+pass (``top-final-10``) the DRC deck, the mutants and the bench were not
+run, and no run with ``--record`` reached its end, so the recorded figures
+are still those of ``top-signoff-5``. The remaining timing classes (the
+drop counter's path, the scan outputs, hold at FF in both modes) and the
+slew class were not worked on after ``top-signoff-10``. The top was not
+rebuilt on the tile of the hot-spot ECO.

@@ -335,6 +335,15 @@ higher for its calibration) stays below the routed figures of 12.1 and
 V6 and M7 spacing; its two V6 markers lie on signal nets routed across
 the tiles (runs/top/closure.rst, section 5.6).
 
+On the corrected route (``top-final-10``) the sign-off's drop reads the
+same, 1.73% on VDD and 1.56% on VSS (``top-signoff-11``), and the own map
+(``make ir-map-top`` on that run's voltage files, runs/top/ir_vdd.png and
+runs/top/ir_vss.png) places the worst VDD pin at column 3's bank
+(12.097 mV at (378.4, 150.2) um, where the bank's 3 mW is an estimate) and
+the worst VSS pin at a hold buffer in the spine beside channel 2
+(10.907 mV at (197.1, 146.9) um). With the tiles' own 0.342% the split of
+2.4% holds.
+
 8. Not run
 ==========
 

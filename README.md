@@ -13,7 +13,7 @@ power virus.
 
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
-notches (run `top-final-9`; the tile alone is in runs/tile/final.png).
+notches (run `top-final-10`; the tile alone is in runs/tile/final.png).
 
 ## Status
 
@@ -22,40 +22,49 @@ off. Every miss stands in `signoff/pending` with its figure and cause.
 
 * **Tile: signed off.** `signoff run signoff/tile.toml` gives SIGNOFF PASS
   on the tile of run `tile-final-7` (run `tile-signoff-9`, commit d29dead).
-* **Top: not signed off.** Its last sign-off run, on the eighth pass (run `top-signoff-9`,
-  commit 47c8211), passed 19 checks, IR drop among them (1.73% on VDD and
-  1.57% on VSS against 1.9%), and misses setup at SS by 33.6 ps, the
-  scan outputs by 53.4 ps, hold at FF by 14.3 ps in mode func and 29.6 ps
-  in mode shift, slew on 78 pins, clock slew on one pin, and routing, LVS
-  and DRC on five nets that the ECO's route took across two tiles. The
-  ECO's route has been corrected at this commit (runs/top/closure.rst,
-  section 5.6) and the top is being rebuilt with it.
-* **Tile hot-spot ECO: not signed off.** The ECO (`make tile-eco`, `signoff/tile_eco.toml`) adds straps and
-  via stacks at the frozen tile's hot spots and spreads the clock drivers
-  clustered there; its last whole run passed every check but its own goal
-  for the worst drop (runs/tile/eco.rst).
+* **Top: not signed off.** The eighth pass's final top (run `top-final-10`) was judged
+  by a sign-off run that the out-of-memory killer ended after its timing
+  checks (`top-signoff-10`) and by a run of the remaining layout checks
+  alone (`top-signoff-11`). It passes IR drop (1.73% on VDD, 1.56% on VSS
+  against 1.9%), LVS, port skew, gate-level simulation, equivalence,
+  crossings and power, and misses setup at SS by 62.5 ps, the scan outputs
+  by 84.6 ps, hold at FF by 5.7 ps in mode func and 33.8 ps in mode shift,
+  slew on 89 pins, clock slew on one pin, routing by 11 spacing markers
+  and one random difference in the `rtl` check; its DRC deck, mutants and
+  bench were not run on this layout (the eighth pass's first route,
+  `top-signoff-9`, passed mutants and bench and had 12 DRC markers on nets
+  that the corrected route no longer takes across the tiles). Flat timing
+  fails with it (`top-checks-10`).
+* **Tile hot-spot ECO: signed off in its own configuration.** The ECO
+  (`make tile-eco`, `signoff/tile_eco.toml`) adds straps and via stacks at
+  the frozen tile's hot spots and moves the clock drivers there nearer
+  their strap pairs: SIGNOFF PASS, drop 0.315% against its goal of 0.316%
+  and the frozen tile's 0.342% (run `tile-eco-19`, commit 1c7f24b,
+  runs/tile/eco.rst). The top still reads the frozen tile's views.
 * **Release 1.0: not made.** The release run, `make signoff` from a clean
   checkout and an empty build folder with every own check, has not been run
   on this flow; doc/release_notes.rst says what a release would contain and
   what is open.
 
 The figures in the table below come from the runs named in its last
-column; runs/runs.csv gives each run's commit.
+column; runs/runs.csv gives each run's commit. The top's layout was built
+at commit 41b7d79 (`top-final-10`), the tile's at commit c17fda4
+(`tile-final-7`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -33.6 ps on 47 ends, scan outputs -53.4 ps on 3 | tile-signoff-9, top-signoff-9 |
-| Hold at FF | met | tile +9.5 ps; top -14.3 ps on 4 ends in mode func, -29.6 ps on 33 ends in mode shift | tile-signoff-9, top-signoff-9 |
-| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-9 |
-| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-9 |
-| Scan shift | 100 MHz, full scan | tile 8 chains; top 16 chains; both levels' `shift` timing met at SS | tile-signoff-9, top-signoff-9 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-9 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -62.5 ps on 29 ends, scan outputs -84.6 ps on 5; flat -73.4 ps | tile-signoff-9, top-signoff-10, top-checks-10 |
+| Hold at FF | met | tile +9.5 ps; top -5.7 ps on 73 ends in mode func, -33.8 ps on 48 ends in mode shift | tile-signoff-9, top-signoff-10 |
+| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-11 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-10 |
+| Scan shift | 100 MHz, full scan | tile 8 chains and top 16 chains shift in simulation of the final netlists; setup in mode shift met at both levels | top-checks-10, tile-signoff-9, top-signoff-10 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-9, tile-signoff-9 |
 | Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-9 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box, 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan | tile-floorplan-1 |
-| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; router 157 markers, LVS 1 short, DRC 12 markers | top-signoff-9 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS; top 1.73% on VDD, 1.57% on VSS | tile-signoff-9, top-signoff-9 |
-| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew met, one clock pin at 126.3 ps of slew at TT (limit 60 ps) | tile-signoff-9, top-signoff-9 |
-| Electrical | slew at most 320 ps | tile met; top 78 pins over at SS, worst 382.5 ps | tile-signoff-9, top-signoff-9 |
+| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; router 11 spacing markers, LVS passes, DRC not run on this layout | top-signoff-11 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS (0.315% after the ECO); top 1.73% on VDD, 1.56% on VSS | tile-signoff-9, tile-eco-19, top-signoff-11 |
+| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew met, one clock pin at 125.8 ps of slew at TT (limit 60 ps) | tile-signoff-9, top-signoff-11 |
+| Electrical | slew at most 320 ps | tile met; top 89 pins over at SS, worst 507.8 ps | tile-signoff-9, top-signoff-10 |
 | Latency | detection at most 40 core cycles | 39 cycles at most from the ports | bench, test=virus |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
 | Power under the virus | reported | tile 18.3 mW; top 187.5 mW, each tile counted at its own run's figure | tile-signoff-9, top-signoff-9 |
@@ -74,6 +83,9 @@ and in the review table (doc/design_review.rst).
 * The top's `rtl` check finds one difference from the RTL in its random
   runs (the AXI reset's last register in cycle 0). Its other items and the
   gate-level bench pass; the cause is not found.
+* Flat timing of the top with every tile by instance fails: -73.4 ps at SS,
+  -22.4 ps of it on a path through a tile port (top-checks-10,
+  runs/flat_timing.rst).
 * The ECO rounds' own timing sessions read setup kinder than sign-off,
   since each round routes the whole top again (review row C9).
 * The scan ports are timed in mode func with the result link's budget,
@@ -127,7 +139,7 @@ the work folder and is not committed.
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
-| `make signoff` | every level to GDS, both `signoff` runs and the own checks below; with `make -j2 signoff` the tile's run goes beside the top's flow, and each sign-off run is redone only when its inputs change (run through in `make-signoff-1`, where it fails on flat timing with the top's open misses) |
+| `make signoff` | every level to GDS, the sign-off runs of the tile, the top and the tile's ECO, and the own checks below; with `make -j2 signoff` the tile's run goes beside the top's flow, and each sign-off run is redone only when its inputs change |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, in `build/views` |
 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants` | the function checks of the engine |
 | `signoff run signoff/tile.toml --early build/tile/place.odb` | constraints and taps of the placed tile |
