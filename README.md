@@ -162,5 +162,5 @@ Each own check has a `-negative` target (or option) that must fail on a bad
 input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
-its target check, and the early sign-off of each level. From an empty build folder and an empty HOME it passed in 1,432 s
-(run `ci-6`).
+its target check, and the early sign-off of each level. From an empty build folder and an empty HOME it passed in 946 s at
+commit 74d3352 (run `ci-7`).
