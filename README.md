@@ -83,11 +83,12 @@ and in the review table (doc/design_review.rst).
 * The top's `rtl` check finds one difference from the RTL in its random
   runs (the AXI reset's last register in cycle 0). Its other items and the
   gate-level bench pass; the cause is not found.
-* Flat timing of the top with every tile by instance fails: -73.4 ps at SS,
-  -22.4 ps of it on a path through a tile port (top-checks-10,
-  runs/flat_timing.rst).
-* The ECO rounds' own timing sessions read setup kinder than sign-off,
-  since each round routes the whole top again (review row C9).
+* Flat timing of the top with every tile by instance fails: -73.4 ps at SS
+  on its worst path and -22.4 ps on the worst path through a tile port
+  (top-checks-10, runs/flat_timing.rst).
+* The ECO rounds' own timing sessions read setup kinder than sign-off
+  (-30.6 ps against -62.5 ps at SS), since each round routes the whole top
+  again (review row C9).
 * The scan ports are timed in mode func with the result link's budget,
   derived in the constraints; nothing samples them at speed.
 * Four mutants survive the engine's testbench and are caught by unit
