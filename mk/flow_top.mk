@@ -49,6 +49,8 @@ TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.t
                        flow/top/tile_pin_tracks.tcl flow/top/tile_cover.tcl
 TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_ECO2_INPUTS      = $(TOP_ECO_INPUTS) flow/top/eco_unbuffer.tcl
+TOP_ECO3_INPUTS      = constraints/top_func.sdc constraints/top_shift.sdc flow/top/eco_vt.tcl \
+                       flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
                        $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.gds
 
@@ -93,6 +95,11 @@ $(TOP_BUILD)/eco2.hash: FORCE
 	@mkdir -p $(@D)
 	@{ $(call top_section,Eco); $(call top_section,Eco2); sha256sum $(TOP_ECO2_INPUTS); openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: second ECO inputs changed"; fi
+
+$(TOP_BUILD)/eco3.hash: FORCE
+	@mkdir -p $(@D)
+	@{ $(call top_section,Eco3); sha256sum $(TOP_ECO3_INPUTS); openroad -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: third ECO inputs changed"; fi
 
 $(TOP_BUILD)/final.hash: FORCE
 	@mkdir -p $(@D)
@@ -275,8 +282,28 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.hash $(TOP_BUILD)/eco.odb
 	  || { tail -20 $(TOP_BUILD)/eco2_route.log; exit 1; }
 	@grep -h '^eco' $(addprefix $(TOP_BUILD)/eco2_,$(addsuffix .log,LIST UNBUF $(TOP_ECO_STEPS) route)) | grep -v ': kept '
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/eco2.odb
-	cp $(TOP_BUILD)/eco2.odb $(TOP_RESULTS)/5_2_route.odb
+# The third round (flow/top/eco_vt.tcl) swaps threshold flavours only, in
+# sessions of one corner and mode, and writes the swaps into the second
+# round's route without routing again.
+TOP_ECO3 = $(TOP_HOLD) TOP_SHIFT_SDC=$(abspath constraints/top_shift.sdc) \
+           TOP_VT_DIR=$(abspath $(TOP_BUILD))/eco3 \
+           $(foreach name,TOP_VT_SETUP_TARGET TOP_VT_HOLD_TARGET TOP_VT_HOLD_GUARD TOP_VT_SETUP_GUARD \
+             TOP_VT_SLEW_GUARD TOP_VT_SLEW_LIMIT,$(name)=$(call top_setting,$(name)))
+TOP_ECO3_STEPS = HOLD_FUNC HOLD_SHIFT SETUP HOLD SHIFT RESTORE HOLD2 SHIFT2 RESTORE2 \
+                 CHECK_SS CHECK_FF CHECK_SHIFT
+
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3.hash $(TOP_BUILD)/eco2.odb
+	rm -rf $(TOP_BUILD)/eco3
+	mkdir -p $(TOP_BUILD)/eco3
+	for step in $(TOP_ECO3_STEPS) APPLY; do \
+	  $(TOP_ECO3) TOP_VT_STEP=$$step TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco2.odb TOP_ECO_OUT=$(abspath $@) \
+	    openroad -no_init -threads 4 -exit flow/top/eco_vt.tcl > $(TOP_BUILD)/eco3/$$step.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco3/$$step.log; exit 1; }; \
+	done
+	@grep -h '^eco_vt' $(addprefix $(TOP_BUILD)/eco3/,$(addsuffix .log,$(TOP_ECO3_STEPS) APPLY))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/eco3.odb
+	cp $(TOP_BUILD)/eco3.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
