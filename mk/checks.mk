@@ -91,3 +91,53 @@ check-tile-pins-negative:
 	else \
 	  grep -h "^FAIL\|missed\|FLW-0872\|PIN TRACK" $(BUILD)/check_tile_pins_negative.log; echo "negative run failed as it must"; \
 	fi
+
+# ===========================================================================
+# Duplicate registers
+# ===========================================================================
+
+# The check's optimised RTL read merges this pair into one register while
+# the netlist keeps two flops. Both must be plain flops on one clock and
+# one data signal in the RTL, and on one clock net and one buffered data
+# net in the final netlist, so that they hold the same value from the
+# first AXI clock edge on.
+DUPLICATE_REGISTERS ?= u_clocks.axi_pipe1_q u_axi_regs.reset_ending_q
+DUPLICATE_CELLS     ?= u_clocks/axi_pipe1_q$$_DFF_P_ u_axi_regs/reset_ending_q$$_DFF_P_
+DUPLICATE_NETLIST   ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+DUPLICATE_LOG       ?= $(BUILD)/top/duplicate_registers.log
+
+.PHONY: check-rtl-duplicates check-rtl-duplicates-negative
+check-rtl-duplicates:
+	@$(MAKE) --no-print-directory -s $(TOP_RTL_KIT_LIBERTY)
+	@mkdir -p $(dir $(DUPLICATE_LOG))
+	@rtl=0; netlist=0; \
+	DUPLICATE_REGISTERS='$(DUPLICATE_REGISTERS)' DUPLICATE_SOURCES='$(TOP_RTL_FILES) $(TILE_RTL_FILES_FOR_TOP)' \
+	  DUPLICATE_LIBERTY='$(TOP_RTL_KIT_LIBERTY) $(TOP_RTL_LIB_DIR)/fakeram_256x64.lib' \
+	  yosys -q -c scripts/duplicate_registers_rtl.tcl || rtl=$$?; \
+	DUPLICATE_NETLIST=$(DUPLICATE_NETLIST) DUPLICATE_CELLS='$(DUPLICATE_CELLS)' \
+	  DUPLICATE_TILE_LIB=$(BUILD)/tile/acq_tile_slow.lib \
+	  sta -no_init -no_splash -threads 2 -exit scripts/duplicate_registers.tcl > $(DUPLICATE_LOG) 2>&1 || netlist=$$?; \
+	grep -v "^Warning" $(DUPLICATE_LOG); \
+	if [ $$rtl -ne 0 ] || [ $$netlist -ne 0 ]; then echo "check-rtl-duplicates: FAIL"; exit 1; fi; \
+	echo "check-rtl-duplicates: PASS"
+
+# axi_pipe2_q follows axi_pipe1_q, and its flop is named after
+# axi_reset_n in the netlist. The pair must fail on its data in the RTL
+# and on both clock and data in the netlist.
+DUPLICATE_NEGATIVE_LOG    := $(BUILD)/top/duplicate_registers_negative.log
+DUPLICATE_NEGATIVE_FAULTS := "FAIL D inputs differ" "FAIL CLK pins on" "FAIL D pins reach"
+
+check-rtl-duplicates-negative:
+	@mkdir -p $(dir $(DUPLICATE_NEGATIVE_LOG))
+	@if $(MAKE) --no-print-directory check-rtl-duplicates \
+	    DUPLICATE_REGISTERS='u_clocks.axi_pipe1_q u_clocks.axi_pipe2_q' \
+	    DUPLICATE_CELLS='u_clocks/axi_pipe1_q$$$$_DFF_P_ u_clocks/axi_reset_n$$$$_DFF_P_' \
+	    DUPLICATE_LOG=$(BUILD)/top/duplicate_registers_negative_netlist.log \
+	    > $(DUPLICATE_NEGATIVE_LOG) 2>&1; then \
+	  echo "check-rtl-duplicates passed a pair that is not a duplicate"; exit 1; \
+	fi
+	@grep -h "^PASS\|^FAIL\|^DUPLICATE\|^check-rtl" $(DUPLICATE_NEGATIVE_LOG)
+	@for fault in $(DUPLICATE_NEGATIVE_FAULTS); do \
+	  grep -q "^$$fault" $(DUPLICATE_NEGATIVE_LOG) || { echo "negative run: no fault reads '$$fault'"; exit 1; }; \
+	done
+	@echo "negative run failed on data and clock, as it must"
