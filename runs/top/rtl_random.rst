@@ -100,7 +100,64 @@ benches, coverage and mutants again, and the top from synthesis through
 placement, tree, route, ECO rounds and final, with a whole sign-off run. The
 tile is not affected. It is best made with the next rebuild of the top.
 
-4. Not checked
+4. Stand-in check
+=================
+
+The random item cannot serve this pair, so ``make check-rtl-duplicates``
+stands in for it. In the RTL, read with ``read_slang`` as synthesis reads it,
+flattened and with enables and synchronous resets folded into the cell type,
+both registers must be plain ``$dff`` cells on the same clock and edge with
+the same D signal. No ``opt_merge`` runs there, since it would merge the pair.
+In the final netlist, read by OpenSTA with the slow libraries, both flops'
+CLK pins must be on one net, and their D pins must reach one net through
+buffers only. The SE pins are compared in the same way because a scan flop
+takes D only while its scan enable is low. The two copies then hold the same
+value from the first ``axi_clk`` edge on, and ``axi_reset_n`` agrees with the
+merged register from then. A missing input, an unparsed line or a register
+that is not found fails the check. The netlist defaults to the export of the
+top's sign-off run (``build/top/signoff/layout/final.v``).
+
+``make check-rtl-duplicates-negative`` runs the same check on
+``u_clocks.axi_pipe1_q`` and ``u_clocks.axi_pipe2_q`` (whose netlist flop
+is named after ``axi_reset_n``). It passes only if the check fails on the
+data in the RTL and on both clock and data in the netlist. Its first run
+failed on its own, because the flop names lost their ``$`` on the way to
+the inner make and the netlist side reported only missing cells. The
+quoting was fixed before the runs below.
+
+Both runs read the RTL of commit c745b64, which has no RTL change since
+``top-final-10``, and the netlist that ``top-signoff-11`` exported on that
+layout (``build/top/signoff_10b/layout/final.v``). That file is the same
+(sha256 ``c6304441``) as the export in ``build/top/signoff/layout``. The
+positive run reports::
+
+    PASS both clocked by \u_axi_regs.clk, same edge
+    PASS both D inputs are \u_clocks.u_axi_reset_sync.stage2_q
+    DUPLICATE RTL PASS
+    PASS both CLK pins on balance_257_pins_net
+    PASS both D pins reach axi_reset_async_n through buffers only
+    PASS both SE pins reach scan_en through buffers only
+    DUPLICATE NETLIST PASS
+
+and the negative run::
+
+    FAIL D inputs differ: \u_clocks.u_axi_reset_sync.stage2_q and \u_clocks.axi_pipe1_q
+    FAIL CLK pins on balance_257_pins_net and balance_255_pins_net
+    FAIL D pins reach axi_reset_async_n and u_clocks/axi_pipe1_q
+    negative run failed on data and clock, as it must
+
+The two runs are summarized in the following table.
+
+============ ================================================ ================ ====================
+Run          Pair                                             RTL              Netlist
+============ ================================================ ================ ====================
+top-rtl-9    ``axi_pipe1_q`` and ``reset_ending_q``           pass             pass
+top-rtl-10   ``axi_pipe1_q`` and ``axi_pipe2_q`` (negative)   fails on D       fails on CLK and D
+============ ================================================ ================ ====================
+
+Each run takes about 10 s and 0.4 GB.
+
+5. Not checked
 ==============
 
 The start values of the random runs were not seen, since the check does not
@@ -108,3 +165,6 @@ write them. The netlists of the sixth pass were not run again with the
 present version of the check. The edited databases were checked by the
 ``rtl`` check alone. ``top-rtl-8`` breaks one scan chain, and none of the
 edited databases was timed, routed or simulated.
+
+The stand-in check does not look at the power-up state itself, which no
+check here observes. Its unparsed-line path was not driven by a bad input.
