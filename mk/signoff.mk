@@ -74,7 +74,7 @@ signoff-top: signoff-tile signoff-top-flow
 # input or an unparsed figure; -k lets every one report.
 SIGNOFF_CHECKS = scan-shift-tile scan-shift-top flat-timing \
                  clock-report-tile clock-report-top final-checks-tile final-checks-top \
-                 ir-map-tile ir-map-top check-top-cavities
+                 ir-map-tile ir-map-top check-top-cavities check-rtl-duplicates
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k TOP_CHECK_ODB=$(BUILD)/top/orfs/results/asap7/top/base/6_final.odb \
