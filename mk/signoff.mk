@@ -85,16 +85,25 @@ signoff-checks:
 # ===========================================================================
 
 VIEWS := $(BUILD)/views
-TILE_FINAL := $(BUILD)/tile/orfs/results/asap7/tile/base
-TOP_FINAL  := $(BUILD)/top/orfs/results/asap7/top/base
+TILE_ECO_FINAL := $(BUILD)/tile/orfs/results/asap7/tile/eco
+TOP_FINAL      := $(BUILD)/top/orfs/results/asap7/top/base
 
-views: $(TILE_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json
+# The tile's views come from the hot-spot ECO's database, each timing view
+# in a session of its own corner with the ECO's extraction. The top was
+# built and is timed on the frozen tile's views, whose abstract and pins the
+# ECO keeps.
+views: $(TILE_ECO_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json
 	@mkdir -p $(VIEWS)/tile $(VIEWS)/top
-	cp $(TILE_FINAL)/6_final.gds $(VIEWS)/tile/acq_tile.gds
-	cp $(TILE_SIGNOFF_OUT)/layout/final.v $(VIEWS)/tile/acq_tile.v
-	cp $(BUILD)/tile/acq_tile.lef $(BUILD)/tile/acq_tile_slow.lib $(BUILD)/tile/acq_tile_fast.lib \
-	  $(BUILD)/tile/acq_tile_typical.lib $(VIEWS)/tile/
-	for corner in SS FF TT; do cp $(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/tile/acq_tile_$$corner.spef; done
+	cp $(TILE_ECO_FINAL)/6_final.gds $(VIEWS)/tile/acq_tile.gds
+	cp $(TILE_ECO_SIGNOFF_OUT)/layout/final.v $(VIEWS)/tile/acq_tile.v
+	for corner in SS FF TT; do \
+	  TILE_VIEW_CORNER=$$corner TILE_VIEW_ODB=$(TILE_ECO_FINAL)/6_final.odb TILE_VIEW_SPEF=$(TILE_ECO_FINAL)/6_final.spef \
+	  TILE_VIEW_DIR=$(VIEWS)/tile openroad -no_init -threads 4 -exit flow/tile/abstract.tcl \
+	    > $(VIEWS)/tile/abstract_$$corner.log 2>&1 || { tail -20 $(VIEWS)/tile/abstract_$$corner.log; exit 1; }; \
+	  cp $(TILE_ECO_SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/tile/acq_tile_$$corner.spef; \
+	done
+	cmp -s $(VIEWS)/tile/acq_tile.lef $(BUILD)/tile/acq_tile.lef \
+	  || { echo "views: the ECO tile's abstract differs from the frozen tile's, on which the top was built"; exit 1; }
 	cp constraints/tile.sdc $(VIEWS)/tile/acq_tile.sdc
 	cp $(TOP_FINAL)/6_final.gds $(VIEWS)/top/acq_top.gds
 	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(VIEWS)/top/acq_top.v
