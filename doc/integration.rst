@@ -24,8 +24,8 @@ builds them with ``make views`` into ``build/views/tile/`` and
 View            Files                       Notes
 ==============  ==========================  ====================================
 layout          ``LEVEL.gds``               final routed layout; for the tile
-                                            the signed-off frozen layout, since
-                                            the hot-spot ECO is not signed off
+                                            the hot-spot ECO's layout, signed
+                                            off in its own configuration
 abstract        ``LEVEL.lef``               pins, obstructions and supply pins
 timing model    ``LEVEL_CORNER.lib``        one per corner (SS, TT and FF)
 netlist         ``LEVEL.v``                 final netlist with scan
@@ -41,6 +41,40 @@ M9, so no chip signal may be routed over it.
 
 The virus IR maps of the tile before and after the ECO, and the pin order of
 both levels, are handed over with the views (sections 7 and 9).
+
+The tile's views are written from the ECO's database, one corner a session.
+Its abstract is the frozen tile's, which ``make views`` checks byte for byte,
+and its timing model differs from the frozen tile's by up to 8.4 ps at SS
+(the ECO moved 26 clock buffers). The engine was placed, routed and timed on
+the frozen tile's views, and its GDS holds the frozen tile's layout, so its
+own views and figures rest on the frozen tile until it is built again on the
+ECO's.
+
+2.1 Use of the views
+--------------------
+
+Each check of the chip should read the views given in the following table.
+
+========================  ========================================  ==================================================
+Check                     Views                                     Limits
+========================  ========================================  ==================================================
+chip STA, block level     ``acq_top_CORNER.lib``                    the model is written with an ideal edge of 40 ps
+                                                                    on the clock ports and 150 ps on the inputs, and
+                                                                    the chip must deliver no slower edges
+chip STA, flat            ``acq_top.v`` and                         the window banks have a typical model only, which
+                          ``acq_top_CORNER.spef``, with             the engine's SDC derates by 10% at every corner
+                          ``acq_tile.v`` and
+                          ``acq_tile_CORNER.spef`` for each tile
+tile in another top       ``acq_tile_CORNER.lib``,                  each view has an ideal 40 ps edge on the tile's
+                          ``acq_tile.lef``                          clock pin, and its input pins carry the edges it
+                                                                    was characterized at as ``max_transition``
+placement and routing     ``acq_top.lef``, ``acq_tile.lef``         the engine's abstract blocks every layer to M9
+physical verification     ``acq_top.gds``, which holds the tiles'   the banks are empty cells in the GDS, since the
+                          layout                                    kit has no layout for them; the tiles there are
+                                                                    the frozen tile's layout
+power and IR              ``acq_top.v`` with the virus activity     each bank is counted at an estimated 3 mW
+gate-level simulation     ``acq_top.v``, ``acq_tile.v``             the banks need the project's own simulation model
+========================  ========================================  ==================================================
 
 3. Clocks
 =========

@@ -23,9 +23,12 @@ read_spef $::env(HANDOFF_SPEF)
 # Constraints
 # ===========================================================================
 
+# The engine's view is characterized at the same port edges as the tile's
+# (flow/tile/abstract.tcl): 150 ps at the data inputs and 40 ps at the
+# clock inputs.
 set ::clock_tree_built 1
 source flow/view_sdc.tcl
-read_view_sdc constraints/top_func.sdc $::env(HANDOFF_DIR)/acq_top_view_$corner.sdc
+read_view_sdc constraints/top_func.sdc $::env(HANDOFF_DIR)/acq_top_view_$corner.sdc 150 40
 set_propagated_clock [all_clocks]
 
 # ===========================================================================

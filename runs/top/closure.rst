@@ -514,12 +514,13 @@ one difference in its 64 random runs:
    fail random: 1 differences from the RTL in 64 random runs of 20000 cycles: u_clocks.axi_reset_n in cycle 0
 
 Its registers, clocks, resets and outputs items pass, and the gate-level
-bench passes all 24 items on the same netlist. The AXI reset registers'
-clock pins were traced in the database through their balance chains to
-the AXI clock mux, as in the RTL. Since the sixth pass the tree stage
-joins the AXI divider's clock pin to the core_clk port net and puts a
-buffer chain at the AXI clock's root (section 2). The cause was not found,
-and the item stands in ``signoff/pending``.
+bench passes all 24 items on the same netlist. The cause is a pair of
+duplicate registers, ``u_clocks.axi_pipe1_q`` and
+``u_axi_regs.reset_ending_q``, which the check's optimised read of the RTL
+merges into one while the netlist keeps two flops; the clock tree is not
+involved (runs/top/rtl_random.rst, ``top-rtl-1`` to ``top-rtl-10``). The
+item stands in ``signoff/pending`` as a tool item, and
+``make check-rtl-duplicates`` stands in for it.
 
 5.7 The ECO's route without overflow
 ------------------------------------
