@@ -218,14 +218,14 @@ export TOP_UNBUFFER_HOLD  = 25
 # ========================================================== Eco3
 
 # Third ECO round by threshold swaps alone (flow/top/eco_vt.tcl). Setup
-# paths are sped up to 10 ps and hold paths slowed to 5 ps, since sign-off
-# read the second round's route 5.5 ps worse at SS and 1.2 ps worse at FF
-# than the round's own extraction (top-signoff-10). A cell is sped up only
+# and hold paths are both repaired to 10 ps, since sign-off read setup at
+# SS 5.5 ps worse and hold at FF 5.1 ps worse than the round's own
+# extraction (top-eco-22, top-signoff-12). A cell is sped up only
 # with 20 ps of hold left at FF in both modes, and slowed only with 25 ps
 # of setup left at SS and an edge under 250 ps there. The slew limit is
 # the specification's.
 export TOP_VT_SETUP_TARGET = 10
-export TOP_VT_HOLD_TARGET  = 5
+export TOP_VT_HOLD_TARGET  = 10
 export TOP_VT_HOLD_GUARD   = 20
 export TOP_VT_SETUP_GUARD  = 25
 export TOP_VT_SLEW_GUARD   = 250

@@ -14,12 +14,18 @@
 #   SETUP       SS, mode func: data cells of failing setup paths and
 #               drivers of nets over the slew limit to SLVT
 #   HOLD        FF, mode func: data cells of failing hold paths slowed
-#   SHIFT       FF, mode shift: the test clock chains slowed while hold
-#               improves, then data cells of failing hold paths slowed
+#   SHIFT       FF, mode shift: data cells of failing hold paths slowed
 #   RESTORE     SS, mode func: slowed cells on failing setup paths back to
 #               their first master, kept from later hold rounds
 #   HOLD2, SHIFT2, RESTORE2   the same once more
-#   CHECK_SS, CHECK_FF, CHECK_SHIFT   figures with every swap applied
+#   CHECK_SS, CHECK_TT, CHECK_FF, CHECK_SHIFT_SS, CHECK_SHIFT_TT,
+#   CHECK_SHIFT_FF   figures with every swap applied
+#
+# The test clock chains of mode shift (flow/top/clock_shift.tcl) are left
+# as they are. With 20 of their buffers slowed to RVT, hold in mode shift
+# at FF rose from -33.8 to -7.0 ps, but at SS it fell from +8.3 to
+# -75.3 ps on the paths from core registers into the ADC domain
+# (top-signoff-10, top-signoff-12).
 #   APPLY       the swaps written into the routed database, no extraction
 #
 # Environment: TOP_VT_STEP, TOP_ECO_IN, TOP_ECO_OUT (APPLY), TOP_VT_DIR,
@@ -144,7 +150,7 @@ proc load_session {corner sdc} {
     }
   }
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-  read_liberty $::env(TOP_TILE_VIEWS)/acq_tile_[dict get {SS slow FF fast} $corner].lib
+  read_liberty $::env(TOP_TILE_VIEWS)/acq_tile_[dict get {SS slow FF fast TT typical} $corner].lib
 
   read_db $::env(TOP_ECO_IN)
   source [file join $here .. tile wire_rc.tcl]
@@ -448,43 +454,6 @@ proc restore_setup {} {
 }
 
 # ===========================================================================
-# Shift: test clock chains slowed
-# ===========================================================================
-
-# The chains on the clock muxes' test inputs (flow/top/clock_shift.tcl)
-# are selected only in mode shift. Their buffers are slowed one at a time,
-# and a swap is kept only while it raises the worst hold slack in shift.
-proc slow_shift_chains {} {
-  global new_swaps
-  set chain_cells {}
-  foreach cell [get_cells shift_*] {
-    set name [get_full_name $cell]
-    if {[lindex [flavour [get_property $cell ref_name]] 1] in {L SL}} {
-      lappend chain_cells $name
-    }
-  }
-  set chain_cells [lsort -dictionary $chain_cells]
-  set worst [sta::worst_slack -min]
-  set kept 0
-  foreach name $chain_cells {
-    set cell   [get_cells $name]
-    set master [get_property $cell ref_name]
-    if {![swap_to $name R]} continue
-    set slack [sta::worst_slack -min]
-    if {$slack > $worst} {
-      set worst $slack
-      incr kept
-    } else {
-      set inst [sta::sta_to_db_inst $cell]
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      dict unset new_swaps [$inst getName]
-    }
-  }
-  puts [format "eco_vt: %d of %d test clock chain cells slowed, shift hold %.1f ps" \
-    $kept [llength $chain_cells] $worst]
-}
-
-# ===========================================================================
 # Sessions
 # ===========================================================================
 
@@ -521,7 +490,6 @@ switch -regexp -- $step {
   ^SHIFT[0-9]*$ {
     load_session FF $::env(TOP_SHIFT_SDC)
     report_figures before
-    slow_shift_chains
     slow_hold
     report_figures after
     save_swaps
@@ -545,8 +513,12 @@ switch -regexp -- $step {
     report_figures final
     report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -format end
   }
-  ^CHECK_SHIFT$ {
-    load_session FF $::env(TOP_SHIFT_SDC)
+  ^CHECK_TT$ {
+    load_session TT $::env(TOP_SDC)
+    report_figures final
+  }
+  ^CHECK_SHIFT_(SS|TT|FF)$ {
+    load_session [lindex [split $step _] end] $::env(TOP_SHIFT_SDC)
     report_figures final
     report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -format end
   }
