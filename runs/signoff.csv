@@ -29,16 +29,16 @@ tile_eco,timed_endpoints,23232
 tile_eco,wire_length_um,166339
 top,bench_cycles_per_symbol,508
 top,bench_detect_latency_cycles,39
-top,cell_area_um2,4240.42
+top,cell_area_um2,4832.51
 top,core_area_um2,123577
 top,die_area_um2,123600
-top,excepted_endpoints,188
+top,excepted_endpoints,192
 top,exceptions,13
-top,hold_slack_ns,-0.140207
+top,hold_slack_ns,-0.014267
 top,max_delays_ns,0.8889
 top,period_ns,0.8889
-top,power_mw,178.51
-top,setup_slack_ns,-0.259628
-top,synth_cells,25156
-top,timed_endpoints,15340
-top,wire_length_um,348327
+top,power_mw,187.465
+top,setup_slack_ns,-0.064175
+top,synth_cells,27941
+top,timed_endpoints,19050
+top,wire_length_um,373524

@@ -585,14 +585,127 @@ the AXI block's drop counter, the class of the long BUFx3 chain named at
 the global route (``top-grt-31``); the scan outputs' worst start is in the
 code generator. Neither was worked on in this pass.
 
+5.8 Third ECO round: threshold swaps
+------------------------------------
+
+The three flavours of an ASAP7 cell share one footprint and one pin layout,
+so a swap between them moves no wire. The third round
+(``flow/top/eco_vt.tcl``) changes only flavours on the second round's route,
+in sessions of one corner and one mode, and writes the swaps into that
+database without routing again. Its sessions therefore read the same wires
+as sign-off. On the unchanged route they read setup at SS -79.1 ps, hold at
+FF -4.5 ps in mode func and -33.8 ps in mode shift, where sign-off had read
+-84.6, -5.7 and -33.8 ps (``top-signoff-10``).
+
+Each step works on the failing paths of its own corner and mode:
+
+* Setup at SS: every data cell of a path under 10 ps goes to SLVT, if the
+  cell keeps 20 ps of hold at FF in both modes. The drivers of nets over the
+  320 ps slew limit go to SLVT under the same guard.
+* Hold at FF, in mode func and then in mode shift: on each path under 10 ps
+  the data cell with the most setup slack at SS is slowed to RVT, if it keeps
+  25 ps of setup there and its edge stays under 250 ps.
+* Setup at SS again: a slowed cell on a path that now fails takes its first
+  master back and is kept out of the next hold step.
+
+The first version also slowed the buffers of the test clock chains
+(``flow/top/clock_shift.tcl``) while hold in mode shift improved at FF.
+Sign-off then read hold in mode shift at SS -75.3 ps on the paths from core
+registers into the ADC domain, where it had read +8.3 ps
+(``top-eco-22``, ``top-signoff-12``, stopped once its timing reports were
+read). The chains are left alone since.
+
+The second version (``top-eco-23``) leaves the chains as the tree stage
+built them, repairs hold to 10 ps instead of 5 ps, and reads mode shift
+at SS, TT and FF. The following table gives each version's own figures
+beside its sign-off run's. The sessions and sign-off now read the same
+wires, so the gap that row C9 names shrinks to 4.5 ps of setup and
+2.7 ps of hold in mode func, and to nothing in mode shift.
+
+=====================================  ============  ==============  ============  ==============
+Figure                                 top-eco-22    top-signoff-12  top-eco-23    top-signoff-13
+=====================================  ============  ==============  ============  ==============
+setup, func, SS (ps)                   -59.7         -65.2           -59.7         -64.2
+ends under 0, setup, func, SS          3             3               3             3
+hold, func, FF (ps)                    +4.3          -0.8            +4.4          +1.7
+hold, shift, SS (ps)                   not read      -75.3           +23.1         +23.1
+hold, shift, TT (ps)                   not read      -13.5           +16.9         +16.9
+hold, shift, FF (ps)                   +4.3          -7.0            -14.3         -14.3
+pins over 320 ps of slew, SS           48            48              48            48
+swaps written                          394                           880
+=====================================  ============  ==============  ============  ==============
+
+``top-signoff-12`` was stopped by hand after 40 minutes once its timing
+reports had been read; ``top-signoff-13`` ran to its end (1 h 30 min,
+``--record``). Its only failed check is the DRC's pending row, under
+which nothing fails any more: the deck's 258 rules leave markers in the
+stock classes alone, so the row is removed. The checks that stay open
+are routing, slack, clocks, electrical and the three tool items.
+
+5.9 Classes left open
+---------------------
+
+For each class below the work done on it, the cause that the last run's
+reports name, and a remedy are given with the runs that show them. The
+remedies were not tried in this pass, since each starts ahead of the
+route that the ECO rounds keep.
+
+``scan_out`` setup at SS, -64.2 ps on 3 ends (``top-signoff-13``).
+   Worked on: setup repair in the flow's stages and in the ECO's second
+   round with its route (-84.6 ps, ``top-signoff-10``), and the third
+   round's swaps, which leave every data cell of these paths SLVT
+   (-64.2 ps). The output budget is the result link's 355 ps, derived in
+   the constraints, and is not relaxed. Cause, from the
+   path of ``scan_out[10]``: its launching register in the code
+   generator sits at the end of the gated ``rotate_clk`` branch, 679 ps
+   after the clock edge, and its output crosses the die through seven
+   long-wire buffers, 525 ps, to the port. Remedy: stitch each chain so
+   that its last register lies near its port, at scan insertion.
+
+Hold in mode shift at FF, -14.3 ps on 18 ends (``top-signoff-13``).
+   Worked on: chains of small buffers on the test mux inputs balanced at
+   SS (-33.8 ps, ``top-signoff-10``), those chains slowed in the ECO's
+   third round (hold at SS then -75.3 ps, ``top-signoff-12``), and the
+   data cells slowed (-14.3 ps). Cause, from the path into
+   ``u_sample_fifo/read_entry_q[11]``: the ADC domain's clock passes 19
+   BUFx2 cells of its chain and reaches the launching register at
+   303 ps, the core tree's BUFx8 and BUFx12 cells reach the capturing
+   register at 440 ps; the chain's delay shrinks more from SS to FF than
+   the tree's, and every data cell on the path is RVT already. Remedy:
+   chains built from the tree's own cells, so that both track across
+   corners, at the tree stage.
+
+Slew at SS, 48 pins over their limits (``top-signoff-13``).
+   Worked on: the flow's repair at each stage, the ECO's first two
+   rounds with their routes (89 pins, ``top-signoff-10``), and the third
+   round's 22 long-net drivers taken to SLVT (48 pins). Cause, from the
+   slew report at SS: 22 input pins of cells in column 1's reduction
+   (up to 335.7 ps), 13 in the window reader, the long-wire buffers
+   ``wire4474`` (486.3 ps at its input) and ``wire4471``, a scan input of
+   the code generator (432.5 ps), and six tile pins over the tile view's
+   own limits: core_clk of the four tiles of columns 1 and 2 at 57.7 to
+   70.6 ps against 40 ps, and two bc_chip pins of tile g_column[0].g_row[0]
+   at 160 ps against 150 ps. Remedy: buffers on those nets, which needs a
+   route of its own, and tile clock pins fed like those of columns 0
+   and 3.
+
+Clock slew at TT, 125.7 ps on one pin (``top-signoff-13``).
+   The AXI divider's clock pin sits on the core_clk port net, where the
+   tree stage joins it so that the AXI domain starts at the root
+   (section 2.2, ``top-cts-47``). Remedy: drive it from a buffer of the
+   tree's root.
+
+Router markers, 11 (``top-signoff-13``).
+   Given in section 5.7; the third round moves no wire.
+
+The three tool items (rtl, placement, macros) were tried again with
+signoff 1.6d in ``top-signoff-13`` and still read as their rows say.
+
 6. Not checked
 ==============
 
 The trials of section 2 were not routed in detail; their figures rest on
-placement or global route parasitics. On the corrected route of the eighth
-pass (``top-final-10``) the DRC deck, the mutants and the bench were not
-run, and no run with ``--record`` reached its end, so the recorded figures
-are still those of ``top-signoff-5``. The remaining timing classes (the
-drop counter's path, the scan outputs, hold at FF in both modes) and the
-slew class were not worked on after ``top-signoff-10``. The top was not
-rebuilt on the tile of the hot-spot ECO.
+placement or global route parasitics. The remedies named in section 5.9
+were not tried. The top was not rebuilt on the tile of the hot-spot ECO:
+it is timed on the frozen tile's views, which the ECO's views match in
+their abstract and differ from by up to 8.4 ps in their Liberty at SS.
