@@ -50,7 +50,7 @@ TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.t
 TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_ECO2_INPUTS      = $(TOP_ECO_INPUTS) flow/top/eco_unbuffer.tcl
 TOP_ECO3_INPUTS      = constraints/top_func.sdc constraints/top_shift.sdc flow/top/eco_vt.tcl \
-                       flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
+                       flow/top/eco_vt_clock.txt flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
                        $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.gds
 
@@ -284,12 +284,13 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.hash $(TOP_BUILD)/eco.odb
 
 # The third round (flow/top/eco_vt.tcl) swaps threshold flavours only, in
 # sessions of one corner and mode, and writes the swaps into the second
-# round's route without routing again.
+# round's route without routing again. Its first step swaps the clock
+# buffers that flow/top/eco_vt_clock.txt lists.
 TOP_ECO3 = $(TOP_HOLD) TOP_SHIFT_SDC=$(abspath constraints/top_shift.sdc) \
-           TOP_VT_DIR=$(abspath $(TOP_BUILD))/eco3 \
+           TOP_VT_DIR=$(abspath $(TOP_BUILD))/eco3 TOP_VT_CLOCK_LIST=$(abspath flow/top/eco_vt_clock.txt) \
            $(foreach name,TOP_VT_SETUP_TARGET TOP_VT_HOLD_TARGET TOP_VT_HOLD_GUARD TOP_VT_SETUP_GUARD \
              TOP_VT_SLEW_GUARD TOP_VT_SLEW_LIMIT,$(name)=$(call top_setting,$(name)))
-TOP_ECO3_STEPS = HOLD_FUNC HOLD_SHIFT SETUP HOLD SHIFT RESTORE HOLD2 SHIFT2 RESTORE2 \
+TOP_ECO3_STEPS = CLOCK HOLD_FUNC HOLD_SHIFT SETUP HOLD SHIFT RESTORE HOLD2 SHIFT2 RESTORE2 \
                  CHECK_SS CHECK_TT CHECK_FF CHECK_SHIFT_SS CHECK_SHIFT_TT CHECK_SHIFT_FF
 
 $(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3.hash $(TOP_BUILD)/eco2.odb

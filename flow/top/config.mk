@@ -223,7 +223,8 @@ export TOP_UNBUFFER_HOLD  = 25
 # extraction (top-eco-22, top-signoff-12). A cell is sped up only
 # with 20 ps of hold left at FF in both modes, and slowed only with 25 ps
 # of setup left at SS and an edge under 250 ps there. The slew limit is
-# the specification's.
+# the specification's. The clock buffers that the round swaps first are
+# listed, with their reason, in flow/top/eco_vt_clock.txt.
 export TOP_VT_SETUP_TARGET = 10
 export TOP_VT_HOLD_TARGET  = 10
 export TOP_VT_HOLD_GUARD   = 20

@@ -9,6 +9,8 @@
 # corner and one mode, applies the swaps of the sessions before it, and
 # appends its own to swaps.txt in TOP_VT_DIR, one instance and master a line.
 #
+#   CLOCK       the clock buffers listed in TOP_VT_CLOCK_LIST
+#               (flow/top/eco_vt_clock.txt) to their listed flavour
 #   HOLD_FUNC   FF, mode func: hold slack of each cell, to guard speed-ups
 #   HOLD_SHIFT  FF, mode shift: the same
 #   SETUP       SS, mode func: data cells of failing setup paths and
@@ -25,10 +27,13 @@
 # as they are. With 20 of their buffers slowed to RVT, hold in mode shift
 # at FF rose from -33.8 to -7.0 ps, but at SS it fell from +8.3 to
 # -75.3 ps on the paths from core registers into the ADC domain
-# (top-signoff-10, top-signoff-12).
+# (top-signoff-10, top-signoff-12). The CLOCK step acts after the chains
+# instead, on the ADC domain's root and the core registers' balance chains,
+# which mode func uses too.
 #   APPLY       the swaps written into the routed database, no extraction
 #
 # Environment: TOP_VT_STEP, TOP_ECO_IN, TOP_ECO_OUT (APPLY), TOP_VT_DIR,
+# TOP_VT_CLOCK_LIST (CLOCK),
 # TOP_VT_SETUP_TARGET, TOP_VT_HOLD_TARGET, TOP_VT_HOLD_GUARD,
 # TOP_VT_SETUP_GUARD, TOP_VT_SLEW_GUARD, TOP_VT_SLEW_LIMIT (ps),
 # TOP_TILE_VIEWS, TOP_SDC, TOP_SHIFT_SDC, TOP_DONT_USE, PLATFORM_DIR.
@@ -306,6 +311,58 @@ proc guard {name} {
 }
 
 # ===========================================================================
+# Clock: listed clock buffers
+# ===========================================================================
+
+# Each line of the list holds an instance name pattern and a flavour. Every
+# pattern must match at least one buffer that drives a clock net, so that a
+# list written for another tree stops the round instead of doing nothing.
+proc clock_swaps {} {
+  global new_swaps
+  set file $::env(TOP_VT_CLOCK_LIST)
+  if {![file exists $file]} {
+    error "eco_vt.tcl: no $file"
+  }
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set patterns 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2 || [lindex $line 1] ni {L R SL}} {
+      error "eco_vt.tcl: cannot read '$line' in $file"
+    }
+    lassign $line pattern vt
+    incr patterns
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      lassign [flavour [[$inst getMaster] getName]] base old
+      if {![string match BUF* $base]} {
+        error "eco_vt.tcl: [$inst getName] matches $pattern but is no buffer"
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        error "eco_vt.tcl: [$inst getName] matches $pattern but drives no clock net"
+      }
+      incr found
+      if {$old ne $vt} {
+        dict set new_swaps [$inst getName] ${base}_ASAP7_75t_$vt
+      }
+    }
+    if {$found == 0} {
+      error "eco_vt.tcl: $pattern in $file matches no instance"
+    }
+  }
+  if {$patterns == 0} {
+    error "eco_vt.tcl: $file lists no buffer"
+  }
+  puts "eco_vt: [dict size $new_swaps] clock buffers from $patterns lines of [file tail $file]"
+}
+
+# ===========================================================================
 # Setup: data cells to SLVT
 # ===========================================================================
 
@@ -461,6 +518,14 @@ set new_swaps [dict create]
 set original  [dict create]
 
 switch -regexp -- $step {
+  ^CLOCK$ {
+    if {![info exists ::env(TOP_VT_CLOCK_LIST)] || $::env(TOP_VT_CLOCK_LIST) eq ""} {
+      error "eco_vt.tcl: TOP_VT_CLOCK_LIST is not set"
+    }
+    read_db $::env(TOP_ECO_IN)
+    clock_swaps
+    save_swaps
+  }
   ^HOLD_FUNC$ {
     load_session FF $::env(TOP_SDC)
     report_figures before
