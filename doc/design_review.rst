@@ -284,12 +284,17 @@ review has worked cases through them.
        limit at TT in ``top-signoff-9`` (the AXI divider's, on the
        core_clk port net), and 125.8 ps on the same pin in ``top-signoff-11``; setup at SS reads -62.5 ps on
        29 ends and hold at FF -5.7 ps on 73 ends in mode func
-       (``top-signoff-10``). Open.
+       (``top-signoff-10``). After the third ECO round's threshold swaps
+       setup at SS misses only on three scan outputs (-64.2 ps), hold at
+       FF in mode func is met (+1.7 ps), and the AXI divider's clock pin
+       still reads 125.7 ps at TT (``top-signoff-13``; the same in
+       ``top-signoff-14``, with hold in mode func +1.4 ps at FF). Open on
+       the scan outputs and that pin (runs/top/closure.rst, section 5.9).
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
        ``top-signoff-6``, ``top-place-25`` to ``top-place-31``,
        ``top-cts-29`` to ``top-cts-47``, ``top-grt-20`` to ``top-grt-22``,
        ``top-final-8``, ``top-signoff-8``, ``top-signoff-9``,
-       ``top-signoff-10`` (runs/top/clock.rst,
+       ``top-signoff-10``, ``top-signoff-13`` (runs/top/clock.rst,
        runs/top/route.rst, runs/top/closure.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
@@ -331,12 +336,16 @@ review has worked cases through them.
        these views: once the ECO's global route stops on overflow, its
        second round's route ends with 11 violations, none at a tile pin
        and none across a tile, 6 of them where spine wires end at a south
-       tile's top edge (``top-eco-21``). Sign-off reads the same 11 markers and no short, and LVS passes
-       (``top-signoff-11``). Open.
+       tile's top edge (``top-eco-21``). Sign-off reads the same 11
+       markers and no short, and LVS passes (``top-signoff-11``); on the
+       same route with the third round's swaps it reads them again, LVS
+       passes and the DRC deck leaves markers in the stock classes alone
+       (``top-signoff-13``, ``top-signoff-14``). Open on the 11 markers.
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
        ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst),
        ``tile-floorplan-1``, ``tile-final-7``, ``tile-pa-1`` to ``tile-pa-3``,
-       ``top-signoff-9``, ``top-eco-21``, ``top-signoff-11``
+       ``top-signoff-9``, ``top-eco-21``, ``top-signoff-11``,
+       ``top-signoff-13``
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the
@@ -406,13 +415,22 @@ review has worked cases through them.
        on overflow it ends without overflow and with 14 and 11 violations,
        none across a tile (``top-eco-20``, ``top-eco-21``). The second
        round's sessions then read -30.6 ps at SS and sign-off
-       -62.5 ps (``top-signoff-10``): the gap between the ECO's figures
-       and sign-off is not closed.
+       -62.5 ps (``top-signoff-10``). A third round
+       (``flow/top/eco_vt.tcl``) changes only threshold flavours, which
+       share one footprint and pin layout, on the second round's route
+       and writes them without routing again, so its sessions read the
+       wires that sign-off reads: setup at SS -59.7 ps against sign-off's
+       -64.2 ps, hold at FF in mode func +4.4 against +1.7 ps, and in mode
+       shift the same figures as sign-off at SS, TT and FF
+       (``top-eco-23``, ``top-signoff-13``). Closed for changes that
+       move no wire; a change that needs new cells still routes the whole
+       top.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
        ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
        ``top-eco-route-5`` (runs/top/route.rst), ``top-eco-18`` to
-       ``top-eco-21``, ``top-signoff-9``, ``top-signoff-10``
-       (runs/top/closure.rst, sections 5.6 and 5.7)
+       ``top-eco-21``, ``top-signoff-9``, ``top-signoff-10``,
+       ``top-eco-22``, ``top-eco-23``, ``top-signoff-12``,
+       ``top-signoff-13`` (runs/top/closure.rst, sections 5.6 to 5.8)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
@@ -436,11 +454,22 @@ review has worked cases through them.
        on the seventh pass, and -33.8 ps at FF on 48 ends, all from the
        sample FIFO's memory words to its read register, which mode shift
        clocks from core_clk on both sides (``top-signoff-10``; -29.6 ps
-       in ``top-signoff-9``). Open at FF.
+       in ``top-signoff-9``). The third ECO round slowed the data cells of
+       those paths to RVT (-14.3 ps on 18 ends, ``top-signoff-13``), and
+       then, at the clock, took the capturing registers' balance chains to
+       SLVT and the ADC domain's root buffers to RVT
+       (``flow/top/eco_vt_clock.txt``): -8.3 ps on 3 ends at FF with
+       +5.3 ps at SS and setup in mode func unchanged
+       (``top-signoff-14``). The cause stays: the test clock chain's
+       BUFx2 cells shrink more from SS to FF than the core tree's cells
+       and wires. Open at FF; the remedy is a test clock taken from a core
+       tree net at the same depth, at the tree stage (runs/top/closure.rst,
+       sections 5.9 and 5.10).
      - runs ``top-signoff-2``, ``top-eco-3``, ``top-signoff-3``,
        ``top-shift-1``, ``top-mm-1``, ``top-signoff-8``, ``top-cts-44``
-       to ``top-cts-47``, ``top-signoff-9``, ``top-signoff-10``
-       (runs/top/route.rst, runs/top/closure.rst)
+       to ``top-cts-47``, ``top-signoff-9``, ``top-signoff-10``,
+       ``top-eco-23`` to ``top-eco-25``, ``top-signoff-13``,
+       ``top-signoff-14`` (runs/top/route.rst, runs/top/closure.rst)
    * - C11
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
        the rails at a cavity's east end can lie 10 um from their VDD

@@ -67,7 +67,11 @@ chip STA, flat            ``acq_top.v`` and                         the window b
                           ``acq_tile_CORNER.spef`` for each tile
 tile in another top       ``acq_tile_CORNER.lib``,                  each view has an ideal 40 ps edge on the tile's
                           ``acq_tile.lef``                          clock pin, and its input pins carry the edges it
-                                                                    was characterized at as ``max_transition``
+                                                                    was characterized at as ``max_transition``; in
+                                                                    this engine the clock pins of the four tiles of
+                                                                    columns 1 and 2 see up to 70.6 ps at SS (run
+                                                                    ``top-signoff-13``), so its
+                                                                    flat timing, not the views, covers them
 placement and routing     ``acq_top.lef``, ``acq_tile.lef``         the engine's abstract blocks every layer to M9
 physical verification     ``acq_top.gds``, which holds the tiles'   the banks are empty cells in the GDS, since the
                           layout                                    kit has no layout for them; the tiles there are

@@ -16,8 +16,8 @@ README names, and its state is the following.
 Part                       State                                          Run
 =========================  =============================================  ==================
 tile (``acq_tile``)        SIGNOFF PASS, 28 checks                        ``tile-signoff-9``
-top (``acq_top``)          not signed off; the misses are listed in       ``top-signoff-10``,
-                           ``signoff/pending`` and below                  ``top-signoff-11``
+top (``acq_top``)          not signed off; the misses are listed in       ``top-signoff-14``
+                           ``signoff/pending`` and below
 tile hot-spot ECO          SIGNOFF PASS, 29 checks, own configuration     ``tile-eco-19``
 release run                not run                                        none
 =========================  =============================================  ==================
@@ -53,17 +53,20 @@ view serves which check and the limits of each.
 
 Each open item stands in ``signoff/pending`` with its figure and cause,
 and in the review table (doc/design_review.rst). At the top they are
-setup at SS and on the scan outputs, hold at FF in both modes, slew on
-some pins, one clock pin's slew, 11 routing markers, one difference from
-the RTL in the ``rtl`` check's random runs, flat timing, and the DRC deck,
-which was not run on the last layout; two rows are items of the
-``signoff`` command, which reads each tile as its box. The README's table
-gives each figure with its run.
+setup at SS on three scan outputs, hold in mode shift at FF on three
+ends, slew on 48 pins, one clock pin's slew, 11 router spacing markers,
+and flat timing; three rows are items of the ``signoff`` command (the
+``rtl`` check's random runs, and the ``placement`` and ``macros`` checks,
+which read each tile as its box), each with a check of the project's own
+standing in. The top's run record (runs/top/closure.rst, section 5.9)
+gives each open class with the work done on it, its cause and a remedy.
+The README's table gives each figure with its run.
 
 4. Not run
 ==========
 
-The release run was not run. The top was last judged as listed above on
-the frozen tile's views, not on the tile of the hot-spot ECO; the top was
-not rebuilt on the ECO's tile. ``make views`` was not run on these
-databases.
+The release run was not run. The top was not rebuilt on the tile of the
+hot-spot ECO: it is built and timed on the frozen tile's views, whose
+abstract the ECO keeps. ``make views`` was last run on the layout of
+``top-final-12`` (run ``views-3``), whose wires are those of
+``top-final-14``.

@@ -34,11 +34,11 @@ top,core_area_um2,123577
 top,die_area_um2,123600
 top,excepted_endpoints,192
 top,exceptions,13
-top,hold_slack_ns,-0.014267
+top,hold_slack_ns,-0.008339
 top,max_delays_ns,0.8889
 top,period_ns,0.8889
-top,power_mw,187.465
-top,setup_slack_ns,-0.064175
+top,power_mw,187.481
+top,setup_slack_ns,-0.06505
 top,synth_cells,27941
 top,timed_endpoints,19050
 top,wire_length_um,373524

@@ -650,32 +650,40 @@ reports name, and a remedy are given with the runs that show them. The
 remedies were not tried in this pass, since each starts ahead of the
 route that the ECO rounds keep.
 
-``scan_out`` setup at SS, -64.2 ps on 3 ends (``top-signoff-13``).
+``scan_out`` setup at SS, -65.1 ps on 3 ends (``top-signoff-14``).
    Worked on: setup repair in the flow's stages and in the ECO's second
    round with its route (-84.6 ps, ``top-signoff-10``), and the third
    round's swaps, which leave every data cell of these paths SLVT
-   (-64.2 ps). The output budget is the result link's 355 ps, derived in
+   (-64.2 ps, ``top-signoff-13``). The output budget is the result link's 355 ps, derived in
    the constraints, and is not relaxed. Cause, from the
-   path of ``scan_out[10]``: its launching register in the code
+   path of ``scan_out[10]`` at SS: its launching register in the code
    generator sits at the end of the gated ``rotate_clk`` branch, 679 ps
    after the clock edge, and its output crosses the die through seven
    long-wire buffers, 525 ps, to the port. Remedy: stitch each chain so
    that its last register lies near its port, at scan insertion.
 
-Hold in mode shift at FF, -14.3 ps on 18 ends (``top-signoff-13``).
+Hold in mode shift at FF, -8.3 ps on 3 ends (``top-signoff-14``).
    Worked on: chains of small buffers on the test mux inputs balanced at
    SS (-33.8 ps, ``top-signoff-10``), those chains slowed in the ECO's
-   third round (hold at SS then -75.3 ps, ``top-signoff-12``), and the
-   data cells slowed (-14.3 ps). Cause, from the path into
+   third round (hold at SS then -75.3 ps, ``top-signoff-12``), the data
+   cells slowed (-14.3 ps on 18 ends, ``top-signoff-13``), and the
+   capturing registers' balance chains sped up with the ADC domain's root
+   slowed (-8.3 ps on 3 ends, section 5.10): ``read_entry_q[11]`` and
+   ``[9]``, and the input ``det_ready`` into the result queue's
+   ``used_q[1]`` (-7.2 ps), whose budget counts from the core's mean
+   arrival. Cause, from the path into
    ``u_sample_fifo/read_entry_q[11]``: the ADC domain's clock passes 19
    BUFx2 cells of its chain and reaches the launching register at
-   303 ps, the core tree's BUFx8 and BUFx12 cells reach the capturing
-   register at 440 ps; the chain's delay shrinks more from SS to FF than
-   the tree's, and every data cell on the path is RVT already. Remedy:
-   chains built from the tree's own cells, so that both track across
-   corners, at the tree stage.
+   309 ps at FF, the core tree's BUFx8 and BUFx12 cells and their wires
+   reach the capturing register at 440 ps; the chain's delay shrinks
+   more from SS to FF than the tree's. Every data cell on the path is RVT
+   already, and the capturing register's leaf also clocks the register
+   from which the port budgets count. Remedy: take the ADC domain's test
+   clock from a tree net of the core at the same depth, or build its
+   chain from the tree's own cells, so that both track across corners,
+   at the tree stage.
 
-Slew at SS, 48 pins over their limits (``top-signoff-13``).
+Slew at SS, 48 pins over their limits (``top-signoff-14``).
    Worked on: the flow's repair at each stage, the ECO's first two
    rounds with their routes (89 pins, ``top-signoff-10``), and the third
    round's 22 long-net drivers taken to SLVT (48 pins). Cause, from the
@@ -689,17 +697,72 @@ Slew at SS, 48 pins over their limits (``top-signoff-13``).
    route of its own, and tile clock pins fed like those of columns 0
    and 3.
 
-Clock slew at TT, 125.7 ps on one pin (``top-signoff-13``).
+Clock slew at TT, 125.7 ps on one pin (``top-signoff-14``).
    The AXI divider's clock pin sits on the core_clk port net, where the
    tree stage joins it so that the AXI domain starts at the root
    (section 2.2, ``top-cts-47``). Remedy: drive it from a buffer of the
    tree's root.
 
-Router markers, 11 (``top-signoff-13``).
+Router markers, 11 (``top-signoff-14``).
    Given in section 5.7; the third round moves no wire.
 
 The three tool items (rtl, placement, macros) were tried again with
-signoff 1.6d in ``top-signoff-13`` and still read as their rows say.
+signoff 1.6d in ``top-signoff-13`` and ``top-signoff-14`` and still read
+as their rows say.
+
+5.10 Hold in mode shift at the clock
+------------------------------------
+
+After ``top-signoff-13`` hold in mode shift at FF missed on 18 ends, all
+from the ADC domain into core registers of the sample FIFO, and every data
+cell on those paths was RVT already. The path into
+``u_sample_fifo/read_entry_q[11]`` shows the cause: in mode shift the ADC
+domain takes core_clk through its test clock chain of 19 BUFx2 cells and
+reaches the launching register at 303 ps at FF, while the core tree and
+the tree stage's balance chain ``balance_113`` reach the capturing
+register at 440 ps. The chain's delay is cell delay and the tree's partly
+wire delay, so the ADC domain comes earlier against the core at FF than at
+SS.
+
+The third round therefore gains a first step, CLOCK, which swaps the
+clock buffers that ``flow/top/eco_vt_clock.txt`` lists before the data
+steps run: the balance chains and leaf buffers of the capturing core
+registers to SLVT, so that they capture earlier, and the ADC domain's two
+root buffers to RVT, so that the whole domain launches later in both modes
+and keeps its own skew. The list was found in sessions of one corner and
+mode on ``top-eco-23``'s database (each about a minute):
+
+=================================================  ==========  ==========  ==========  ==========
+Clock buffers swapped on top-eco-23's swaps        shift FF    shift SS    func FF     func SS
+                                                   hold (ps)   hold (ps)   hold (ps)   setup (ps)
+=================================================  ==========  ==========  ==========  ==========
+none                                               -14.3       +23.1       +4.4        -59.7
+balance chains 97, 98, 99, 100 and 113 to SLVT     -6.4        +22.3       +2.8        -59.7
+and their leaf buffers                             -4.6        +17.5       +1.2        -59.7
+and the ADC domain's leaf buffers 2, 4, 12 to RVT  -1.9        +17.5       +1.2        -59.7
+the ADC root's two buffers instead of its leaves   +1.2        +5.3        +1.2        -59.7
+=================================================  ==========  ==========  ==========  ==========
+
+With that list the round (``top-eco-24``) read hold in mode shift +1.3 ps
+at FF, +5.3 ps at SS and +13.2 ps at TT, but setup at TT fell from 0.0 to
+-9.1 ps on ``scan_out[10]``. The leaf ``balance_145_1`` also clocks
+``g_column[0].u_reduce/column_peak[0]``, the register nearest the core's
+mean arrival, from which the constraints count every core_clk port's
+budget; the swap moved that reference 13 ps earlier at TT. The committed
+list leaves chain ``balance_113`` and its leaf alone (``top-eco-25``):
+hold in mode shift reads -8.3 ps on 2 ends at FF (``read_entry_q[9]`` and
+``[11]``, captured on that leaf), +5.3 ps at SS and +16.9 ps at TT, hold
+in mode func +4.4 ps at FF, and setup 0.0 ps at TT and -59.7 ps at SS on
+the scan outputs as before.
+
+Its sign-off run (``top-signoff-14``, 1 h 36 min) agrees with the
+sessions in mode shift: -8.3 ps at FF on ``read_entry_q[11]`` and ``[9]``,
+and one end more, the input ``det_ready`` into ``used_q[1]`` at -7.2 ps,
+whose budget counts from the core's mean arrival as sign-off measures it
+over all corners; +5.3 ps at SS. In mode func it reads hold +1.4 ps at FF
+(the same input), setup -65.1 ps at SS and +3.6 ps at TT on the scan
+outputs. No check fails: DRC, LVS, IR drop, the bench, gate-level
+simulation and mutants pass, and the open checks are those of section 5.9.
 
 6. Not checked
 ==============
