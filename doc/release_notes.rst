@@ -68,5 +68,4 @@ The README's table gives each figure with its run.
 The release run was not run. The top was not rebuilt on the tile of the
 hot-spot ECO: it is built and timed on the frozen tile's views, whose
 abstract the ECO keeps. ``make views`` was last run on the layout of
-``top-final-12`` (run ``views-3``), whose wires are those of
-``top-final-14``.
+``top-final-14`` (run ``views-4``).

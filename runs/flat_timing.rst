@@ -298,7 +298,30 @@ and the worst hold paths lie inside the top. The sign-off run of the same
 layout was ended before its verdict (``top-signoff-10``), so how its view
 figures compare at the boundary was not read.
 
-10. Not run
+10. Run after the third ECO round
+=================================
+
+``make flat-timing`` on the layout of ``top-final-14``, with the netlist
+and parasitics that ``top-signoff-14`` wrote (run ``top-checks-12``):
+
+.. code-block:: text
+
+   mode  corner setup_wns   setup_tns  hold_wns    hold_tns tile_setup tile_hold port_setup port_hold
+   func  SS         -52.5       -67.7      18.1         0.0       10.1      25.2        0.0      51.6
+   func  FF          30.7         0.0      -3.0        -3.0      384.2       8.1       30.7      -3.0
+   shift SS         373.0         0.0       5.3         0.0     9121.2      25.2     4420.6      52.4
+   shift FF         594.2         0.0      -8.3       -16.1     9495.3       8.1     4586.3      -1.7
+
+The check fails. Paths inside the tiles meet, and setup at SS through a
+tile port now meets (0.0 ps, from -22.4 ps). The worst setup path runs
+from the top to an output port (sign-off reads -65.1 ps on the scan
+outputs). Hold at FF misses through a tile port by 3.0 ps in mode func,
+on ``scan_in[12]`` into a scan input of tile c0r1, whose budget counts
+from the core's mean arrival and which the tile's view reads kinder, and
+by 1.7 ps in mode shift. The worst hold path in mode shift, -8.3 ps, lies
+inside the top and is sign-off's figure.
+
+11. Not run
 ===========
 
 The corners SS and FF

@@ -13,92 +13,102 @@ power virus.
 
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
-notches (run `top-final-10`; the tile alone is in runs/tile/final.png).
+notches (run `top-final-14`; the tile alone is in runs/tile/final.png).
 
 ## Status
 
-Only a run of the `signoff` command that ends in SIGNOFF PASS signs a level
-off. Every miss stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** Only a run of the `signoff` command that
+ends in SIGNOFF PASS signs a level off, and the top's run does not.
 
-* **Tile: signed off.** `signoff run signoff/tile.toml` gives SIGNOFF PASS
-  on the tile of run `tile-final-7` (run `tile-signoff-9`, commit d29dead).
-* **Top: not signed off.** The eighth pass's final top (run `top-final-10`) was judged
-  by a sign-off run that the out-of-memory killer ended after its timing
-  checks (`top-signoff-10`) and by a run of the remaining layout checks
-  alone (`top-signoff-11`). It passes IR drop (1.73% on VDD, 1.56% on VSS
-  against 1.9%), LVS, port skew, gate-level simulation, equivalence,
-  crossings and power, and misses setup at SS by 62.5 ps, the scan outputs
-  by 84.6 ps, hold at FF by 5.7 ps in mode func and 33.8 ps in mode shift,
-  slew on 89 pins, clock slew on one pin, routing by 11 spacing markers
-  and one random difference in the `rtl` check; its DRC deck, mutants and
-  bench were not run on this layout (the eighth pass's first route,
-  `top-signoff-9`, passed mutants and bench and had 12 DRC markers on nets
-  that the corrected route no longer takes across the tiles). Flat timing
-  fails with it (`top-checks-10`).
-* **Tile hot-spot ECO: signed off in its own configuration.** The ECO
-  (`make tile-eco`, `signoff/tile_eco.toml`) adds straps and via stacks at
-  the frozen tile's hot spots and moves the clock drivers there nearer
-  their strap pairs: SIGNOFF PASS, drop 0.315% against its goal of 0.316%
-  and the frozen tile's 0.342% (run `tile-eco-19`, commit 1c7f24b,
-  runs/tile/eco.rst). The top still reads the frozen tile's views.
+* **Tile: signed off.** SIGNOFF PASS on the tile of run `tile-final-7`
+  (run `tile-signoff-9`, commit d29dead).
+* **Tile hot-spot ECO: signed off in its own configuration.** SIGNOFF PASS
+  with `signoff/tile_eco.toml`: drop 0.315% against its goal of 0.316% and
+  the frozen tile's 0.342% (run `tile-eco-19`, commit 1c7f24b,
+  runs/tile/eco.rst). The top is built and timed on the frozen tile's views;
+  the ECO tile's abstract is the same and its timing view differs by up to
+  8.4 ps at SS.
+* **Top: not signed off.** `signoff run signoff/top.toml` on the layout of
+  run `top-final-14` (run `top-signoff-14`, commit ab51993) ends in
+  SIGNOFF OPEN, not PASS: 22 checks pass, among them LVS, DRC, IR drop,
+  port skew, equivalence, crossings, the bench, gate-level simulation and
+  mutants, and none fails outright; seven stay open on items listed in
+  `signoff/pending`. Open: setup at SS on three scan outputs, hold in mode
+  shift at FF on three ends, slew on 48 pins, clock slew on one pin, 11 router spacing
+  markers, and three items of the `signoff` command itself (below).
 * **Release 1.0: not made.** The release run, `make signoff` from a clean
-  checkout and an empty build folder with every own check, has not been run
-  on this flow; doc/release_notes.rst says what a release would contain and
-  what is open.
+  checkout and an empty build folder, has not been run; doc/release_notes.rst
+  says what a release holds and what is open.
 
-The figures in the table below come from the runs named in its last
-column; runs/runs.csv gives each run's commit. The top's layout was built
-at commit 41b7d79 (`top-final-10`), the tile's at commit c17fda4
-(`tile-final-7`).
+## Targets
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -62.5 ps on 29 ends, scan outputs -84.6 ps on 5; flat -73.4 ps | tile-signoff-9, top-signoff-10, top-checks-10 |
-| Hold at FF | met | tile +9.5 ps; top -5.7 ps on 73 ends in mode func, -33.8 ps on 48 ends in mode shift | tile-signoff-9, top-signoff-10 |
-| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-11 |
-| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-10 |
-| Scan shift | 100 MHz, full scan | tile 8 chains and top 16 chains shift in simulation of the final netlists; setup in mode shift met at both levels | top-checks-10, tile-signoff-9, top-signoff-10 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | top-signoff-9, tile-signoff-9 |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-9 |
-| Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box, 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan | tile-floorplan-1 |
-| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; router 11 spacing markers, LVS passes, DRC not run on this layout | top-signoff-11 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS (0.315% after the ECO); top 1.73% on VDD, 1.56% on VSS | tile-signoff-9, tile-eco-19, top-signoff-11 |
-| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew met, one clock pin at 125.8 ps of slew at TT (limit 60 ps) | tile-signoff-9, top-signoff-11 |
-| Electrical | slew at most 320 ps | tile met; top 89 pins over at SS, worst 507.8 ps | tile-signoff-9, top-signoff-10 |
-| Latency | detection at most 40 core cycles | 39 cycles at most from the ports | bench, test=virus |
-| Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | bench, test=virus |
-| Power under the virus | reported | tile 18.3 mW; top 187.5 mW, each tile counted at its own run's figure | tile-signoff-9, top-signoff-9 |
+Each figure names the run that measured it and the commit of that run. The
+top's figures come from its layout built at commit ab51993
+(`top-final-14`), the tile's from commit c17fda4 (`tile-final-7`).
 
-### Open items and known weaknesses
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -65.1 ps on 3 scan outputs, every other end met; flat timing -52.5 ps, 0.0 ps through a tile port | tile-signoff-9, top-signoff-14, top-checks-12 | d29dead, ab51993, a07349d |
+| Hold at FF | met | tile +9.5 ps; top +1.4 ps in mode func, -8.3 ps on 3 ends in mode shift | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
+| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-14 | ab51993 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-14 | ab51993 |
+| Scan shift | 100 MHz, full scan | tile 8 chains and top 16 chains shift in simulation of the final netlists; setup in mode shift met at both levels | top-checks-12, tile-signoff-9, top-signoff-14 | a07349d, d29dead, ab51993 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-14 | ab51993 |
+| Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box, 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan | tile-floorplan-1 | adf26f6 |
+| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; LVS and DRC pass; 11 router spacing markers | top-signoff-14 | ab51993 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | tile 0.342% on VSS (0.315% after the ECO); top 1.73% on VDD, 1.56% on VSS | tile-signoff-9, tile-eco-19, top-signoff-14 | d29dead, 1c7f24b, ab51993 |
+| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew met, one clock pin at 125.7 ps of slew at TT (limit 60 ps) | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
+| Electrical | slew at most 320 ps | tile met; top 48 pins over their limits at SS, worst 486.3 ps | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
+| Latency | detection at most 40 core cycles | 39 cycles at most from the ports | top-signoff-14 (bench, test=virus) | ab51993 |
+| Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | top-signoff-14 (bench, test=virus) | ab51993 |
+| Power under the virus | reported | tile 18.3 mW; top 187.5 mW, each tile counted at its own run's figure | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
 
-Every open item stands in `signoff/pending`, with its figure and cause,
-and in the review table (doc/design_review.rst).
+## Open items and known weaknesses
 
-* Two pending rows are tool items. The `signoff` command reads a tile as
-  its LEF box, and the kit's technology LEF has no layer for an L-shaped
-  abstract, so the banks and the cells in the cavities count as overlaps
-  in its `macros` and `placement` checks. `make check-top-cavities` reads
-  each tile as its L, runs the same placement check and stands in for
-  both.
-* The top's `rtl` check finds one difference from the RTL in its random
-  runs (the AXI reset's last register in cycle 0). Its other items and the
-  gate-level bench pass; the cause is not found.
-* Flat timing of the top with every tile by instance fails: -73.4 ps at SS
-  on its worst path and -22.4 ps on the worst path through a tile port
-  (top-checks-10, runs/flat_timing.rst).
-* The ECO rounds' own timing sessions read setup kinder than sign-off
-  (-30.6 ps against -62.5 ps at SS), since each round routes the whole top
-  again (review row C9).
+Every open item stands in `signoff/pending` with its figure and cause, and
+in the review table (doc/design_review.rst). runs/top/closure.rst, section
+5.9, gives each open class of the top with the work done on it, its cause
+and a remedy.
+
+* **Setup at SS on three scan outputs** (-65.1 ps): their launching
+  registers sit at the end of the code generator's gated clock branch and
+  their outputs cross the die. The remedy is a stitch order that ends each
+  chain near its port.
+* **Hold in mode shift at FF on three ends** (-8.3 ps): the ADC domain's
+  test clock chain of small buffers shrinks more from SS to FF than the
+  core tree. The third ECO round's clock swaps took it from -14.3 ps on 18
+  ends; the remedy is a test clock that tracks the tree across corners.
+* **Slew on 48 pins at SS, clock slew on one pin at TT, 11 router spacing
+  markers**: each needs cells or wires that the ECO rounds, which keep
+  the route, do not add.
+* **Flat timing** of the top with every tile by instance: setup -52.5 ps at SS
+  toward an output port, hold -3.0 ps at FF on a scan input into a tile
+  and -8.3 ps in mode shift (top-checks-12, runs/flat_timing.rst).
+* **Three items of the `signoff` command.** It reads each tile as its LEF
+  box, and the kit's technology LEF has no layer for an L-shaped abstract,
+  so the banks and the cells in the cavities count as overlaps in its
+  `macros` and `placement` checks; `make check-top-cavities` reads each
+  tile as its L and stands in for both. Its `rtl` check merges two equal
+  registers of the RTL (`u_clocks.axi_pipe1_q`, `u_axi_regs.reset_ending_q`)
+  while the netlist keeps both, and its random runs start them apart;
+  `make check-rtl-duplicates` stands in (runs/top/rtl_random.rst).
+* The tile's timing views assume a 40 ps edge on its clock pin; the top
+  delivers up to 70.6 ps to the tiles of columns 1 and 2 at SS, which flat
+  timing covers and the views do not.
+* The ECO rounds that add cells route the whole top again, and their
+  sessions then read setup kinder than sign-off; the third round, which
+  swaps thresholds only, agrees with sign-off within 5.4 ps of setup and
+  3.0 ps of hold (top-eco-25, top-signoff-14; review row C9).
 * The scan ports are timed in mode func with the result link's budget,
   derived in the constraints; nothing samples them at speed.
 * Four mutants survive the engine's testbench and are caught by unit
   benches at their own ports (`make test-survivors`, runs/survivors.rst).
 * The window banks have only a typical view and a 3 mW estimate of power,
   so paths through them and the top's drop figures are estimates.
-* The top has not been rebuilt on the tile of the hot-spot ECO, and the
-  hand-off views are built from the frozen tile.
+* The top has not been rebuilt on the tile of the hot-spot ECO.
 
-### RTL freeze
+## RTL freeze
 
 The RTL was frozen at commit d58b6b6. Two changes followed, each with its
 reason: the column results registered ahead of the merge, with the write
@@ -163,5 +173,6 @@ Each own check has a `-negative` target (or option) that must fail on a bad
 input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
-its target check, and the early sign-off of each level. From an empty build folder and an empty HOME it passed in 946 s at
-commit 74d3352 (run `ci-7`).
+its target check, and the early sign-off of each level. From an empty build
+folder and an empty HOME it passed in 1,153 s at commit a07349d (run
+`ci-8`).
