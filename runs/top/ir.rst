@@ -344,6 +344,11 @@ the worst VSS pin at a hold buffer in the spine beside channel 2
 (10.907 mV at (197.1, 146.9) um). With the tiles' own 0.342% the split of
 2.4% holds.
 
+The third ECO round moves no wire. On its layout (``top-final-14``) the
+sign-off's drop and the own maps, written again from that run's voltage
+files, read the same pins and figures (``top-signoff-14``,
+``top-checks-12``).
+
 8. Not run
 ==========
 
