@@ -115,7 +115,7 @@ check-rtl-duplicates:
 	  DUPLICATE_LIBERTY='$(TOP_RTL_KIT_LIBERTY) $(TOP_RTL_LIB_DIR)/fakeram_256x64.lib' \
 	  yosys -q -c scripts/duplicate_registers_rtl.tcl || rtl=$$?; \
 	DUPLICATE_NETLIST=$(DUPLICATE_NETLIST) DUPLICATE_CELLS='$(DUPLICATE_CELLS)' \
-	  DUPLICATE_TILE_LIB=$(BUILD)/tile/acq_tile_slow.lib \
+	  DUPLICATE_TILE_LIB=$(BUILD)/tile/eco_views/acq_tile_slow.lib \
 	  sta -no_init -no_splash -threads 2 -exit scripts/duplicate_registers.tcl > $(DUPLICATE_LOG) 2>&1 || netlist=$$?; \
 	grep -v "^Warning" $(DUPLICATE_LOG); \
 	if [ $$rtl -ne 0 ] || [ $$netlist -ne 0 ]; then echo "check-rtl-duplicates: FAIL"; exit 1; fi; \

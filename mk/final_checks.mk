@@ -33,7 +33,7 @@ CLOCK_VIEW_TT = typical
 # The top's banks have one view for every corner; the tiles carry their
 # tree's insertion in their own view of the corner.
 CLOCK_BLOCKS_top = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-                   $(BUILD)/tile/acq_tile_$(CLOCK_VIEW_$(1)).lib
+                   $(BUILD)/tile/eco_views/acq_tile_$(CLOCK_VIEW_$(1)).lib
 
 clock_word = $(word $(1),$(subst _, ,$(2)))
 clock_runs = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(FINAL_BUILD)/clock/$(1)_$(corner)_$(mode).rpt))
@@ -124,6 +124,10 @@ IR_TILE_IMAGE   ?= runs/tile/ir
 IR_TOP_SIGNOFF  ?= $(BUILD)/top/signoff
 IR_TOP_DEF      ?= $(call FINAL_RESULTS,top)/6_final.def
 IR_TOP_IMAGE    ?= runs/top/ir
+# The top stands on the hot-spot ECO's tile, whose own drop is added at
+# each tile's pins.
+IR_TOP_BLOCK_DEF     ?= $(BUILD)/tile/orfs/results/asap7/tile/eco/6_final.def
+IR_TOP_BLOCK_SIGNOFF ?= $(BUILD)/tile/eco_signoff
 
 ir_map = @mkdir -p $(FINAL_BUILD); set -o pipefail; \
          $(PYTHON) scripts/ir_map.py --supply $(IR_SUPPLY) --total $(IR_TOTAL) --limits $(IR_LIMITS) $(1) \
@@ -135,7 +139,7 @@ ir-map-tile:
 # The top's drop at each tile's pins is added to the tile's own drop.
 ir-map-top:
 	$(call ir_map,--level top --signoff $(IR_TOP_SIGNOFF) --def $(IR_TOP_DEF) --image $(IR_TOP_IMAGE) --bin 2 \
-	  --block-master acq_tile --block-def $(IR_TILE_DEF) --block-signoff $(IR_TILE_SIGNOFF),ir_map_top.rpt)
+	  --block-master acq_tile --block-def $(IR_TOP_BLOCK_DEF) --block-signoff $(IR_TOP_BLOCK_SIGNOFF),ir_map_top.rpt)
 
 # A voltage file with one unreadable value must fail the map.
 ir-map-tile-negative:

@@ -5,8 +5,8 @@
 FLAT_BUILD             ?= $(BUILD)/flat_timing
 FLAT_TOP_NETLIST       ?= $(BUILD)/top/signoff/layout/final.v
 FLAT_TOP_PARASITICS    ?= $(BUILD)/top/signoff/parasitics
-FLAT_TILE_NETLIST      ?= $(BUILD)/tile/signoff/layout/final.v
-FLAT_TILE_PARASITICS   ?= $(BUILD)/tile/signoff/parasitics
+FLAT_TILE_NETLIST      ?= $(BUILD)/tile/eco_signoff/layout/final.v
+FLAT_TILE_PARASITICS   ?= $(BUILD)/tile/eco_signoff/parasitics
 FLAT_EXTRA_SDC         ?=
 FLAT_SCAN_CASE         ?= flops
 FLAT_UNANNOTATED_LIMIT ?= 10

@@ -7,8 +7,10 @@ TOP_WORK    := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/top/base
 TOP_CONFIG  := $(abspath flow/top/config.mk)
 
-# Tile views from the tile flow; a different folder can be named for trials.
-TOP_TILE_VIEWS ?= $(BUILD)/tile
+# Tile views of the hot-spot ECO's tile (mk/tile_views.mk); a different
+# folder can be named for trials.
+TOP_TILE_VIEWS ?= $(BUILD)/tile/eco_views
+TOP_TILE_GDS   := $(abspath $(BUILD))/tile/orfs/results/asap7/tile/eco/6_final.gds
 
 # DFFHQx4 has no scan twin, so every flop must come out as DFFHQN. The
 # platform sets DONT_USE_CELLS itself, and only the command line wins.
@@ -20,6 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            WORK_HOME=$(TOP_WORK) \
            NUM_CORES=8 \
            TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+           TOP_TILE_GDS=$(TOP_TILE_GDS) \
            DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # ===========================================================================
@@ -52,7 +55,7 @@ TOP_ECO2_INPUTS      = $(TOP_ECO_INPUTS) flow/top/eco_unbuffer.tcl
 TOP_ECO3_INPUTS      = constraints/top_func.sdc constraints/top_shift.sdc flow/top/eco_vt.tcl \
                        flow/top/eco_vt_clock.txt flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
-                       $(BUILD)/tile/orfs/results/asap7/tile/base/6_final.gds
+                       $(TOP_TILE_GDS)
 
 top_section = awk -v want='$(1)' '/^\# =+ [A-Z]/ {section = $$NF} section == want || section == "Design"' flow/top/config.mk
 

@@ -17,7 +17,9 @@ SCAN_TILE_CHAINS  ?= $(BUILD)/tile/orfs/results/asap7/tile/base/scan_chains.txt
 
 SCAN_TOP_NETLIST      ?= $(firstword $(wildcard $(BUILD)/top/signoff/layout/final.v) \
                                      $(BUILD)/top/orfs/results/asap7/top/base/6_final.v)
-SCAN_TOP_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
+# The top is built on the hot-spot ECO's tile, whose netlist keeps the
+# frozen tile's cells and chains.
+SCAN_TOP_TILE_NETLIST ?= $(BUILD)/tile/eco_signoff/layout/final.v
 SCAN_TOP_TILE_CHAINS  ?= $(SCAN_TILE_CHAINS)
 SCAN_TOP_STITCH_LOG   ?= $(BUILD)/top/orfs/logs/asap7/top/base/3_3_place_gp.log
 SCAN_TOP_PLACED       ?= $(BUILD)/top/orfs/results/asap7/top/base/3_place.odb

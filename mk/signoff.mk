@@ -38,10 +38,11 @@ $(BUILD)/tile/signoff.done: $(BUILD)/tile/signoff.hash
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF_OUT)
 	cp $< $@
 
-# The top's run also reads the tile's report.
+# The top's run also reads the report of the hot-spot ECO's tile, on which
+# it is built.
 $(BUILD)/top/signoff.hash: FORCE
 	@set -e -o pipefail; \
-	{ sha256sum $(SIGNOFF_SOURCES) $(TOP_LAYOUT) $(TILE_SIGNOFF_OUT)/report.json; signoff --version; } \
+	{ sha256sum $(SIGNOFF_SOURCES) $(TOP_LAYOUT) $(TILE_ECO_SIGNOFF_OUT)/report.json; signoff --version; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: sign-off inputs changed"; fi
 
@@ -54,7 +55,7 @@ $(BUILD)/top/signoff.done: $(BUILD)/top/signoff.hash
 # Order
 # ===========================================================================
 
-# The tile's flow runs once, ahead of both branches. Each run's stamp is made
+# The tile's flow runs once, ahead of every branch. Each run's stamp is made
 # by a make of its own, which reads the layout only once it exists.
 signoff-tile-flow:
 	$(MAKE) --no-print-directory tile-final
@@ -62,12 +63,17 @@ signoff-tile-flow:
 signoff-tile: signoff-tile-flow
 	$(MAKE) --no-print-directory $(BUILD)/tile/signoff.done
 
-signoff-top-flow: signoff-tile-flow
-	$(MAKE) --no-print-directory tile-abstract
+# The top is built on the hot-spot ECO's tile. The ECO's edit reads the
+# frozen tile's drop map and so follows the frozen tile's run; under make
+# -j2 the ECO's own run then goes beside the top's flow.
+$(BUILD)/tile/eco.hash: | signoff-tile
+
+signoff-top-flow: tile-eco
+	$(MAKE) --no-print-directory tile-abstract tile-eco-views
 	$(MAKE) --no-print-directory top-synth top-final
 
-# The tile's run must pass before the top's, which reads its report.
-signoff-top: signoff-tile signoff-top-flow
+# The ECO tile's run must pass before the top's, which reads its report.
+signoff-top: signoff-tile-eco signoff-top-flow
 	$(MAKE) --no-print-directory $(BUILD)/top/signoff.done
 
 # Own checks on the signed-off layouts. Each fails on a miss, a missing
@@ -89,9 +95,9 @@ TILE_ECO_FINAL := $(BUILD)/tile/orfs/results/asap7/tile/eco
 TOP_FINAL      := $(BUILD)/top/orfs/results/asap7/top/base
 
 # The tile's views come from the hot-spot ECO's database, each timing view
-# in a session of its own corner with the ECO's extraction. The top was
-# built and is timed on the frozen tile's views, whose abstract and pins the
-# ECO keeps.
+# in a session of its own corner with the ECO's extraction. The top is built
+# and timed on the same tile (mk/tile_views.mk), whose abstract and pins
+# equal the frozen tile's.
 views: $(TILE_ECO_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json
 	@mkdir -p $(VIEWS)/tile $(VIEWS)/top
 	cp $(TILE_ECO_FINAL)/6_final.gds $(VIEWS)/tile/acq_tile.gds
@@ -112,7 +118,7 @@ views: $(TILE_ECO_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json
 	for corner in SS FF TT; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(TOP_FINAL)/6_final.odb \
 	  HANDOFF_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef \
-	  HANDOFF_TILE_LIB=$(BUILD)/tile/acq_tile_$$(echo $$corner | sed 's/SS/slow/;s/FF/fast/;s/TT/typical/').lib \
+	  HANDOFF_TILE_LIB=$(BUILD)/tile/eco_views/acq_tile_$$(echo $$corner | sed 's/SS/slow/;s/FF/fast/;s/TT/typical/').lib \
 	  HANDOFF_DIR=$(VIEWS)/top openroad -no_init -threads 4 -exit flow/top/handoff.tcl \
 	    > $(VIEWS)/top/handoff_$$corner.log 2>&1 || { tail -20 $(VIEWS)/top/handoff_$$corner.log; exit 1; }; \
 	done

@@ -145,11 +145,29 @@ foreach inst [$block getInsts] {
 if {[llength $divider] != 1} {
   error "clock_balance.tcl: found [llength $divider] AXI divider registers, not one"
 }
+#
+# On the port net itself, 150 um from the port, the divider's clock pin read
+# 125.7 ps of slew at TT against the limit of 60 ps (top-signoff-14). It is
+# therefore fed from the port through a chain of BUFx16f cells, one about
+# every 50 um along its L, which the balance below takes into account like
+# any other delay at the AXI root.
 set divider_clock [[lindex $divider 0] findITerm CLK]
-$divider_clock disconnect
-$divider_clock connect [$block findNet core_clk]
+set port [$block findBTerm core_clk]
+if {$port eq "NULL"} {
+  error "clock_balance.tcl: no port core_clk"
+}
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_place [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+                     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+lassign [[lindex $divider 0] getLocation] divider_x divider_y
+set divider_length [expr {(abs($divider_x - [lindex $port_place 0]) + abs($divider_y - [lindex $port_place 1])) \
+                          / double($units)}]
+set divider_stages [expr {max(1, int(round($divider_length / 50.0)))}]
+chain divider_root [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] [$block findNet core_clk] $port_place \
+  $divider_clock $divider_stages
 estimate_parasitics -placement
-puts "clock_balance: AXI divider clocked from the root, at [format %.1f [arrival $divider_clock]] ps"
+puts "clock_balance: AXI divider clocked from the root through $divider_stages stages over\
+  [format %.1f $divider_length] um, at [format %.1f [arrival $divider_clock]] ps"
 
 # ===========================================================================
 # Crossings over the tiles
@@ -517,6 +535,12 @@ proc groups {root} {
 set small        [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set group_driver [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set pin_driver   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# A tile's clock pin lies on the tile's edge, and the chain's last cell
+# finds a site only in the cavity 20 um away. A BUFx4 there gave the tiles
+# of columns 1 and 2 57.7 to 70.6 ps of slew at their pins against the view's
+# 40 ps (top-signoff-14), where the BUFx16f of a last mile gave columns 0
+# and 3 less; the last cell at a tile is therefore a BUFx16f.
+set tile_driver  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set tolerance  12.0
 set bank_lead  60.0
 set stage_time 22.0
@@ -637,7 +661,8 @@ foreach {domain root} $domains {
           set previous $next
         }
       } else {
-        chain balance_$chains $small $net $start $first $stages $pin_driver
+        set last [expr {[[[$first getInst] getMaster] isBlock] ? $tile_driver : $pin_driver}]
+        chain balance_$chains $small $net $start $first $stages $last
       }
       dict set added $key $stages
       incr chains

@@ -22,9 +22,10 @@ export VERILOG_FILES      = $(TOP_RTL)
 export SDC_FILE           = $(TOP_ROOT)/constraints/top_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Hardened tile views: LEF and one Liberty file per corner.
-TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/tile
-TOP_TILE_GDS   ?= $(TOP_ROOT)/build/tile/orfs/results/asap7/tile/base/6_final.gds
+# Hardened tile views: LEF and one Liberty file per corner, of the hot-spot
+# ECO's tile (mk/tile_views.mk), and its GDS.
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/tile/eco_views
+TOP_TILE_GDS   ?= $(TOP_ROOT)/build/tile/orfs/results/asap7/tile/eco/6_final.gds
 TOP_BANK_LEF   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TOP_BANK_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 

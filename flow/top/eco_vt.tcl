@@ -317,6 +317,7 @@ proc guard {name} {
 # Each line of the list holds an instance name pattern and a flavour. Every
 # pattern must match at least one buffer that drives a clock net, so that a
 # list written for another tree stops the round instead of doing nothing.
+# A list for a tree that needs no swap says so in one line, "none".
 proc clock_swaps {} {
   global new_swaps
   set file $::env(TOP_VT_CLOCK_LIST)
@@ -328,9 +329,14 @@ proc clock_swaps {} {
   set lines [split [read $handle] \n]
   close $handle
   set patterns 0
+  set none 0
   foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {$line eq "none"} {
+      incr none
+      continue
+    }
     if {[llength $line] != 2 || [lindex $line 1] ni {L R SL}} {
       error "eco_vt.tcl: cannot read '$line' in $file"
     }
@@ -355,6 +361,13 @@ proc clock_swaps {} {
     if {$found == 0} {
       error "eco_vt.tcl: $pattern in $file matches no instance"
     }
+  }
+  if {$none && $patterns} {
+    error "eco_vt.tcl: $file says none and lists buffers"
+  }
+  if {$none} {
+    puts "eco_vt: no clock buffer swapped, as [file tail $file] says"
+    return
   }
   if {$patterns == 0} {
     error "eco_vt.tcl: $file lists no buffer"

@@ -200,15 +200,98 @@ foreach domain $adc_domain {
   }
 }
 
-# Run r takes its piece, then core registers in east-to-west order up to
-# its share of the total.
+# ===========================================================================
+# Last flops
+# ===========================================================================
+
+# A run that ends where its band of the order ends drives its scan output
+# from there. The runs of the east bands crossed the die to their ports on
+# the west edge, and scan_out[10], [12] and [13] missed the port's budget in
+# mode func by up to 65.1 ps at SS through seven long-wire buffers, 525 ps
+# (top-signoff-14), where a path between two registers has the whole
+# period. Each run therefore ends on a core register of its own next to
+# its port, taken out of the order here: a free one where there is one
+# within reach, since a clock gate's branch comes latest. The step across
+# the die then lies between two registers.
+set tails [lsort -integer -index 2 [lsort -integer -index 0 $tails]]
+
+proc gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc port_place {block chain} {
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set core_flops [dict get $by_domain $tile_domain]
+set reach      [expr {30 * $dbu}]
+set last_flops {}
+foreach tail $tails {
+  lassign $tail chain
+  lassign [port_place $block $chain] px py
+  set best ""
+  set best_score 0
+  foreach flop $core_flops {
+    if {$flop in $last_flops} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    # A gated register counts as if it stood a reach further away.
+    set score [expr {$distance + ([gated [$flop findITerm CLK]] ? $reach : 0)}]
+    if {$best eq "" || $score < $best_score} {
+      set best $flop
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch.tcl: no core register left to end chain $chain"
+  }
+  lappend last_flops $best
+  lassign [$best getLocation] x y
+  puts "scan_stitch: chain $chain ends on [$best getName],\
+    [format %.1f [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]] um from scan_out\[$chain\]"
+}
+set ordered {}
+foreach flop $core_flops {
+  if {$flop ni $last_flops} {
+    lappend ordered $flop
+  }
+}
+set core_flops $ordered
+
+# Run r takes its piece, then core registers in east-to-west order up to
+# its share of the total, then its last flop.
+set total [expr {$total - 16}]
 set runs {}
 set taken 0
 for {set run 0} {$run < 16} {incr run} {
   set length [expr {($run + 1) * $total / 16 - $run * $total / 16}]
   set count  [expr {$length - [llength [lindex $heads $run]]}]
-  lappend runs [list {*}[lindex $heads $run] {*}[lrange $core_flops $taken [expr {$taken + $count - 1}]]]
+  lappend runs [list {*}[lindex $heads $run] {*}[lrange $core_flops $taken [expr {$taken + $count - 1}]] \
+                     [lindex $last_flops $run]]
   incr taken $count
 }
 if {$taken != [llength $core_flops]} {
@@ -238,7 +321,6 @@ proc lockup {block master chain count net launch_clock launch capture} {
   return $output
 }
 
-set tails [lsort -integer -index 2 [lsort -integer -index 0 $tails]]
 set run 0
 foreach tail $tails {
   lassign $tail chain tile_pin

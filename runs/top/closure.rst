@@ -764,11 +764,87 @@ over all corners; +5.3 ps at SS. In mode func it reads hold +1.4 ps at FF
 outputs. No check fails: DRC, LVS, IR drop, the bench, gate-level
 simulation and mutants pass, and the open checks are those of section 5.9.
 
-6. Not checked
+6. Ninth pass: the remedies at their stages
+===========================================
+
+The ninth pass takes the remedies of section 5.9 into the stages where
+their causes arise, and builds the top on the hot-spot ECO's tile
+(``mk/tile_views.mk``, ``tile-eco-views``), whose views come from the ECO's
+database one corner a session. Each change was first tried on the eighth
+pass's databases, as below; the figures rest on placement parasitics.
+
+6.1 Tree stage
+--------------
+
+Three changes, each in ``flow/top/clock_balance.tcl`` or
+``flow/top/clock_shift.tcl``:
+
+* The AXI divider's clock pin, on the port net 161 um from the port,
+  is fed through three BUFx16f cells along its L (clock slew class).
+* The last cell of a balance chain at a tile's clock pin is a BUFx16f
+  instead of a BUFx4, as the last mile's is at the tiles of columns 0
+  and 3 (the tile pins of the slew class).
+* The ADC mux's test input taps the core tree (hold in mode shift at
+  FF): a cell of the tree buffer's own master at the driver of a tree net
+  within 40 um whose arrival lets the ADC domain's own tree end at the
+  core's mean, then what is short in the same master at the mux. The AXI
+  mux has no such net within reach (it would need one at 336 ps at SS,
+  for an own tree of 530 ps through the balance's AXI chains), and keeps
+  the BUFx2 chain from the root.
+
+The balance and the shift step ran on the eighth pass's tree
+(``4_1_cts.odb`` of ``top-cts-54``) outside the flow. The table gives,
+in mode shift, each domain's mean register clock arrival less the core
+registers' mean, at SS and FF; the drift from SS to FF is what the route
+then magnifies.
+
+==============================================  =============  =============  =============  =============
+Tree stage (mode shift, placement parasitics)   ADC, SS (ps)   ADC, FF (ps)   AXI, SS (ps)   AXI, FF (ps)
+==============================================  =============  =============  =============  =============
+eighth pass, BUFx2 chains (top-cts-54)          -14.6          -25.4          -5.6           -12.0
+trial, taps without a tap cell (top-cts-55)     -2.4           +5.9           +33.1          +18.8
+trial, tap chains up to 86 um (top-cts-56)      -5.5           +5.4           +17.8          +3.7
+committed rule (top-cts-57)                     -5.5           +5.4           -5.9           -24.1
+==============================================  =============  =============  =============  =============
+
+The ADC domain's drift from SS to FF turns from -10.8 ps to +5.4 - (-5.5)
+= +10.9 ps: it now comes later at FF, which is the side on which its
+paths into core registers missed. The AXI domain's drift reads -18.2 ps
+on the committed rule's tree against -6.4 ps on the eighth pass's; the
+chain is the same, and the balance before it is not (the divider's new
+feed shortens the AXI root's chain). AXI paths met hold in mode shift in
+``top-signoff-14``; the drift is a risk for the route, stated here.
+
+At the tile pins the new last cell gives columns 1 and 2 the same slew
+as columns 0 and 3 in the same session (about half of what the BUFx4
+gave), and the divider's clock pin reads about a twentieth of its slew
+on the port net.
+
+6.2 Scan insertion
+------------------
+
+``flow/top/scan_stitch.tcl`` ends each chain on a core register of its
+own next to its port, a free one where one stands within 30 um of the
+nearest, and takes those 16 registers out of the east-to-west order
+before it cuts the runs. The step across the die then lies between two
+registers, with the whole period, instead of between a register and the
+port's 355 ps budget. A placement of the eighth pass's floorplan with
+this stitch (``top-place-37``, outside the flow) ends its chains on
+registers of column 0's reduction 60 to 91 um from their ports, keeps 12
+lockup latches, and reads 0.0 ps of setup at SS after detailed placement
+(``top-place-36``: -15.9 ps).
+
+6.3 Third ECO round
+-------------------
+
+The CLOCK step's list names the eighth pass's tree; for the ninth pass it
+says ``none`` (``flow/top/eco_vt_clock.txt``), which the step now reads as
+an explicit empty list.
+
+7. Not checked
 ==============
 
-The trials of section 2 were not routed in detail; their figures rest on
-placement or global route parasitics. The remedies named in section 5.9
-were not tried. The top was not rebuilt on the tile of the hot-spot ECO:
-it is timed on the frozen tile's views, which the ECO's views match in
-their abstract and differ from by up to 8.4 ps in their Liberty at SS.
+The trials of section 2 and of section 6 were not routed in detail;
+their figures rest on placement or global route parasitics. Until the
+ninth pass has been routed and signed off, the figures of section 5 are
+the top's.
