@@ -235,6 +235,7 @@ $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
 TOP_ECO = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco_nets.txt \
           TOP_ECO_GRT_ITERATIONS=$$(awk '$$2 == "TOP_ECO_GRT_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
+          TOP_ECO_SLEW_MARGIN=$$(awk '$$2 == "TOP_ECO_SLEW_MARGIN" {print $$4}' flow/top/config.mk) \
           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco_drc.rpt
 TOP_ECO_STEPS = SS1 FF1 SS2 FF2
 
@@ -259,6 +260,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash $(TOP_BUILD)/droute.odb
 TOP_ECO2 = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco2_nets.txt \
           TOP_ECO_GRT_ITERATIONS=$$(awk '$$2 == "TOP_ECO_GRT_ITERATIONS" {print $$4}' flow/top/config.mk) \
            TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
+           TOP_ECO_SLEW_MARGIN=$$(awk '$$2 == "TOP_ECO_SLEW_MARGIN" {print $$4}' flow/top/config.mk) \
            TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco2_drc.rpt \
            TOP_UNBUFFER_LIST=$(abspath $(TOP_BUILD))/eco2_unbuffer.txt \
            TOP_UNBUFFER_SETUP=$$(awk '$$2 == "TOP_UNBUFFER_SETUP" {print $$4}' flow/top/config.mk) \

@@ -195,8 +195,11 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # After detailed routing, hold is repaired once more on the routed wires,
 # one corner a session (SS, then FF), and the top is routed again with the
 # new cells (flow/top/eco.tcl). Its detailed route may take this many
-# iterations.
-export TOP_ECO_ROUTE_ITERATIONS = 10
+# iterations. With ten, the eighth pass's second round ended while its
+# count still fell, 42, 16 and then 11 markers in its last three
+# iterations (top-eco-21), and those 11 stayed to sign-off; sixteen give
+# the router room to finish where it converges.
+export TOP_ECO_ROUTE_ITERATIONS = 16
 
 # The ECO's global route takes the route stage's thirty congestion rounds
 # and stops, as that stage's gate does, on any overflow left. With ten
@@ -207,6 +210,14 @@ export TOP_ECO_ROUTE_ITERATIONS = 10
 # 97 of its 115 violations, and the sign-off LVS short between VDD, VSS,
 # net4472 and net4488 (top-signoff-9).
 export TOP_ECO_GRT_ITERATIONS = 30
+
+# The ECO's slew and load repair aims this many percent under each limit.
+# Each round routes the whole top again after its repair, and the second
+# round's route left 89 pins over their slew limits at SS (top-signoff-10),
+# 22 of them in column 1's reduction at up to 335.7 ps against 320 ps, a
+# drift of about 5% from the repair's wires to the route's. A margin of
+# twice that keeps such pins under the limit after the next route.
+export TOP_ECO_SLEW_MARGIN = 10
 
 # ========================================================== Eco2
 

@@ -32,9 +32,9 @@
 # Environment: TOP_ECO_STEP, TOP_ECO_IN, TOP_ECO_OUT, TOP_ECO_NETS,
 # TOP_TILE_VIEWS, TOP_SDC, TOP_DONT_USE, TOP_HOLD_MARGIN (ps),
 # TOP_ECO_ROUTE_ITERATIONS, TOP_ECO_GRT_ITERATIONS, TOP_ECO_DRC (report),
-# PLATFORM_DIR.
+# TOP_ECO_SLEW_MARGIN (percent), PLATFORM_DIR.
 
-foreach name {TOP_ECO_STEP TOP_ECO_IN TOP_ECO_OUT TOP_ECO_NETS PLATFORM_DIR} {
+foreach name {TOP_ECO_STEP TOP_ECO_IN TOP_ECO_OUT TOP_ECO_NETS TOP_ECO_SLEW_MARGIN PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco.tcl: $name is not set"
   }
@@ -94,7 +94,7 @@ proc eco_timing_session {corner repairs} {
   # The stage runs before fill; any filler would leave no room.
   remove_fillers
   if {"design" in $repairs} {
-    repair_design -verbose
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
     puts "eco: $corner after slew and load repair, setup [format %.1f [sta::worst_slack -max]] ps"
   }
   if {"setup" in $repairs} {

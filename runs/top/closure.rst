@@ -841,6 +841,17 @@ The CLOCK step's list names the eighth pass's tree; for the ninth pass it
 says ``none`` (``flow/top/eco_vt_clock.txt``), which the step now reads as
 an explicit empty list.
 
+6.4 First and second ECO rounds
+-------------------------------
+
+Both rounds' slew and load repair aims 10% under each limit
+(``TOP_ECO_SLEW_MARGIN``), since each round routes the whole top again
+after it and the eighth pass's second route left pins about 5% over
+(section 5.9, slew class). Their detailed route may take sixteen
+iterations instead of ten (``TOP_ECO_ROUTE_ITERATIONS``), since the
+eighth pass's second round stopped while its count still fell (42, 16,
+11; section 5.7). Neither was tried ahead of the ninth pass.
+
 7. Not checked
 ==============
 
