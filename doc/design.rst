@@ -1015,7 +1015,8 @@ order is free has no check of its own, because either outcome passes.
    * - ``GATE_OPEN`` written at any time
      - ``test=config``, ``test=virus``, ``window_reader_tb``,
        ``result_queue_tb``
-   * - ``CTRL.CLEAR`` and a drop in one core cycle
+   * - ``CTRL.CLEAR`` and a drop at its edge, or more than two core cycles
+       before it
      - ``result_queue_tb``, ``test=backpressure``
    * - ``CTRL.CLEAR`` while records are held or taken
      - ``result_queue_tb``
@@ -1049,10 +1050,12 @@ a coincident edge at that same edge, where the layout takes it at the next
 AXI edge. The pulses last two core cycles, so each is still taken exactly
 once, and the engine's testbench judges these rows by the order of events
 only (the clear sweep of ``test=backpressure``), never by the cycle. The
-difference decides one row: an ``APPLY`` written at the edge at which a
-pass takes a pending one stays pending in the RTL simulation and clears in
-the layout, which is why the interface specification leaves that order
-free.
+difference decides two cases, which is why the interface specification
+leaves their order free. An ``APPLY`` written at the edge at which a pass
+takes a pending one stays pending in the RTL simulation and clears in the
+layout. A drop at the AXI edge before the one that takes ``CTRL.CLEAR`` is
+counted at its own edge in the RTL simulation, so the clear removes it, and
+at the clear's edge in the layout, so it counts after the clear.
 
 11.2 Power virus
 ----------------

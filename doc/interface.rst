@@ -136,23 +136,40 @@ and the rest symbol 1.
 
 While ``CTRL.ENABLE`` is set and ``CTRL.REPLAY`` is clear, the window writer
 stores every complete pair into the pair of banks that the reader does not
-use. It starts at the first pair boundary that it sees after ``ENABLE`` rises
-or after a reset ends, and drops the chips before it. A pair is full when its
-last chip is written. The reader then searches it with a preroll of 64
-cycles, followed by 1,016 cycles at one chip per core cycle. In real-time
-operation the reader starts a pair's preroll between 4 and 16 core cycles
-after the rising edge of ``adc_clk`` at which ``adc_valid`` offered the pair's
-last chip, so a pair is searched long before the next one is full.
+use. It starts at the first pair boundary that it sees after ``ENABLE``
+rises, and drops the chips before it. After a core reset it starts at the
+first pair boundary offered more than 16 ``core_clk`` cycles after the
+release of ``core_rst_n``. A pair is full when its last chip is written. The
+reader then searches it with a preroll of 64 cycles, followed by 1,016 cycles
+at one chip per core cycle.
+
+A pass starts at the ``core_clk`` edge three cycles before the broadcast
+origin register holds its first preroll cycle, or its first chip when it has
+no preroll. The reader starts the pass of every pair that the writer fills,
+in real time or for replay, and the origin holds the pass's first preroll
+cycle between 4 and 16 core cycles after the rising edge of ``adc_clk`` at
+which ``adc_valid`` offered the pair's last chip. In real-time operation a
+pair is therefore searched long before the next one is full.
 
 While ``CTRL.REPLAY`` is set, the writer stores nothing, and the reader
-searches the most recently filled pair again and again, with no gap and no
-preroll between passes. If no pair has been filled since ``ENABLE`` rose, the
-writer first fills one. When ``REPLAY`` is cleared, the reader completes the pass
-in progress, and the writer restarts at the next pair boundary.
+searches the most recently filled pair again and again, with no gap between
+passes. If no pair has been filled since ``ENABLE`` rose or since a core
+reset, the writer first fills one. When ``REPLAY`` is set during a real-time
+pass, the first replay pass follows it directly, with no gap and no preroll.
+When ``REPLAY`` is set with the reader idle and a pair already filled, the
+first replay pass starts, with a preroll, at the ``core_clk`` edge after the
+write.
+
+When ``REPLAY`` is cleared, the reader completes the pass in progress, and
+the writer restarts at the next pair boundary. If the writer is still filling
+the pair for replay at that time, it completes that pair instead, and the
+reader searches it in real time.
 
 When ``ENABLE`` is cleared, the writer stops at once and drops its partly
 filled pair, and the reader completes the pass in progress. No dwell
-continues after that.
+continues after that. A pair whose last chip is offered less than 16
+``core_clk`` cycles before ``ENABLE`` is cleared or ``REPLAY`` is set may be
+searched or dropped.
 
 A pass that the reader completes in these cases is searched in full, and a
 dwell that ends inside it is reported as usual. After an ADC reset the
@@ -160,21 +177,22 @@ writer's first pair is the one at chip count 0, because the minimum length of
 the reset lets the core side finish its own reset first.
 
 The reader runs a preroll before a pass when it starts from idle or when an
-``APPLY`` takes effect at that pass (section 2.5). Passes in replay that
-follow each other directly have none.
+``APPLY`` takes effect at that pass (section 2.5). A pass that follows another
+directly, which happens only while ``REPLAY`` is set, has none.
 
 2.3 Dwells
 ----------
 
-A dwell is ``DWELL.LENGTH`` + 1 consecutive symbols (1 to 256). A dwell
-starts with symbol 0 of a pass in each of these cases: the first pass after
+A dwell is ``DWELL.LENGTH`` + 1 consecutive symbols (1 to 256). A dwell starts
+with symbol 0 of a pass in each of these cases: the first pass after
 ``ENABLE`` rises, after a core or ADC reset, or after an ``APPLY`` takes
-effect, and every pass that does not continue the previous one. A pass continues the
-previous one if it searches the pair that was filled directly after it, with
-no chip lost between them, or if it repeats the same pair in replay. A dwell
-that is still open when a new dwell starts this way is abandoned, and no
-record is sent for it. Otherwise each dwell starts with the symbol after the
-previous dwell's last symbol, which may lie in the middle of a pass.
+effect, and every pass that does not continue the previous one. A pass
+continues the previous one if it searches the pair that was filled directly
+after it, with no chip lost between them, or if it repeats the same pair in
+replay with no ADC reset between them. A dwell that is still open when a new
+dwell starts this way is abandoned, and no record is sent for it. Otherwise
+each dwell starts with the symbol after the previous dwell's last symbol,
+which may lie in the middle of a pass.
 
 The energy of hypothesis h over a dwell is the sum over its symbols of
 C[h]^2. The peak is the largest energy, the phase is the lowest h with that
@@ -215,8 +233,9 @@ Every pass also forms P, the sum over k = 0..507 of x1[k] * x0[k], where x0
 and x1 are the chip sums of symbols 0 and 1 of the pair. The check is
 positive when P, a signed value, is greater than ``PRESENCE_THRESHOLD`` of
 the pass's active set. The check is complete at the end of symbol 1.
-``STATUS.PRESENCE`` shows the result of the last complete check from the
-cycle after it completes. Each record shows the result of the last check that
+``STATUS.PRESENCE`` shows the result of the last complete check, from at
+most 8 ``core_clk`` cycles after the broadcast origin register holds the last
+chip of symbol 1. Each record shows the result of the last check that
 was complete when the dwell's last symbol ended, and the record says whether
 both symbols of that check lie inside the dwell. Before any check after a
 core reset, both bits are 0.
@@ -224,20 +243,22 @@ core reset, both bits are 0.
 2.7 Result queue
 ----------------
 
-The result queue holds four records. ``det_valid`` is high while it holds
-one, and ``det_data`` shows the oldest. A record is taken when ``det_valid``
-and ``det_ready`` are both high at a rising edge of ``core_clk``. A new
-record is stored if the queue holds fewer than four records or if a record is
-taken in the same cycle. Otherwise it is dropped, ``DROP_COUNT`` grows by one
-(saturating at 65,535) and ``STATUS.OVERFLOW`` is set. The core never stalls.
+The result queue holds four records. ``det_valid`` is high while it holds one,
+and ``det_data`` shows the oldest. A record is taken when ``det_valid`` and
+``det_ready`` are both high at a rising edge of ``core_clk``. A new record
+arrives at the edge after which ``det_valid`` would rise for it at an empty
+queue. It is stored if the queue holds fewer than four records or if a record
+is taken at that edge. Otherwise it is dropped at that edge, ``DROP_COUNT``
+grows by one (saturating at 65,535) and ``STATUS.OVERFLOW`` is set. The core
+never stalls.
 
 2.8 Latency and throughput
 --------------------------
 
-``det_valid`` rises at most 40 core cycles after the broadcast origin
-register holds the last chip of the dwell's last symbol, provided the queue
-is empty. In real-time operation the origin holds chip k of a pass 64 + k
-cycles after the pass's preroll starts. In replay, symbols follow each other
+``det_valid`` rises at most 40 core cycles after the broadcast origin register
+holds the last chip of the dwell's last symbol, provided the queue is empty.
+In real-time operation the origin holds chip k of a pass 64 + k cycles after
+it holds the pass's first preroll cycle. In replay, symbols follow each other
 every 508 core cycles.
 
 At the ports this gives a bound that can be measured. In real-time
@@ -274,10 +295,12 @@ Offset  Register                Kind  Fields
 
 The reset values are 0, except ``THRESHOLD`` (0x0800, 8.0) and
 ``PRESENCE_THRESHOLD`` (0x004000). ``STATUS.STATE`` is 0 while ``ENABLE`` is
-clear, 1 while the reader waits for a full pair, 2 while it searches a pair
-in real time and 3 while it replays. Writing 1 to ``CTRL.CLEAR`` clears
-``DROP_COUNT`` and ``STATUS.OVERFLOW``, and reading them clears nothing.
-``CTRL.GATE_OPEN`` forces every clock gate open, which changes power only.
+clear. With ``ENABLE`` set it is 1 while the reader is idle (also while the
+writer fills the pair for replay, and during a core reset), and while a pass
+runs it is 3 if ``REPLAY`` is set and 2 if it is clear. Writing 1 to
+``CTRL.CLEAR`` clears ``DROP_COUNT`` and ``STATUS.OVERFLOW``, and reading them
+clears nothing. ``CTRL.GATE_OPEN`` forces every clock gate open, which changes
+power only.
 
 3.1 AXI4-Lite behaviour
 -----------------------
@@ -342,9 +365,13 @@ Reset              Minimum length                         Clears
 The effects of each reset alone are these:
 
 * An ADC reset restarts the chip count and empties the FIFO. The writer drops
-  its partly filled pair and restarts at the next pair boundary. The pass in
-  progress ends normally, and the next pass does not continue it, so its open
-  dwell is abandoned.
+  its partly filled pair and restarts at the next pair boundary. A pair whose
+  last chip is offered less than 16 ``core_clk`` cycles before the assertion
+  may be searched or dropped, and an earlier one is searched. The pass in
+  progress ends normally. The reset acts on the core from its assertion until
+  16 ``core_clk`` cycles after its release, and a pass that starts in that
+  time may begin a new dwell. The next pass continues neither of these
+  passes, so an open dwell is abandoned.
 * A core reset empties the FIFO, the window, the tiles, the detector and the
   queue, and abandons every dwell. The chip count goes on. The register file
   keeps its contents, and the first pass after the reset takes the staging
@@ -352,7 +379,8 @@ The effects of each reset alone are these:
 * An AXI reset restores every register to its reset value and ends any AXI
   transfer without a response. ``ENABLE``, ``REPLAY`` and ``GATE_OPEN`` then
   read 0, and the core follows them once the AXI domain has left reset. The
-  active set is kept until the next ``APPLY``.
+  active set is kept until the next ``APPLY``, and ``STATUS.PRESENCE`` keeps
+  the last result.
 
 While a domain is in reset its port accepts nothing. ``AWREADY``,
 ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low from the assertion
@@ -388,10 +416,11 @@ correct and software must not depend on one.
        addresses.
    * - A read taken after a write
      - The read returns the written value.
-   * - A read of ``STATUS`` or ``DROP_COUNT`` at the edge of a core event (a
-       drop, a pass start, a completed check)
+   * - A read of ``STATUS`` or ``DROP_COUNT`` taken at the edge of a core
+       event (a drop, a pass start, a completed check), or at one of the two
+       ``core_clk`` edges after it
      - The order is free. The read returns the value from before or after the
-       event, and the next read shows it.
+       event, and a later read shows it.
    * - A write offered while a read waits for ``RREADY``, or a read while a
        write waits for ``BREADY``
      - Each is taken as section 3.1 gives, and neither waits for the other.
@@ -412,8 +441,8 @@ correct and software must not depend on one.
        pending ``APPLY``
      - ``APPLY_PENDING`` stays set, and the next pass takes the staging
        registers, with a preroll and a new dwell.
-   * - Staging writes while ``APPLY_PENDING`` is set, or after a core reset
-       until the first pass has started
+   * - Staging writes while ``APPLY_PENDING`` is set, or, with ``ENABLE`` set,
+       after a core reset until the first pass has started
      - The order is free. Each write on its own may or may not be taken, so the
        active set can mix old and new values.
    * - Staging writes with no ``APPLY`` pending
@@ -424,9 +453,12 @@ correct and software must not depend on one.
        keeps the pass from starting.
    * - ``GATE_OPEN`` written at any time
      - No effect on records, registers or port timing.
-   * - ``CTRL.CLEAR`` and a drop in one core cycle
-     - The drop counts after the clear, so ``DROP_COUNT`` and
-       ``OVERFLOW`` read 1. A drop in an earlier cycle is cleared.
+   * - ``CTRL.CLEAR`` and a drop at or shortly before the edge at which it is
+       taken
+     - A drop at the edge at which ``CTRL.CLEAR`` is taken counts after the
+       clear, so ``DROP_COUNT`` and ``OVERFLOW`` read 1. For a drop at either
+       of the two ``core_clk`` edges before it the order is free, and the drop
+       may be cleared or counted after the clear. An earlier drop is cleared.
    * - ``CTRL.CLEAR`` while records are held or one is taken
      - The queue and ``det_data`` are unchanged.
    * - A new record at a full queue, and a record taken in the same cycle
@@ -447,6 +479,10 @@ correct and software must not depend on one.
        ``ENABLE`` set
      - The pair is searched in full, since the core follows ``ENABLE`` only
        once the AXI domain has left reset (section 5).
+   * - A pass that starts at most six core cycles after the assertion of
+       ``axi_rst_n``
+     - The order is free. The pass may take a pending ``APPLY`` and the
+       staging registers from before the reset.
    * - An AXI reset while records are dropped
      - ``DROP_COUNT`` restarts at 0 and counts only the drops after the AXI
        domain has left reset.
