@@ -118,7 +118,7 @@ $(BUILD)/tile/eco_signoff.hash: FORCE
 
 $(BUILD)/tile/eco_signoff.done: $(BUILD)/tile/eco_signoff.hash
 	rm -f $@
-	signoff run signoff/tile_eco.toml -j $(SIGNOFF_JOBS) --out $(TILE_ECO_SIGNOFF_OUT)
+	signoff run signoff/tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TILE_ECO_SIGNOFF_OUT)
 	cp $< $@
 
 signoff-tile-eco: tile-eco

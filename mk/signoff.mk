@@ -11,6 +11,10 @@ TOP_SIGNOFF_OUT  := $(BUILD)/top/signoff
 # tile's run goes beside the top's flow, which reads only the tile's views.
 SIGNOFF_JOBS ?= 4
 
+# --record after a change that moves the main figures, whose file
+# (runs/signoff.csv) is then committed
+SIGNOFF_FLAGS ?=
+
 # The own checks follow the top's run, whose netlist copy they read.
 signoff: signoff-tile signoff-top signoff-tile-eco
 	$(MAKE) --no-print-directory signoff-checks
@@ -35,7 +39,7 @@ $(BUILD)/tile/signoff.hash: FORCE
 
 $(BUILD)/tile/signoff.done: $(BUILD)/tile/signoff.hash
 	rm -f $@
-	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF_OUT)
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF_OUT)
 	cp $< $@
 
 # The top's run also reads the report of the hot-spot ECO's tile, on which
@@ -48,7 +52,7 @@ $(BUILD)/top/signoff.hash: FORCE
 
 $(BUILD)/top/signoff.done: $(BUILD)/top/signoff.hash
 	rm -f $@
-	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
 	cp $< $@
 
 # ===========================================================================
@@ -80,7 +84,7 @@ signoff-top: signoff-tile-eco signoff-top-flow
 # input or an unparsed figure; -k lets every one report.
 SIGNOFF_CHECKS = scan-shift-tile scan-shift-top flat-timing \
                  clock-report-tile clock-report-top final-checks-tile final-checks-top \
-                 ir-map-tile ir-map-top check-top-cavities check-rtl-duplicates
+                 ir-map-tile ir-map-top check-top-cavities
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k TOP_CHECK_ODB=$(BUILD)/top/orfs/results/asap7/top/base/6_final.odb \

@@ -54,6 +54,7 @@ READ_SAMPLE_CYCLES = 5
 READ_DONE_CYCLES = 10
 RESET_END_CYCLES = 6       # release of a reset to the logic leaving it
 SWEEP_READ_CYCLES = 130    # a clear sweep's last drop to its last read
+STATE_POLL_CYCLES = 10     # STATE change to the end of the first read that shows it: 5 to 15
 
 # Smallest distance between two events whose order decides a result
 MARGIN_CYCLES = 40
@@ -267,6 +268,8 @@ OP_JOIN = 0x0C
 OP_READY_AT = 0x0D
 OP_CLEAR_SWEEP = 0x0E
 OP_END = 0x0F
+OP_WAIT_STATE = 0x10
+OP_FIGURE = 0x11
 
 RESET_CORE = 0
 RESET_ADC = 1
@@ -290,8 +293,11 @@ class Command:
 
     def words(self):
         op = self.op << 56
-        if self.op in (OP_WAIT_ADC, OP_WAIT_CORE, OP_WAIT_RECORDS, OP_JOIN, OP_TOGGLES):
+        if self.op in (OP_WAIT_ADC, OP_WAIT_CORE, OP_WAIT_RECORDS, OP_JOIN, OP_TOGGLES, OP_WAIT_STATE):
             return [op | self.value]
+        if self.op == OP_FIGURE:
+            text = self.name.encode("ascii").ljust(-(-len(self.name) // 8) * 8, b"\0")
+            return [op | len(self.name)] + [int.from_bytes(text[i:i + 8], "big") for i in range(0, len(text), 8)]
         if self.op == OP_WRITE:
             return [op | self.write_header(), self.data]
         if self.op == OP_READ:
@@ -420,6 +426,15 @@ class Run:
     def join(self):
         self.add(OP_JOIN, value=0)
 
+    def wait_state(self, state):
+        """Read STATUS until STATE shows a value."""
+        self.add(OP_WAIT_STATE, value=state)
+
+    def figure(self, name):
+        """A FIGURE line with the time in ns."""
+        assert 0 < len(name) <= 64
+        self.add(OP_FIGURE, name=name)
+
     def end(self, quiet=1200):
         self.add(OP_END, quiet=quiet)
 
@@ -470,7 +485,8 @@ def adc_resets(run):
                 raise ValueError(f"{run.name}: an ADC reset must follow a wait for an ADC edge")
             begin = time + command.delay_ps / 1000
             resets.append((begin, begin + command.length_ps / 1000))
-        elif command.op in (OP_WAIT_CORE, OP_WAIT_RECORDS, OP_JOIN, OP_WRITE, OP_READ, OP_WRITE_READ):
+        elif command.op in (OP_WAIT_CORE, OP_WAIT_RECORDS, OP_JOIN, OP_WRITE, OP_READ, OP_WRITE_READ,
+                            OP_WAIT_STATE):
             if not command.background:
                 time = None
     return resets
@@ -592,6 +608,7 @@ class Engine:
 
         self.program = 0
         self.waiting_records = None
+        self.waiting_state = None
         self.background_done = 0.0
         self.finished = None
 
@@ -748,6 +765,9 @@ class Engine:
         else:
             state = 1
         self.note("state", state)
+        if self.waiting_state == state:
+            self.waiting_state = None
+            self.at(self.time + cycles(STATE_POLL_CYCLES), self.step)
 
     # Resets
     def assert_reset(self, which):
@@ -1050,6 +1070,14 @@ class Engine:
                 if self.background_done > self.time:
                     self.at(self.background_done, self.step)
                     return
+            elif op == OP_WAIT_STATE:
+                if self.history["state"][-1][1] == command.value:
+                    self.at(self.time + cycles(READ_DONE_CYCLES), self.step)
+                else:
+                    self.waiting_state = command.value
+                return
+            elif op == OP_FIGURE:
+                pass
             elif op == OP_END:
                 self.finished = self.time
                 return

@@ -802,10 +802,13 @@ def run_virus():
     run.toggles(PAIR_CHIPS - 1)
     run.wait_core(200)
 
-    # Replay, every gate open, for 20,000 cycles
+    # Replay, every gate open, for 20,000 cycles from the first replay pass.
+    # The FIGUREs bound the power window.
     run.write(ADDR_CTRL, CTRL_ENABLE | CTRL_GATE_OPEN | CTRL_REPLAY)
-    run.wait_records(3)
+    run.wait_state(3)
+    run.figure("virus_start_ns")
     run.wait_core(20000)
+    run.figure("virus_end_ns")
     run.rate(3, 40)
     run.end(quiet=250)
     return run

@@ -16,6 +16,10 @@ top_layer = "M6"
 
 [power]
 workload = "test=virus"
+# The virus alone: its 20,000 replay cycles, without the lead-in that fills
+# the pair.
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
 
 # ---------------------------------------------------------------- clocks
 [[timing.clock]]

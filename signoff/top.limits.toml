@@ -17,6 +17,10 @@ top_supply_layer = "M9"
 
 [power]
 workload = "test=virus"
+# The virus alone: its 20,000 replay cycles, without the lead-in that fills
+# the pair.
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
 
 [power.macro_mw]
 # The window SRAMs have no power model.

@@ -35,6 +35,8 @@ module acq_tb;
   localparam int OP_READY_AT     = 'h0D;
   localparam int OP_CLEAR_SWEEP  = 'h0E;
   localparam int OP_END          = 'h0F;
+  localparam int OP_WAIT_STATE   = 'h10;
+  localparam int OP_FIGURE       = 'h11;
 
   localparam int SEGMENT_GAP     = 0;
   localparam int SEGMENT_SIGNAL  = 1;
@@ -754,6 +756,36 @@ module acq_tb;
                offset[last_one]);
   endtask
 
+  // STATUS read until STATE shows a value
+  task automatic wait_state(input logic [1:0] state);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+    longint      taken_cycle;
+    int          reads;
+    reads = 0;
+    do begin
+      axi_read(ADDR_STATUS, 0, data, resp, aborted, taken_cycle);
+      reads = reads + 1;
+    end while (data[STATUS_STATE_LSB +: 2] !== state && reads <= AXI_TIMEOUT);
+    if (data[STATUS_STATE_LSB +: 2] !== state)
+      fail($sformatf("STATUS.STATE never reads %0d in %0d reads", state, reads));
+  endtask
+
+  // The name follows in the next words, eight characters each
+  task automatic print_figure(input int pc);
+    string       name;
+    int          length;
+    logic [63:0] text;
+    length = int'(mem[COMMANDS + pc][7:0]);
+    name   = "";
+    for (int i = 0; i < length; i++) begin
+      text = mem[COMMANDS + pc + 1 + i / 8];
+      name = $sformatf("%s%c", name, text[8 * (7 - i % 8) +: 8]);
+    end
+    $display("FIGURE %s %0d", name, longint'($realtime));
+  endtask
+
   task automatic pulse_reset(input int which, input int delay_ps, input int length_ps);
     #(real'(delay_ps) / 1000.0);
     case (which)
@@ -970,6 +1002,14 @@ module acq_tb;
         OP_JOIN: begin
           wait (background == 0);
           pc = pc + 1;
+        end
+        OP_WAIT_STATE: begin
+          wait_state(word[1:0]);
+          pc = pc + 1;
+        end
+        OP_FIGURE: begin
+          print_figure(pc);
+          pc = pc + 1 + (int'(word[7:0]) + 7) / 8;
         end
         OP_END: begin
           finish_run(int'(word[31:0]));
