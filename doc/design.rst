@@ -190,9 +190,11 @@ boundary.
 An AXI reset holds the register file like the rest of the domain, except
 ``CTRL.ENABLE``, ``CTRL.REPLAY`` and ``CTRL.GATE_OPEN``, which the core reads
 directly. These three keep their values through the reset and are cleared at
-its last edge, at which the domain's reset flops release. A flop that follows
-the synchronizer output marks that edge, because it rises one edge before the
-reset does. The core therefore follows the bits until the AXI domain has left
+its last edge, at which the domain's reset flops release. The first of the
+two further flops marks that edge, because it rises one edge before the reset
+does. The clear also needs the synchronizer output high, because the further
+flops have no reset and keep their power-up values while ``axi_clk`` is
+stopped. The core therefore follows the bits until the AXI domain has left
 reset and sees 0 from then on, while the AXI port takes nothing in between.
 A core reset does not touch them, since it keeps the register file.
 
@@ -206,6 +208,14 @@ synchronizer flops were cleared asynchronously and pass the reset through the
 two further flops once the clock runs again. The core's release is held until
 the AXI domain has left reset, so the core never runs on register values that
 a stopped AXI domain could not yet reset.
+
+The hold is set while the divider is in reset. It ends when the AXI
+synchronizer output, taken into ``core_clk`` through two flops, is high and
+the AXI domain's last reset flop is high too. The further flops can hold any
+power-up value while ``axi_clk`` is stopped, so they are read only after the
+synchronizer output has risen, which takes two ``axi_clk`` edges in which
+they are clocked with the reset. The core then leaves reset three
+``core_clk`` edges after the AXI domain, with ``CTRL`` already clear.
 
 3. Units
 ========
@@ -900,7 +910,10 @@ In every run the testbench also checks that ``det_valid`` and the AXI ready
 and valid outputs stay low while their resets are asserted, and that
 ``s_axi_aclk`` stops while ``core_rst_n`` and ``axi_rst_n`` are both asserted
 and runs otherwise. The virus run prints ``FIGURE cycles_per_symbol`` (at
-most 508) and ``FIGURE detect_latency_cycles`` (at most 40).
+most 508) and ``FIGURE detect_latency_cycles`` (at most 40). It also prints
+``FIGURE virus_start_ns`` when ``STATUS.STATE`` first reads 3 after the
+``REPLAY`` write, and ``FIGURE virus_end_ns`` 20,000 core cycles later. Power
+and drop are taken between the two marks only.
 
 The tile has a bench of its own (``tile_tb``, run ``test=tile``), which
 drives the tile ports directly and computes the expected results from their
@@ -1110,8 +1123,12 @@ clock skew and insertion delay           each tile's tree and the top's tree, an
                                          balance at the tile clock pins
 scan shift                               a pattern shifted through every one of the 16
                                          chains in mode shift
-X check after reset                      a short four-state simulation in which no control
-                                         output is unknown after reset
+X check after reset                      four-state simulations in which no control output
+                                         is unknown after reset: all resets released
+                                         together, and the core released 5.5 us before
+                                         the AXI domain from all X and from each of the
+                                         eight states of the divider's flops, with
+                                         ``det_valid`` low until ``ENABLE`` is written
 flat timing                              the top with each tile's final netlist and
                                          parasitics, at both corners
 clock-tree slew                          the slew at every pin of every clock tree, at each

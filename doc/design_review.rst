@@ -142,8 +142,10 @@ interface specification. The findings are listed in the following table.
        restart on register values that the AXI domain has not yet reset.
      - high
      - After a combined reset the core stays in reset until the AXI domain
-       has left reset.
-     - ``test=reset_all``, X check after reset
+       has left reset, judged from the AXI synchronizer output, which the
+       reset clears, and not from flops without reset.
+     - ``test=reset_all``, X check after reset and from power-up states with
+       the core released first
    * - S5
      - The record's ``TIME`` named the pair, not the dwell.
      - medium

@@ -17,6 +17,8 @@ TB_FLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
                --x-initial unique --x-assign unique --output-split-cfuncs 1000 -CFLAGS -O1
 
 XCHECK_BUILD := $(BUILD)/tb/xcheck
+XCHECK_RUNS  := together order_x order_000 order_001 order_010 order_011 order_100 order_101 order_110 order_111
+XCHECK_JOBS  ?= 4
 
 .PHONY: test cases bench xcheck
 
@@ -43,13 +45,27 @@ bench: $(TB_PROGRAM) $(TILE_PROGRAM)
 	@mk/tb_runs.sh $(TILE_PROGRAM) $(TB_BUILD) $(TB_PERIOD) tests/cases/tile_runs.txt
 
 # ---------------------------------------------------------------- X check
+# The power-up order runs start from all X (order_x) and from each state of
+# divide_q, divider_pipe1_q and divider_pipe2_q, whose bits name the run.
 xcheck:
 	@mkdir -p $(XCHECK_BUILD)
 	iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $(XCHECK_BUILD)/xcheck.vvp \
 	    $(TB_RTL) $(TB_CELLS) tests/xcheck/xcheck_tb.sv > $(XCHECK_BUILD)/build.log 2>&1 \
 	    || { grep -v "sorry" $(XCHECK_BUILD)/build.log | head -20; exit 1; }
-	vvp -n $(XCHECK_BUILD)/xcheck.vvp > $(XCHECK_BUILD)/run.log 2>&1; tail -3 $(XCHECK_BUILD)/run.log
-	@tail -1 $(XCHECK_BUILD)/run.log | grep -qx "XCHECK PASS"
+	@printf '%s\n' $(XCHECK_RUNS) | xargs -P $(XCHECK_JOBS) -I {} \
+	    sh -c 'vvp -n $(XCHECK_BUILD)/xcheck.vvp +run={} > $(XCHECK_BUILD)/run.{}.log 2>&1'
+	@failed=0; \
+	for run in $(XCHECK_RUNS); do \
+	    log=$(XCHECK_BUILD)/run.$$run.log; \
+	    if tail -1 $$log | grep -qx "XCHECK PASS"; then \
+	        echo "PASS  $$(tail -2 $$log | head -1)"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "FAIL  $$(tail -2 $$log | head -1)"; \
+	        grep -m 4 -e "^FAULT" -e "^UNKNOWN" $$log | sed 's/^/      /'; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "XCHECK PASS"; else echo "XCHECK FAIL: $$failed runs"; exit 1; fi
 
 # ---------------------------------------------------------------- all
 test: $(TB_PROGRAM) $(TILE_PROGRAM) test-units test-survivors test-probes

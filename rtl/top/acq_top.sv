@@ -50,6 +50,7 @@ module acq_top
   logic adc_reset_n;
   logic axi_reset_n;
   logic axi_reset_async_n;
+  logic axi_reset_ending;
   logic fifo_write_reset_n;
   logic fifo_read_reset_n;
 
@@ -68,6 +69,7 @@ module acq_top
     .adc_reset_n        (adc_reset_n),
     .axi_reset_n        (axi_reset_n),
     .axi_reset_async_n  (axi_reset_async_n),
+    .axi_reset_ending   (axi_reset_ending),
     .fifo_write_reset_n (fifo_write_reset_n),
     .fifo_read_reset_n  (fifo_read_reset_n)
   );
@@ -93,6 +95,7 @@ module acq_top
     .clk                (axi_clk),
     .rst_n              (axi_reset_n),
     .reset_async_n      (axi_reset_async_n),
+    .reset_ending       (axi_reset_ending),
     .scan_en            (scan_en),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),

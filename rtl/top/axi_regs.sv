@@ -8,6 +8,7 @@ module axi_regs
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      reset_async_n,
+  input  logic                      reset_ending,
   input  logic                      scan_en,
   input  logic [11:0]               s_axi_awaddr,
   input  logic                      s_axi_awvalid,
@@ -132,7 +133,6 @@ module axi_regs
   logic        enable_q;
   logic        replay_q;
   logic        gate_open_q;
-  logic        reset_ending_q;
   logic        apply_pending_q;
   logic        overflow_q;
   logic [15:0] drop_count_q;
@@ -144,15 +144,12 @@ module axi_regs
   assign clear      = ctrl_write && s_axi_wdata[CTRL_CLEAR];
   assign apply      = ctrl_write && s_axi_wdata[CTRL_APPLY];
 
-  // Rises one edge before rst_n at the end of a reset
-  always_ff @(posedge clk) begin
-    reset_ending_q <= reset_async_n;
-  end
-
   // The core follows ENABLE, REPLAY and GATE_OPEN until the domain has left
-  // reset, so they keep their values through it and clear at its last edge
+  // reset, so they keep their values through it and clear at its last edge.
+  // reset_ending rises one edge before rst_n, and reset_async_n, which the
+  // reset clears, shows that both have left their power-up values.
   always_ff @(posedge clk) begin
-    if (!rst_n && reset_ending_q) begin
+    if (!rst_n && reset_async_n && reset_ending) begin
       enable_q    <= 1'b0;
       replay_q    <= 1'b0;
       gate_open_q <= 1'b0;

@@ -17,6 +17,7 @@ module clock_reset (
   output logic adc_reset_n,
   output logic axi_reset_n,
   output logic axi_reset_async_n,
+  output logic axi_reset_ending,
   output logic fifo_write_reset_n,
   output logic fifo_read_reset_n
 );
@@ -88,6 +89,7 @@ module clock_reset (
 
   assign axi_reset_n       = axi_pipe2_q;
   assign axi_reset_async_n = axi_sync_n;
+  assign axi_reset_ending  = axi_pipe1_q;
 
   // -------------------------------------------------------------------------
   // Core domain
@@ -96,8 +98,8 @@ module clock_reset (
   logic core_sync_n;
   logic core_pipe1_q;
   logic core_pipe2_q;
+  logic axi_state_n;
   logic hold_q;
-  logic axi_seen_q;
 
   reset_synchronizer u_core_reset_sync (
     .clk         (core_clk),
@@ -105,20 +107,21 @@ module clock_reset (
     .reset_out_n (core_sync_n)
   );
 
-  // After a combined reset the AXI pipeline flops may hold stale values
-  // while axi_clk is stopped. The core is therefore held until the AXI
-  // reset has been seen asserted and then released.
+  synchronizer u_axi_state_sync (
+    .clk      (core_clk),
+    .data_in  (axi_sync_n),
+    .data_out (axi_state_n)
+  );
+
+  // After a combined reset the core is held until the AXI domain has left
+  // reset. While axi_clk is stopped the AXI pipeline flops keep their
+  // power-up values, so they are read only once the synchronizer output,
+  // which the reset clears, shows the release.
   always_ff @(posedge core_clk) begin
     if (!divider_pipe2_q) begin
-      hold_q     <= 1'b1;
-      axi_seen_q <= 1'b0;
-    end else begin
-      if (!axi_pipe2_q) begin
-        axi_seen_q <= 1'b1;
-      end
-      if (axi_seen_q && axi_pipe2_q) begin
-        hold_q <= 1'b0;
-      end
+      hold_q <= 1'b1;
+    end else if (axi_state_n && axi_pipe2_q) begin
+      hold_q <= 1'b0;
     end
   end
 

@@ -26,6 +26,7 @@ module axi_regs_tb;
   logic                      axi_clk         = 1'b0;
   logic                      rst_n           = 1'b0;
   logic                      reset_async_n   = 1'b0;
+  logic                      reset_ending;
   logic [11:0]               s_axi_awaddr    = '0;
   logic                      s_axi_awvalid   = 1'b0;
   logic                      s_axi_awready;
@@ -60,6 +61,7 @@ module axi_regs_tb;
     .clk                (axi_clk),
     .rst_n              (rst_n),
     .reset_async_n      (reset_async_n),
+    .reset_ending       (reset_ending),
     .scan_en            (1'b0),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
@@ -133,6 +135,10 @@ module axi_regs_tb;
 
   always @(posedge core_clk)
     cycles <= cycles + 1;
+
+  // First flop of the AXI reset pipeline, one edge ahead of rst_n
+  always @(posedge axi_clk)
+    reset_ending <= reset_async_n;
 
   // -------------------------------------------------------------------------
   // Reference
