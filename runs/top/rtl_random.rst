@@ -168,3 +168,17 @@ edited databases was timed, routed or simulated.
 
 The stand-in check does not look at the power-up state itself, which no
 check here observes. Its unparsed-line path was not driven by a bad input.
+
+6. Later finding
+================
+
+Section 3 called the item a fault of the check. The two flops did differ
+only in power-up state, but that state mattered: with ``axi_clk`` stopped
+by a combined reset, the core's hold read the pipeline flops' power-up
+values as an AXI reset that had been seen and left (runs/top/power_up.rst).
+The random item had shown a reset decision taken from flops without reset.
+Commit 8925089 removes the pair. ``axi_regs`` takes ``axi_pipe1_q`` through
+its port ``reset_ending``, so the check's optimised read has nothing to
+merge, and the stand-in check is gone with its subject. The ``rtl`` check
+has not yet been run on a layout of that RTL, and its pending row stays
+until it is.
