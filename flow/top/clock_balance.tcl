@@ -165,9 +165,41 @@ set divider_length [expr {(abs($divider_x - [lindex $port_place 0]) + abs($divid
 set divider_stages [expr {max(1, int(round($divider_length / 50.0)))}]
 chain divider_root [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] [$block findNet core_clk] $port_place \
   $divider_clock $divider_stages
+
+# The divider's output also drives the scan input of the next flop of its
+# chain, far away. The hold repair after the balance buffered that wire and
+# so moved the whole AXI domain 62 ps earlier at SS, after the balance had
+# set it. The scan load is therefore split off behind a buffer of its own,
+# and the divider's cells and output net are kept from later repair.
+set divider_out [[[lindex $divider 0] findITerm QN] getNet]
+set scan_loads {}
+foreach iterm [$divider_out getITerms] {
+  if {[$iterm isInputSignal] && ![string match *u_axi_divider/* [[$iterm getInst] getName]]} {
+    lappend scan_loads $iterm
+  }
+}
+if {[llength $scan_loads] > 0} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] divider_scan_out]
+  $cell setLocation $divider_x $divider_y
+  $cell setPlacementStatus PLACED
+  $cell setSourceType TIMING
+  [$cell findITerm A] connect $divider_out
+  set scan_net [odb::dbNet_create $block divider_scan_out_net]
+  [$cell findITerm Y] connect $scan_net
+  foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+}
+$divider_out setDoNotTouch 1
+foreach iterm [$divider_out getITerms] {
+  [$iterm getInst] setDoNotTouch 1
+}
+
 estimate_parasitics -placement
 puts "clock_balance: AXI divider clocked from the root through $divider_stages stages over\
-  [format %.1f $divider_length] um, at [format %.1f [arrival $divider_clock]] ps"
+  [format %.1f $divider_length] um, at [format %.1f [arrival $divider_clock]] ps,\
+  [llength $scan_loads] scan loads split off"
 
 # ===========================================================================
 # Crossings over the tiles
