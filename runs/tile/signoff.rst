@@ -402,3 +402,37 @@ committed, and runs/tile/ir.rst still describes the old tile. The scan
 shift simulation, ``make clock-report-tile`` and flat timing were not run
 on this tile alone; they run with the top's checks.
 
+
+7. Power over the virus window
+==============================
+
+The limits now take power and IR activity of ``test=virus`` only between
+its marks ``virus_start_ns`` and ``virus_end_ns``, the 20,000 replay cycles
+with every gate open. The tile was rebuilt from an empty build folder
+(``tile-final-8``, 1 h 48 min with the tile abstract, beside other work) and
+gave the figures of ``tile-final-7``. The whole run ``make signoff-tile
+SIGNOFF_FLAGS=--record`` on it (run ``tile-signoff-10``, 50 min) ended::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_virus_start_ns=3622 bench_virus_end_ns=21400 ... power_mw=18.923 period_ns=0.8889 setup_slack_ns=0.010074 hold_slack_ns=0.009514 ...
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The run's figures against those of the whole virus run are given in the
+following table.
+
+=============================  ====================  ====================
+Figure                         tile-signoff-9        tile-signoff-10
+=============================  ====================  ====================
+power window                   whole run             3,622 to 21,400 ns
+power, virus workload          18.29 mW              18.92 mW
+static IR drop, VSS            0.342% (2.39 mV)      0.344% (2.41 mV)
+static IR drop, VDD            0.319% (2.24 mV)      0.331% (2.32 mV)
+setup slack, func SS           +10.1 ps              +10.1 ps
+hold slack, func FF            +9.5 ps               +9.5 ps
+=============================  ====================  ====================
+
+The run also read the present RTL of the whole engine, with the changed
+reset logic of the top, through the bench, coverage, mutants, gate-level
+simulation and the rtl check of the tile in place; all pass. The record
+check compares nothing in a recording run, and the renewed file is
+committed with this record.

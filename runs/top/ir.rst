@@ -356,3 +356,11 @@ The deeper notch was tried first on a copy of the abstract, through the
 floorplan alone (section 6); the figures of section 7 are those of the
 rebuilt tile. The gap between the estimate and the sign-off's figure was
 not analysed.
+
+The limits now take power and drop over the virus's 20,000 replay cycles
+alone. Every top figure above was taken over the whole virus run, on
+layouts of the RTL before the change of the core's reset hold. The top's
+flow of the present RTL stops at its global route gate (runs/top/closure.rst,
+section 6.5), so the top's power, its drop and the split between the levels
+over the window have not been measured. On the tile the window raised power
+by 3.5% and the drop by 0.8% (runs/tile/ir.rst).
