@@ -45,10 +45,10 @@ both levels, are handed over with the views (sections 7 and 9).
 The tile's views are written from the ECO's database, one corner a session.
 Its abstract is the frozen tile's, which ``make views`` checks byte for byte,
 and its timing model differs from the frozen tile's by up to 8.4 ps at SS
-(the ECO moved 26 clock buffers). The engine was placed, routed and timed on
-the frozen tile's views, and its GDS holds the frozen tile's layout, so its
-own views and figures rest on the frozen tile until it is built again on the
-ECO's.
+(the ECO moves clock buffers). The engine's flow places, routes and times it
+on the ECO tile's views and merges the ECO tile's layout into its GDS. The
+engine's last layout was built from an earlier RTL on the frozen tile's
+views, so no engine views of the present RTL exist yet.
 
 2.1 Use of the views
 --------------------

@@ -15,11 +15,12 @@ README names, and its state is the following.
 =========================  =============================================  ==================
 Part                       State                                          Run
 =========================  =============================================  ==================
-tile (``acq_tile``)        SIGNOFF PASS, 28 checks                        ``tile-signoff-9``
-top (``acq_top``)          not signed off; the misses are listed in       ``top-signoff-14``
-                           ``signoff/pending`` and below
-tile hot-spot ECO          SIGNOFF PASS, 29 checks, own configuration     ``tile-eco-19``
-release run                not run                                        none
+tile (``acq_tile``)        SIGNOFF PASS, 27 checks                        ``tile-signoff-10``
+top (``acq_top``)          not laid out on the present RTL; the last      ``top-signoff-14``
+                           layout, of the earlier RTL, was not signed
+                           off
+tile hot-spot ECO          see the README                                 ``tile-eco-20``
+release run                not completed                                  ``make-signoff-2``
 =========================  =============================================  ==================
 
 2. Contents
@@ -52,20 +53,19 @@ view serves which check and the limits of each.
 =============
 
 Each open item stands in ``signoff/pending`` with its figure and cause,
-and in the review table (doc/design_review.rst). At the top they are
-setup at SS on three scan outputs, hold in mode shift at FF on three
-ends, slew on 48 pins, one clock pin's slew, 11 router spacing markers,
-and flat timing; three rows are items of the ``signoff`` command (the
-``rtl`` check's random runs, and the ``placement`` and ``macros`` checks,
-which read each tile as its box), each with a check of the project's own
-standing in. The top's run record (runs/top/closure.rst, section 5.9)
-gives each open class with the work done on it, its cause and a remedy.
-The README's table gives each figure with its run.
+and in the review table (doc/design_review.rst). The top's rows describe
+its last layout (``top-final-14``), built from the RTL before the change
+of the core's reset hold. The top's flow of the present RTL stops at its
+global route gate on the result queue's drop flag into the AXI block's
+drop counter (runs/top/closure.rst, section 6.5). Two rows are items of
+the ``signoff`` command (the ``placement`` and ``macros`` checks, which
+read each tile as its box), with a check of the project's own standing
+in. The README's table gives each figure with its run.
 
 4. Not run
 ==========
 
-The release run was not run. The top was not rebuilt on the tile of the
-hot-spot ECO: it is built and timed on the frozen tile's views, whose
-abstract the ECO keeps. ``make views`` was last run on the layout of
-``top-final-14`` (run ``views-4``).
+The release run was started from a clean checkout and reached the tile's
+sign-off and the tile ECO's route (``make-signoff-2``); the top was not
+reached. ``make views`` was last run on the layout of ``top-final-14``
+(run ``views-4``), which holds the earlier RTL.

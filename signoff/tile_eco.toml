@@ -16,7 +16,7 @@ gds   = "build/tile/orfs/results/asap7/tile/eco/6_final.gds"
 [frozen]
 start  = "build/tile/orfs/results/asap7/tile/base/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the hot-spot ECO moves these 26 clock buffers nearer to the strap pairs either side of them, so their current reaches a via stack over less rail; each keeps its master, row, orientation and sinks"
+reason = "the hot-spot ECO moves these 31 clock buffers nearer to the strap pairs either side of them, so their current reaches a via stack over less rail; each keeps its master, row, orientation and sinks"
 except = [
   "clkbuf_0_core_clk",
   "clkbuf_0_core_clk_regs",
@@ -29,8 +29,13 @@ except = [
   "clkbuf_1_0_0_group[0].lane.bank_clk",
   "clkbuf_1_1__f_group[6].lane.bank_clk",
   "clkbuf_3_4_0_group[2].correlators.array_clk",
+  "clkbuf_3_5_0_group[2].correlators.array_clk",
+  "clkbuf_3_5_0_group[2].correlators.shadow_clk",
   "clkbuf_3_6_0_code_stage.shift_clk",
   "clkbuf_4_0_0_group[4].correlators.array_clk",
+  "clkbuf_4_10__f_group[2].correlators.array_clk",
+  "clkbuf_4_10__f_group[2].correlators.shadow_clk",
+  "clkbuf_4_11__f_group[2].correlators.array_clk",
   "clkbuf_4_12_0_group[3].correlators.array_clk",
   "clkbuf_4_12_0_group[3].correlators.shadow_clk",
   "clkbuf_4_6__f_group[6].correlators.array_clk",
