@@ -309,6 +309,36 @@ stack on the roots' rails. The route of moved drivers stopped on DRT-1231
 in all three attempts, and the rebuilt tile (section 2) replaced this one.
 
 
+3.1 The ECO over the virus window
+---------------------------------
+
+The limits now take power over the virus's replay cycles alone, and the
+ECO's edit reads the frozen tile's map of that window (``tile-signoff-10``,
+peak 2.409 mV against 2.391 mV before). Its run on the rebuilt tile
+(``tile-eco-20``) printed::
+
+    eco: worst drop 2.409 mV, hot above 1.807 mV
+    eco: 14 clock clusters spread, 6 lone hot drivers, 31 drivers moved
+    eco: 24 straps added, 0 taken out again
+
+Five drivers of group 2's gated trees, below the threshold on the old map,
+are now hot and moved, and one strap more was added. The route stopped in
+its first round on DRT-1231 as before and finished in its second with 0
+violations. The sign-off run (``tile-eco-21``) failed two checks. The
+``frozen`` check found the five new moves, which the configuration did not
+list; they are listed now. The ECO's own goal failed::
+
+    fail ir_drop_pct: 0.32214 (at most 0.316)
+    drop/VDD 0.32214 % (at most 0.5), 2.26 mV at clkbuf_0_group[4].correlators/array_clk (20.52, 22.41)
+
+That pin is the one that the goal was set on, the worst that neither a
+stack on its own rail nor a move can relieve (``signoff/tile_eco.toml``).
+It read 2.208 mV on the old map and reads 2.258 mV on the map of the
+window, and the ECO leaves it at 2.255 mV. The goal stays as set and the
+miss stands in ``signoff/pending`` with this cause. The tile's limit of
+0.5% is met with 0.322%, against 0.344% before the ECO.
+A run with the corrected list was started and not completed.
+
 4. Not run or not met
 =====================
 
@@ -318,8 +348,8 @@ in all three attempts, and the rebuilt tile (section 2) replaced this one.
   memory fell to 3 GB, and ``tile-eco-16`` ran once memory was free.
 * The group 4 array root keeps 2.206 mV. A stack on its rail needs the M3
   and M4 wires over the rail routed again, which the ECO does not do.
-* The top has not been rebuilt on the ECO's tile; the top's flow reads the
-  frozen tile's views and GDS.
+* No top layout has yet been built on the ECO's tile, whose views and GDS
+  the top's flow now reads.
 * The drop is static, at typical power, with the window banks' 3 mW an
   estimate that enters only at the top. The estimates of section 2.4 are
   not sign-off figures.
