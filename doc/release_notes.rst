@@ -19,8 +19,8 @@ tile (``acq_tile``)        SIGNOFF PASS, 27 checks                        ``tile
 top (``acq_top``)          not laid out on the present RTL; the last      ``top-signoff-14``
                            layout, of the earlier RTL, was not signed
                            off
-tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile-eco-21``
-                           against 0.316%), frozen list corrected
+tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile-eco-22``
+                           against 0.316%), 27 checks pass
 release run                not completed                                  ``make-signoff-2``
 =========================  =============================================  ==================
 

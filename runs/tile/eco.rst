@@ -337,7 +337,11 @@ It read 2.208 mV on the old map and reads 2.258 mV on the map of the
 window, and the ECO leaves it at 2.255 mV. The goal stays as set and the
 miss stands in ``signoff/pending`` with this cause. The tile's limit of
 0.5% is met with 0.322%, against 0.344% before the ECO.
-A run with the corrected list was started and not completed.
+With the corrected list the whole run (``tile-eco-22``, 38 min) ended::
+
+    SIGNOFF OPEN tile_eco (not signed off): 27 passed; open: goals
+
+with power 18.94 mW, setup +10.4 ps at SS and hold +4.6 ps at FF.
 
 4. Not run or not met
 =====================

@@ -38,8 +38,9 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   straps; the sign-off run (`tile-eco-21`, commit 8925089) passed 26 checks
   and failed `frozen`, whose list lacked five of those moves (listed now),
   and its own goal, 0.322% against 0.316% on the pin that the goal was set
-  on (pending row, runs/tile/eco.rst, section 3.1). The run with the
-  corrected list was not completed.
+  on (pending row, runs/tile/eco.rst, section 3.1). With the corrected
+  list the run ends in SIGNOFF OPEN, 27 checks passed and only that goal
+  open (`tile-eco-22`).
 * **Top: not laid out on the present RTL.** Its last layout, `top-final-14`
   (commit ab51993), was built from the RTL before commit 8925089 with the
   eighth pass's flow on the frozen tile's views, and its sign-off run
