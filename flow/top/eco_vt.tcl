@@ -249,8 +249,17 @@ proc cell_slew {name} {
   return $worst
 }
 
+# Cells that an earlier stage marked don't-touch (the AXI divider and its
+# scan buffer, set by the clock balance) keep their master.
+proc touchable {name} {
+  return [expr {![[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]}]
+}
+
 proc swap_to {name vt} {
   global new_swaps
+  if {![touchable $name]} {
+    return 0
+  }
   set cell [get_cells $name]
   lassign [flavour [get_property $cell ref_name]] base old
   set master ${base}_ASAP7_75t_$vt
@@ -473,6 +482,7 @@ proc slow_hold {} {
         if {![dict exists $setup $name] || ![dict exists $slew $name] || [dict exists $kept $name]} continue
         if {[dict get $slew $name] > $slew_guard} continue
         if {[lindex [flavour [get_property [get_cells $name] ref_name]] 1] eq "R"} continue
+        if {![touchable $name]} continue
         if {[dict get $setup $name] > $best_slack} {
           set best $name
           set best_slack [dict get $setup $name]
