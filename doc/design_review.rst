@@ -292,12 +292,19 @@ review has worked cases through them.
        still reads 125.7 ps at TT (``top-signoff-13``; the same in
        ``top-signoff-14``, with hold in mode func +1.4 ps at FF). Open on
        the scan outputs and that pin (runs/top/closure.rst, section 5.9).
+       On the ninth pass, on the present RTL, sign-off finds every clock
+       pin within the slew limit and the port skew within its limits;
+       setup at SS misses on three scan outputs by 18.9 ps and at the
+       enable of the window reader's clock gate by 99.7 ps, where the gate
+       is clocked near the core tree's root and the AXI register REPLAY
+       that feeds it 739 ps after the edge (``top-signoff-16``). Open on
+       those ends (runs/top/closure.rst, section 6.7).
      - runs ``top-cts-3`` to ``top-cts-23``, ``top-eco-1``, ``top-eco-8``,
        ``top-signoff-6``, ``top-place-25`` to ``top-place-31``,
        ``top-cts-29`` to ``top-cts-47``, ``top-grt-20`` to ``top-grt-22``,
        ``top-final-8``, ``top-signoff-8``, ``top-signoff-9``,
-       ``top-signoff-10``, ``top-signoff-13`` (runs/top/clock.rst,
-       runs/top/route.rst, runs/top/closure.rst)
+       ``top-signoff-10``, ``top-signoff-13``, ``top-signoff-16``
+       (runs/top/clock.rst, runs/top/route.rst, runs/top/closure.rst)
    * - C5
      - Sign-off reads a tile as its LEF box, so the window banks and the
        cells in the cavities count as overlaps in its macro and placement
@@ -342,12 +349,19 @@ review has worked cases through them.
        markers and no short, and LVS passes (``top-signoff-11``); on the
        same route with the third round's swaps it reads them again, LVS
        passes and the DRC deck leaves markers in the stock classes alone
-       (``top-signoff-13``, ``top-signoff-14``). Open on the 11 markers.
+       (``top-signoff-13``, ``top-signoff-14``). On the ninth pass the
+       second ECO round's route stopped at 34 violations after sixteen
+       iterations (``top-eco-27``). Sign-off reads five shorts in one
+       cluster where the spine's wires end at the top edge of column 1's
+       south tile, three shorts in LVS and one V4 marker in DRC there,
+       and spacing markers against VSS and the tiles' edges
+       (``top-signoff-16``). Open on the shorts and the markers
+       (runs/top/closure.rst, section 6.7).
      - runs ``top-grt-1``, ``top-grt-7``, ``top-eco-2``, ``top-route-5``,
        ``top-eco-7``, ``top-eco-9``, ``top-signoff-5`` (runs/top/route.rst),
        ``tile-floorplan-1``, ``tile-final-7``, ``tile-pa-1`` to ``tile-pa-3``,
        ``top-signoff-9``, ``top-eco-21``, ``top-signoff-11``,
-       ``top-signoff-13``
+       ``top-signoff-13``, ``top-eco-27``, ``top-signoff-16``
    * - C7
      - Detailed routing of the top leaves 28,461 violations after seven
        iterations, 26,010 of them in cavity 3, where the detector and the
@@ -426,13 +440,19 @@ review has worked cases through them.
        shift the same figures as sign-off at SS, TT and FF
        (``top-eco-23``, ``top-signoff-13``). Closed for changes that
        move no wire; a change that needs new cells still routes the whole
-       top.
+       top. On the ninth pass the first and second rounds' routes read
+       setup at SS about 100 ps worse than their sessions had left it
+       (0.0 to -98.9 ps and -3.4 to -113.5 ps; ``top-eco-26``,
+       ``top-eco-27``), and the third round agrees with sign-off on the
+       worst end (-99.7 ps; ``top-eco-28``, ``top-signoff-16``). Open.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
        ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
        ``top-eco-route-5`` (runs/top/route.rst), ``top-eco-18`` to
        ``top-eco-21``, ``top-signoff-9``, ``top-signoff-10``,
        ``top-eco-22``, ``top-eco-23``, ``top-signoff-12``,
-       ``top-signoff-13`` (runs/top/closure.rst, sections 5.6 to 5.8)
+       ``top-signoff-13``, ``top-eco-26`` to ``top-eco-28``,
+       ``top-signoff-16`` (runs/top/closure.rst, sections 5.6 to 5.8 and
+       6.7)
    * - C10
      - In mode shift the ADC and AXI registers run on core_clk, and hold
        misses by up to 140.2 ps (``top-signoff-5``) on functional inputs of registers whose
@@ -466,12 +486,16 @@ review has worked cases through them.
        BUFx2 cells shrink more from SS to FF than the core tree's cells
        and wires. Open at FF; the remedy is a test clock taken from a core
        tree net at the same depth, at the tree stage (runs/top/closure.rst,
-       sections 5.9 and 5.10).
+       sections 5.9 and 5.10). On the ninth pass, with the tree stage's
+       remedies, the sample FIFO's paths meet and hold in mode shift at
+       FF misses on two ``adc_sample`` inputs into the ADC capture
+       registers by 5.3 ps (``top-signoff-16``). Open on those ends.
      - runs ``top-signoff-2``, ``top-eco-3``, ``top-signoff-3``,
        ``top-shift-1``, ``top-mm-1``, ``top-signoff-8``, ``top-cts-44``
        to ``top-cts-47``, ``top-signoff-9``, ``top-signoff-10``,
        ``top-eco-23`` to ``top-eco-25``, ``top-signoff-13``,
-       ``top-signoff-14`` (runs/top/route.rst, runs/top/closure.rst)
+       ``top-signoff-14``, ``top-signoff-16`` (runs/top/route.rst,
+       runs/top/closure.rst)
    * - C11
      - The M7 straps' 10.8 um pitch moves against the 100 um columns, so
        the rails at a cavity's east end can lie 10 um from their VDD

@@ -16,9 +16,9 @@ README names, and its state is the following.
 Part                       State                                          Run
 =========================  =============================================  ==================
 tile (``acq_tile``)        SIGNOFF PASS, 27 checks                        ``tile-signoff-10``
-top (``acq_top``)          not laid out on the present RTL; the last      ``top-signoff-14``
-                           layout, of the earlier RTL, was not signed
-                           off
+top (``acq_top``)          SIGNOFF FAIL, 19 checks pass: shorts at        ``top-signoff-16``
+                           column 1's south tile (routing, LVS, DRC),
+                           setup, hold in mode shift and slew
 tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile-eco-22``
                            against 0.316%), 27 checks pass
 release run                not completed                                  ``make-signoff-2``
@@ -55,10 +55,8 @@ view serves which check and the limits of each.
 
 Each open item stands in ``signoff/pending`` with its figure and cause,
 and in the review table (doc/design_review.rst). The top's rows describe
-its last layout (``top-final-14``), built from the RTL before the change
-of the core's reset hold. The top's flow of the present RTL stops at its
-global route gate on the result queue's drop flag into the AXI block's
-drop counter (runs/top/closure.rst, section 6.5). Two rows are items of
+its layout of the present RTL (``top-final-16``); runs/top/closure.rst,
+section 6.7, gives each miss with its cause. Two rows are items of
 the ``signoff`` command (the ``placement`` and ``macros`` checks, which
 read each tile as its box), with a check of the project's own standing
 in. The README's table gives each figure with its run.
@@ -68,5 +66,5 @@ in. The README's table gives each figure with its run.
 
 The release run was started from a clean checkout and reached the tile's
 sign-off and the tile ECO's route (``make-signoff-2``); the top was not
-reached. ``make views`` was last run on the layout of ``top-final-14``
-(run ``views-4``), which holds the earlier RTL.
+reached. ``make views`` was last run on the layout of ``top-final-16``
+(run ``views-5``).

@@ -321,7 +321,35 @@ from the core's mean arrival and which the tile's view reads kinder, and
 by 1.7 ps in mode shift. The worst hold path in mode shift, -8.3 ps, lies
 inside the top and is sign-off's figure.
 
-11. Not run
+11. Run on the ninth pass
+=========================
+
+``make flat-timing`` on the layout of ``top-final-16``, the present RTL,
+with the netlist and parasitics that ``top-signoff-16`` wrote (run
+``top-checks-13``):
+
+.. code-block:: text
+
+   mode  corner setup_wns   setup_tns  hold_wns    hold_tns tile_setup tile_hold port_setup port_hold
+   func  SS         -99.7      -272.8      14.1         0.0       10.4      27.8        0.0      20.7
+   func  FF          96.1         0.0      -3.4        -4.9      384.5       4.6       96.1      -3.4
+   shift SS         518.2         0.0      14.1         0.0     9121.5      27.8     4540.6      20.7
+   shift FF         690.2         0.0     -10.4       -54.9     9495.6       4.6     4651.6      -3.4
+
+   func  SS  clock at the tile pins: late arrival 455.9 to 508.5 ps, late less early at most 65.6 ps
+   func  FF  clock at the tile pins: late arrival 285.1 to 334.9 ps, late less early at most 42.6 ps
+
+The check fails. Paths inside the tiles meet, and setup at SS through a
+tile port meets (0.0 ps). The worst setup path, -99.7 ps, lies inside the
+top and is sign-off's worst end (REPLAY into the window reader's clock
+gate). Hold at FF misses through a tile port by 3.4 ps in mode func,
+from ``res_total[11]`` of tile c2r1 into ``tile_b[11]`` of column 2's
+reduction, where the tile's view reads the path as met (sign-off +5.8 ps
+in mode func). The worst hold path in mode shift, -10.4 ps, runs from
+the input ``adc_sample[4]`` into the ADC capture register; sign-off reads
+-5.3 ps there with the tiles as views.
+
+12. Not run
 ===========
 
 The corners SS and FF

@@ -33,16 +33,18 @@ tile_eco,timed_endpoints,23232
 tile_eco,wire_length_um,166343
 top,bench_cycles_per_symbol,508
 top,bench_detect_latency_cycles,39
-top,cell_area_um2,4832.51
+top,bench_virus_end_ns,21400
+top,bench_virus_start_ns,3622
+top,cell_area_um2,5003.94
 top,core_area_um2,123577
 top,die_area_um2,123600
 top,excepted_endpoints,192
 top,exceptions,13
-top,hold_slack_ns,-0.008339
+top,hold_slack_ns,-0.005298
 top,max_delays_ns,0.8889
 top,period_ns,0.8889
-top,power_mw,187.481
-top,setup_slack_ns,-0.06505
-top,synth_cells,27941
-top,timed_endpoints,19050
-top,wire_length_um,373524
+top,power_mw,194.536
+top,setup_slack_ns,-0.099702
+top,synth_cells,27928
+top,timed_endpoints,19048
+top,wire_length_um,381424

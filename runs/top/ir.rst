@@ -347,7 +347,34 @@ the worst VSS pin at a hold buffer in the spine beside channel 2
 The third ECO round moves no wire. On its layout (``top-final-14``) the
 sign-off's drop and the own maps, written again from that run's voltage
 files, read the same pins and figures (``top-signoff-14``,
-``top-checks-12``).
+``top-checks-12``). Those figures were taken over the whole virus run.
+
+Over the virus window, 3,622 to 21,400 ns of the bench's run, on the
+ninth pass's layout of the present RTL (``top-final-16``), the sign-off
+reads 194.54 mW and passes its drop check on both rails
+(``top-signoff-16``):
+
+.. code-block:: text
+
+   Total power      : 1.95e-01 W
+   Worstcase IR drop: 1.21e-02 V
+   Percentage drop  : 1.73 %
+   Worstcase IR drop: 1.09e-02 V
+   Percentage drop  : 1.55 %
+
+The own maps on that run's voltage files (``make ir-map-top``, run
+``top-checks-13``, runs/top/ir_vdd.png and runs/top/ir_vss.png) place the
+worst VDD pin at column 3's bank (12.141 mV, 1.7344%, at (378.4, 150.2)
+um) and the worst VSS pin at column 0's bank (10.872 mV, 1.5531%, at
+(78.3, 149.8) um); both banks' power is the 3 mW estimate. At the tiles'
+pins the top drops 1.2653% on VDD, and with the ECO tile's own 0.3221%
+the worst path from a bump to a tile cell is 1.5874%. The split holds:
+the top uses 1.7344% of its 1.9% and the tile 0.344% of its 0.5%
+(0.322% after the ECO, ``tile-eco-22``), 2.08% at most of the 2.4%
+at virus power. Against the whole run on the earlier layout the
+top's power rose from 187.48 to 194.54 mW (3.8%) while the worst VDD
+drop stayed at 1.73% and VSS fell from 1.56 to 1.55%; the layouts differ,
+so the two figures do not isolate the window's effect.
 
 8. Not run
 ==========
@@ -357,10 +384,8 @@ floorplan alone (section 6); the figures of section 7 are those of the
 rebuilt tile. The gap between the estimate and the sign-off's figure was
 not analysed.
 
-The limits now take power and drop over the virus's 20,000 replay cycles
-alone. Every top figure above was taken over the whole virus run, on
-layouts of the RTL before the change of the core's reset hold. The top's
-flow of the present RTL stops at its global route gate (runs/top/closure.rst,
-section 6.5), so the top's power, its drop and the split between the levels
-over the window have not been measured. On the tile the window raised power
-by 3.5% and the drop by 0.8% (runs/tile/ir.rst).
+The window's figures of the top were measured on ``top-final-16``, whose
+layout fails sign-off on shorts at column 1's south tile
+(runs/top/closure.rst, section 6.7); a repair of those wires would not
+move the grid or the cells. The earlier layouts were not measured over
+the window.

@@ -13,8 +13,8 @@ power virus.
 
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
-notches (run `top-final-14`, built from the RTL before commit 8925089;
-the tile alone is in runs/tile/final.png).
+notches (run `top-final-16`, commit 7b60178, on the present RTL; the tile
+alone is in runs/tile/final.png).
 
 ## Status
 
@@ -41,20 +41,20 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   on (pending row, runs/tile/eco.rst, section 3.1). With the corrected
   list the run ends in SIGNOFF OPEN, 27 checks passed and only that goal
   open (`tile-eco-22`).
-* **Top: not laid out on the present RTL.** Its last layout, `top-final-14`
-  (commit ab51993), was built from the RTL before commit 8925089 with the
-  eighth pass's flow on the frozen tile's views, and its sign-off run
-  (`top-signoff-14`) ended in SIGNOFF OPEN with 22 checks passed and seven
-  open. The flow now builds the top on the ECO tile's views with the ninth
-  pass's clock, scan and ECO changes (runs/top/closure.rst, section 6).
-  On the present RTL that flow stops at its global route gate: setup at SS
-  reads -260.0 ps against the gate's floor of -60 ps, on the result
-  queue's drop flag into the AXI block's drop counter, a 290 um crossing
-  whose wires run far slower on the route than the placement estimated
-  (`top-grt-33` on the frozen tile's views, and -277.8 ps in `top-grt-35`
-  on the ECO tile's, both at commit d93d63e). The top's figures below
-  come from `top-final-14` and measure the earlier RTL, with power
-  averaged over the whole virus run.
+* **Top: laid out on the present RTL, sign-off fails.** The ninth pass
+  (`top-final-16`, commit 7b60178) ends its sign-off run in SIGNOFF FAIL
+  (`top-signoff-16`): 19 checks pass. It fails on shorts between signal
+  nets in one cluster at the top edge of column 1's south tile, which the
+  router's markers (five), LVS (three) and DRC (one V4 marker) report; on setup at SS at
+  one end, -99.7 ps, from the AXI register REPLAY into the window
+  reader's clock gate; on setup toward three scan outputs (-18.9 ps); on
+  hold in mode shift at FF on two ADC inputs (-5.3 ps); and on slew at one
+  spine clock buffer and two tile inputs. The `rtl` check's random runs and
+  the clock slew at TT, open on the earlier layout, now pass; their
+  pending rows have been removed since the run. Power over the virus
+  window is 194.54 mW and the drop 1.73% on VDD and 1.55% on VSS
+  against the top's 1.9%. runs/top/closure.rst, section 6.7, gives each
+  miss with its cause and a remedy, none of which has been run.
 * **Release 1.0: not made.** The release run, `make signoff` from a clean
   checkout and an empty build folder, has not completed; doc/release_notes.rst
   says what a release holds and what is open.
@@ -62,81 +62,83 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
 ## Targets
 
 Each figure names the run that measured it and the commit of that run. The
-top's figures come from its layout built at commit ab51993
-(`top-final-14`) on the earlier RTL, the tile's from commit 8925089 (`tile-final-8`).
+top's figures come from its layout built at commit 7b60178
+(`top-final-16`) on the present RTL, the tile's from commit 8925089 (`tile-final-8`).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -65.1 ps on 3 scan outputs, every other end met; flat timing -52.5 ps, 0.0 ps through a tile port | tile-signoff-10, top-signoff-14, top-checks-12 | 8925089, ab51993, a07349d |
-| Hold at FF | met | tile +9.5 ps; top +1.4 ps in mode func, -8.3 ps on 3 ends in mode shift | tile-signoff-10, top-signoff-14 | 8925089, ab51993 |
-| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-14 | ab51993 |
-| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-14 | ab51993 |
-| Scan shift | 100 MHz, full scan | tile 8 chains and top 16 chains shift in simulation of the final netlists; setup in mode shift met at both levels | top-checks-12, tile-signoff-9, top-signoff-14 | a07349d, d29dead, ab51993 |
-| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
-| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-14 | ab51993 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -99.7 ps on 1 end (REPLAY into the window reader's clock gate) and -18.9 ps on 3 scan outputs, every other end met; flat timing -99.7 ps on that end | tile-signoff-10, top-signoff-16, top-checks-13 | 8925089, 7b60178, 7b60178 |
+| Hold at FF | met | tile +9.5 ps; top +5.8 ps in mode func, -5.3 ps on 2 ends in mode shift; flat timing -3.4 ps in mode func from tile c2r1 and -10.4 ps in mode shift | tile-signoff-10, top-signoff-16, top-checks-13 | 8925089, 7b60178, 7b60178 |
+| AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-16 | 7b60178 |
+| ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-16 | 7b60178 |
+| Scan shift | 100 MHz, full scan | tile 8 chains and top 16 chains shift in simulation of the final netlists; setup in mode shift met at both levels | top-checks-13, tile-signoff-9, top-signoff-16 | 7b60178, d29dead, 7b60178 |
+| Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | tile-signoff-9, top-signoff-16 | d29dead, 7b60178 |
+| Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-16 | 7b60178 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box, 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan | tile-floorplan-1 | adf26f6 |
-| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; LVS and DRC pass; 11 router spacing markers | top-signoff-14 | ab51993 |
-| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | over the virus window: tile 0.344% on VSS, 0.322% after the ECO; over the whole run on the earlier RTL: top 1.73% on VDD, 1.56% on VSS | tile-signoff-10, tile-eco-21, top-signoff-14 | 8925089, 8925089, ab51993 |
-| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew met, one clock pin at 125.7 ps of slew at TT (limit 60 ps) | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
-| Electrical | slew at most 320 ps | tile met; top 48 pins over their limits at SS, worst 486.3 ps | tile-signoff-9, top-signoff-14 | d29dead, ab51993 |
-| Latency | detection at most 40 core cycles | 39 cycles at most from the ports | top-signoff-14 (bench, test=virus) | ab51993 |
-| Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | top-signoff-14 (bench, test=virus) | ab51993 |
-| Power under the virus | reported | tile 18.92 mW over the virus window; top 187.5 mW over the whole virus run, each tile counted at its own run's figure | tile-signoff-10, top-signoff-14 | 8925089, ab51993 |
+| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; LVS fails on 3 shorts and DRC on 1 V4 marker, all in one cluster; 34 router markers | top-signoff-16 | 7b60178 |
+| IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | over the virus window: tile 0.344% on VSS, 0.322% after the ECO; top 1.73% on VDD, 1.55% on VSS | tile-signoff-10, tile-eco-22, top-signoff-16 | 8925089, 838c5b7, 7b60178 |
+| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew and clock pin slew met | tile-signoff-9, top-signoff-16 | d29dead, 7b60178 |
+| Electrical | slew at most 320 ps | tile met; top 5 pins over at SS, worst 499.6 ps at the spine clock buffer `spine_feed_11` | tile-signoff-9, top-signoff-16 | d29dead, 7b60178 |
+| Latency | detection at most 40 core cycles | 39 cycles at most from the ports | top-signoff-16 (bench, test=virus) | 7b60178 |
+| Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | top-signoff-16 (bench, test=virus) | 7b60178 |
+| Power under the virus | reported | over the virus window (3,622 to 21,400 ns of the run): tile 18.92 mW; top 194.54 mW, each tile counted at the ECO tile's 18.94 mW | tile-signoff-10, top-signoff-16 | 8925089, 7b60178 |
 
 ## Open items and known weaknesses
 
 Every open item stands in `signoff/pending` with its figure and cause, and
-in the review table (doc/design_review.rst). The top's rows and the items
-below that name `top-final-14` describe the last layout, built from the
-earlier RTL; runs/top/closure.rst, section 5.9, gives each of those
-classes with the work done on it, its cause and a remedy, and section 6
-the ninth pass's remedies, which sit in the flow but have no routed
-layout yet.
+in the review table (doc/design_review.rst). The top's figures come from
+`top-signoff-16` and `top-checks-13` on `top-final-16`;
+runs/top/closure.rst, section 6.7, gives each class with its cause and a
+remedy.
 
-* **The top's global route gate** stops the flow of the present RTL at
-  SS -260.0 ps on the drop flag's crossing; repairing slew and load on the
-  route's parasitics took it to -121.4 ps in a trial, whose incremental
-  route then failed (GRT-0228), so it is not in the flow
-  (runs/top/closure.rst, section 6.5).
-* **Setup at SS on three scan outputs** (-65.1 ps on `top-final-14`): their launching
-  registers sit at the end of the code generator's gated clock branch and
-  their outputs cross the die. The flow's stitch now ends each chain on a
-  register near its port.
-* **Hold in mode shift at FF on three ends** (-8.3 ps on `top-final-14`): the ADC domain's
-  test clock chain of small buffers shrinks more from SS to FF than the
-  core tree. The third ECO round's clock swaps took it from -14.3 ps on 18
-  ends; the flow's shift step now taps the ADC mux's test clock from the
-  core tree.
-* **Slew on 48 pins at SS, clock slew on one pin at TT, 11 router spacing
-  markers** on `top-final-14`: each needs cells or wires that the ECO rounds, which keep
-  the route, do not add.
-* **Flat timing** of the top with every tile by instance: setup -52.5 ps at SS
-  toward an output port, hold -3.0 ps at FF on a scan input into a tile
-  and -8.3 ps in mode shift (top-checks-12, runs/flat_timing.rst).
+* **Shorts at column 1's south tile.** Five shorts between signal nets
+  and their cut and end-of-line markers lie at x 112.6 to 113.3 um,
+  y 144.1 to 144.6 um, where the spine's wires end at the tile's top
+  edge. The second ECO round's route stopped there at 34 markers after
+  sixteen iterations; LVS reads three shorts and DRC one V4 marker. The
+  layout does not match its netlist until these are routed again.
+* **Setup at SS on one end** (-99.7 ps): REPLAY of the AXI register file
+  into the window reader's clock gate. The AXI clock reaches the register
+  late, through the divider and the balance chains, and the clock gate
+  sits near the core tree's root. It read -11.4 ps on global route
+  parasitics; each ECO round that routed the whole top again read about
+  100 ps worse on its route than its own sessions had left it.
+* **Setup at SS on three scan outputs** (-18.9 ps, from -65.1 ps on the
+  earlier layout).
+* **Hold in mode shift at FF on two ADC inputs** (-5.3 ps; flat timing
+  reads -10.4 ps in mode shift and -3.4 ps in mode func from tile c2r1,
+  which the tile's Liberty view reads as met; runs/flat_timing.rst).
+* **Slew** on 5 pins at SS: the spine clock buffer `spine_feed_11`, fed
+  by the clock balance from a tree net 153 um away, at 499.6 ps, two
+  inputs of tile c0r0 against the tile view's 150 ps, and two pins of
+  the AXI clock mux.
+* **Spacing markers**: 12 against VSS in the channels on M3, 5 on M4
+  and 1 on M6 at tile c0r0's east edge, 2 on M2 at column 3's bank,
+  1 on M5 at the die's south edge.
 * **Two items of the `signoff` command.** It reads each tile as its LEF
   box, and the kit's technology LEF has no layer for an L-shaped abstract,
   so the banks and the cells in the cavities count as overlaps in its
   `macros` and `placement` checks; `make check-top-cavities` reads each
   tile as its L and stands in for both.
-* **The `rtl` check's random runs** found one difference on `top-final-14`,
-  from two equal flops without reset that the present RTL no longer holds
-  (runs/top/rtl_random.rst); the check waits for the top's layout of the
-  present RTL.
-* The tile's timing views assume a 40 ps edge on its clock pin; the top
-  delivers up to 70.6 ps to the tiles of columns 1 and 2 at SS, which flat
-  timing covers and the views do not.
+* **The tile's hot-spot ECO** misses its own drop goal by 0.006% (0.322%
+  against 0.316%) and so stands OPEN, which the top's `levels` check
+  reports; the tile's limit of 0.5% is met.
+* The tile's timing views assume a 40 ps edge on its clock pin; the edge
+  that the top delivers is covered by flat timing, not by the views.
 * The ECO rounds that add cells route the whole top again, and their
-  sessions then read setup kinder than sign-off; the third round, which
-  swaps thresholds only, agrees with sign-off within 5.4 ps of setup and
-  3.0 ps of hold (top-eco-25, top-signoff-14; review row C9).
+  sessions then read setup kinder than sign-off: by about 100 ps in the
+  ninth pass (top-eco-26, top-eco-27). The third round, which swaps
+  thresholds only, agrees with sign-off on the worst setup end and on
+  hold in mode func (top-eco-28, top-signoff-16; review row C9).
 * The scan ports are timed in mode func with the result link's budget,
   derived in the constraints; nothing samples them at speed.
 * Four mutants survive the engine's testbench and are caught by unit
   benches at their own ports (`make test-survivors`, runs/survivors.rst).
 * The window banks have only a typical view and a 3 mW estimate of power,
   so paths through them and the top's drop figures are estimates.
-* The top's flow builds it on the ECO tile's views and merges the ECO
-  tile's layout, but no top layout has yet been made that way.
+* The sign-off run's `rtl` and `clocks` checks failed only because the
+  rows of their earlier misses still stood in `signoff/pending`; the rows
+  were removed after the run, which has not been repeated.
 
 ## RTL freeze
 
@@ -206,5 +208,5 @@ input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
 its target check, and the early sign-off of each level. From an empty build
-folder and an empty HOME it passed in 1,629 s at commit ace0417, beside a
-tile route on the same machine (run `ci-10`).
+folder and an empty HOME it passed in 3,102 s at commit 7b60178, pinned to
+three cores beside the top's sign-off run (run `ci-12`).
