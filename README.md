@@ -51,7 +51,10 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   hold in mode shift at FF on two ADC inputs (-5.3 ps); and on slew at one
   spine clock buffer and two tile inputs. The `rtl` check's random runs and
   the clock slew at TT, open on the earlier layout, now pass; their
-  pending rows have been removed since the run. Power over the virus
+  pending rows were removed after the run, and a partial run of `rtl`,
+  `clocks`, `slack`, `electrical`, `routing` and `lvs` with the new rows
+  passes the first two and finds every other miss under its row
+  (`top-signoff-17`). Power over the virus
   window is 194.54 mW and the drop 1.73% on VDD and 1.55% on VSS
   against the top's 1.9%. runs/top/closure.rst, section 6.7, gives each
   miss with its cause and a remedy, none of which has been run.
@@ -136,9 +139,9 @@ remedy.
   benches at their own ports (`make test-survivors`, runs/survivors.rst).
 * The window banks have only a typical view and a 3 mW estimate of power,
   so paths through them and the top's drop figures are estimates.
-* The sign-off run's `rtl` and `clocks` checks failed only because the
-  rows of their earlier misses still stood in `signoff/pending`; the rows
-  were removed after the run, which has not been repeated.
+* The whole sign-off run has not been repeated with the present rows of
+  `signoff/pending`; the partial run `top-signoff-17` covers every check
+  that failed but `drc`, whose row names the single marker's rule.
 
 ## RTL freeze
 
