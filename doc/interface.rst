@@ -137,11 +137,11 @@ and the rest symbol 1.
 While ``CTRL.ENABLE`` is set and ``CTRL.REPLAY`` is clear, the window writer
 stores every complete pair into the pair of banks that the reader does not
 use. It starts at the first pair boundary that it sees after ``ENABLE``
-rises, and drops the chips before it. After a core reset it starts at the
-first pair boundary offered more than 16 ``core_clk`` cycles after the
-release of ``core_rst_n``. A pair is full when its last chip is written. The
-reader then searches it with a preroll of 64 cycles, followed by 1,016 cycles
-at one chip per core cycle.
+rises, and drops the chips before it. After a core reset it may start at a
+pair boundary offered within 16 ``core_clk`` cycles after the release of
+``core_rst_n``, and otherwise starts at the first one offered later. A pair
+is full when its last chip is written. The reader then searches it with a
+preroll of 64 cycles, followed by 1,016 cycles at one chip per core cycle.
 
 A pass starts at the ``core_clk`` edge three cycles before the broadcast
 origin register holds its first preroll cycle, or its first chip when it has
