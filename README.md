@@ -211,5 +211,5 @@ input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
 its target check, and the early sign-off of each level. From an empty build
-folder and an empty HOME it passed in 1,835 s at commit a35704d, pinned to
-eight cores (run `ci-13`).
+folder and an empty HOME it passed in 1,848 s at commit 503fc98, pinned to
+eight cores (run `ci-14`).
