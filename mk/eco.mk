@@ -2,7 +2,8 @@
 # eco.mk : hot-spot ECO on a copy of the routed tile
 # ===========================================================================
 
-# The ECO is the tile's flow variant "eco" in the tile's own work folder.
+# The ECO is the tile's flow variant "eco" in the tile's own work folder,
+# run in a serial make as the tile's flow is (mk/flow_tile.mk).
 # It starts from a copy of the frozen 6_final.odb, which the tile's flow
 # keeps rebuilding unchanged, and ends with the variant's own 6_final views.
 ECO_WORK     = $(abspath $(BUILD))/tile/orfs
@@ -32,7 +33,7 @@ ECO_HOLD_MARGIN  ?= 0
 ECO_ORFS = ECO_MAP=$(ECO_MAP) ECO_SUPPLY=$(IR_SUPPLY) ECO_HOT_FRACTION=$(ECO_HOT_FRACTION) \
            ECO_CLUSTER_UM=$(ECO_CLUSTER_UM) ECO_CORNER_UM=$(ECO_CORNER_UM) ECO_MOVE_CLOCK=$(ECO_MOVE_CLOCK) \
            ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-           $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
            WORK_HOME=$(ECO_WORK) \
            FLOW_VARIANT=eco \

@@ -12,7 +12,11 @@ TILE_CONFIG  := $(abspath flow/tile/config.mk)
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # One thread count, so that placement and repair repeat exactly.
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's do- targets name no prerequisites among themselves, and its
+# composite targets (do-floorplan, do-finish, do-gds) hand several of them
+# to one make, so they keep their order only in a serial make. -j1 keeps
+# the jobserver of make -jN out of the flow; make says so in a warning.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(TILE_CONFIG) \
             WORK_HOME=$(TILE_WORK) \
             NUM_CORES=8 \

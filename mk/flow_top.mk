@@ -16,8 +16,9 @@ TOP_TILE_GDS   := $(abspath $(BUILD))/tile/orfs/results/asap7/tile/eco/6_final.g
 # platform sets DONT_USE_CELLS itself, and only the command line wins.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# One thread count, so that placement and repair repeat exactly.
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# One thread count, so that placement and repair repeat exactly. The flow
+# runs in a serial make, as the tile's does (mk/flow_tile.mk).
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_CONFIG) \
            WORK_HOME=$(TOP_WORK) \
            NUM_CORES=8 \

@@ -46,7 +46,9 @@ $(BUILD)/tile/eco_views.hash: FORCE
 	{ sha256sum $(TILE_VIEW_INPUTS) $(TILE_ECO_VIEW_ODB) $(TILE_ECO_VIEW_SPEF); openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: ECO view inputs changed"; fi
 
-$(TILE_ECO_VIEWS)/acq_tile.lef: $(BUILD)/tile/eco_views.hash
+# The frozen tile's abstract, against which this one is compared, is made
+# first: under make -jN the two would otherwise run side by side.
+$(TILE_ECO_VIEWS)/acq_tile.lef: $(BUILD)/tile/eco_views.hash | $(BUILD)/tile/acq_tile.lef
 	@mkdir -p $(TILE_ECO_VIEWS)
 	for corner in SS FF TT; do \
 	  TILE_VIEW_CORNER=$$corner TILE_VIEW_ODB=$(TILE_ECO_VIEW_ODB) TILE_VIEW_SPEF=$(TILE_ECO_VIEW_SPEF) \
