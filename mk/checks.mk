@@ -92,3 +92,24 @@ check-tile-pins-negative:
 	  grep -h "^FAIL\|missed\|FLW-0872\|PIN TRACK" $(BUILD)/check_tile_pins_negative.log; echo "negative run failed as it must"; \
 	fi
 
+
+# Under make -jN the ECO tile's views must follow the frozen tile's abstract
+# (scripts/check_make_order.sh). The negative run checks a copy of the
+# committed tree whose ECO views lack that prerequisite, and must fail.
+.PHONY: check-make-order check-make-order-negative
+check-make-order:
+	scripts/check_make_order.sh .
+
+check-make-order-negative:
+	@rm -rf $(BUILD)/make_order_negative && mkdir -p $(BUILD)/make_order_negative/tree
+	git archive HEAD | tar -x -C $(BUILD)/make_order_negative/tree
+	sed -i 's#^\(\$$(TILE_ECO_VIEWS)/acq_tile.lef: \$$(BUILD)/tile/eco_views.hash\) | \$$(BUILD)/tile/acq_tile.lef$$#\1#' \
+	  $(BUILD)/make_order_negative/tree/mk/tile_views.mk
+	@if grep -q 'eco_views.hash | ' $(BUILD)/make_order_negative/tree/mk/tile_views.mk; then \
+	  echo "negative run: the copy still orders the views"; exit 1; \
+	fi
+	@if scripts/check_make_order.sh $(BUILD)/make_order_negative/tree > $(BUILD)/make_order_negative/check.log 2>&1; then \
+	  cat $(BUILD)/make_order_negative/check.log; echo "check_make_order passed views made in either order"; exit 1; \
+	else \
+	  grep -h "^FAIL" $(BUILD)/make_order_negative/check.log; echo "negative run failed as it must"; \
+	fi
