@@ -1100,10 +1100,19 @@ and drop figure of the top is an estimate.
 
 CI runs ``make test``, the ``lock``, ``design``, ``bench`` and ``mutants``
 checks of both levels, the tile's flow through placement with its early
-sign-off, and the top's synthesis with its early sign-off on every landing. ``make signoff`` rebuilds both
+sign-off, and the top's synthesis and floorplan with its early sign-off on
+every landing, the flow's steps under ``make -j2``. ``make signoff`` rebuilds both
 levels from a clean checkout to GDS, the tile's ECO included, and runs the
-command and the project's scripts. With ``make -j2 signoff`` the tile's
-sign-off run goes beside the top's flow, which reads only the tile's views.
+command and the project's scripts. With ``make -j2 signoff`` the tile ECO's
+sign-off run goes beside the top's flow, which reads only the ECO tile's
+views; the tile's own run comes first, because the ECO reads its drop map.
+The flow of OpenROAD-flow-scripts is always run in a serial make (``-j1``):
+its steps name no prerequisites among themselves, and its composite
+targets hand several of them to one make, so under a jobserver they would
+run side by side. ``make check-make-order`` checks that the ECO tile's
+views, which are compared with the frozen tile's abstract, follow it under
+``make -jN``. A sign-off run that ends in SIGNOFF FAIL stops ``make
+signoff`` with exit 2; ``make signoff-checks`` then runs the scripts.
 Like every stage, a sign-off run is redone only when the content of what it
 reads changes: the RTL, the benches and their cases, the constraints, the
 configurations, the level's layout and the command's version. The design is

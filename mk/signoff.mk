@@ -8,14 +8,18 @@ TOP_SIGNOFF_OUT  := $(BUILD)/top/signoff
 .PHONY: signoff signoff-tile-flow signoff-tile signoff-top-flow signoff-top signoff-checks views
 
 # Cores for each sign-off run, pinned so that runs repeat. Under make -j2 the
-# tile's run goes beside the top's flow, which reads only the tile's views.
+# tile ECO's run goes beside the top's flow, which reads only the ECO tile's
+# views; the tile's own run comes first, since the ECO reads its drop map.
+# The flow's own makes run serially under any -j (mk/flow_tile.mk).
 SIGNOFF_JOBS ?= 4
 
 # --record after a change that moves the main figures, whose file
 # (runs/signoff.csv) is then committed
 SIGNOFF_FLAGS ?=
 
-# The own checks follow the top's run, whose netlist copy they read.
+# The own checks follow the top's run, whose netlist copy they read. A run
+# that ends in SIGNOFF FAIL stops make there with exit 2, its report kept
+# and its stamp unwritten; make signoff-checks then runs the own checks.
 signoff: signoff-tile signoff-top signoff-tile-eco
 	$(MAKE) --no-print-directory signoff-checks
 

@@ -187,7 +187,7 @@ the work folder and is not committed.
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
-| `make signoff` | every level to GDS, the sign-off runs of the tile, the top and the tile's ECO, and the own checks below; with `make -j2 signoff` the tile's run goes beside the top's flow, and each sign-off run is redone only when its inputs change |
+| `make signoff` | every level to GDS, the sign-off runs of the tile, the top and the tile's ECO, and the own checks below; with `make -j2 signoff` the tile ECO's run goes beside the top's flow, while the flow's own makes run serially; each sign-off run is redone only when its inputs change; a run that ends in SIGNOFF FAIL, as the top's does now, stops make with exit 2, and `make signoff-checks` then runs the own checks |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, in `build/views` |
 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants` | the function checks of the engine |
 | `signoff run signoff/tile.toml --early build/tile/place.odb` | constraints and taps of the placed tile |
@@ -196,6 +196,7 @@ the work folder and is not committed.
 | `make check-tile-pins` | every tile pin holds a top M5 track at each column's offset |
 | `make test-misses` | the listed engine runs that fail on the RTL as it stands (none at this commit) |
 | `make pin-order` | the pin order tables of both levels from their databases (runs/tile/pin_order.rst, runs/top/pin_order.rst) |
+| `make check-make-order` | dry runs of the tile's abstract and the ECO tile's views in ten orders of goals and prerequisites: the frozen tile's abstract, with which the ECO's is compared, must come first under `make -jN` |
 | `make check-top-cavities` | top cells and banks clear of every tile's L, legal with the tiles read as their L |
 | `make check-top-grid` | every cell of the top joined to VDD and VSS of the grid (also run in the tree stage) |
 | `make check-route-overflow` | the global route's overflow reader on five set cases, three of which must stop it |
