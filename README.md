@@ -211,6 +211,8 @@ Each own check has a `-negative` target (or option) that must fail on a bad
 input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
-its target check, and the early sign-off of each level. From an empty build
-folder and an empty HOME it passed in 1,848 s at commit 503fc98, pinned to
-eight cores (run `ci-14`).
+its target check, each flow step under `make -j2`, the order check of the
+tile's views with its negative run, and the early sign-off of each level.
+From an empty build folder and an empty HOME it passed in 1,618 s at commit
+3310310, pinned to eight cores beside the release run's tile flow (run
+`ci-15`).
