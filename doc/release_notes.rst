@@ -21,7 +21,8 @@ top (``acq_top``)          SIGNOFF FAIL, 19 checks pass: shorts at        ``top-
                            setup, hold in mode shift and slew
 tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile-eco-22``
                            against 0.316%), 27 checks pass
-release run                not completed                                  ``make-signoff-2``
+release run                not completed: reached the top's detailed      ``make-signoff-3``
+                           route
 =========================  =============================================  ==================
 
 2. Contents
@@ -64,7 +65,10 @@ in. The README's table gives each figure with its run.
 4. Not run
 ==========
 
-The release run was started from a clean checkout and reached the tile's
-sign-off and the tile ECO's route (``make-signoff-2``); the top was not
-reached. ``make views`` was last run on the layout of ``top-final-16``
+The release run, ``make -j2 signoff`` from a clean checkout at commit
+f35f75b, rebuilt the tile and passed its sign-off, rebuilt the tile's ECO
+and ended its sign-off in SIGNOFF OPEN, and built the top through the route
+gate, with the figures of ``tile-signoff-10`` and ``tile-eco-22`` and, at the
+top's route gate, those of ``top-grt-37`` (``make-signoff-3``). The top's detailed route, its ECO rounds, final
+stage and sign-off and the own checks were not reached in that run. ``make views`` was last run on the layout of ``top-final-16``
 (run ``views-5``).

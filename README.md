@@ -58,9 +58,18 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   window is 194.54 mW and the drop 1.73% on VDD and 1.55% on VSS
   against the top's 1.9%. runs/top/closure.rst, section 6.7, gives each
   miss with its cause and a remedy, none of which has been run.
-* **Release 1.0: not made.** The release run, `make signoff` from a clean
-  checkout and an empty build folder, has not completed; doc/release_notes.rst
-  says what a release holds and what is open.
+* **Release 1.0: not made.** The release run, `make -j2 signoff` from a
+  clean checkout and an empty build folder, has not completed. Before
+  commit f35f75b it stopped in the tile's synthesis, whose steps the
+  flow's make ran side by side under the jobserver (`make-j2-1`); the
+  flow's makes now run serially. From commit f35f75b it rebuilt the tile
+  with the figures of `tile-final-8` and its sign-off (SIGNOFF PASS, 27
+  checks), the tile's ECO and its sign-off (SIGNOFF OPEN, as
+  `tile-eco-22`), and the top through the route gate with the figures of
+  `top-grt-37`, in 5 h 14 min (`make-signoff-3`); the top's detailed route,
+  ECO rounds, final stage and sign-off and the own checks were not
+  reached in that run. doc/release_notes.rst says what a release holds and
+  what is open.
 
 ## Targets
 
