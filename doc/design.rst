@@ -188,8 +188,8 @@ leave reset through a handshake, and the window writer restarts at a pair
 boundary.
 
 An AXI reset holds the register file like the rest of the domain, except
-``CTRL.ENABLE``, ``CTRL.REPLAY`` and ``CTRL.GATE_OPEN``, which the core reads
-directly. These three keep their values through the reset and are cleared at
+``CTRL.ENABLE``, ``CTRL.REPLAY`` and ``CTRL.GATE_OPEN``, which the core
+follows. These three keep their values through the reset and are cleared at
 its last edge, at which the domain's reset flops release. The first of the
 two further flops marks that edge, because it rises one edge before the reset
 does. The clear also needs the synchronizer output high, because the further
@@ -197,6 +197,13 @@ flops have no reset and keep their power-up values while ``axi_clk`` is
 stopped. The core therefore follows the bits until the AXI domain has left
 reset and sees 0 from then on, while the AXI port takes nothing in between.
 A core reset does not touch them, since it keeps the register file.
+
+The core reads the three bits through one ``core_clk`` flop each in the top
+(``core_enable``, ``core_replay``, ``core_gate_open``), one core cycle after
+the register file, so that no register of the AXI clock feeds the enable of
+a core clock gate (section 9.3). These flops take no reset: after a combined
+reset the core leaves reset two ``core_clk`` cycles after the AXI domain's
+hold ends, when they have already taken the cleared bits.
 
 When ``core_rst_n`` and ``axi_rst_n`` are both asserted, the divider stops and
 ``axi_clk`` with it. The divider's reset passes its own synchronizer and two
@@ -825,6 +832,20 @@ register keeps its load condition in its data path as well, so
 and never results. The tile receives it as ``bc_gate_open``. The energy banks
 load only at symbol ends, so they are gated in most cycles, and the virus
 opens them to reach the worst case.
+
+A core clock gate is clocked near the root of the core tree, and its
+registers later. The AXI clock reaches its registers late, through the
+divider and the balance chains, so a path from an AXI register into a core
+gate's enable lost about 390 ps of the 888.9 ps cycle to that skew: REPLAY
+into the window reader's gate missed setup at SS by 99.7 ps on the ninth
+pass's layout. Every enable of a gate therefore starts at registers and
+ports of the gate's own clock, the core's control bits at their core copies
+(section 2.4). ``make check-gate-enables`` traces each enable of the top's
+database to its start points and fails on any of another clock; on a layout
+of the RTL before the copies (the release run's global route of f35f75b) it
+fails on 14 start points, 12 gates' paths from ``GATE_OPEN`` and two from
+``ENABLE`` and ``REPLAY``. Its negative run joins one gate's enable to the
+AXI register again and must fail.
 
 Three groups of the top's registers have no clock gate: the window writer's
 write bus (the held even chip, word, address and the pairs' start counts),

@@ -129,6 +129,29 @@ module acq_top
   );
 
   // -------------------------------------------------------------------------
+  // Core copies of the control bits
+  // -------------------------------------------------------------------------
+
+  // ENABLE, REPLAY and GATE_OPEN reach the core through one core_clk flop
+  // each, so that no register of the AXI clock feeds the enable of a core
+  // clock gate. The AXI clock reaches its registers late through the
+  // divider, and a core clock gate is clocked near the root of the core
+  // tree, so a direct path lost about 390 ps of its cycle to that skew. The
+  // copies follow the register file one core_clk cycle later. They take no
+  // reset: after a combined reset the core stays in reset until the AXI
+  // domain has left it (clock_reset), two core_clk cycles after the copies
+  // have taken the cleared bits.
+  logic core_enable;
+  logic core_replay;
+  logic core_gate_open;
+
+  always_ff @(posedge core_clk) begin
+    core_enable    <= ctrl_enable;
+    core_replay    <= ctrl_replay;
+    core_gate_open <= ctrl_gate_open;
+  end
+
+  // -------------------------------------------------------------------------
   // ADC capture and sample FIFO
   // -------------------------------------------------------------------------
 
@@ -192,8 +215,8 @@ module acq_top
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .fifo_rst_n      (fifo_read_reset_n),
-    .enable          (ctrl_enable),
-    .replay          (ctrl_replay),
+    .enable          (core_enable),
+    .replay          (core_replay),
     .chip_valid      (fifo_valid),
     .chip            (fifo_chip),
     .chip_pair_start (fifo_pair_start),
@@ -234,10 +257,10 @@ module acq_top
     .clk                        (core_clk),
     .rst_n                      (core_reset_n),
     .fifo_rst_n                 (fifo_read_reset_n),
-    .gate_open                  (ctrl_gate_open),
+    .gate_open                  (core_gate_open),
     .scan_en                    (scan_en),
-    .enable                     (ctrl_enable),
-    .replay                     (ctrl_replay),
+    .enable                     (core_enable),
+    .replay                     (core_replay),
     .apply_pending              (apply_pending),
     .staging_dwell_length       (staging_dwell_length),
     .staging_threshold          (staging_threshold),
@@ -301,7 +324,7 @@ module acq_top
 
   code_generator u_code_generator (
     .clk          (core_clk),
-    .gate_open    (ctrl_gate_open),
+    .gate_open    (core_gate_open),
     .scan_en      (scan_en),
     .staging_code (staging_code),
     .restart      (code_restart),
@@ -313,7 +336,7 @@ module acq_top
   broadcast u_broadcast (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .gate_open          (ctrl_gate_open),
+    .gate_open          (core_gate_open),
     .scan_en            (scan_en),
     .chip               (next_chip),
     .code               (tile_code),
@@ -354,7 +377,7 @@ module acq_top
   presence u_presence (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .gate_open          (ctrl_gate_open),
+    .gate_open          (core_gate_open),
     .scan_en            (scan_en),
     .origin_chip        (origin_chip),
     .origin_valid       (origin_valid),
@@ -486,7 +509,7 @@ module acq_top
   detector u_detector (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .gate_open    (ctrl_gate_open),
+    .gate_open    (core_gate_open),
     .scan_en      (scan_en),
     .valid        (chain_valid[COLUMNS]),
     .peak         (chain_peak[COLUMNS]),
@@ -504,7 +527,7 @@ module acq_top
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .reset_async_n (core_reset_async_n),
-    .gate_open     (ctrl_gate_open),
+    .gate_open     (core_gate_open),
     .scan_en       (scan_en),
     .push          (record_valid),
     .record        (record),
