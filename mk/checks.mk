@@ -113,3 +113,29 @@ check-make-order-negative:
 	else \
 	  grep -h "^FAIL" $(BUILD)/make_order_negative/check.log; echo "negative run failed as it must"; \
 	fi
+
+# Every clock gate's enable from registers and ports of the gate's own
+# clock (scripts/check_gate_enables.tcl), on the top's synthesized database
+# or any later one (GATE_ODB). The negative run joins one core gate's
+# enable to the AXI register GATE_OPEN and must fail on that gate.
+GATE_ODB ?= $(BUILD)/top/synth.odb
+GATE_CHECK = CHECK_ODB=$(GATE_ODB) CHECK_SDC=$(abspath constraints/top_func.sdc) \
+             CHECK_TILE_LIB=$(abspath $(TOP_TILE_VIEWS))/acq_tile_slow.lib \
+             PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+.PHONY: check-gate-enables check-gate-enables-negative
+check-gate-enables:
+	@mkdir -p $(BUILD)
+	@set -o pipefail; $(GATE_CHECK) openroad -no_init -threads 4 -exit scripts/check_gate_enables.tcl \
+	  2>&1 | tee $(BUILD)/check_gate_enables.log | grep '^check_gate_enables\|^Error'
+
+check-gate-enables-negative:
+	@mkdir -p $(BUILD)
+	@if $(GATE_CHECK) CHECK_NEGATIVE=1 openroad -no_init -threads 4 -exit scripts/check_gate_enables.tcl \
+	    > $(BUILD)/check_gate_enables_negative.log 2>&1; then \
+	  echo "check_gate_enables passed a core gate enabled from an AXI register"; exit 1; \
+	elif ! grep -q '^check_gate_enables: FAIL u_window_reader/.*clocked by {axi_clk}' $(BUILD)/check_gate_enables_negative.log; then \
+	  grep '^check_gate_enables\|^Error' $(BUILD)/check_gate_enables_negative.log; \
+	  echo "check_gate_enables failed, but not on the joined gate"; exit 1; \
+	else \
+	  grep '^check_gate_enables' $(BUILD)/check_gate_enables_negative.log; echo "negative run failed as it must"; \
+	fi
