@@ -51,9 +51,9 @@ TOP_ROUTE_INPUTS     = flow/top/global_route_prepare.tcl flow/top/global_route.t
                        flow/top/route_gate.tcl flow/top/route_repair.tcl constraints/top_func.sdc \
                        flow/top/fill_prepare.tcl \
                        flow/top/tile_pin_tracks.tcl flow/top/tile_cover.tcl flow/top/spine_buffers.tcl \
-                       flow/top/tile_shape.tcl
-TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
-TOP_ECO2_INPUTS      = $(TOP_ECO_INPUTS) flow/top/eco_unbuffer.tcl
+                       flow/top/tile_shape.tcl flow/top/tile_keepout.tcl
+TOP_ECO_INPUTS       = constraints/top_func.sdc flow/top/eco.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl \
+                       flow/top/tile_keepout.tcl flow/top/tile_shape.tcl
 TOP_ECO3_INPUTS      = constraints/top_func.sdc constraints/top_shift.sdc flow/top/eco_vt.tcl \
                        flow/top/eco_vt_clock.txt flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_FINISH_INPUTS    = flow/top/final_prepare.tcl flow/top/final_report.tcl \
@@ -95,11 +95,6 @@ $(TOP_BUILD)/eco.hash: FORCE
 	@mkdir -p $(@D)
 	@{ $(call top_section,Eco); sha256sum $(TOP_ECO_INPUTS); openroad -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: ECO inputs changed"; fi
-
-$(TOP_BUILD)/eco2.hash: FORCE
-	@mkdir -p $(@D)
-	@{ $(call top_section,Eco); $(call top_section,Eco2); sha256sum $(TOP_ECO2_INPUTS); openroad -version; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: second ECO inputs changed"; fi
 
 $(TOP_BUILD)/eco3.hash: FORCE
 	@mkdir -p $(@D)
@@ -232,12 +227,14 @@ $(TOP_BUILD)/droute.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.odb
 # The timing ECO on the routed wires (flow/top/eco.tcl): four timing
 # sessions of one corner each (SS, FF, SS, FF), then the whole top routed
 # again on 12 threads (the detailed router did not route the touched nets
-# alone on the routed database). Its database replaces the detailed
-# route's before fill.
+# alone on the routed database), its layers assigned by resistance as in
+# the route stage, and setup at SS read on the new wires. Its database
+# replaces the detailed route's before fill.
 TOP_ECO = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco_nets.txt \
           TOP_ECO_GRT_ITERATIONS=$$(awk '$$2 == "TOP_ECO_GRT_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
           TOP_ECO_SLEW_MARGIN=$$(awk '$$2 == "TOP_ECO_SLEW_MARGIN" {print $$4}' flow/top/config.mk) \
+          TOP_ECO_SETUP_MARGIN=$(call top_setting,TOP_ECO_SETUP_MARGIN) \
           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco_drc.rpt
 TOP_ECO_STEPS = SS1 FF1 SS2 FF2
 
@@ -255,42 +252,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash $(TOP_BUILD)/droute.odb
 	  || { tail -20 $(TOP_BUILD)/eco_route.log; exit 1; }
 	@grep -h '^eco:' $(addprefix $(TOP_BUILD)/eco_,$(addsuffix .log,$(TOP_ECO_STEPS) route))
 
-# The second round (flow/top/eco_unbuffer.tcl, then the four timing sessions
-# of the first) runs on the first round's route, whose wires sign-off reads:
-# hold buffers that hold at FF no longer needs come out of setup paths at
-# SS, and the top is routed again.
-TOP_ECO2 = $(TOP_HOLD) TOP_ECO_NETS=$(abspath $(TOP_BUILD))/eco2_nets.txt \
-          TOP_ECO_GRT_ITERATIONS=$$(awk '$$2 == "TOP_ECO_GRT_ITERATIONS" {print $$4}' flow/top/config.mk) \
-           TOP_ECO_ROUTE_ITERATIONS=$$(awk '$$2 == "TOP_ECO_ROUTE_ITERATIONS" {print $$4}' flow/top/config.mk) \
-           TOP_ECO_SLEW_MARGIN=$$(awk '$$2 == "TOP_ECO_SLEW_MARGIN" {print $$4}' flow/top/config.mk) \
-           TOP_ECO_DRC=$(abspath $(TOP_BUILD))/eco2_drc.rpt \
-           TOP_UNBUFFER_LIST=$(abspath $(TOP_BUILD))/eco2_unbuffer.txt \
-           TOP_UNBUFFER_SETUP=$$(awk '$$2 == "TOP_UNBUFFER_SETUP" {print $$4}' flow/top/config.mk) \
-           TOP_UNBUFFER_HOLD=$$(awk '$$2 == "TOP_UNBUFFER_HOLD" {print $$4}' flow/top/config.mk)
-
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.hash $(TOP_BUILD)/eco.odb
-	rm -f $(TOP_BUILD)/eco2_nets.txt $(TOP_BUILD)/eco2_unbuffer.txt
-	$(TOP_ECO2) TOP_UNBUFFER_STEP=LIST TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco.odb \
-	  openroad -no_init -threads 8 -exit flow/top/eco_unbuffer.tcl > $(TOP_BUILD)/eco2_LIST.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/eco2_LIST.log; exit 1; }
-	$(TOP_ECO2) TOP_UNBUFFER_STEP=UNBUF TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco.odb \
-	  TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco2_UNBUF.odb \
-	  openroad -no_init -threads 8 -exit flow/top/eco_unbuffer.tcl > $(TOP_BUILD)/eco2_UNBUF.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/eco2_UNBUF.log; exit 1; }
-	input=$(abspath $(TOP_BUILD))/eco2_UNBUF.odb; \
-	for step in $(TOP_ECO_STEPS); do \
-	  $(TOP_ECO2) TOP_ECO_STEP=$$step TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $(TOP_BUILD))/eco2_$$step.odb \
-	    openroad -no_init -threads 8 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco2_$$step.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/eco2_$$step.log; exit 1; }; \
-	  input=$(abspath $(TOP_BUILD))/eco2_$$step.odb; \
-	done; \
-	$(TOP_ECO2) TOP_ECO_STEP=ROUTE TOP_ECO_IN=$$input TOP_ECO_OUT=$(abspath $@) \
-	  openroad -no_init -threads 12 -exit flow/top/eco.tcl > $(TOP_BUILD)/eco2_route.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/eco2_route.log; exit 1; }
-	@grep -h '^eco' $(addprefix $(TOP_BUILD)/eco2_,$(addsuffix .log,LIST UNBUF $(TOP_ECO_STEPS) route)) | grep -v ': kept '
-
-# The third round (flow/top/eco_vt.tcl) swaps threshold flavours only, in
-# sessions of one corner and mode, and writes the swaps into the second
+# The threshold round (flow/top/eco_vt.tcl, stage eco3) swaps threshold flavours only, in
+# sessions of one corner and mode, and writes the swaps into the first
 # round's route without routing again. Its first step swaps the clock
 # buffers that flow/top/eco_vt_clock.txt lists.
 TOP_ECO3 = $(TOP_HOLD) TOP_SHIFT_SDC=$(abspath constraints/top_shift.sdc) \
@@ -300,11 +263,11 @@ TOP_ECO3 = $(TOP_HOLD) TOP_SHIFT_SDC=$(abspath constraints/top_shift.sdc) \
 TOP_ECO3_STEPS = CLOCK HOLD_FUNC HOLD_SHIFT SETUP HOLD SHIFT RESTORE HOLD2 SHIFT2 RESTORE2 \
                  CHECK_SS CHECK_TT CHECK_FF CHECK_SHIFT_SS CHECK_SHIFT_TT CHECK_SHIFT_FF
 
-$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3.hash $(TOP_BUILD)/eco2.odb
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco3.hash $(TOP_BUILD)/eco.odb
 	rm -rf $(TOP_BUILD)/eco3
 	mkdir -p $(TOP_BUILD)/eco3
 	for step in $(TOP_ECO3_STEPS) APPLY; do \
-	  $(TOP_ECO3) TOP_VT_STEP=$$step TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco2.odb TOP_ECO_OUT=$(abspath $@) \
+	  $(TOP_ECO3) TOP_VT_STEP=$$step TOP_ECO_IN=$(abspath $(TOP_BUILD))/eco.odb TOP_ECO_OUT=$(abspath $@) \
 	    openroad -no_init -threads 4 -exit flow/top/eco_vt.tcl > $(TOP_BUILD)/eco3/$$step.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/eco3/$$step.log; exit 1; }; \
 	done

@@ -205,44 +205,46 @@ export DETAILED_ROUTE_END_ITERATION = 6
 
 # ========================================================== Eco
 
-# After detailed routing, hold is repaired once more on the routed wires,
-# one corner a session (SS, then FF), and the top is routed again with the
-# new cells (flow/top/eco.tcl). Its detailed route may take this many
-# iterations. With ten, the eighth pass's second round ended while its
-# count still fell, 42, 16 and then 11 markers in its last three
-# iterations (top-eco-21), and those 11 stayed to sign-off; sixteen give
-# the router room to finish where it converges.
-export TOP_ECO_ROUTE_ITERATIONS = 16
+# After detailed routing, slew, setup and hold are repaired once on the
+# routed wires, one corner a session, and the top is routed again with the
+# new cells (flow/top/eco.tcl). That route is the layout's, and the
+# threshold round after it changes no wire. Its detailed route may take
+# this many iterations. With sixteen, the ninth pass's second round
+# stopped at 34 markers, five of them shorts at the west end of column 1's
+# south pin edge (top-eco-27), which the keep-out of
+# flow/top/tile_keepout.tcl now clears; the count fell to the end in every
+# earlier round, so the route has room to finish.
+export TOP_ECO_ROUTE_ITERATIONS = 24
 
 # The ECO's global route takes the route stage's thirty congestion rounds
 # and stops, as that stage's gate does, on any overflow left. With ten
 # rounds and the overflow allowed, the second round's route of the eighth
-# pass left 540 units (eco2_route.log, GRT-0096), and the detailed router
-# then took five cavity-to-channel nets straight across the tiles of
-# columns 1 and 2 on M6, over the tiles' obstructions and supply pins:
-# 97 of its 115 violations, and the sign-off LVS short between VDD, VSS,
-# net4472 and net4488 (top-signoff-9).
+# pass left 540 units (GRT-0096), and the detailed router then took five
+# cavity-to-channel nets straight across the tiles of columns 1 and 2 on
+# M6, over the tiles' obstructions and supply pins: 97 of its 115
+# violations, and the sign-off LVS short between VDD, VSS, net4472 and
+# net4488 (top-signoff-9).
 export TOP_ECO_GRT_ITERATIONS = 30
 
 # The ECO's slew and load repair aims this many percent under each limit.
-# Each round routes the whole top again after its repair, and the second
-# round's route left 89 pins over their slew limits at SS (top-signoff-10),
-# 22 of them in column 1's reduction at up to 335.7 ps against 320 ps, a
-# drift of about 5% from the repair's wires to the route's. A margin of
-# twice that keeps such pins under the limit after the next route.
+# The round routes the whole top again after its repair, and the eighth
+# pass's second round left 89 pins over their slew limits at SS
+# (top-signoff-10), 22 of them in column 1's reduction at up to 335.7 ps
+# against 320 ps, a drift of about 5% from the repair's wires to the
+# route's. A margin of twice that keeps such pins under the limit after
+# the route.
 export TOP_ECO_SLEW_MARGIN = 10
 
-# ========================================================== Eco2
-
-# Second ECO round on the first round's route (flow/top/eco_unbuffer.tcl).
-# The route moved clock arrivals at FF by about 20 ps on a gated leaf net,
-# so a hold buffer is removed only with 10 ps above the hold margin left.
-export TOP_UNBUFFER_SETUP = 20
-export TOP_UNBUFFER_HOLD  = 25
+# The ECO's setup repair aims this many ps over zero, the flow's setup
+# margin (SETUP_SLACK_MARGIN), for what the route after it moves. The
+# route now assigns layers by resistance as the route stage does; the
+# ninth pass's first round, without that, read 0.0 ps before its route and
+# -98.9 ps after it (top-eco-26, top-eco-27).
+export TOP_ECO_SETUP_MARGIN = 20
 
 # ========================================================== Eco3
 
-# Third ECO round by threshold swaps alone (flow/top/eco_vt.tcl). Setup
+# The threshold round after the ECO's route (flow/top/eco_vt.tcl). Setup
 # and hold paths are both repaired to 10 ps, since sign-off read setup at
 # SS 5.5 ps worse and hold at FF 5.1 ps worse than the round's own
 # extraction (top-eco-22, top-signoff-12). A cell is sped up only

@@ -11,7 +11,12 @@
 #   SS2    slow corner alone: slew and load, then setup by sizing only, so
 #          that the hold buffers of FF1 stay
 #   FF2    fast corner alone: hold, for what SS2 sped up
-#   ROUTE  the top is routed again, global and detailed, with the new cells
+#   ROUTE  the top is routed again, global and detailed, with the new
+#          cells, its layers assigned by resistance on the slow corner's
+#          timing, inside the keep-out of tile_keepout.tcl; then setup at
+#          SS is read on the new wires
+#
+# Setup is repaired to TOP_ECO_SETUP_MARGIN (ps) over zero.
 #
 # On the routed wires of the second pass, 1,103 pins were over the slew
 # limit at SS (top-signoff-2), most of them on hold buffers and long nets
@@ -32,9 +37,10 @@
 # Environment: TOP_ECO_STEP, TOP_ECO_IN, TOP_ECO_OUT, TOP_ECO_NETS,
 # TOP_TILE_VIEWS, TOP_SDC, TOP_DONT_USE, TOP_HOLD_MARGIN (ps),
 # TOP_ECO_ROUTE_ITERATIONS, TOP_ECO_GRT_ITERATIONS, TOP_ECO_DRC (report),
-# TOP_ECO_SLEW_MARGIN (percent), PLATFORM_DIR.
+# TOP_ECO_SLEW_MARGIN (percent), TOP_ECO_SETUP_MARGIN (ps), PLATFORM_DIR.
 
-foreach name {TOP_ECO_STEP TOP_ECO_IN TOP_ECO_OUT TOP_ECO_NETS TOP_ECO_SLEW_MARGIN PLATFORM_DIR} {
+foreach name {TOP_ECO_STEP TOP_ECO_IN TOP_ECO_OUT TOP_ECO_NETS TOP_ECO_SLEW_MARGIN TOP_ECO_SETUP_MARGIN
+              PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco.tcl: $name is not set"
   }
@@ -46,8 +52,8 @@ set here [file dirname [info script]]
 # Timing sessions
 # ===========================================================================
 
-proc eco_timing_session {corner repairs} {
-  global here
+# The libraries of one corner, with the tile's view of that corner
+proc eco_read_corner {corner} {
   foreach name {TOP_TILE_VIEWS TOP_SDC TOP_DONT_USE TOP_HOLD_MARGIN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "eco.tcl: $name is not set"
@@ -66,7 +72,21 @@ proc eco_timing_session {corner repairs} {
   }
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
   read_liberty $::env(TOP_TILE_VIEWS)/acq_tile_${tile_view}.lib
+}
 
+# The routed wires' parasitics, which the timer reads only through a SPEF
+# file
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(TOP_ECO_OUT)].spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_timing_session {corner repairs} {
+  global here
+  eco_read_corner $corner
   read_db $::env(TOP_ECO_IN)
   source [file join $here .. tile wire_rc.tcl]
   source [file join $here tile_cover.tcl]
@@ -74,12 +94,7 @@ proc eco_timing_session {corner repairs} {
 
   set ::clock_tree_built 1
   source $::env(TOP_SDC)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  # The timer reads the extraction only through a SPEF file.
-  set spef [file rootname $::env(TOP_ECO_OUT)].spef
-  write_spef $spef
-  read_spef $spef
+  eco_extract
 
   set block [ord::get_db_block]
   puts "eco: $corner before, setup [format %.1f [sta::worst_slack -max]] ps,\
@@ -98,11 +113,11 @@ proc eco_timing_session {corner repairs} {
     puts "eco: $corner after slew and load repair, setup [format %.1f [sta::worst_slack -max]] ps"
   }
   if {"setup" in $repairs} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
     puts "eco: $corner after setup repair, setup [format %.1f [sta::worst_slack -max]] ps"
   }
   if {"sizing" in $repairs} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,vt_swap \
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -sequence sizeup,swap,vt_swap \
       -skip_buffer_removal -verbose
     puts "eco: $corner after setup repair by sizing, setup [format %.1f [sta::worst_slack -max]] ps"
   }
@@ -218,8 +233,14 @@ proc eco_route_session {} {
       error "eco.tcl: $name is not set or not a number"
     }
   }
+  # The slow corner's timing, for the layer assignment by resistance and for
+  # the reading after the route
+  eco_read_corner SS
   read_db $::env(TOP_ECO_IN)
   set block [ord::get_db_block]
+  source [file join $here .. tile wire_rc.tcl]
+  source [file join $here tile_keepout.tcl]
+  check_tile_keepout
 
   set file [open $::env(TOP_ECO_NETS)]
   set names [lsort -unique [split [string trim [read $file]] \n]]
@@ -266,9 +287,24 @@ proc eco_route_session {} {
   # Without -allow_congestion the router stops the session on any overflow
   # that its rounds leave, so detailed routing starts only from a route
   # without overflow, as after the route stage's gate.
-  global_route -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS) -verbose
+  #
+  # The layers are assigned by resistance, as in the route stage
+  # (ENABLE_RESISTANCE_AWARE in flow/top/config.mk) and its repair sessions,
+  # with the slow corner's timing on the placement's estimate. Without it,
+  # the ninth pass's rounds read setup at SS about 100 ps worse after their
+  # route than their sessions had left it (0.0 to -98.9 ps, -3.4 to
+  # -113.5 ps), the window reader's gate enable worst.
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  estimate_parasitics -placement
+  global_route -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS) -resistance_aware -verbose
   detailed_route -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -output_drc $::env(TOP_ECO_DRC) -verbose 1
   write_db $::env(TOP_ECO_OUT)
+
+  # Setup at SS on the new wires, against the sessions' last reading
+  eco_extract
+  puts "eco: SS after the route, setup [format %.1f [sta::worst_slack -max]] ps"
+  report_tns -digits 1
 }
 
 switch -- $step {

@@ -15,6 +15,13 @@
 # A merged net has no wires until the route, so the timer sees it without
 # wire delay, which errs towards hold.
 #
+# Not in the flow: the layout has one ECO round that routes, followed by
+# the threshold round, and this script is kept for that second routing
+# round as it ran at commit b09db69 (target eco2.odb of mk/flow_top.mk
+# there, with TOP_UNBUFFER_SETUP 20 and TOP_UNBUFFER_HOLD 25 in the Eco2
+# section of flow/top/config.mk, each LIST and UNBUF step followed by
+# eco.tcl's four timing sessions and its ROUTE step).
+#
 # Environment: TOP_UNBUFFER_STEP, TOP_ECO_IN, TOP_ECO_OUT, TOP_ECO_NETS,
 # TOP_UNBUFFER_LIST, TOP_UNBUFFER_SETUP, TOP_UNBUFFER_HOLD, TOP_TILE_VIEWS,
 # TOP_SDC, TOP_DONT_USE, TOP_HOLD_MARGIN, PLATFORM_DIR.

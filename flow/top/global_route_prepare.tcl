@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] tile_pin_tracks.tcl]
 
 add_tile_pin_tracks
 
+# Nothing of the top ends on M2 to M4 at a tile's pin edge (tile_keepout.tcl)
+source [file join [file dirname [info script]] tile_keepout.tcl]
+add_tile_keepout
+
 # Long nets' buffers into the spine (spine_buffers.tcl)
 source [file join [file dirname [info script]] spine_buffers.tcl]
 top_spine_buffers
