@@ -194,7 +194,7 @@ the work folder and is not committed.
 | `make cases` | checks the model and regenerates `tests/cases/` |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow by stage, each redone when its inputs' content changes |
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-route` the timing ECO and the grid's V6 respacing |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-grt` the keep-out along the tiles' pin edges, `top-route` the timing ECO with its route of the whole top, the threshold round on that route and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
 | `make signoff` | every level to GDS, the sign-off runs of the tile, the top and the tile's ECO, and the own checks below; with `make -j2 signoff` the tile ECO's run goes beside the top's flow, while the flow's own makes run serially; each sign-off run is redone only when its inputs change; a run that ends in SIGNOFF FAIL, as the top's does now, stops make with exit 2, and `make signoff-checks` then runs the own checks |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, in `build/views` |
@@ -207,6 +207,7 @@ the work folder and is not committed.
 | `make pin-order` | the pin order tables of both levels from their databases (runs/tile/pin_order.rst, runs/top/pin_order.rst) |
 | `make check-make-order` | dry runs of the tile's abstract and the ECO tile's views in ten orders of goals and prerequisites: the frozen tile's abstract, with which the ECO's is compared, must come first under `make -jN` |
 | `make check-top-cavities` | top cells and banks clear of every tile's L, legal with the tiles read as their L |
+| `make check-gate-enables`, `check-gate-enables-negative` | every clock gate's enable traced to start points of the gate's own clock, on the top's synthesized database (`GATE_ODB` names another); the negative run joins one core gate's enable to the AXI register GATE_OPEN and must fail |
 | `make check-top-grid` | every cell of the top joined to VDD and VSS of the grid (also run in the tree stage) |
 | `make check-route-overflow` | the global route's overflow reader on five set cases, three of which must stop it |
 | `make scan-shift-tile`, `scan-shift-top` | scan shift simulation through every chain of the final netlist, by Icarus at the tile and by Verilator from three initial states at the top (`SCAN_SIMULATOR` chooses) |
