@@ -20,9 +20,9 @@
 # ECO's route sees them too, and they are removed before fill
 # (fill_prepare.tcl), when every wire is laid.
 
-set top_keepout_layers {M2 M3 M4}
-set top_keepout_width  0.5
-set top_keepout_west   1.0
+set ::top_keepout_layers {M2 M3 M4}
+set ::top_keepout_width  0.5
+set ::top_keepout_west   1.0
 
 source [file join [file dirname [info script]] tile_shape.tcl]
 
