@@ -520,6 +520,43 @@ review has worked cases through them.
      - runs ``top-signoff-8``, ``top-ir-estimate-2``,
        ``top-ir-estimate-10``, ``top-place-33``, ``top-signoff-9``
        (runs/top/ir.rst)
+   * - C12
+     - The core reads ``CTRL.ENABLE``, ``CTRL.REPLAY`` and
+       ``CTRL.GATE_OPEN`` from the AXI register file, and all three feed
+       enables of core clock gates. The AXI clock reaches its registers
+       late, through the divider and the balance chains (739 ps at SS),
+       and a core gate is clocked near the root of the core tree
+       (348 ps), so such a path loses about 390 ps of the 888.9 ps cycle.
+       REPLAY into the window reader's gate missed setup at SS by
+       99.7 ps on the ninth pass (``top-signoff-16``).
+     - high
+     - The core takes the three bits through one ``core_clk`` flop each
+       in the top, one core cycle after the register file, and every
+       enable of a gate starts at registers and ports of the gate's own
+       clock. ``make check-gate-enables`` traces each gate's enable to
+       its start points and fails on any of another clock: 14 start points
+       on the release run's global route of f35f75b (12 gates from
+       ``GATE_OPEN``, the window reader's gate also from ``ENABLE`` and
+       ``REPLAY``), none on the present RTL; its negative run must fail.
+       TENTH_PASS_SETUP
+     - ``make check-gate-enables``, ``check-gate-enables-negative``,
+       ``make test``; runs ``gate-enables-1``, ``gate-enables-2``,
+       TENTH_PASS_RUNS
+   * - C13
+     - Each tile's pins lie on M5 along the edge of its arm that faces
+       the spine, and the spine's wires on M2 to M4 ended at that edge,
+       against the tile's obstructions. The routes left M3 and M4 spacing
+       markers there in columns 0, 1 and 3 (``top-eco-21``), and the
+       ninth pass's last route five shorts between signal nets and a V4
+       marker at the west end of column 1's south edge, which LVS read as
+       three shorts (``top-eco-27``, ``top-signoff-16``).
+     - high
+     - From the route stage to fill, M2 to M4 carry a keep-out 0.5 um
+       deep along every tile's arm and 1 um beyond its west end
+       (``flow/top/tile_keepout.tcl``); the spine has no rows there and
+       the pins stay reachable on M5 and M6. The ECO's route checks that
+       the keep-out is present, and fill removes it. TENTH_PASS_ROUTE
+     - TENTH_PASS_ROUTE_RUNS
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.
