@@ -444,7 +444,12 @@ review has worked cases through them.
        setup at SS about 100 ps worse than their sessions had left it
        (0.0 to -98.9 ps and -3.4 to -113.5 ps; ``top-eco-26``,
        ``top-eco-27``), and the third round agrees with sign-off on the
-       worst end (-99.7 ps; ``top-eco-28``, ``top-signoff-16``). Open.
+       worst end (-99.7 ps; ``top-eco-28``, ``top-signoff-16``). The ECO's
+       route now assigns layers by resistance on the slow corner's timing,
+       as the route stage does, and reads setup at SS on its own wires;
+       its sessions repair setup to 20 ps, and one routing round runs,
+       followed by the threshold round (tenth pass, runs/top/closure.rst,
+       section 6.8). Open until that route is read.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
        ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
        ``top-eco-route-5`` (runs/top/route.rst), ``top-eco-18`` to
@@ -538,10 +543,15 @@ review has worked cases through them.
        on the release run's global route of f35f75b (12 gates from
        ``GATE_OPEN``, the window reader's gate also from ``ENABLE`` and
        ``REPLAY``), none on the present RTL; its negative run must fail.
-       TENTH_PASS_SETUP
+       On the tenth pass no failing path starts at an AXI register; the
+       window reader's gate still stands 433 ps before the core copy that
+       feeds it, and read -36.1 ps at the route gate (``top-grt-38``),
+       which the ECO's sessions repaired (``top-eco-29``). Open until the
+       tenth pass is signed off.
      - ``make check-gate-enables``, ``check-gate-enables-negative``,
        ``make test``; runs ``gate-enables-1``, ``gate-enables-2``,
-       TENTH_PASS_RUNS
+       ``ci-16``, ``top-grt-38``, ``top-eco-29`` (runs/top/closure.rst,
+       section 6.8)
    * - C13
      - Each tile's pins lie on M5 along the edge of its arm that faces
        the spine, and the spine's wires on M2 to M4 ended at that edge,
@@ -555,8 +565,13 @@ review has worked cases through them.
        deep along every tile's arm and 1 um beyond its west end
        (``flow/top/tile_keepout.tcl``); the spine has no rows there and
        the pins stay reachable on M5 and M6. The ECO's route checks that
-       the keep-out is present, and fill removes it. TENTH_PASS_ROUTE
-     - TENTH_PASS_ROUTE_RUNS
+       the keep-out is present, and fill removes it. Open: the tenth
+       pass's detailed route left 1,155 markers against 154 on the ninth,
+       929 of them in the spine over column 1's arms, most at the arms'
+       west ends and where the strips end (``top-route-12``); its final
+       route has not finished.
+     - runs ``top-route-12``, ``top-eco-29`` (runs/top/closure.rst,
+       section 6.8)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

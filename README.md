@@ -13,19 +13,24 @@ power virus.
 
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
-notches (run `top-final-16`, commit 7b60178, on the present RTL; the tile
-alone is in runs/tile/final.png).
+notches (run `top-final-16`, commit 7b60178, the last finished layout,
+on the RTL before the core copies of the control bits; the tile alone is
+in runs/tile/final.png).
 
 ## Status
 
 **The design is not signed off.** Only a run of the `signoff` command that
 ends in SIGNOFF PASS signs a level off, and the top's run does not.
 
-* **RTL.** Commit 8925089 changed the top's reset logic: after a combined
-  core and AXI reset the core's hold no longer reads flops without reset,
-  which could let the core leave reset before the AXI domain at power-up
-  (runs/top/power_up.rst). The tile's RTL is unchanged. The testbench,
-  coverage and mutants pass on the present RTL (run `xcheck-2`).
+* **RTL.** Commit 1b7c68c gives the core a `core_clk` copy of each of
+  `CTRL.ENABLE`, `CTRL.REPLAY` and `CTRL.GATE_OPEN`, so that no register
+  of the AXI clock feeds the enable of a core clock gate (review row
+  C12). `make test` passes on it, and `make check-gate-enables` passes
+  on its synthesized top and fails on a layout of the RTL before it
+  (`gate-enables-1`, `gate-enables-2`). The tile's RTL is unchanged. On
+  this RTL the top's sign-off checks `design`, `bench` (16 of 16),
+  `coverage` and `mutants` pass in CI (`ci-16`); its `crossings`,
+  `equiv`, `gatesim` and layout checks have not run on it.
 * **Power window.** Power and IR drop are now taken over the virus's 20,000
   replay cycles alone, between the bench's marks `virus_start_ns` and
   `virus_end_ns`, as the limits of both levels require.
@@ -41,23 +46,34 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   on (pending row, runs/tile/eco.rst, section 3.1). With the corrected
   list the run ends in SIGNOFF OPEN, 27 checks passed and only that goal
   open (`tile-eco-22`).
-* **Top: laid out on the present RTL, sign-off fails.** The ninth pass
-  (`top-final-16`, commit 7b60178) ends its sign-off run in SIGNOFF FAIL
+* **Top: the last finished layout fails sign-off; the next one is not
+  finished.** The last finished layout is the ninth pass (`top-final-16`,
+  commit 7b60178, RTL before the core copies), and the figures below and
+  in `signoff/pending` are its own. Its sign-off run ends in SIGNOFF FAIL
   (`top-signoff-16`): 19 checks pass. It fails on shorts between signal
   nets in one cluster at the top edge of column 1's south tile, which the
-  router's markers (five), LVS (three) and DRC (one V4 marker) report; on setup at SS at
-  one end, -99.7 ps, from the AXI register REPLAY into the window
-  reader's clock gate; on setup toward three scan outputs (-18.9 ps); on
-  hold in mode shift at FF on two ADC inputs (-5.3 ps); and on slew at one
-  spine clock buffer and two tile inputs. The `rtl` check's random runs and
-  the clock slew at TT, open on the earlier layout, now pass; their
-  pending rows were removed after the run, and a partial run of `rtl`,
-  `clocks`, `slack`, `electrical`, `routing` and `lvs` with the new rows
-  passes the first two and finds every other miss under its row
-  (`top-signoff-17`). Power over the virus
-  window is 194.54 mW and the drop 1.73% on VDD and 1.55% on VSS
-  against the top's 1.9%. runs/top/closure.rst, section 6.7, gives each
-  miss with its cause and a remedy, none of which has been run.
+  router's markers (five), LVS (three) and DRC (one V4 marker) report; on
+  setup at SS at one end, -99.7 ps, from the AXI register REPLAY into the
+  window reader's clock gate; on setup toward three scan outputs
+  (-18.9 ps); on hold in mode shift at FF on two ADC inputs (-5.3 ps);
+  and on slew at one spine clock buffer and two tile inputs. Power over
+  the virus window is 194.54 mW and the drop 1.73% on VDD and 1.55% on
+  VSS against the top's 1.9%.
+* **Top, tenth pass (commit e329c55): in its ECO's route.** It mends the
+  causes of those misses at their stages: the core copies of the control
+  bits, a routing keep-out on M2 to M4 along every tile's pin edge
+  (`flow/top/tile_keepout.tcl`), and the ECO's route by resistance-aware
+  layers with one routing round. Its global route passes the gate with
+  setup at SS -36.1 ps and no overflow, and no failing path starts at
+  an AXI register (`top-grt-38`). Its detailed route ends with 1,155
+  markers, 929 of them at the ends of column 1's arms, where the
+  keep-out narrows the spine (`top-route-12`, against 154 on the ninth
+  pass). Its ECO sessions leave setup at SS at -52.3 ps on a new end, the
+  AXI divider's scan input, which the stitch now takes from a code
+  generator flop clocked 730 ps later (`top-eco-29`). The ECO's route,
+  the threshold round, the final stage and the sign-off of this pass had
+  not finished when these records were written (runs/top/closure.rst,
+  section 6.8).
 * **Release 1.0: not made.** The release run, `make -j2 signoff` from a
   clean checkout and an empty build folder, has not completed. Before
   commit f35f75b it stopped in the tile's synthesis, whose steps the
@@ -74,8 +90,9 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
 ## Targets
 
 Each figure names the run that measured it and the commit of that run. The
-top's figures come from its layout built at commit 7b60178
-(`top-final-16`) on the present RTL, the tile's from commit 8925089 (`tile-final-8`).
+top's figures come from its last finished layout, built at commit 7b60178
+(`top-final-16`) on the RTL before the core copies of the control bits;
+the tile's from commit 8925089 (`tile-final-8`).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -99,22 +116,35 @@ top's figures come from its layout built at commit 7b60178
 
 Every open item stands in `signoff/pending` with its figure and cause, and
 in the review table (doc/design_review.rst). The top's figures come from
-`top-signoff-16` and `top-checks-13` on `top-final-16`;
-runs/top/closure.rst, section 6.7, gives each class with its cause and a
-remedy.
+`top-signoff-16` and `top-checks-13` on `top-final-16`, the last finished
+layout, of the RTL before the core copies; runs/top/closure.rst, section
+6.7, gives each class with its cause, and section 6.8 the tenth pass,
+which mends those causes and has not finished.
 
 * **Shorts at column 1's south tile.** Five shorts between signal nets
   and their cut and end-of-line markers lie at x 112.6 to 113.3 um,
   y 144.1 to 144.6 um, where the spine's wires end at the tile's top
   edge. The second ECO round's route stopped there at 34 markers after
   sixteen iterations; LVS reads three shorts and DRC one V4 marker. The
-  layout does not match its netlist until these are routed again.
+  layout does not match its netlist until these are routed again. The
+  tenth pass routes inside a keep-out along every tile's pin edge; its
+  detailed route left 1,155 markers, most at the ends of column 1's arms
+  (`top-route-12`), and its final route is not finished.
 * **Setup at SS on one end** (-99.7 ps): REPLAY of the AXI register file
   into the window reader's clock gate. The AXI clock reaches the register
   late, through the divider and the balance chains, and the clock gate
   sits near the core tree's root. It read -11.4 ps on global route
   parasitics; each ECO round that routed the whole top again read about
-  100 ps worse on its route than its own sessions had left it.
+  100 ps worse on its route than its own sessions had left it. On the
+  present RTL no AXI register feeds a core gate's enable; the gate still
+  stands 433 ps before the core registers that feed it, and its enable
+  from the core copy read -36.1 ps at the tenth pass's route gate
+  (`top-grt-38`), which the ECO's sessions repaired.
+* **Setup at SS on the AXI divider's scan input** (-52.3 ps in the tenth
+  pass's ECO sessions, `top-eco-29`; met on `top-final-16`): the stitch
+  now feeds the divider, clocked at the root, from a code generator flop
+  clocked 730 ps later. It needs a lockup latch or another stitch order
+  at placement; not yet made.
 * **Setup at SS on three scan outputs** (-18.9 ps, from -65.1 ps on the
   earlier layout).
 * **Hold in mode shift at FF on two ADC inputs** (-5.3 ps; flat timing
@@ -137,11 +167,16 @@ remedy.
   reports; the tile's limit of 0.5% is met.
 * The tile's timing views assume a 40 ps edge on its clock pin; the edge
   that the top delivers is covered by flat timing, not by the views.
-* The ECO rounds that add cells route the whole top again, and their
-  sessions then read setup kinder than sign-off: by about 100 ps in the
-  ninth pass (top-eco-26, top-eco-27). The third round, which swaps
-  thresholds only, agrees with sign-off on the worst setup end and on
-  hold in mode func (top-eco-28, top-signoff-16; review row C9).
+* The ECO round that adds cells routes the whole top again, and on the
+  ninth pass its sessions read setup about 100 ps kinder than the route
+  after them (top-eco-26, top-eco-27; review row C9). Its route now
+  assigns layers by resistance as the route stage does, its setup repair
+  aims 20 ps over zero, and only one such round runs; whether that
+  closes the gap is read by the tenth pass's route, which has not
+  finished. The threshold round, which moves no wire, agrees with
+  sign-off on the worst setup end (top-eco-28, top-signoff-16).
+* The second routing round of the ninth pass (`flow/top/eco_unbuffer.tcl`)
+  is out of the flow and kept in the tree; it runs at commit b09db69.
 * The scan ports are timed in mode func with the result link's budget,
   derived in the constraints; nothing samples them at speed.
 * Four mutants survive the engine's testbench and are caught by unit
@@ -154,14 +189,16 @@ remedy.
 
 ## RTL freeze
 
-The RTL was frozen at commit d58b6b6. Three changes followed, each with its
+The RTL was frozen at commit d58b6b6. Four changes followed, each with its
 reason: the column results registered ahead of the merge, with the write
 bus on the free clock and every scan run ending on a core register
 (765bdd5, review row C4), ENABLE, REPLAY and GATE_OPEN held through an
 AXI reset as the interface specification states (75e97a6, the failing run
-`test=axi_reset_fill`), and the core's reset hold taken from the AXI
+`test=axi_reset_fill`), the core's reset hold taken from the AXI
 synchronizer output instead of flops without reset (8925089, the failing
-run `xcheck-1`).
+run `xcheck-1`), and the core's `core_clk` copies of ENABLE, REPLAY and
+GATE_OPEN (1b7c68c, the setup miss of `top-signoff-16` and the failing
+`make check-gate-enables` on its RTL, review row C12).
 
 ## Layout of the repository
 
@@ -222,7 +259,7 @@ input. `make test` is the test command of the project. `.ci/run` runs it on
 every landing, then the function checks of both levels with coverage and
 mutants beside the tile's placement, the top's synthesis and floorplan with
 its target check, each flow step under `make -j2`, the order check of the
-tile's views with its negative run, and the early sign-off of each level.
-From an empty build folder and an empty HOME it passed in 1,618 s at commit
-3310310, pinned to eight cores beside the release run's tile flow (run
-`ci-15`).
+tile's views with its negative run, the gate-enable check on the top's
+synthesis with its negative run, and the early sign-off of each level.
+From an empty build folder and an empty HOME it passed in 2,386 s at commit
+5b09f15, pinned to four cores beside the top's route (run `ci-16`).
