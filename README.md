@@ -70,11 +70,12 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   keep-out narrows the spine (`top-route-12`, against 154 on the ninth
   pass). Its ECO sessions leave setup at SS at -52.3 ps on a new end, the
   AXI divider's scan input, which the stitch now takes from a code
-  generator flop clocked 730 ps later (`top-eco-29`). The ECO's route
-  had 24 markers after 21 of its 24 iterations; that route's end, the
-  threshold round, the final stage and the sign-off of this pass had not
-  finished when these records were written (runs/top/closure.rst,
-  section 6.8).
+  generator flop clocked 730 ps later. The ECO's route ends with 16
+  markers and no short between signal nets; three are M6 shorts of top
+  nets against tiles' obstructions at their west edges, and it reads
+  setup at SS -74.8 ps on its own wires (`top-eco-29`). The threshold
+  round, the final stage and the sign-off of this pass had not finished
+  when these records were written (runs/top/closure.rst, section 6.8).
 * **Release 1.0: not made.** The release run, `make -j2 signoff` from a
   clean checkout and an empty build folder, has not completed. Before
   commit f35f75b it stopped in the tile's synthesis, whose steps the
