@@ -568,8 +568,11 @@ review has worked cases through them.
        the keep-out is present, and fill removes it. Open: the tenth
        pass's detailed route left 1,155 markers against 154 on the ninth,
        929 of them in the spine over column 1's arms, most at the arms'
-       west ends and where the strips end (``top-route-12``); its final
-       route has not finished.
+       west ends and where the strips end (``top-route-12``). The ECO's
+       route after it ends with 16 markers and no short between signal
+       nets, three of them M6 shorts of top nets against tiles'
+       obstructions at their west edges (``top-eco-29``); the layout has
+       not been signed off.
      - runs ``top-route-12``, ``top-eco-29`` (runs/top/closure.rst,
        section 6.8)
    * - C3

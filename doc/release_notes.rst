@@ -21,9 +21,10 @@ top (``acq_top``)          last finished layout, of the RTL before the    ``top-
                            shorts at column 1's south tile (routing,
                            LVS, DRC), setup, hold in mode shift and slew
 top, tenth pass            not finished: the ECO's route of the present   ``top-route-12``,
-                           RTL with the keep-out; 1,155 markers after     ``top-eco-29``
-                           the detailed route, setup at SS -52.3 ps in
-                           the ECO's sessions
+                           RTL with the keep-out ends with 16 markers,    ``top-eco-29``
+                           no short between signal nets, setup at SS
+                           -74.8 ps on its wires; threshold round, final
+                           stage and sign-off not reached
 tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile-eco-22``
                            against 0.316%), 27 checks pass
 release run                not completed: reached the top's detailed      ``make-signoff-3``
