@@ -13,9 +13,8 @@ power virus.
 
 The routed top, 412 x 300 um: eight correlator tiles in two mirrored rows
 around the spine, the window banks in the cavities between the tiles'
-notches (run `top-final-16`, commit 7b60178, the last finished layout,
-on the RTL before the core copies of the control bits; the tile alone is
-in runs/tile/final.png).
+notches (run `top-final-17`, commit e329c55, the tenth pass on the
+present RTL, not signed off; the tile alone is in runs/tile/final.png).
 
 ## Status
 
