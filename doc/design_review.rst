@@ -448,8 +448,10 @@ review has worked cases through them.
        route now assigns layers by resistance on the slow corner's timing,
        as the route stage does, and reads setup at SS on its own wires;
        its sessions repair setup to 20 ps, and one routing round runs,
-       followed by the threshold round (tenth pass, runs/top/closure.rst,
-       section 6.8). Open until that route is read.
+       followed by the threshold round. On the tenth pass the sessions
+       left -52.3 ps and the route read -74.8 ps, 22.5 ps worse, against
+       about 100 ps on the ninth (``top-eco-29``, runs/top/closure.rst,
+       section 6.8). Open.
      - runs ``top-eco-1``, ``top-eco-2``, ``top-eco-8``, ``top-signoff-5``,
        ``top-eco-17``, ``top-signoff-8``, ``top-eco-route-1`` to
        ``top-eco-route-5`` (runs/top/route.rst), ``top-eco-18`` to
@@ -545,13 +547,14 @@ review has worked cases through them.
        ``REPLAY``), none on the present RTL; its negative run must fail.
        On the tenth pass no failing path starts at an AXI register; the
        window reader's gate still stands 433 ps before the core copy that
-       feeds it, and read -36.1 ps at the route gate (``top-grt-38``),
-       which the ECO's sessions repaired (``top-eco-29``). Open until the
-       tenth pass is signed off.
+       feeds it, and read -36.1 ps at the route gate (``top-grt-38``). On
+       the tenth pass's layout it is the worst setup end at SS, -49.0 ps
+       (``top-signoff-18``): the balance delays the core registers about
+       430 ps past the gates. Open; the remedy is at the tree stage.
      - ``make check-gate-enables``, ``check-gate-enables-negative``,
        ``make test``; runs ``gate-enables-1``, ``gate-enables-2``,
-       ``ci-16``, ``top-grt-38``, ``top-eco-29`` (runs/top/closure.rst,
-       section 6.8)
+       ``ci-16``, ``top-grt-38``, ``top-eco-29``, ``top-signoff-18``
+       (runs/top/closure.rst, section 6.8)
    * - C13
      - Each tile's pins lie on M5 along the edge of its arm that faces
        the spine, and the spine's wires on M2 to M4 ended at that edge,
@@ -571,10 +574,11 @@ review has worked cases through them.
        west ends and where the strips end (``top-route-12``). The ECO's
        route after it ends with 16 markers and no short between signal
        nets, three of them M6 shorts of top nets against tiles'
-       obstructions at their west edges (``top-eco-29``); the layout has
-       not been signed off.
-     - runs ``top-route-12``, ``top-eco-29`` (runs/top/closure.rst,
-       section 6.8)
+       obstructions at their west edges (``top-eco-29``). Sign-off's LVS
+       passes on it and its routing check finds no short between nets
+       (``top-signoff-18``). Open for those 16 markers.
+     - runs ``top-route-12``, ``top-eco-29``, ``top-signoff-18``
+       (runs/top/closure.rst, section 6.8)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

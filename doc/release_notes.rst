@@ -16,15 +16,11 @@ README names, and its state is the following.
 Part                       State                                          Run
 =========================  =============================================  ==================
 tile (``acq_tile``)        SIGNOFF PASS, 27 checks                        ``tile-signoff-10``
-top (``acq_top``)          last finished layout, of the RTL before the    ``top-signoff-16``
-                           core copies: SIGNOFF FAIL, 19 checks pass;
-                           shorts at column 1's south tile (routing,
-                           LVS, DRC), setup, hold in mode shift and slew
-top, tenth pass            not finished: the ECO's route of the present   ``top-route-12``,
-                           RTL with the keep-out ends with 16 markers,    ``top-eco-29``
-                           no short between signal nets, setup at SS
-                           -74.8 ps on its wires; threshold round, final
-                           stage and sign-off not reached
+top (``acq_top``)          layout of the present RTL: partial sign-off    ``top-signoff-18``
+                           fails on setup at SS (-49.0 ps), hold, slew
+                           and 16 router markers; LVS passes, no short
+                           between signal nets; power, IR drop and the
+                           other checks last run on the ninth pass        ``top-signoff-16``
 tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile-eco-22``
                            against 0.316%), 27 checks pass
 release run                not completed: reached the top's detailed      ``make-signoff-3``
@@ -62,10 +58,9 @@ view serves which check and the limits of each.
 
 Each open item stands in ``signoff/pending`` with its figure and cause,
 and in the review table (doc/design_review.rst). The top's rows describe
-its last finished layout (``top-final-16``, commit 7b60178), of the RTL
-before the core copies of the control bits; runs/top/closure.rst, section
-6.7, gives each miss with its cause, and section 6.8 the tenth pass, which
-mends those causes at their stages and has not finished. Two rows are items of
+its layout of the present RTL (``top-final-17``, commit e329c55); the
+misses that are new on it have no row and fail. runs/top/closure.rst,
+section 6.8, gives each with its cause. Two rows are items of
 the ``signoff`` command (the ``placement`` and ``macros`` checks, which
 read each tile as its box), with a check of the project's own standing
 in. The README's table gives each figure with its run.

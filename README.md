@@ -45,36 +45,33 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   on (pending row, runs/tile/eco.rst, section 3.1). With the corrected
   list the run ends in SIGNOFF OPEN, 27 checks passed and only that goal
   open (`tile-eco-22`).
-* **Top: the last finished layout fails sign-off; the next one is not
-  finished.** The last finished layout is the ninth pass (`top-final-16`,
-  commit 7b60178, RTL before the core copies), and the figures below and
-  in `signoff/pending` are its own. Its sign-off run ends in SIGNOFF FAIL
-  (`top-signoff-16`): 19 checks pass. It fails on shorts between signal
-  nets in one cluster at the top edge of column 1's south tile, which the
-  router's markers (five), LVS (three) and DRC (one V4 marker) report; on
-  setup at SS at one end, -99.7 ps, from the AXI register REPLAY into the
-  window reader's clock gate; on setup toward three scan outputs
-  (-18.9 ps); on hold in mode shift at FF on two ADC inputs (-5.3 ps);
-  and on slew at one spine clock buffer and two tile inputs. Power over
-  the virus window is 194.54 mW and the drop 1.73% on VDD and 1.55% on
-  VSS against the top's 1.9%.
-* **Top, tenth pass (commit e329c55): in its ECO's route.** It mends the
-  causes of those misses at their stages: the core copies of the control
-  bits, a routing keep-out on M2 to M4 along every tile's pin edge
-  (`flow/top/tile_keepout.tcl`), and the ECO's route by resistance-aware
-  layers with one routing round. Its global route passes the gate with
-  setup at SS -36.1 ps and no overflow, and no failing path starts at
-  an AXI register (`top-grt-38`). Its detailed route ends with 1,155
-  markers, 929 of them at the ends of column 1's arms, where the
-  keep-out narrows the spine (`top-route-12`, against 154 on the ninth
-  pass). Its ECO sessions leave setup at SS at -52.3 ps on a new end, the
-  AXI divider's scan input, which the stitch now takes from a code
-  generator flop clocked 730 ps later. The ECO's route ends with 16
-  markers and no short between signal nets; three are M6 shorts of top
-  nets against tiles' obstructions at their west edges, and it reads
-  setup at SS -74.8 ps on its own wires (`top-eco-29`). The threshold
-  round, the final stage and the sign-off of this pass had not finished
-  when these records were written (runs/top/closure.rst, section 6.8).
+* **Top: laid out on the present RTL, sign-off fails.** The tenth pass
+  (`top-final-17`, commit e329c55) mends the causes of the ninth pass's
+  misses at their stages: the core copies of the control bits, a routing
+  keep-out on M2 to M4 along every tile's pin edge
+  (`flow/top/tile_keepout.tcl`), and one ECO route with layers assigned
+  by resistance, followed by the threshold round. A sign-off run of the
+  checks that the ninth pass failed and of the clocks
+  (`signoff run --only routing,lvs,drc,slack,electrical,clocks`,
+  `top-signoff-18`) reads: no short between signal nets and LVS passes;
+  the router leaves 16 markers (three M6 shorts of top nets against
+  tiles' obstructions at their west edges, spacing markers at tile edges
+  and VSS); DRC finds no marker beyond the stock blocks' classes on the 261 windows that it drew of the die's 1,302; `clocks` passes. Setup at SS misses by 49.0 ps on
+  34 ends, the worst the core copy `core_enable` into the window reader's
+  clock gate, which the balance clocks about 430 ps before that flop; no
+  failing path starts at an AXI register. The scan output misses by
+  12.7 ps on one end. New against the ninth pass: hold in mode func at FF
+  -4.9 ps on one end (a scan input in column 1's reduction), hold in
+  mode shift at SS -9.6 ps on 39 ends and at TT -11.3 ps on 57 (AXI
+  inputs into the register file), and slew over on 31 pins at SS, the
+  worst a tile c0r0 input at 230.1 ps against the tile view's 150 ps.
+  The other sign-off checks (power and IR drop over the virus window,
+  gate-level simulation, equivalence, crossings and the rest), flat
+  timing and the own scripts have not run on this layout; their last
+  figures are the ninth pass's (`top-final-16`, commit 7b60178, RTL
+  before the core copies: `top-signoff-16`, power 194.54 mW, drop 1.73%
+  on VDD and 1.55% on VSS; `top-checks-13`). runs/top/closure.rst,
+  section 6.8, gives each figure with its run.
 * **Release 1.0: not made.** The release run, `make -j2 signoff` from a
   clean checkout and an empty build folder, has not completed. Before
   commit f35f75b it stopped in the tile's synthesis, whose steps the
@@ -91,24 +88,26 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
 ## Targets
 
 Each figure names the run that measured it and the commit of that run. The
-top's figures come from its last finished layout, built at commit 7b60178
-(`top-final-16`) on the RTL before the core copies of the control bits;
-the tile's from commit 8925089 (`tile-final-8`).
+top's timing, slew, routing and LVS figures come from its layout of the
+present RTL (`top-final-17`, commit e329c55, run `top-signoff-18`); its
+other figures from the ninth pass's layout of the RTL before the core
+copies (`top-final-16`, commit 7b60178), since those checks have not run
+on the new one. The tile's come from commit 8925089 (`tile-final-8`).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -99.7 ps on 1 end (REPLAY into the window reader's clock gate) and -18.9 ps on 3 scan outputs, every other end met; flat timing -99.7 ps on that end | tile-signoff-10, top-signoff-16, top-checks-13 | 8925089, 7b60178, 7b60178 |
-| Hold at FF | met | tile +9.5 ps; top +5.8 ps in mode func, -5.3 ps on 2 ends in mode shift; flat timing -3.4 ps in mode func from tile c2r1 and -10.4 ps in mode shift | tile-signoff-10, top-signoff-16, top-checks-13 | 8925089, 7b60178, 7b60178 |
+| Core clock, setup at SS | 1.125 GHz (888.9 ps) | tile +10.1 ps; top -49.0 ps on 34 ends (worst the core copy `core_enable` into the window reader's clock gate) and -12.7 ps on 1 scan output; flat timing not run on this layout | tile-signoff-10, top-signoff-18 | 8925089, e329c55 |
+| Hold at FF | met | tile +9.5 ps; top -4.9 ps on 1 end in mode func and on 17 ends in mode shift; in mode shift also -9.6 ps at SS (39 ends) and -11.3 ps at TT (57 ends); flat timing not run on this layout | tile-signoff-10, top-signoff-18 | 8925089, e329c55 |
 | AXI clock | 562.5 MHz, divided from core | generated and forwarded on `s_axi_aclk`; port skew within the limits in both clocks | top-signoff-16 | 7b60178 |
 | ADC clock | 499.2 MHz, asynchronous | every crossing listed with its scheme; `crossings` passes | top-signoff-16 | 7b60178 |
 | Scan shift | 100 MHz, full scan | tile 8 chains and top 16 chains shift in simulation of the final netlists; setup in mode shift met at both levels | top-checks-13, tile-signoff-9, top-signoff-16 | 7b60178, d29dead, 7b60178 |
 | Uncertainty | setup 27 ps, hold 8 ps | in every SDC; `sdc` passes | tile-signoff-9, top-signoff-16 | d29dead, 7b60178 |
 | Port delays | ADC 1,000 ps, AXI 800 ps, result 355 ps | `sdc` and `constrained` pass | top-signoff-16 | 7b60178 |
 | Tile outline | L at 56% starting utilization, signals to M6 | 88 x 144 um box, 36 x 65 um notch (18.5% of the box): 56.8% at the floorplan | tile-floorplan-1 | adf26f6 |
-| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; LVS fails on 3 shorts and DRC on 1 V4 marker, all in one cluster; 34 router markers | top-signoff-16 | 7b60178 |
+| Top | channels at most 12 um, signals to M7 | 12 um channels and spine, signals on M2 to M7; LVS passes; DRC no marker beyond the stock classes (261 of 1,302 windows); 16 router markers, no short between signal nets | top-signoff-18 | e329c55 |
 | IR drop | 3% per rail at 1.25 x virus power (0.5% tile, 1.9% top) | over the virus window: tile 0.344% on VSS, 0.322% after the ECO; top 1.73% on VDD, 1.55% on VSS | tile-signoff-10, tile-eco-22, top-signoff-16 | 8925089, 838c5b7, 7b60178 |
-| Clock tree | sharp edges, port registers within 5% of the period | tile met; top port skew and clock pin slew met | tile-signoff-9, top-signoff-16 | d29dead, 7b60178 |
-| Electrical | slew at most 320 ps | tile met; top 5 pins over at SS, worst 499.6 ps at the spine clock buffer `spine_feed_11` | tile-signoff-9, top-signoff-16 | d29dead, 7b60178 |
+| Clock tree | sharp edges, port registers within 5% of the period | tile met; top `clocks` passes, 16 of 16 | tile-signoff-9, top-signoff-18 | d29dead, e329c55 |
+| Electrical | slew at most 320 ps | tile met; top 31 pins over at SS, worst tile c0r0's `bc_chip[2]` at 230.1 ps against the tile view's 150 ps; 10 at FF up to 339.7 ps | tile-signoff-9, top-signoff-18 | d29dead, e329c55 |
 | Latency | detection at most 40 core cycles | 39 cycles at most from the ports | top-signoff-16 (bench, test=virus) | 7b60178 |
 | Search rate | 508 phases at one chip per cycle | 508 cycles per symbol in replay | top-signoff-16 (bench, test=virus) | 7b60178 |
 | Power under the virus | reported | over the virus window (3,622 to 21,400 ns of the run): tile 18.92 mW; top 194.54 mW, each tile counted at the ECO tile's 18.94 mW | tile-signoff-10, top-signoff-16 | 8925089, 7b60178 |
@@ -116,48 +115,42 @@ the tile's from commit 8925089 (`tile-final-8`).
 ## Open items and known weaknesses
 
 Every open item stands in `signoff/pending` with its figure and cause, and
-in the review table (doc/design_review.rst). The top's figures come from
-`top-signoff-16` and `top-checks-13` on `top-final-16`, the last finished
-layout, of the RTL before the core copies; runs/top/closure.rst, section
-6.7, gives each class with its cause, and section 6.8 the tenth pass,
-which mends those causes and has not finished.
+in the review table (doc/design_review.rst), except the misses that are new
+on the tenth pass, which have no row and fail. The top's figures come from
+`top-signoff-18` on `top-final-17`; runs/top/closure.rst, section 6.8,
+gives each with its cause.
 
-* **Shorts at column 1's south tile.** Five shorts between signal nets
-  and their cut and end-of-line markers lie at x 112.6 to 113.3 um,
-  y 144.1 to 144.6 um, where the spine's wires end at the tile's top
-  edge. The second ECO round's route stopped there at 34 markers after
-  sixteen iterations; LVS reads three shorts and DRC one V4 marker. The
-  layout does not match its netlist until these are routed again. The
-  tenth pass routes inside a keep-out along every tile's pin edge; its
-  detailed route left 1,155 markers, most at the ends of column 1's arms
-  (`top-route-12`), and its final route is not finished.
-* **Setup at SS on one end** (-99.7 ps): REPLAY of the AXI register file
-  into the window reader's clock gate. The AXI clock reaches the register
-  late, through the divider and the balance chains, and the clock gate
-  sits near the core tree's root. It read -11.4 ps on global route
-  parasitics; each ECO round that routed the whole top again read about
-  100 ps worse on its route than its own sessions had left it. On the
-  present RTL no AXI register feeds a core gate's enable; the gate still
-  stands 433 ps before the core registers that feed it, and its enable
-  from the core copy read -36.1 ps at the tenth pass's route gate
-  (`top-grt-38`), which the ECO's sessions repaired.
-* **Setup at SS on the AXI divider's scan input** (-52.3 ps in the tenth
-  pass's ECO sessions, `top-eco-29`; met on `top-final-16`): the stitch
-  now feeds the divider, clocked at the root, from a code generator flop
-  clocked 730 ps later. It needs a lockup latch or another stitch order
-  at placement; not yet made.
-* **Setup at SS on three scan outputs** (-18.9 ps, from -65.1 ps on the
-  earlier layout).
-* **Hold in mode shift at FF on two ADC inputs** (-5.3 ps; flat timing
-  reads -10.4 ps in mode shift and -3.4 ps in mode func from tile c2r1,
-  which the tile's Liberty view reads as met; runs/flat_timing.rst).
-* **Slew** on 5 pins at SS: the spine clock buffer `spine_feed_11`, fed
-  by the clock balance from a tree net 153 um away, at 499.6 ps, two
-  inputs of tile c0r0 against the tile view's 150 ps, and two pins of
-  the AXI clock mux.
-* **Spacing markers**: 12 against VSS in the channels on M3, 5 on M4
-  and 1 on M6 at tile c0r0's east edge, 2 on M2 at column 3's bank,
-  1 on M5 at the die's south edge.
+* **Setup at SS on 34 ends** (-49.0 ps, TNS -232.3 ps): the worst is the
+  core copy `core_enable` into the window reader's clock gate. No AXI
+  register feeds a core gate's enable any more, but the clock balance
+  delays every group of core registers to the latest gate's registers
+  while the gates stay near the root, so a core register that feeds a
+  gate's enable loses about 430 ps of the cycle. The ninth pass's end,
+  REPLAY into that gate, read -99.7 ps. The remedy lies at the tree
+  stage, clocking such flops early or the gates later; not yet made.
+* **Setup at SS on one scan output** (-12.7 ps, `scan_out[6]`; -18.9 ps
+  on three ends on the ninth pass).
+* **Hold, new on this layout**: in mode func at FF -4.9 ps on one end (a
+  scan input in column 1's reduction; +5.8 ps on the ninth pass); in mode
+  shift -4.9 ps at FF on 17 ends, -9.6 ps at SS on 39 ends and -11.3 ps
+  at TT on 57 ends, the AXI inputs into the register file (the ninth
+  pass met mode shift at SS and TT). No pending row stands for the new
+  misses, so they fail.
+* **Slew** on 31 pins at SS, 23 at TT and 10 at FF: tile c0r0's inputs
+  against the tile view's 150 ps (`bc_chip[2]` at 230.1 ps), and column
+  2's reduction at FF up to 339.7 ps; the ninth pass had 5 pins at SS.
+  The spine clock buffer `spine_feed_11` is no longer listed.
+* **Routing markers: 16, no short between signal nets.** Three M6
+  shorts of top nets against tiles' obstructions at their west edges
+  (tiles c1r0 and c1r1 at x 113.0 um, c3r0 at x 313.0 um), M4 and M6
+  spacing against tile edges (7), M3 spacing against VSS (4) and one M6
+  end-of-line marker at tile c1r1, new and without a row. The cluster of
+  the ninth pass at column 1's pin edge is gone and LVS passes.
+* **Checks not run on this layout**: power and IR drop over the virus
+  window, gate-level simulation, equivalence, crossings, the structural
+  and grid checks, flat timing, the scan shift simulation and the final
+  checks. Their last figures are the ninth pass's (`top-signoff-16`,
+  `top-checks-13`).
 * **Two items of the `signoff` command.** It reads each tile as its LEF
   box, and the kit's technology LEF has no layer for an L-shaped abstract,
   so the banks and the cells in the cavities count as overlaps in its
@@ -172,9 +165,9 @@ which mends those causes and has not finished.
   ninth pass its sessions read setup about 100 ps kinder than the route
   after them (top-eco-26, top-eco-27; review row C9). Its route now
   assigns layers by resistance as the route stage does, its setup repair
-  aims 20 ps over zero, and only one such round runs; whether that
-  closes the gap is read by the tenth pass's route, which has not
-  finished. The threshold round, which moves no wire, agrees with
+  aims 20 ps over zero, and only one such round runs. On the tenth pass
+  its sessions left -52.3 ps and its route read -74.8 ps, 22.5 ps worse;
+  the gap is smaller, not closed. The threshold round, which moves no wire, agrees with
   sign-off on the worst setup end (top-eco-28, top-signoff-16).
 * The second routing round of the ninth pass (`flow/top/eco_unbuffer.tcl`)
   is out of the flow and kept in the tree; it runs at commit b09db69.
@@ -184,9 +177,9 @@ which mends those causes and has not finished.
   benches at their own ports (`make test-survivors`, runs/survivors.rst).
 * The window banks have only a typical view and a 3 mW estimate of power,
   so paths through them and the top's drop figures are estimates.
-* The whole sign-off run has not been repeated with the present rows of
-  `signoff/pending`; the partial run `top-signoff-17` covers every check
-  that failed but `drc`, whose row names the single marker's rule.
+* The whole sign-off run has not been made on `top-final-17`;
+  `top-signoff-18` ran `routing`, `lvs`, `drc`, `slack`, `electrical` and
+  `clocks` alone.
 
 ## RTL freeze
 
