@@ -157,8 +157,8 @@ passes. If no pair has been filled since ``ENABLE`` rose or since a core
 reset, the writer first fills one. When ``REPLAY`` is set during a real-time
 pass, the first replay pass follows it directly, with no gap and no preroll.
 When ``REPLAY`` is set with the reader idle and a pair already filled, the
-first replay pass starts, with a preroll, at the ``core_clk`` edge after the
-write.
+first replay pass starts, with a preroll, at the second ``core_clk`` edge
+after the write.
 
 When ``REPLAY`` is cleared, the reader completes the pass in progress, and
 the writer restarts at the next pair boundary. If the writer is still filling
@@ -399,8 +399,11 @@ after the earlier of the two releases.
 
 A write is taken, and acts, at the rising edge of ``s_axi_aclk`` at which
 its handshake completes, which is also a rising edge of ``core_clk``. The
-core sees the written values from the next ``core_clk`` edge on, so a pass
-that starts at the edge of the write, or earlier, still sees the old ones.
+core sees ``APPLY`` and the staging registers from the next ``core_clk``
+edge on, and ``ENABLE``, ``REPLAY`` and ``GATE_OPEN`` from the second, so a
+pass that starts at the edge of the write, or earlier, still sees the old
+values, and for ``ENABLE`` and ``REPLAY`` also a pass that starts at the
+next edge.
 The outcomes where two requests can meet on one register or resource are
 given in the following table. Where the order is free, either outcome is
 correct and software must not depend on one.
@@ -447,8 +450,8 @@ correct and software must not depend on one.
        active set can mix old and new values.
    * - Staging writes with no ``APPLY`` pending
      - No effect on any pass or record until an ``APPLY``.
-   * - ``ENABLE`` or ``REPLAY`` cleared during a pass or at the edge at which
-       it starts
+   * - ``ENABLE`` or ``REPLAY`` cleared during a pass, at the edge at which
+       it starts, or at the edge before
      - The pass runs to its end (section 2.2). A clear taken at an earlier edge
        keeps the pass from starting.
    * - ``GATE_OPEN`` written at any time
