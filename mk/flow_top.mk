@@ -43,7 +43,8 @@ TOP_FLOORPLAN_INPUTS = constraints/top_func.sdc /opt/signoff/sdc.tcl flow/top/ti
 TOP_PLACE_INPUTS     = flow/top/global_place.tcl flow/top/global_place_post.tcl flow/top/scan_stitch.tcl \
                        flow/top/resize.tcl flow/top/repair_setup.tcl flow/top/tile_cover.tcl flow/tile/wire_rc.tcl
 TOP_CLOCK_INPUTS     = constraints/top_func.sdc flow/tile/wire_rc.tcl flow/top/clock_prepare.tcl \
-                       flow/top/clock_tree.tcl flow/top/clock_balance.tcl flow/top/tile_cover.tcl \
+                       flow/top/clock_tree.tcl flow/top/clock_balance.tcl flow/top/gate_push.tcl \
+                       flow/top/tile_cover.tcl \
                        flow/top/hold_repair.tcl flow/top/clock_shift.tcl flow/top/critical_nets.tcl \
                        constraints/top_shift.sdc \
                        scripts/check_grid.tcl
@@ -154,7 +155,8 @@ TOP_HOLD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 top_setting = $$(awk '$$2 == "$(1)" {print $$4}' flow/top/config.mk)
 TOP_BALANCE = $(TOP_HOLD) \
               TOP_SETUP_MARGIN=$(call top_setting,SETUP_SLACK_MARGIN) \
-              TOP_LAST_MILE_LATE=$(call top_setting,TOP_LAST_MILE_LATE)
+              TOP_LAST_MILE_LATE=$(call top_setting,TOP_LAST_MILE_LATE) \
+              TOP_GATE_SUBTREE_MAX=$(call top_setting,TOP_GATE_SUBTREE_MAX)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb
 	$(TOP_ORFS) do-cts

@@ -14,10 +14,10 @@
 #
 # Environment: TOP_TILE_VIEWS, TOP_SDC, TOP_DONT_USE, TOP_ODB_IN,
 # TOP_ODB_OUT, PLATFORM_DIR, TOP_LAST_MILE_LATE (ps),
-# TOP_SETUP_MARGIN (ps).
+# TOP_SETUP_MARGIN (ps), TOP_GATE_SUBTREE_MAX (ps).
 
 foreach name {TOP_TILE_VIEWS TOP_SDC TOP_DONT_USE TOP_ODB_IN TOP_ODB_OUT PLATFORM_DIR
-              TOP_LAST_MILE_LATE TOP_SETUP_MARGIN} {
+              TOP_LAST_MILE_LATE TOP_SETUP_MARGIN TOP_GATE_SUBTREE_MAX} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock_balance.tcl: $name is not set"
   }
@@ -468,6 +468,21 @@ report_worst_slack -max
 puts "clock_balance: $fed sinks fed from the first level"
 
 # ===========================================================================
+# Clock gates to their leaves
+# ===========================================================================
+
+# A gate with a deep subtree is moved down to its leaf nets
+# (flow/top/gate_push.tcl), so that the balance below clocks each copy
+# close to its registers and to the registers that feed its enable.
+source [file join [file dirname [info script]] gate_push.tcl]
+lassign [push_gates $::env(TOP_GATE_SUBTREE_MAX)] pushed copies
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+puts "clock_balance: $pushed clock gates with subtrees over $::env(TOP_GATE_SUBTREE_MAX) ps moved to\
+  $copies leaf nets"
+
+# ===========================================================================
 # Groups
 # ===========================================================================
 
@@ -546,7 +561,18 @@ proc groups {root} {
   foreach group $found {
     lassign $group kind net pins key
     switch -- $kind {
-      gate    {set time [mean_arrival [dict get $gated $key]]}
+      gate    {
+        if {![dict exists $gated $key]} {
+          set loads {}
+          set gate_inst [[ord::get_db_block] findInst $key]
+          set gate_net  [[$gate_inst findITerm GCLK] getNet]
+          foreach iterm [$gate_net getITerms] {
+            lappend loads "[[[$iterm getInst] getMaster] getName]:[[$iterm getInst] getName]"
+          }
+          error "clock_balance.tcl: no register behind the gate $key: $loads"
+        }
+        set time [mean_arrival [dict get $gated $key]]
+      }
       tile    {set time [expr {[arrival [lindex $pins 0]] + $::tile_latency}]}
       default {set time [mean_arrival $pins]}
     }
@@ -594,8 +620,13 @@ foreach {domain root} $domains {
   # registers come 100 ps after the rest, and a target there would delay
   # every AXI register against the core.
   # The core's groups meet its latest gate's registers. The AXI domain
-  # first gets a chain at its root that brings its latest group onto that
-  # target, and then the same balance.
+  # first gets a chain that brings its latest group onto that target, and
+  # then the same balance. The chain stands ahead of the divider's clock
+  # pin, not at the AXI root: every AXI register, the forwarded clock and
+  # the test clock mux come as late either way, and the divider flop itself
+  # comes that much closer to the core registers. At the root it stood
+  # about 730 ps before the core register that feeds its scan input, which
+  # left that input too little of the cycle in mode func (top-eco-29).
   if {$domain eq "core"} {
     set target 0.0
     foreach group [groups $root] {
@@ -612,32 +643,27 @@ foreach {domain root} $domains {
     }
     set stages [expr {int(floor(($target - $latest) / $stage_time))}]
     if {$stages > 0} {
-      set loads {}
-      foreach iterm [$root getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set previous $root
+      set previous [$divider_clock getNet]
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set cell [odb::dbInst_create $block $pin_driver "balance_axi_root_$stage"]
-        $cell setLocation {*}[$axi_mux getLocation]
+        set cell [odb::dbInst_create $block $pin_driver "balance_divider_$stage"]
+        $cell setLocation $divider_x $divider_y
         $cell setPlacementStatus PLACED
         $cell setSourceType TIMING
         [$cell findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "balance_axi_root_${stage}_net"]
+        set previous [odb::dbNet_create $block "balance_divider_${stage}_net"]
         $previous setSigType CLOCK
         [$cell findITerm Y] connect $previous
       }
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $previous
-      }
+      [lindex $divider 0] setDoNotTouch 0
+      $divider_clock disconnect
+      $divider_clock connect $previous
+      [lindex $divider 0] setDoNotTouch 1
       detailed_placement
       estimate_parasitics -placement
       report_worst_slack -max
     }
-    set target_key "the core's target, after $stages stages at the AXI root (latest group [format %.1f $latest] ps)"
+    puts "clock_balance: AXI divider now clocked at [format %.1f [arrival $divider_clock]] ps"
+    set target_key "the core's target, after $stages stages ahead of the divider (latest group [format %.1f $latest] ps)"
   }
   puts "clock_balance: $domain target [format %.1f $target] ps, $target_key"
 

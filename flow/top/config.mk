@@ -131,6 +131,11 @@ export HOLD_SLACK_MARGIN  = 15
 # slow view's latest clock tree path with the 5% derate.
 export TOP_LAST_MILE_LATE = 520
 
+# A clock gate whose subtree, from its clock pin to the latest register
+# behind it, is longer than this (ps at SS) is moved down to its leaf nets
+# (flow/top/gate_push.tcl) before the balance.
+export TOP_GATE_SUBTREE_MAX = 120
+
 # The hold sessions of mode shift keep off every net of a path of mode func
 # with less setup slack at SS than this (ps). Without it their buffers
 # added up to 100 ps to det_ready's path, and setup at SS went from -5.9
