@@ -813,13 +813,19 @@ its branches from the last taps to some regions run through long wires
 into heavily loaded leaf buffers. Each leaf buffer that its clock reaches
 later than 520 ps at SS, and each tile clock pin, is therefore fed from
 the tree's first level through a chain of BUFx16f cells, one every 35 um.
-Every group of core registers (the free registers of a leaf, the
-registers behind a clock gate, a tile with the 270 ps of its own tree, a
-bank) is then delayed by a chain of small buffers to the latest clock
-gate's registers, a bank 60 ps less. Setup is repaired after this balance
+A clock gate whose own subtree is longer than 120 ps at SS then becomes a
+buffer of the tree, and the registers of each leaf net of its subtree move
+behind a copy of the gate at their centre, so that every gate stands
+close to its registers. Every group of core registers (the free registers
+of a leaf, the registers behind a clock gate or copy, a tile with the
+270 ps of its own tree, a bank) is then delayed by a chain of small buffers
+to the latest clock gate's registers, a bank 60 ps less. Setup is repaired after this balance
 and hold after it in sessions of one corner each. The ADC and AXI domains have their own trees from the
 clock wrapper, and the ``s_axi_aclk`` pin is balanced as a sink of the AXI
-tree (section 2.2).
+tree (section 2.2). The chain that brings the AXI domain onto the core's
+target stands ahead of the divider's clock pin, so that the divider flop
+is not clocked at the root, far ahead of the core register that feeds its
+scan input.
 
 9.3 Clock gating
 ----------------
@@ -833,14 +839,14 @@ and never results. The tile receives it as ``bc_gate_open``. The energy banks
 load only at symbol ends, so they are gated in most cycles, and the virus
 opens them to reach the worst case.
 
-A core clock gate is clocked near the root of the core tree, and its
-registers later. The AXI clock reaches its registers late, through the
-divider and the balance chains, so a path from an AXI register into a core
-gate's enable lost about 390 ps of the 888.9 ps cycle to that skew: REPLAY
-into the window reader's gate missed setup at SS by 99.7 ps on the ninth
-pass's layout. Every enable of a gate therefore starts at registers and
-ports of the gate's own clock, the core's control bits at their core copies
-(section 2.4). ``make check-gate-enables`` traces each enable of the top's
+A clock gate is clocked ahead of its registers by the depth of its own
+subtree, and the registers that feed its enable come with the rest of the
+balanced tree, so a path into an enable loses that depth of the cycle. The
+tree stage therefore moves every gate with a subtree over 120 ps at SS to
+its leaves (section 9.2). The AXI clock reaches its registers later still,
+through the divider and the balance chains, so every enable of a gate
+starts at registers and ports of the gate's own clock, the core's control
+bits at their core copies (section 2.4). ``make check-gate-enables`` traces each enable of the top's
 database to its start points and fails on any of another clock; on a layout
 of the RTL before the copies (the release run's global route of f35f75b) it
 fails on 14 start points, 12 gates' paths from ``GATE_OPEN`` and two from

@@ -549,12 +549,22 @@ review has worked cases through them.
        window reader's gate still stands 433 ps before the core copy that
        feeds it, and read -36.1 ps at the route gate (``top-grt-38``). On
        the tenth pass's layout it is the worst setup end at SS, -49.0 ps
-       (``top-signoff-18``): the balance delays the core registers about
-       430 ps past the gates. Open; the remedy is at the tree stage.
+       (``top-signoff-18``): a gate stands ahead of its registers, and so
+       of the balanced registers that feed its enable, by the depth of its
+       own subtree. The tree stage now moves every gate whose subtree is
+       over 120 ps to its leaf nets (``flow/top/gate_push.tcl``), and the
+       AXI domain's delay stands ahead of the divider, which no longer
+       takes its clock at the root. On a trial to the route gate
+       (``top-cts-61``, ``top-grt-39``, the frozen tile's views) seven
+       gates moved, the worst enable slack after the balance is +33.9 ps,
+       no enable is among the ten worst ends, and the gate reads -13.5 ps
+       on the window reader's active set. Open until a layout with these
+       steps is routed and signed off.
      - ``make check-gate-enables``, ``check-gate-enables-negative``,
        ``make test``; runs ``gate-enables-1``, ``gate-enables-2``,
-       ``ci-16``, ``top-grt-38``, ``top-eco-29``, ``top-signoff-18``
-       (runs/top/closure.rst, section 6.8)
+       ``ci-16``, ``top-grt-38``, ``top-eco-29``, ``top-signoff-18``,
+       ``top-cts-59`` to ``top-cts-61``, ``top-grt-39``
+       (runs/top/closure.rst, sections 6.8 and 6.9)
    * - C13
      - Each tile's pins lie on M5 along the edge of its arm that faces
        the spine, and the spine's wires on M2 to M4 ended at that edge,
