@@ -225,7 +225,7 @@ the work folder and is not committed.
 | `make cases` | checks the model and regenerates `tests/cases/` |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow by stage, each redone when its inputs' content changes |
 | `make tile-abstract` | the tile's L-shaped abstract and its timing view of each corner, one session a corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the one-corner hold repair and the grid check, `top-grt` the keep-out along the tiles' pin edges, `top-route` the timing ECO with its route of the whole top, the threshold round on that route and the grid's V6 respacing |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow by stage, each redone when its inputs' content changes; `top-cts` includes the clock gates' move to the leaves of their subtrees, the one-corner hold repair and the grid check, `top-grt` the keep-out along the tiles' pin edges, `top-route` the timing ECO with its route of the whole top, the threshold round on that route and the grid's V6 respacing |
 | `make top-spine-cut` | nets that must pass each tile arm in the spine |
 | `make signoff` | every level to GDS, the sign-off runs of the tile, the top and the tile's ECO, and the own checks below; with `make -j2 signoff` the tile ECO's run goes beside the top's flow, while the flow's own makes run serially; each sign-off run is redone only when its inputs change; a run that ends in SIGNOFF FAIL, as the top's does now, stops make with exit 2, and `make signoff-checks` then runs the own checks |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, in `build/views` |
