@@ -558,12 +558,14 @@ review has worked cases through them.
        (``top-cts-61``, ``top-grt-39``, the frozen tile's views) seven
        gates moved, the worst enable slack after the balance is +33.9 ps,
        no enable is among the ten worst ends, and the gate reads -13.5 ps
-       on the window reader's active set. Open until a layout with these
+       on the window reader's active set; on the eleventh pass's own
+       route gate (``top-grt-40``) setup at SS reads +6.6 ps and hold at
+       FF +8.2 ps with no failing end. Open until a layout with these
        steps is routed and signed off.
      - ``make check-gate-enables``, ``check-gate-enables-negative``,
        ``make test``; runs ``gate-enables-1``, ``gate-enables-2``,
        ``ci-16``, ``top-grt-38``, ``top-eco-29``, ``top-signoff-18``,
-       ``top-cts-59`` to ``top-cts-61``, ``top-grt-39``
+       ``top-cts-59`` to ``top-cts-62``, ``top-grt-39``, ``top-grt-40``
        (runs/top/closure.rst, sections 6.8 and 6.9)
    * - C13
      - Each tile's pins lie on M5 along the edge of its arm that faces

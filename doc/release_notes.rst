@@ -25,6 +25,9 @@ tile hot-spot ECO          not signed off: own drop goal missed (0.322%   ``tile
                            against 0.316%), 27 checks pass
 release run                not completed: reached the top's detailed      ``make-signoff-3``
                            route
+top, eleventh pass         clock gates moved to their leaves: route       ``top-grt-40``
+                           gate met (setup +6.6 ps at SS, hold +8.2 ps
+                           at FF); detailed route started, not finished
 =========================  =============================================  ==================
 
 2. Contents

@@ -36,7 +36,10 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
 * **Tile: signed off.** SIGNOFF PASS on the tile of run `tile-final-8`, a
   rebuild of `tile-final-7` from an empty build folder, with the engine's
   present RTL and the virus window (run `tile-signoff-10`, commit 8925089):
-  27 checks pass, power 18.92 mW, IR drop 0.344%.
+  27 checks pass, power 18.92 mW, IR drop 0.344%. Rebuilt once more from
+  an empty build folder on a new machine with the same figures
+  (`tile-final-9`; its sign-off `tile-signoff-11`, SIGNOFF PASS with 28
+  checks passed).
 * **Tile hot-spot ECO: not signed off over the virus window.** Its run on
   the window's drop map (`tile-eco-20`) moved 31 drivers and added 24
   straps; the sign-off run (`tile-eco-21`, commit 8925089) passed 26 checks
@@ -45,7 +48,7 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   on (pending row, runs/tile/eco.rst, section 3.1). With the corrected
   list the run ends in SIGNOFF OPEN, 27 checks passed and only that goal
   open (`tile-eco-22`).
-* **Top: laid out on the present RTL, sign-off fails.** The tenth pass
+* **Top: last finished layout, sign-off fails.** The tenth pass
   (`top-final-17`, commit e329c55) mends the causes of the ninth pass's
   misses at their stages: the core copies of the control bits, a routing
   keep-out on M2 to M4 along every tile's pin edge
@@ -72,6 +75,26 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   before the core copies: `top-signoff-16`, power 194.54 mW, drop 1.73%
   on VDD and 1.55% on VSS; `top-checks-13`). runs/top/closure.rst,
   section 6.8, gives each figure with its run.
+* **Top: eleventh pass under way, not finished.** The tenth pass's worst
+  setup end came from the depth of a clock gate's own subtree: the
+  balance brings every group of registers to the latest gate's registers,
+  and a gate stands that depth before the registers that feed its enable.
+  Commit ae5c147 moves every gate whose subtree is over 120 ps at SS to
+  its leaf nets (`flow/top/gate_push.tcl`) and puts the AXI domain's
+  delay ahead of the divider, which no longer takes its clock at the
+  root. A trial from synthesis to the route gate on the frozen tile's
+  views (`top-cts-61`, `top-grt-39`) reads setup at SS -13.5 ps at the
+  route gate against -36.1 ps on the tenth pass, hold at FF -3.6 ps
+  against -6.3 ps, and no clock gate's enable among the ten worst ends.
+  The pass itself, from synthesis on the hot-spot ECO tile's views
+  (`top-cts-62`, `top-grt-40`), meets both floors of the route gate with
+  no failing end: setup at SS +6.6 ps, hold at FF +8.2 ps, no overflow,
+  and hold in mode shift +18.2 ps at SS and +17.2 ps at TT on its global
+  route. Its detailed route started at 11:01 UTC; the ECO rounds, the
+  final stage and the sign-off have not run. The last finished layout is
+  the tenth pass's (`top-final-17`, commit e329c55).
+  Nothing of this pass has been signed off; the figures of the targets
+  table below are the tenth pass's.
 * **Release 1.0: not made.** The release run, `make -j2 signoff` from a
   clean checkout and an empty build folder, has not completed. Before
   commit f35f75b it stopped in the tile's synthesis, whose steps the
@@ -122,12 +145,14 @@ gives each with its cause.
 
 * **Setup at SS on 34 ends** (-49.0 ps, TNS -232.3 ps): the worst is the
   core copy `core_enable` into the window reader's clock gate. No AXI
-  register feeds a core gate's enable any more, but the clock balance
-  delays every group of core registers to the latest gate's registers
-  while the gates stay near the root, so a core register that feeds a
-  gate's enable loses about 430 ps of the cycle. The ninth pass's end,
-  REPLAY into that gate, read -99.7 ps. The remedy lies at the tree
-  stage, clocking such flops early or the gates later; not yet made.
+  register feeds a core gate's enable any more, but a gate stands ahead
+  of its registers, and of the balanced registers that feed its enable,
+  by the depth of its own subtree (about 430 ps for that gate). The
+  ninth pass's end, REPLAY into that gate, read -99.7 ps. The tree
+  stage's remedy, the gates moved to their leaves (commit ae5c147), reads
+  -13.5 ps at the route gate on a trial, with no gate enable among the
+  worst ends, and +6.6 ps at the eleventh pass's own route gate
+  (`top-grt-40`); it has not yet been routed in detail or signed off.
 * **Setup at SS on one scan output** (-12.7 ps, `scan_out[6]`; -18.9 ps
   on three ends on the ninth pass).
 * **Hold, new on this layout**: in mode func at FF -4.9 ps on one end (a
@@ -135,11 +160,21 @@ gives each with its cause.
   shift -4.9 ps at FF on 17 ends, -9.6 ps at SS on 39 ends and -11.3 ps
   at TT on 57 ends, the AXI inputs into the register file (the ninth
   pass met mode shift at SS and TT). No pending row stands for the new
-  misses, so they fail.
+  misses, so they fail. Not mended: mode shift is repaired only at the
+  tree stage on placement parasitics. The eleventh pass's own global
+  route meets it (+18.2 ps at SS, +17.2 ps at TT), but its trial route on
+  the frozen tile's views read -5.5 ps at SS and -6.3 ps at TT on four
+  scan inputs whose nets carry near-critical paths of mode func, and
+  repair sessions that must leave those nets alone moved none of them
+  (closure record, section 6.9); what the ECO's route leaves is not known
+  until it runs.
 * **Slew** on 31 pins at SS, 23 at TT and 10 at FF: tile c0r0's inputs
   against the tile view's 150 ps (`bc_chip[2]` at 230.1 ps), and column
   2's reduction at FF up to 339.7 ps; the ninth pass had 5 pins at SS.
-  The spine clock buffer `spine_feed_11` is no longer listed.
+  The spine clock buffer `spine_feed_11` is no longer listed. Not
+  mended: on the eleventh pass's trial route the 26 slowest tile inputs
+  already read 119 to 164 ps at SS, most of them driven by INVx1 cells of
+  the broadcast unit, and only the ECO's sessions repair slew.
 * **Routing markers: 16, no short between signal nets.** Three M6
   shorts of top nets against tiles' obstructions at their west edges
   (tiles c1r0 and c1r1 at x 113.0 um, c3r0 at x 313.0 um), M4 and M6
