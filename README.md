@@ -87,8 +87,8 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   route gate against -36.1 ps on the tenth pass, hold at FF -3.6 ps
   against -6.3 ps, and no clock gate's enable among the ten worst ends.
   The pass itself, from synthesis on the hot-spot ECO tile's views
-  (`top-cts-62`, `top-grt-40`), meets both floors of the route gate with
-  no failing end: setup at SS +6.6 ps, hold at FF +8.2 ps, no overflow,
+  (`top-cts-62`, `top-grt-40`), meets setup and hold at its route gate
+  with no failing end: setup at SS +6.6 ps, hold at FF +8.2 ps, no overflow,
   and hold in mode shift +18.2 ps at SS and +17.2 ps at TT on its global
   route. Its detailed route started at 11:01 UTC; the ECO rounds, the
   final stage and the sign-off have not run. The last finished layout is
