@@ -588,9 +588,13 @@ review has worked cases through them.
        nets, three of them M6 shorts of top nets against tiles'
        obstructions at their west edges (``top-eco-29``). Sign-off's LVS
        passes on it and its routing check finds no short between nets
-       (``top-signoff-18``). Open for those 16 markers.
-     - runs ``top-route-12``, ``top-eco-29``, ``top-signoff-18``
-       (runs/top/closure.rst, section 6.8)
+       (``top-signoff-18``). Open for those 16 markers. The eleventh
+       pass's trial route ends its detailed route with 868 markers, 414
+       over column 1's arms and 92 in the 1 um slots that the tile's
+       abstract leaves open along column 1's tiles' west edges
+       (``top-route-13``); no route-stage change was made.
+     - runs ``top-route-12``, ``top-eco-29``, ``top-signoff-18``,
+       ``top-route-13`` (runs/top/closure.rst, sections 6.8 and 6.9)
    * - C3
      - The detection path is 27 cycles, one more than planned, because each
        column's reduction takes two cycles.

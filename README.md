@@ -180,7 +180,12 @@ gives each with its cause.
   (tiles c1r0 and c1r1 at x 113.0 um, c3r0 at x 313.0 um), M4 and M6
   spacing against tile edges (7), M3 spacing against VSS (4) and one M6
   end-of-line marker at tile c1r1, new and without a row. The cluster of
-  the ninth pass at column 1's pin edge is gone and LVS passes.
+  the ninth pass at column 1's pin edge is gone and LVS passes. Not
+  mended: the eleventh pass's trial route ends its detailed route with
+  868 markers (the tenth pass 1,155), 414 in the spine over column 1's
+  arms and 92 in the 1 um slots that the tile's abstract leaves open
+  along column 1's tiles' west edges, where the M6 shorts stood; the
+  route stage is unchanged (`top-route-13`, closure record section 6.9).
 * **Checks not run on this layout**: power and IR drop over the virus
   window, gate-level simulation, equivalence, crossings, the structural
   and grid checks, flat timing, the scan shift simulation and the final
