@@ -27,7 +27,9 @@ release run                not completed: reached the top's detailed      ``make
                            route
 top, eleventh pass         clock gates moved to their leaves: route       ``top-grt-40``
                            gate met (setup +6.6 ps at SS, hold +8.2 ps
-                           at FF); detailed route started, not finished
+                           at FF); ECO sessions close setup at SS and      ``top-eco-31``
+                           hold at FF on the detailed route's wires; the
+                           ECO's route not finished
 =========================  =============================================  ==================
 
 2. Contents

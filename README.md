@@ -90,9 +90,14 @@ ends in SIGNOFF PASS signs a level off, and the top's run does not.
   (`top-cts-62`, `top-grt-40`), meets setup and hold at its route gate
   with no failing end: setup at SS +6.6 ps, hold at FF +8.2 ps, no overflow,
   and hold in mode shift +18.2 ps at SS and +17.2 ps at TT on its global
-  route. Its detailed route started at 11:01 UTC; the ECO rounds, the
-  final stage and the sign-off have not run. The last finished layout is
-  the tenth pass's (`top-final-17`, commit e329c55).
+  route. Its detailed route ends with 1,252 markers, 652 over column 1's
+  arms (`top-route-14`), and the ECO's timing sessions on those wires
+  close setup at SS to 0.0 ps and hold at FF to +15.0 ps (`top-eco-31`;
+  the tenth pass's stopped at -52.3 ps). The ECO's route of the whole top
+  started at 12:42 UTC and has not finished in these records; the
+  threshold round, the final stage and the sign-off have not run. The
+  last finished layout is the tenth pass's (`top-final-17`, commit
+  e329c55).
   Nothing of this pass has been signed off; the figures of the targets
   table below are the tenth pass's.
 * **Release 1.0: not made.** The release run, `make -j2 signoff` from a
